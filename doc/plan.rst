@@ -1,0 +1,784 @@
+utr plan
+========
+
+utr is the upstream burst timing tracker and polyphase resampler of a DOCSIS
+headend burst receiver. It takes four upstream channels of 12-bit I/Q samples
+from the down-converter, at two samples per symbol (10.24 Msps per channel). For
+every burst that the MAC scheduler grants, it finds the preamble, measures the
+burst's timing error to 1/64 sample, resamples the burst at the corrected timing
+and hands the samples to the demodulator at the same rate, one complex output
+per core cycle within a burst.
+
+One estimator and one resampler serve the four channels. A burst is resampled in
+slices, so a buffer of 256 samples per channel serves bursts of any length. A
+timing table keeps each modem's ranging offset, fractional phase and rate
+offset, and each estimate corrects the stored timing for the modem's next burst.
+
+The block is hardened in IHP SG13G2 as one flat partition of about 32,000 placed
+cells with its seven SRAM macros inside. There is no lower level of hierarchy,
+so flat timing across a hierarchy does not apply. Times are in ns, lengths in um,
+areas in um2, positions in samples (one sample is 97.66 ns) and fractional timing
+in 1/64 sample. The ports, registers and all rules that you can observe at them,
+including the bit-exact arithmetic, are in *utr interface*.
+
+Data flow
+---------
+
+Samples arrive on sample_clk. Each intake registers its channel bus, counts
+samples in a 16-bit channel count, writes each sample into its burst buffer at
+the count's low 8 bits as {8'b0, Q, I}, and publishes the count in Gray code.
+
+Grants arrive on core_clk and wait in the grant queue. Dispatch moves the head
+into its channel's estimate slot, reads the modem's timing table entry and forms
+the expected first preamble sample in the core's sample time. When the channel's
+window has been written, the estimator correlates it against the preamble
+pattern, picks the peak and interpolates it. The tracker update goes to the
+table at once, and the burst moves to its channel's resample slot. The scheduler
+chooses which slot the resampler serves. The NCO steps through the burst, moves
+the delay line and chooses a coefficient phase for every output, and the FIR
+produces one corrected sample per cycle into the output FIFO. The register port
+on reg_clk reaches the control registers, the time base, the coefficient
+memories and the timing table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 10 48
+
+   * - module
+     - instance
+     - clock
+     - function
+   * - utr_intake
+     - u_intake0 to u_intake3
+     - sample
+     - bus register, channel count, buffer write, Gray count
+   * - utr_sram_2p256x32
+     - u_buffer0 to u_buffer3
+     - sample, core
+     - burst buffers, written on port A and read on port B
+   * - utr_grant_queue
+     - u_grant_queue
+     - core
+     - 16-entry flop FIFO of grants
+   * - utr_dispatch
+     - u_dispatch
+     - core
+     - pops the head, checks it, reads the table, computes the start
+   * - utr_timing_table
+     - u_timing_table
+     - core
+     - 256x64 table macro and its single port with fixed priority
+   * - utr_fetch
+     - u_fetch
+     - core
+     - buffer read ports with read data registered at the macro, and a
+       4-entry prefetch queue for the resampler
+   * - utr_estimator
+     - u_estimator
+     - core
+     - 9-lag correlation, peak search and interpolation
+   * - utr_scheduler
+     - u_scheduler
+     - core
+     - four estimate and four resample slots, slices and switches
+   * - utr_nco
+     - u_nco
+     - core
+     - phase accumulator with 24 fraction bits, shift and phase decision
+   * - utr_delay_line
+     - u_delay_line
+     - core
+     - TAPS complex samples, shifted by 0, 1 or 2
+   * - utr_coef
+     - u_coef
+     - core
+     - two 64x64 coefficient macros, C0 and C1
+   * - utr_fir
+     - u_fir
+     - core
+     - 2 x TAPS products of 12 x 10 bits, sums, rounding and saturation
+   * - utr_output
+     - u_output
+     - core
+     - 8-entry output FIFO and the demodulator port
+   * - utr_csr_port
+     - u_csr_port
+     - reg
+     - register port and the reg side of the handshake
+   * - utr_csr
+     - u_csr
+     - core
+     - registers, time base, origins, coefficient and table access
+   * - utr_reset_sync
+     - u_core_reset, u_sample_reset, u_reg_reset
+     - own
+     - one reset synchronizer per domain
+
+Synchronizers, reset synchronizers, clock gates (sg13g2_slgcp_1) and the SRAMs
+are used only through their wrappers, utr_sync, utr_reset_sync, utr_clock_gate
+and utr_sram_*.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 60
+
+   * - clock
+     - frequency
+     - period
+     - source
+   * - core_clk
+     - 133.12 MHz
+     - 7.512 ns
+     - 13 times the 10.24 MHz DOCSIS master clock
+   * - sample_clk
+     - 96 MHz
+     - 10.417 ns
+     - the ADC, asynchronous to core_clk
+   * - reg_clk
+     - 50 MHz
+     - 20.0 ns
+     - the register host, asynchronous to both
+
+In shift mode all three clocks run at 40 ns. Each clock has its own tree with
+leaf clusters of at most 8, and the SRAM clock pins are balanced with the
+registers around them.
+
+Because core_clk is 13 times the master clock, 13 core cycles are one sample
+time. The core counts sample time with a prescaler on core_clk, and no port uses
+a divided clock, so the integrator supplies no phase of the master clock. The
+channels deliver samples at the ADC's rate, which is not locked to the master
+clock, so each channel's count drifts slowly against the sample time. The origin
+tracking below follows that drift.
+
+Every signal that changes clock domain uses one of the schemes below. Each
+crossing is constrained with set_max_delay 7.5 ns without clock latency and a
+hold false path. The bound is just under one core_clk period, so a held bus has
+settled before the synchronized qualifier that admits it, and the bits of a Gray
+count arrive well within the time between two count changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 36 40
+
+   * - from
+     - to
+     - signal
+     - scheme
+   * - sample
+     - core
+     - channel counts, 4 x 16 bits
+     - Gray code, two-stage synchronizer
+   * - sample
+     - core
+     - sample domain reset state
+     - two-stage synchronizer
+   * - reg
+     - core
+     - request level
+     - two-stage synchronizer
+   * - reg
+     - core
+     - write flag, address, write data
+     - held by the port, copied by the core when it takes the request
+   * - core
+     - reg
+     - acknowledge level, busy level, core reset state
+     - two-stage synchronizer
+   * - core
+     - reg
+     - read data, error flag
+     - held by the core, taken by the port on the synchronized acknowledge
+   * - ports
+     - each domain
+     - core_rst_n, sample_rst_n, reg_rst_n
+     - reset synchronizer of the domain
+
+The register handshake is four-phase. The core returns a busy level from the
+moment it takes a request until it has seen the request fall after its
+acknowledge, and after its own reset the port passes no request until busy is
+low.
+
+Resets
+------
+
+Each domain has its own reset, active low and asserted asynchronously at the
+port. In test_mode every reset synchronizer passes its port straight through, so
+the tester controls the reset pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 30 26
+
+   * - reset
+     - synchronizer
+     - clears
+     - keeps
+   * - core_rst_n
+     - asserted and released on core_clk edges, two stages
+     - queue, slots, scheduler, NCO, output FIFO, time base, origins, registers
+     - table, coefficient and buffer contents
+   * - sample_rst_n
+     - asserted at once, released after two sample_clk stages
+     - intake registers and channel counts
+     - nothing that is read again
+   * - reg_rst_n
+     - asserted at once, released after two reg_clk stages
+     - port handshake state
+     - every core state
+
+The core reset is asserted through the synchronizer as well as released, so
+every core register, including those at the SRAM inputs, clears right after one
+core_clk edge. The macros then see clean address, data and enable values at
+their next edge, and a table or coefficient write in flight either completes or
+never starts. An asynchronous clear could change those inputs close to a macro
+clock edge and corrupt the contents that the core reset must keep. core_clk must
+run while core_rst_n is low, for at least 4 cycles. The net from the synchronizer
+to the register reset pins is timed for recovery and removal at both corners and
+has no false path.
+
+The sample reset can act asynchronously. A write that it cuts short can damage
+only words that are never read again, because the count restarts at 0 and the
+core reads only samples written after that.
+
+Used alone, each reset leaves the other domains running:
+
+* After a core reset, the sample domain has gone on writing and the register port
+  has answered every request with csr_err. You load TIME, which recaptures the
+  origins and opens the grant port, and then set CTRL.enable. The demodulator has
+  seen every open burst dropped without an end beat.
+* After a sample reset, the core has ended every burst in flight with status 3
+  and kept the queued grants. It captures each channel's new origin from its
+  first sample, and reception goes on without software.
+* After a reg reset, an access that the core had already taken has completed and
+  its answer has been dropped. The first new access waits for the core's busy
+  level to fall, so it gets its own answer.
+
+The cycle-by-cycle outcomes at the ports are in *utr interface*, section Resets.
+
+Time base and channel origins
+-----------------------------
+
+Grants are timed in sample time, a 23-bit count that steps once per sample time
+and that software loads through TIME to match the scheduler's minislot time in
+samples.
+gnt_start is a 16-bit minislot number, so grant time wraps at 2^(16+shift)
+samples, at most 2^23 (819.2 ms) with the largest minislot shift. The sample time
+is wide enough for that case, and every comparison with a grant time is made at
+the grant's own modulus, so the two wrap together.
+
+The queue holds its head until the start is less than 2^15 samples (3.2 ms)
+ahead. A burst's start must later be converted to the 16-bit channel count, and
+a start more than half that count's range ahead would alias there.
+
+A channel's origin is the sample time at which its count was 0, and it converts
+a sample time to the count at which the channel will write that sample. The core
+captures the origin at the first count change after a core or sample reset. A
+TIME write recaptures all four origins from the current counts, so loading the
+time base never leaves an origin that refers to the old time. You can also write
+an origin directly.
+
+The ADC clock and the master clock differ by their tolerances. A difference of
+10 ppm moves a channel about 100 samples a second against the sample time, far
+outside the estimator's search window of 4 samples either side. The core
+therefore compares each channel's count with its origin, one channel per sample
+time in turn, and steps the origin by one sample when the difference reaches two
+samples. The count crosses a synchronizer and the sample-time step can fall
+anywhere within a sample, so the difference jitters by one sample with no drift
+at all. The dead band of one sample keeps the origin still in that case and
+holds the error within two samples otherwise. One step per channel every four
+sample times is far more than any clock tolerance needs.
+
+A channel that stops delivering samples is marked silent after 64 sample times
+(6.25 us) without a count change. Tracking stops on a silent channel, so its
+origin keeps the last good value until samples come back. A resample slot that
+waits for samples on a silent channel is ended with status 3. Without that, a
+burst stopped in mid-burst would hold its channel's slots, and the grant queue
+head behind it, for all four channels.
+
+A grant dispatched after a sample reset could otherwise be converted with the
+origin from before the reset. The estimate slot therefore keeps the start in
+sample time and converts it to the channel's count only once the channel has a
+valid origin again.
+
+The exact rules are in *utr interface*, section Time base and origins.
+
+Grants, estimates and slices
+----------------------------
+
+The grant queue is a strict FIFO of 16 entries. Its head leaves when the block is
+enabled, its own channel's estimate slot is free and its start is close enough.
+Each channel has one estimate slot and one resample slot, so at most eight bursts
+are in flight beside the queue.
+
+Dispatch reads the modem's table entry on the table's single port, where
+write-backs come first, grant reads second and register accesses last. A grant
+read waits while any write-back is pending. A burst writes its tracker update as
+soon as its estimate is done, and its status when it ends. Both are
+read-modify-write of the one entry, so the rate offset, which sets the NCO step,
+changes only through the register port. The next grant of the same modem on the
+same channel can be dispatched only after the earlier burst has left the
+estimate slot, so it always reads the updated timing. Bursts of one modem on
+different channels read the entry independently.
+
+The estimator serves the estimate slots whose windows have been written, one at a
+time, round robin. It streams the window through 9 correlators, one per lag, and
+takes about 170 cycles for a preamble of 64 symbols. The burst then moves to its
+channel's resample slot as soon as that slot is free.
+
+The resampler serves one resample slot at a time, round robin over the slots
+that can make progress. It stays on a slot for a slice of at most 64 outputs
+while another slot waits. A switch saves the read pointer, the NCO fraction and
+the remaining output count, reloads the TAPS samples that end at the new slot's
+read pointer, and starts again, which costs about 12 idle output cycles at TAPS
+= 8. A round over four slots takes at most 4 x (64 + 16) = 320 cycles, in which
+each channel writes 24.6 samples against the 64 outputs of its slice, so every
+backlog drains. Four channels need 4 outputs per 13 cycles, about 31% of the
+resampler.
+
+The output FIFO holds 8 beats. The NCO starts an output only when a FIFO entry is
+free for it, counting the beats still in the pipeline, so dmd_ready never stalls
+the pipeline.
+
+Lag budget
+----------
+
+A burst's oldest needed sample must still be in its 256-sample buffer when the
+resampler reads it. The lag is largest at the start of resampling, for a burst
+with the longest preamble whose estimate waits behind the other three channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - part
+     - cycles
+     - samples
+   * - preamble, 64 symbols at 2 samples each
+     -
+     - 128
+   * - search window, 4 samples either side
+     -
+     - 8
+   * - delay line reload, TAPS up to 10
+     -
+     - 10
+   * - estimator busy with the other three channels
+     - 3 x 170
+     - 40
+   * - the burst's own estimate
+     - 170
+     - 13
+   * - one resampler round
+     - 320
+     - 25
+   * - total
+     -
+     - 224
+
+Cycles turn into samples at 13 cycles per sample, rounded up. The total of 224
+samples leaves 24 samples inside the read limit of 248 that *utr interface* sets
+for late and overrun bursts, and that limit keeps 8 samples clear of the write
+side. A preamble of 96 symbols would add 64 samples to the first line alone and
+pass the limit, so 64 symbols is the longest preamble, and a longer one is
+rejected. The tracker update is written about 200 samples after the burst's first
+preamble sample, so the next burst of that modem on that channel never waits for
+it beyond this budget.
+
+Resampler pipeline
+------------------
+
+Edges are counted from the NCO decision. Each cycle the NCO adds the step to its
+phase, decides the delay line shift (0, 1 or 2) and takes the top 6 fraction bits
+as the coefficient phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - registered at this edge
+   * - 0
+     - NCO decision, delay line shift and phase
+   * - 1
+     - phase presented to both coefficient macros, taps copied into the align
+       register
+   * - 2
+     - coefficient read data at the macro pins, taps moved into the multiplier
+       columns
+   * - 3
+     - products
+   * - 4
+     - column sums
+   * - 5
+     - rounded and saturated sum
+   * - 6
+     - output register at the port
+
+The latency from the phase decision to the port is 6 cycles, and the burst
+markers travel with the data, so the demodulator can align to them. The NCO loop
+must close in one cycle, because the accumulation decides both the delay line
+shift and the next coefficient address. Sample availability and output credit
+are therefore decided one cycle ahead and do not enter the loop. The align
+register sits in the multiplier columns, so the wires from the delay line to the
+taps get a whole cycle. Should the placed loop still miss, the delay line becomes
+a circular buffer that the NCO advances by a pointer, and the taps are put in
+order in the align stage.
+
+Sizes and margins
+-----------------
+
+Cells
+~~~~~
+
+The synthesized estimate at TAPS = 8 is taken from the unit estimates of the
+Karshin-UTR architecture, section Size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - unit
+     - cells
+   * - intake x 4 and synchronizers
+     - 1,200
+   * - grant queue
+     - 2,000
+   * - dispatch and table port
+     - 1,500
+   * - slots, scheduler and fetch
+     - 4,000
+   * - estimator
+     - 5,000
+   * - NCO and delay line
+     - 1,200
+   * - multiplier array and sums
+     - 13,000
+   * - output FIFO
+     - 800
+   * - register port and registers
+     - 2,500
+   * - synthesized total
+     - 31,200
+
+The specification counts placed cells, so tie cells, clock gates, clock buffers
+and repair buffers count too. About 1,600 macro inputs are tied, and sharing tie
+cells up to the fanout limit of 8 keeps them near 200. The clock trees add about
+630 buffers and repair adds more, for an allowance of about 2,000 cells after
+placement.
+
+TAPS is chosen after the first synthesis and placement as the value whose placed
+count plus that allowance comes nearest 32,000. Each tap adds about 1,700 cells.
+On the estimate alone, TAPS = 8 gives 31,200 + 200 + 2,000 = 33,400 and TAPS = 7
+gives 31,700, so the first placed run decides between them. Any TAPS from 6 to 10
+gives the same throughput, and the coefficient word fits every one of them.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+About 4,400 scan flops of 64 um2 take 0.28 mm2, and the other cells about 0.30
+mm2, for about 0.58 mm2 of cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 22 10 20
+
+   * - macro
+     - cell
+     - size (um)
+     - count
+     - area (um2)
+   * - B0 to B3
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - 4
+     - 385,200
+   * - T
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - 1
+     - 93,200
+   * - C0, C1
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36
+     - 2
+     - 101,000
+   * - total
+     -
+     -
+     - 7
+     - 579,400
+
+Cells and macros together take about 1.16 mm2, and the starting utilization of
+52% asks for an L-shaped core of about 2.23 mm2. The outline is W x H with
+W = 1.6 H and the north-west notch 0.4 W wide and 0.45 H tall, so the core area
+is (1 - 0.4 x 0.45) W H = 0.82 x 1.6 H^2 = 1.312 H^2. That gives H of about
+1,300 um, W of about 2,090 um and a notch of about 835 x 585 um. Utilization is
+measured on the L, not on the bounding box, by the project's own floorplan check.
+The outline is fixed at RTL freeze.
+
+SRAM paths
+~~~~~~~~~~
+
+The read access is 5.3 ns at the slow corner. One core_clk period less the setup
+uncertainty of 0.225 ns, the access, 5% OCV on the access (0.27 ns) and the
+register's setup of about 0.35 ns leaves about 1.37 ns before clock skew. At
+least 1.1 ns of it is kept as slack for the wire from the macro pin to the read
+data register, which is why that register is placed at the pins.
+
+The macro inputs hold for up to 0.99 ns at the slow corner (data and mask) and
+0.36 ns at the fast one. About 430 macro inputs toggle, and each gets one or two
+delay cells of about 16 um2, at most about 14,000 um2 or 2.4% of cell area
+against the specification's 6% (8% in the ECO revision).
+
+NCO loop
+~~~~~~~~
+
+The loop has 7.512 - 0.225 - 0.35 = 6.94 ns after uncertainty and setup. It runs
+from the phase register through the 24-bit accumulation and the shift decision
+to the enables of the delay line, which reach 2 x 12 x TAPS flops (192 at TAPS =
+8, 240 at TAPS = 10) through duplicated enables and a tree of three levels at
+fanout 8. The estimate is about 5.7 ns, which leaves about 1.2 ns. The delay line
+and NCO are placed within about 100 um of each other to keep it.
+
+Port budgets
+~~~~~~~~~~~~
+
+The logic time left at each port is the period less the external delay and the
+setup uncertainty of 3%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 16 16 14 12
+
+   * - ports
+     - clock
+     - period
+     - external delay
+     - uncertainty
+     - budget
+   * - smp*, from the down-converter
+     - sample_clk
+     - 10.417
+     - 4.2
+     - 0.3125
+     - 5.90
+   * - gnt_*, from the scheduler across the die
+     - core_clk
+     - 7.512
+     - 3.75
+     - 0.225
+     - 3.54
+   * - dmd_*, to the demodulator
+     - core_clk
+     - 7.512
+     - 3.0
+     - 0.225
+     - 4.29
+   * - csr_*, both ways
+     - reg_clk
+     - 20.0
+     - 10.0
+     - 0.6
+     - 9.4
+
+Floorplan
+---------
+
+Outline and macros
+~~~~~~~~~~~~~~~~~~
+
+The core is an L of about 2,090 x 1,300 um with the notch at the north-west
+corner. The south-west leg under the notch is 835 um wide and 715 um tall, and
+the north-east leg beside it is 1,255 um wide and 585 um tall. The inner corner,
+where the notch's two edges meet, holds the NCO, the delay line and the fetch
+unit. Nothing is placed or routed in the notch, which is kept free for the
+down-converter beside the ADC bumps.
+
+::
+
+   y=1300 +-------------+--------------------------------+
+          |             |                 B2  pins S     |
+          |    notch    |                 B3  pins N     |
+          |             |   C0  pins S                   |
+    y=715 +-------------+ * multiplier band   output FIFO|
+          | B0  pins S  |   C1  pins N                   |
+          | B1  pins N  |   estimator                    |
+          | T   pins N  |   grant queue, dispatch, regs  |
+      y=0 +-------------+--------------------------------+
+          x=0        x=835                          x=2090
+
+   * inner corner: NCO, delay line, fetch (not to scale)
+
+Every SRAM pin sits on one long edge on Metal2, the south edge in R0, and each
+macro blocks Metal1 to Metal4. Macros therefore face each other in pairs across a
+logic channel, and each stack leaves a gap at one end, because over a macro only
+Metal5 is free and it runs east to west.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 12 32
+
+   * - macro
+     - place
+     - orientation
+     - pins face
+   * - B0
+     - south-west leg, flush west, top of the stack
+     - R0
+     - south, into the channel shared with B1, which opens east onto the inner
+       corner
+   * - B1
+     - south-west leg, flush west, below B0
+     - MX
+     - north, into the same channel
+   * - T
+     - south-west leg, bottom, under B1
+     - MX
+     - north, into a channel that opens east to the dispatch unit
+   * - B2
+     - north-east leg, flush north and east
+     - R0
+     - south, into the channel shared with B3, which opens west onto the notch
+       edge and down to the inner corner
+   * - B3
+     - north-east leg, flush east, below B2
+     - MX
+     - north, into the same channel
+   * - C0
+     - east of the inner corner, above the multiplier band
+     - R0
+     - south, into the band
+   * - C1
+     - east of the inner corner, below the multiplier band
+     - MX
+     - north, into the band
+
+The south-west leg holds 137 + 137 + 119 = 393 um of macro height in 715 um, and
+the east side of the core holds 137 + 137 + 64 + 64 = 402 um in 1,300 um, with the
+rest for channels and the multiplier band. Each lane of multipliers sits under
+its own coefficient data pins, so the 80-bit coefficient bus and the four read
+buses meet at the inner corner over short wires. The grant queue, dispatch and
+the registers sit along the south edge, the estimator between the band and the
+dispatch unit, and the output FIFO at the east edge.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - edge
+     - ports
+     - pins
+   * - notch edge facing north, near the inner corner
+     - smp0_*, smp1_*
+     - 50
+   * - notch edge facing west
+     - smp2_*, smp3_*, sample_clk
+     - 51
+   * - south
+     - gnt_*, csr_*, core_clk, reg_clk, resets, scan_en, test_mode, scan_in,
+       scan_out
+     - 146
+   * - east, next to the output FIFO
+     - dmd_*
+     - 41
+
+The notch edges are 835 and 585 um long, the south edge 2,090 um and the east
+edge 1,300 um, so every edge has room to spare at its pin count.
+
+Routing and power
+~~~~~~~~~~~~~~~~~
+
+Signals route on Metal1 to Metal5. The power grid uses Metal1 rails in the rows,
+Metal5 straps running east to west, and TopMetal1 straps running north to south,
+which are the partition's supply pins. Nothing is drawn on TopMetal2, which
+belongs to the top level.
+
+Each SRAM gets its own macro grid of Metal5 straps across its Metal4 supply pins,
+with at least two straps inside its VDDARRAY! band. The band is narrow on the
+coefficient macros, so a uniform strap pitch can miss it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - macro
+     - VDDARRAY! band height (um)
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 83.6
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 73.3
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 18.9
+
+The floorplan script checks that every supply pin of every macro is crossed by a
+strap. The static IR drop is held to 3% of the supply on each rail (36 mV at
+1.2 V), fed from the TopMetal1 pins where the top's TopMetal2 straps will cross
+them. In a hierarchy the drops of the levels add, so the chip's limit is shared
+between them. The 3% here is this partition's share, measured from its own
+supply pins, and the top must budget its own drop to those pins separately.
+
+Test
+----
+
+Every flop is a scan flop (sg13g2_sdfrbpq_1). Eight chains are stitched by
+location after the first global placement, six on core_clk, one on sample_clk
+and one on reg_clk, so no chain crosses clocks. scan_en opens every clock gate
+through its scan enable pin and gets its own buffer tree. test_mode makes every
+reset synchronizer pass its port straight through. In shift mode every port has
+16 ns of external delay each way, which leaves 22.8 ns of the 40 ns period after
+the shift uncertainty of 1.2 ns.
+
+Targets and the ECO revision
+----------------------------
+
+Two revisions are delivered from one RTL. The base revision (utr) is for
+headend use. The ECO revision (utr_eco) adds margin for clock-tree aging and
+hot-carrier wear in the outdoor Remote PHY node.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - target
+     - base
+     - ECO
+   * - setup
+     - slow corner (1.08 V, 125 C) with 5% OCV
+     - the same, budgets unchanged
+   * - hold
+     - slow and fast corners
+     - slow and fast corners
+   * - setup uncertainty
+     - 3% of each period
+     - 3% of each period
+   * - hold uncertainty
+     - 40 ps
+     - 60 ps at both corners
+   * - maximum transition on core nets
+     - 1.2 ns
+     - 0.8 ns
+   * - hold buffers
+     - at most 6% of cell area
+     - under 8% of cell area
+   * - static IR drop
+     - 3% per rail
+     - 3% per rail
+   * - instances moved
+     -
+     - at most 3%
+
+The ECO works on the signed-off base database. The RTL, the clock tree topology,
+the macros, the pins and the power grid are frozen. The ECO may add standard
+cells, resize any cell including clock buffers, and move at most 3% of the
+instances. Its hold uncertainty and transition limit are set in its own SDC,
+because the locked limits carry the base figures, and its netlist is proved
+equivalent to the base RTL and signed off again. To leave the ECO room, the base
+keeps hold and transition margin and leaves free sites in the rows beside the
+SRAM inputs and the delay line, where hold buffers can go without moving
+neighbours.
