@@ -51,14 +51,15 @@ module utr_timing_table (
   logic [63:0] mem_rdata;
   logic [63:0] read_data;
 
-  // Arbitrate write-back, grant read, register access
+  // Arbitrate write-back, grant read, register access. Dispatch withholds rd_req while
+  // wb_pending is high, so a grant read never meets a write-back here.
   assign idle             = (step == 2'd0);
   assign wb_ready         = idle;
   assign start_write_back = idle && wb_valid;
-  assign start_grant      = idle && !wb_valid && rd_req;
+  assign start_grant      = idle && rd_req;
   assign start_register   = idle && !wb_valid && !rd_req && table_req;
   assign modify           = (step == 2'd3) && (operation == OP_WRITE_BACK);
-  assign wb_pending       = wb_valid || (!idle && (operation == OP_WRITE_BACK));
+  assign wb_pending       = wb_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
