@@ -20,7 +20,9 @@ module utr_sram_2p256x32 (
     .A_ADDR      (a_addr),
     .A_DIN       (a_data),
     .A_DLY       (1'b1),
+    /* verilator lint_off PINCONNECTEMPTY */
     .A_DOUT      (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
