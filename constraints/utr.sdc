@@ -109,9 +109,11 @@ if {$utr_mode eq "shift" || !$test_pins_held} {
     set_output_delay {*}[set $arrival] -min 0.0 [get_ports "scan_out\[$chain\]"]
   }
 }
-if {$utr_mode eq "func" && $test_pins_held} {
+set chain_ends [get_cells -quiet -filter "ref_name =~ sg13g2_*df*" \
+  [get_fanin -to [get_ports scan_out*] -startpoints_only -flat -only_cells]]
+if {$utr_mode eq "func" && $test_pins_held && [llength $chain_ends]} {
   # scan_out repeats the last flop of its chain and is read by the tester in shift mode alone,
-  # where it is timed, so functional mode leaves it out.
+  # where it is timed, so functional mode leaves it out. Before stitching it is tied low.
   set_false_path -to [get_ports scan_out*]
 }
 if {!$test_pins_held} {
@@ -126,3 +128,44 @@ if {!$test_pins_held} {
 # (and in test mode through the bypass to every reset pin) in place of a port budget.
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports {core_rst_n sample_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n sample_rst_n reg_rst_n}]
+
+# Sample to core crossings
+# Each bound runs from the launching register to the first flop of a two-flop synchronizer. It keeps
+# the bits of one Gray count within a sample_clk cycle of each other, and hold has no meaning
+# between unrelated clocks.
+set launch [get_pins u_intake*.count_gray*/CLK]
+set capture [get_pins u_csr.u_count_sync.meta*/D]
+set_max_delay 7.5 -ignore_clock_latency -from $launch -to $capture
+set_false_path -hold -from $launch -to $capture
+
+# The sample reset state is a level from the sample reset synchronizer, so only its delay is bounded.
+set launch [get_pins u_sample_reset.stage*/CLK]
+set capture [get_pins u_csr.u_sample_reset_sync.meta*/D]
+set_max_delay 7.5 -ignore_clock_latency -from $launch -to $capture
+set_false_path -hold -from $launch -to $capture
+
+# Register to core crossings
+# The request level is synchronized, and the held command is copied by the core only after the
+# synchronized request is seen, two core_clk cycles after it rose. The bound keeps the command
+# settled well before that copy, and hold is not checked between unrelated clocks.
+set launch [get_pins u_csr_port.req_level*/CLK]
+set capture [get_pins u_csr.u_request_sync.meta*/D]
+set_max_delay 7.5 -ignore_clock_latency -from $launch -to $capture
+set_false_path -hold -from $launch -to $capture
+set launch [get_pins {u_csr_port.we_hold*/CLK u_csr_port.addr_hold*/CLK u_csr_port.wdata_hold*/CLK}]
+set capture [get_pins {u_csr.command_we*/D u_csr.command_addr*/D u_csr.command_wdata*/D}]
+set_max_delay 7.5 -ignore_clock_latency -from $launch -to $capture
+set_false_path -hold -from $launch -to $capture
+
+# Core to register crossings
+# The acknowledge, busy and core reset levels are synchronized. The read data and error are held
+# by the core while the acknowledge is high and copied two reg_clk cycles after it rose. The bound
+# keeps them settled before that copy, and hold is not checked between unrelated clocks.
+set launch [get_pins {u_csr.ack_level*/CLK u_csr.busy_level*/CLK u_csr.core_in_reset*/CLK}]
+set capture [get_pins {u_csr_port.u_ack_sync.meta*/D u_csr_port.u_busy_sync.meta*/D u_csr_port.u_core_reset_sync.meta*/D}]
+set_max_delay 7.5 -ignore_clock_latency -from $launch -to $capture
+set_false_path -hold -from $launch -to $capture
+set launch [get_pins {u_csr.rdata_hold*/CLK u_csr.err_hold*/CLK}]
+set capture [get_pins {u_csr_port.csr_rdata*/D u_csr_port.csr_err*/D}]
+set_max_delay 7.5 -ignore_clock_latency -from $launch -to $capture
+set_false_path -hold -from $launch -to $capture

@@ -1,0 +1,57 @@
+{
+  "top": "utr",
+  "files": [
+    "rtl/utr_sync.sv",
+    "rtl/utr_reset_sync.sv",
+    "rtl/utr_clock_gate.sv",
+    "rtl/utr_sram_2p256x32.sv",
+    "rtl/utr_sram_1p256x64.sv",
+    "rtl/utr_sram_1p64x64.sv",
+    "rtl/utr_intake.sv",
+    "rtl/utr_grant_queue.sv",
+    "rtl/utr_timing_table.sv",
+    "rtl/utr_dispatch.sv",
+    "rtl/utr_fetch.sv",
+    "rtl/utr_estimator.sv",
+    "rtl/utr_scheduler.sv",
+    "rtl/utr_nco.sv",
+    "rtl/utr_delay_line.sv",
+    "rtl/utr_coef.sv",
+    "rtl/utr_fir.sv",
+    "rtl/utr_output.sv",
+    "rtl/utr_csr_port.sv",
+    "rtl/utr_csr.sv",
+    "rtl/utr.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 7.512, "target_ns": 7.512},
+    {"port": "sample_clk", "period_ns": 10.417, "target_ns": 10.417},
+    {"port": "reg_clk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "sample_rst_n", "active": "low", "sync": false},
+    {"port": "reg_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "utr_tb",
+    "files": ["tb/utr_tb_pkg.sv", "tb/utr_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/utr_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/utr.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
