@@ -8,24 +8,30 @@ build=${BUILD_DIR:-$root/build/taps}
 jobs=${JOBS:-4}
 cases=${CASES_DIR:-$root/tests/cases}
 taps_values=${TAPS_VALUES:-"6 9 10"}
-sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+sram=$kit/sg13g2_sram/verilog
+cells=$kit/sg13g2_stdcell/verilog
 
-# Collect the design sources
-# UTR_SOURCES replaces the RTL and memory models with a list of its own.
+# Collect the design sources in the order design.json gives
+# UTR_SOURCES replaces the RTL and every model with a list of its own.
+libraries=()
 if [ -n "${UTR_SOURCES:-}" ]; then
   sources=($UTR_SOURCES)
 else
-  sources=("$root"/rtl/*.sv
+  sources=($(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+  sources=("${sources[@]/#/$root/}"
            "$sram"/RM_IHPSG13_2P_256x32_c2_bm_bist.v
            "$sram"/RM_IHPSG13_1P_256x64_c2_bm_bist.v
            "$sram"/RM_IHPSG13_1P_64x64_c2_bm_bist.v
            "$sram"/RM_IHPSG13_1P_core_behavioral_bm_bist.v
            "$sram"/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+  libraries=(-v "$cells/sg13g2_stdcell.v" -v "$cells/sg13g2_udp.v")
 fi
 
 # Check the inputs before building anything
 missing=0
-for file in "${sources[@]}" "$root/tests/taps/tb_taps.sv"; do
+for file in "${sources[@]}" "${libraries[@]/#-v/}" "$root/tests/taps/tb_taps.sv"; do
+  [ -z "$file" ] && continue
   if [ ! -f "$file" ]; then
     echo "taps: missing $file"
     missing=1
@@ -61,7 +67,7 @@ for taps in $taps_values; do
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
       --timescale 1ps/1ps --top-module tb_taps -GTAPS="$taps" -DFUNCTIONAL \
       --x-assign unique --x-initial unique -j "$jobs" --Mdir "$work/obj" \
-      "$root/tests/taps/tb_taps.sv" "${sources[@]}" > "$work/build.log" 2>&1; then
+      "$root/tests/taps/tb_taps.sv" "${sources[@]}" "${libraries[@]}" > "$work/build.log" 2>&1; then
     tail -n 20 "$work/build.log"
     echo "FAIL TAPS $taps: does not elaborate (see $work/build.log)"
     failed=$((failed + 1))

@@ -201,18 +201,20 @@ module tb_taps #(
   endtask
 
   // Register port access
+  // Every input is driven and every output sampled on the falling edge, so
+  // the bench never races the design's rising-edge flops in either simulator.
   task automatic csr_access(input logic write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] rdata, output logic err);
     int cycles;
 
-    @(posedge reg_clk);
-    csr_req <= 1'b1;
-    csr_we <= write;
-    csr_addr <= address;
-    csr_wdata <= data;
+    @(negedge reg_clk);
+    csr_req = 1'b1;
+    csr_we = write;
+    csr_addr = address;
+    csr_wdata = data;
     cycles = 0;
     do begin
-      @(posedge reg_clk);
+      @(negedge reg_clk);
       cycles++;
       if (cycles > 200) begin
         $fatal(1, "tb_taps: no csr_ack for address 0x%03x after 200 cycles", address);
@@ -220,7 +222,7 @@ module tb_taps #(
     end while (csr_ack !== 1'b1);
     rdata = csr_rdata;
     err = csr_err;
-    csr_req <= 1'b0;
+    csr_req = 1'b0;
   endtask
 
   task automatic csr_write(input logic [11:0] address, input logic [31:0] data);
@@ -261,18 +263,18 @@ module tb_taps #(
     return {index[11:0] ^ 12'h5a5, index[11:0] * 12'd37};
   endfunction
 
-  always @(posedge sample_clk or negedge sample_rst_n) begin
+  always @(negedge sample_clk or negedge sample_rst_n) begin
     if (!sample_rst_n) begin
-      smp0_valid <= 1'b0;
-      sent <= '0;
-      next_due <= $time + SAMPLE_SPACING;
+      smp0_valid = 1'b0;
+      sent = '0;
+      next_due = $time + SAMPLE_SPACING;
     end else if ($time >= next_due) begin
-      smp0_valid <= 1'b1;
-      {smp0_q, smp0_i} <= stream_value(sent);
-      sent <= sent + 16'd1;
-      next_due <= next_due + SAMPLE_SPACING;
+      smp0_valid = 1'b1;
+      {smp0_q, smp0_i} = stream_value(sent);
+      sent = sent + 16'd1;
+      next_due = next_due + SAMPLE_SPACING;
     end else begin
-      smp0_valid <= 1'b0;
+      smp0_valid = 1'b0;
     end
   end
 
@@ -281,7 +283,7 @@ module tb_taps #(
   int mismatches = 0;
   logic burst_ended = 1'b0;
 
-  always @(posedge core_clk) begin
+  always @(negedge core_clk) begin
     if (core_rst_n && dmd_valid === 1'b1 && dmd_ready) begin
       if (beats >= case_outputs) begin
         fail($sformatf("extra beat %0d after the burst: i %0d q %0d sob %b eob %b status %0d",
@@ -339,7 +341,7 @@ module tb_taps #(
              TAPS, case_path, case_samples, case_outputs, case_phase, case_rate);
 
     // Reset every domain
-    repeat (8) @(posedge core_clk);
+    repeat (8) @(negedge core_clk);
     core_rst_n = 1'b1;
     sample_rst_n = 1'b1;
     reg_rst_n = 1'b1;
@@ -395,21 +397,22 @@ module tb_taps #(
     $display("tb_taps: grant start 0x%04x, first preamble sample s = 0x%04x", gnt_start, burst_s);
 
     // Grant with no preamble, then enable
-    @(posedge core_clk);
-    gnt_valid <= 1'b1;
-    gnt_modem <= case_modem[7:0];
-    gnt_channel <= 2'd0;
-    gnt_length <= case_length[7:0];
-    gnt_preamble <= 7'd0;
+    @(negedge core_clk);
+    gnt_valid = 1'b1;
+    gnt_modem = case_modem[7:0];
+    gnt_channel = 2'd0;
+    gnt_length = case_length[7:0];
+    gnt_preamble = 7'd0;
     cycles = 0;
-    do begin
-      @(posedge core_clk);
+    while (gnt_ready !== 1'b1) begin
+      @(negedge core_clk);
       cycles++;
       if (cycles > 1000) begin
         $fatal(1, "tb_taps: gnt_ready stayed low");
       end
-    end while (gnt_ready !== 1'b1);
-    gnt_valid <= 1'b0;
+    end
+    @(negedge core_clk);
+    gnt_valid = 1'b0;
     csr_write(12'h001, {22'd0, 2'd0, 1'b0, case_shift[2:0], 3'd0, 1'b1});
 
     // Wait for the end of the burst and any stray beat after it
@@ -433,8 +436,9 @@ module tb_taps #(
     if (errors == 0 && mismatches == 0) begin
       $display("tb_taps: PASS TAPS %0d", TAPS);
       $finish;
+    end else begin
+      $fatal(1, "tb_taps: FAIL TAPS %0d", TAPS);
     end
-    $fatal(1, "tb_taps: FAIL TAPS %0d", TAPS);
   end
 
 endmodule
