@@ -90,12 +90,12 @@ module utr_scheduler #(
   // Per-channel views of the slots
   logic [3:0]  estimate_valid;
   logic [3:0]  estimate_update;
-  logic [3:0]  estimate_ready;
   logic [3:0]  estimate_startable;
   logic [3:0]  estimate_late;
   logic [2:0]  estimate_state    [4];
   logic [2:0]  estimate_status   [4];
   logic [7:0]  estimate_modem    [4];
+  logic [22:0] estimate_time     [4];
   logic [5:0]  estimate_phase    [4];
   logic [21:0] estimate_timing   [4];
   logic [15:0] estimate_rate     [4];
@@ -107,12 +107,13 @@ module utr_scheduler #(
   logic [3:0]  resample_abort;
   logic [3:0]  resample_marker;
   logic [2:0]  resample_status    [4];
-  logic        resample_sob       [4];
+  logic [3:0]  resample_sob;
   logic [7:0]  resample_modem     [4];
   logic [15:0] resample_rate      [4];
   logic [14:0] resample_remaining [4];
   logic [23:0] resample_frac      [4];
   logic [15:0] resample_next      [4];
+  logic [15:0] resample_last      [4];
 
   logic [3:0]  report_valid;
   logic [7:0]  report_modem  [4];
@@ -136,6 +137,22 @@ module utr_scheduler #(
   logic [15:0] active_ahead;
   logic        active_overrun;
 
+  logic [1:0]  check_channel;
+  logic [15:0] check_count;
+  logic [15:0] check_start;
+  logic [15:0] check_ahead;
+  logic [22:0] check_lag;
+  logic [22:0] check_mask;
+  logic [15:0] check_next_ahead;
+  logic [15:0] check_last_ahead;
+  logic        check_time_late;
+  logic        check_window_ready;
+  logic        check_window_late;
+  logic        check_estimate_eligible;
+  logic        check_written_all;
+  logic        check_resample_eligible;
+  logic        check_overrun;
+
   logic        est_running;
   logic [1:0]  est_pointer;
   logic        est_pick_valid;
@@ -151,7 +168,6 @@ module utr_scheduler #(
   logic [1:0]  mul_channel;
   logic [3:0]  mul_count;
   logic [14:0] mul_a;
-  logic [30:0] mul_b;
   logic [30:0] mul_acc;
   logic        mul_pick_valid;
   logic [1:0]  mul_pick;
@@ -168,9 +184,38 @@ module utr_scheduler #(
 
   logic        offer_found;
   logic [1:0]  offer_pick;
+  logic [1:0]  offer_base;
 
   assign reset_rise = sample_reset & !sample_reset_seen;
   assign burst_done = save_remaining == 15'd0;
+
+  // Check one channel's slots per cycle against its count and the time
+  assign check_count = chan_count[16*check_channel +: 16];
+  assign check_start = (estimate_state[check_channel] == E_WAIT)
+                     ? estimate_time[check_channel][15:0] - origin[16*check_channel +: 16]
+                     : estimate_start[check_channel];
+  assign check_ahead = check_count - check_start;
+  assign check_lag   = ((estimate_state[check_channel] == E_DONE) ? {7'd0, check_count} : sample_time)
+                     - estimate_time[check_channel];
+  assign check_mask  = 23'((24'd1 << (5'd15 + {2'd0, cfg_shift})) - 24'd1);
+
+  assign check_time_late         = !check_lag[5'd15 + {2'd0, cfg_shift}] & ((check_lag & check_mask) > 23'd248);
+  assign check_window_ready      = signed'(check_ahead) >= signed'({8'd0, estimate_preamble[check_channel], 1'b0} + 16'd4);
+  assign check_window_late       = signed'(check_ahead) > 16'sd228;
+  assign check_estimate_eligible = (signed'(check_ahead) >= 16'sd17) | (signed'(check_lag[15:0]) >= 16'sd1);
+
+  assign check_next_ahead        = check_count - resample_next[check_channel];
+  assign check_last_ahead        = check_count - resample_last[check_channel];
+  assign check_written_all       = signed'(check_last_ahead) >= 16'sd1;
+  assign check_resample_eligible = (signed'(check_next_ahead) >= 16'sd17) | check_written_all;
+  assign check_overrun           = signed'(check_next_ahead) > OVERRUN_AHEAD;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      check_channel <= 2'd0;
+    else
+      check_channel <= check_channel + 2'd1;
+  end
 
   // Check the running slot against its channel count
   assign active_ahead   = chan_count[16*active_channel +: 16] - nco_newest;
@@ -189,17 +234,7 @@ module utr_scheduler #(
   assign mul_finish = mul_busy & (mul_count == 4'd15) & (estimate_state[mul_channel] == E_LAST);
 
   for (genvar c = 0; c < 4; c++) begin : g_channel
-    logic [15:0] count;
-    logic [15:0] start_ahead;
-    logic [22:0] time_lag;
-    logic [22:0] lag_mask;
-    logic [15:0] tail_ahead;
-    logic        time_late;
-    logic        window_ready;
-    logic        window_late;
-    logic        estimate_eligible;
-    logic        estimate_ended;
-
+    logic        checked_here;
     logic        load_here;
     logic        start_here;
     logic        late_here;
@@ -210,15 +245,13 @@ module utr_scheduler #(
     logic        end_here;
     logic        move_here;
     logic        free_estimate;
-
-    logic [15:0] next_ahead;
-    logic [15:0] last_ahead;
-    logic        written_all;
+    logic        estimate_ready;
+    logic        estimate_change;
     logic        overrun;
     logic        abort_here;
-    logic        eligible;
     logic        resample_load;
     logic        resample_save;
+    logic        resample_change;
 
     logic        e_valid;
     logic [2:0]  e_state;
@@ -226,6 +259,11 @@ module utr_scheduler #(
     logic        e_update;
     logic        e_abort;
     logic        e_have_start;
+    logic        e_checked;
+    logic        e_time_late;
+    logic        e_window_ready;
+    logic        e_window_late;
+    logic        e_eligible;
     logic [22:0] e_time;
     logic [5:0]  e_phase;
     logic [21:0] e_timing;
@@ -241,6 +279,10 @@ module utr_scheduler #(
     logic        r_abort;
     logic        r_marker;
     logic [2:0]  r_status;
+    logic        r_checked;
+    logic        r_eligible;
+    logic        r_overrun;
+    logic        r_written_all;
     logic [7:0]  r_modem;
     logic [15:0] r_rate;
     logic [15:0] r_last;
@@ -255,27 +297,8 @@ module utr_scheduler #(
     logic [7:0]  p_modem;
     logic [2:0]  p_status;
 
-    assign count = chan_count[16*c +: 16];
-
-    // Estimate slot checks
-    assign start_ahead  = count - e_start;
-    assign time_lag     = sample_time - e_time;
-    assign lag_mask     = 23'((24'd1 << (5'd15 + {2'd0, cfg_shift})) - 24'd1);
-    assign time_late    = !time_lag[5'd15 + {2'd0, cfg_shift}] & ((time_lag & lag_mask) > 23'd248);
-    assign window_ready = signed'(start_ahead) >= signed'({8'd0, e_preamble, 1'b0} + 16'd4);
-    assign window_late  = signed'(start_ahead) > 16'sd228;
-    assign tail_ahead   = count - e_time[15:0];
-
-    assign estimate_ended    = (e_state == E_DONE) | (e_state == E_END);
-    assign estimate_eligible = (e_state == E_END) | (signed'(start_ahead) >= 16'sd17) | (signed'(tail_ahead) >= 16'sd1);
-
-    assign estimate_startable[c] = e_valid & (e_state == E_WAIT) & e_have_start & (e_preamble != 7'd0)
-                                 & window_ready & !time_late;
-    assign estimate_late[c]      = window_late;
-    assign estimate_ready[c]     = e_valid & estimate_ended & !e_update;
-    assign candidate_estimate[c] = estimate_ready[c] & estimate_eligible & r_valid & r_active & !reset_rise;
-
     // Events of this channel
+    assign checked_here  = check_channel == 2'(c);
     assign load_here     = eload_valid & (eload_channel == 2'(c)) & !e_valid;
     assign start_here    = (est_start_now | est_late_now) & (est_pick == 2'(c));
     assign late_here     = est_late_now & (est_pick == 2'(c));
@@ -284,8 +307,16 @@ module utr_scheduler #(
     assign take_here     = ctx_take & (offer_channel == 2'(c));
     assign take_estimate = take_here & offer_from_estimate;
     assign end_here      = slice_end & active_valid & (active_channel == 2'(c));
-    assign move_here     = estimate_ready[c] & !r_valid & !reset_rise;
-    assign free_estimate = move_here | take_estimate;
+
+    assign estimate_ready  = e_valid & ((e_state == E_DONE) | (e_state == E_END)) & !e_update;
+    assign move_here       = estimate_ready & !r_valid & !reset_rise;
+    assign free_estimate   = move_here | take_estimate;
+
+    assign estimate_startable[c] = e_valid & (e_state == E_WAIT) & e_have_start & e_checked & (e_preamble != 7'd0)
+                                 & e_window_ready & !e_time_late;
+    assign estimate_late[c]      = e_window_late;
+    assign candidate_estimate[c] = estimate_ready & ((e_state == E_END) | (e_checked & e_eligible))
+                                 & r_valid & r_active & !reset_rise;
 
     // Estimate slot
     always_ff @(posedge clk or negedge rst_n) begin
@@ -316,19 +347,19 @@ module utr_scheduler #(
 
         case (e_state)
           E_WAIT: begin
-            if (reset_rise | time_late) begin
+            if (reset_rise | (e_checked & e_time_late)) begin
               e_state  <= E_END;
               e_status <= reset_rise ? STATUS_ABORT : STATUS_LATE;
             end else if (start_here) begin
               e_state  <= late_here ? E_END : E_RUN;
               e_status <= STATUS_LATE;
-            end else if (e_have_start & (e_preamble == 7'd0)) begin
-              e_state  <= window_late ? E_END : E_LAST;
-              e_status <= window_late ? STATUS_LATE : 3'd0;
+            end else if (e_have_start & e_checked & (e_preamble == 7'd0)) begin
+              e_state  <= e_window_late ? E_END : E_LAST;
+              e_status <= e_window_late ? STATUS_LATE : 3'd0;
             end
             // Convert the start to a channel index while it waits
-            if (origin_valid[c] & !start_here) begin
-              e_start      <= e_time[15:0] - origin[16*c +: 16];
+            if (checked_here & origin_valid[c] & !start_here) begin
+              e_start      <= check_start;
               e_have_start <= 1'b1;
             end
           end
@@ -359,9 +390,9 @@ module utr_scheduler #(
               e_state  <= E_END;
               e_status <= STATUS_ABORT;
             end else if (finish_here) begin
-              e_state       <= E_DONE;
-              e_start       <= e_start + HALF;
-              e_time[15:0]  <= mul_last;
+              e_state      <= E_DONE;
+              e_start      <= e_start + HALF;
+              e_time[15:0] <= mul_last;
             end
           end
 
@@ -378,6 +409,27 @@ module utr_scheduler #(
 
         if (free_estimate)
           e_valid <= 1'b0;
+      end
+    end
+
+    // Keep the checks only for the contents they were made on
+    assign estimate_change = load_here | finish_here;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        e_checked      <= 1'b0;
+        e_time_late    <= 1'b0;
+        e_window_ready <= 1'b0;
+        e_window_late  <= 1'b0;
+        e_eligible     <= 1'b0;
+      end else if (estimate_change) begin
+        e_checked <= 1'b0;
+      end else if (checked_here) begin
+        e_checked      <= 1'b1;
+        e_time_late    <= check_time_late;
+        e_window_ready <= check_window_ready;
+        e_window_late  <= check_window_late;
+        e_eligible     <= check_estimate_eligible;
       end
     end
 
@@ -408,6 +460,7 @@ module utr_scheduler #(
     assign estimate_state[c]    = e_state;
     assign estimate_status[c]   = e_status;
     assign estimate_modem[c]    = e_modem;
+    assign estimate_time[c]     = e_time;
     assign estimate_phase[c]    = e_phase;
     assign estimate_timing[c]   = e_timing;
     assign estimate_rate[c]     = e_rate;
@@ -415,19 +468,16 @@ module utr_scheduler #(
     assign estimate_preamble[c] = e_preamble;
     assign estimate_start[c]    = e_start;
 
-    // Resample slot checks
-    assign next_ahead  = count - r_next;
-    assign last_ahead  = count - r_last;
-    assign written_all = signed'(last_ahead) >= 16'sd1;
-    assign eligible    = r_marker | (signed'(next_ahead) >= 16'sd17) | written_all;
-    assign overrun     = r_active ? (active_overrun & active_valid & (active_channel == 2'(c)))
-                                  : (signed'(next_ahead) > OVERRUN_AHEAD);
-    assign abort_here  = r_valid & !r_marker & (reset_rise | overrun | (chan_silent[c] & !written_all));
+    // End a resample slot that can no longer finish
+    assign overrun    = r_active ? (active_overrun & active_valid & (active_channel == 2'(c)))
+                                 : (r_checked & r_overrun);
+    assign abort_here = r_valid & !r_marker & (reset_rise | overrun | (chan_silent[c] & r_checked & !r_written_all));
 
-    assign candidate_resample[c] = r_valid & !r_active & eligible & !abort_here;
+    assign candidate_resample[c] = r_valid & !r_active & (r_marker | (r_checked & r_eligible)) & !abort_here;
 
-    assign resample_load = move_here | take_estimate;
-    assign resample_save = end_here & !burst_done;
+    assign resample_load   = move_here | take_estimate;
+    assign resample_save   = end_here & !burst_done;
+    assign resample_change = resample_load | resample_save;
 
     // Resample slot
     always_ff @(posedge clk or negedge rst_n) begin
@@ -452,7 +502,6 @@ module utr_scheduler #(
           r_active <= 1'b1;
         end
 
-        // End a slot that can no longer finish
         if (abort_here & !(end_here & burst_done)) begin
           if ((r_active | take_here) & !end_here) begin
             r_abort <= 1'b1;
@@ -466,6 +515,22 @@ module utr_scheduler #(
           r_status <= STATUS_ABORT;
           r_abort  <= 1'b0;
         end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        r_checked     <= 1'b0;
+        r_eligible    <= 1'b0;
+        r_overrun     <= 1'b0;
+        r_written_all <= 1'b0;
+      end else if (resample_change) begin
+        r_checked <= 1'b0;
+      end else if (checked_here) begin
+        r_checked     <= 1'b1;
+        r_eligible    <= check_resample_eligible;
+        r_overrun     <= check_overrun;
+        r_written_all <= check_written_all;
       end
     end
 
@@ -490,7 +555,7 @@ module utr_scheduler #(
 
     utr_clock_gate u_state_gate (
       .clk     (clk),
-      .enable  (resample_load | resample_save),
+      .enable  (resample_change),
       .scan_en (scan_en),
       .gclk    (r_state_clk)
     );
@@ -524,6 +589,7 @@ module utr_scheduler #(
     assign resample_remaining[c] = r_remaining;
     assign resample_frac[c]      = r_frac;
     assign resample_next[c]      = r_next;
+    assign resample_last[c]      = r_last;
 
     // Status write-back at the end of each burst
     always_ff @(posedge clk or negedge rst_n) begin
@@ -586,7 +652,7 @@ module utr_scheduler #(
     end
   end
 
-  // Multiply (N - 1) by the rate one bit per cycle
+  // Multiply (N - 1) by the rate, one bit per cycle from the top
   always_comb begin
     mul_pick_valid = 1'b0;
     mul_pick       = 2'd0;
@@ -604,82 +670,78 @@ module utr_scheduler #(
       mul_channel <= 2'd0;
       mul_count   <= 4'd0;
       mul_a       <= 15'd0;
-      mul_b       <= 31'd0;
       mul_acc     <= 31'd0;
     end else if (!mul_busy | (estimate_state[mul_channel] != E_LAST) | mul_finish) begin
       mul_busy    <= mul_pick_valid & !(mul_finish & (mul_pick == mul_channel));
       mul_channel <= mul_pick;
       mul_count   <= 4'd0;
       mul_a       <= estimate_outputs[mul_pick] - 15'd1;
-      mul_b       <= {{15{estimate_rate[mul_pick][15]}}, estimate_rate[mul_pick]};
       mul_acc     <= 31'd0;
     end else if (mul_count != 4'd15) begin
       mul_count <= mul_count + 4'd1;
-      mul_a     <= mul_a >> 1;
-      mul_b     <= mul_b << 1;
-      if (mul_a[0])
-        mul_acc <= mul_acc + mul_b;
+      mul_a     <= mul_a << 1;
+      mul_acc   <= {mul_acc[29:0], 1'b0}
+                 + (mul_a[14] ? {{15{estimate_rate[mul_channel][15]}}, estimate_rate[mul_channel]} : 31'd0);
     end
   end
 
   // Offer the next context round robin, after the running channel
+  assign offer_base = active_valid ? active_channel : last_channel;
+
   always_comb begin
     offer_found = 1'b0;
     offer_pick  = 2'd0;
     for (int k = 1; k <= 4; k++) begin
-      if (!offer_found & candidate[2'((active_valid ? active_channel : last_channel) + 2'(k))]) begin
+      if (!offer_found & candidate[2'(offer_base + 2'(k))]) begin
         offer_found = 1'b1;
-        offer_pick  = 2'((active_valid ? active_channel : last_channel) + 2'(k));
+        offer_pick  = 2'(offer_base + 2'(k));
       end
     end
   end
 
+  // A slot just taken is still a candidate in the cycle of its take, so the
+  // offer is dropped for one cycle after each take
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       offer_valid         <= 1'b0;
       offer_channel       <= 2'd0;
       offer_from_estimate <= 1'b0;
-      ctx_after           <= 1'b0;
-      ctx_marker          <= 1'b0;
-      ctx_modem           <= 8'd0;
-      ctx_sob             <= 1'b0;
-      ctx_status          <= 3'd0;
-      ctx_frac            <= 24'd0;
-      ctx_next            <= 16'd0;
-      ctx_remaining       <= 15'd0;
-      ctx_rate            <= 16'd0;
       slice_yield         <= 1'b0;
     end else begin
-      offer_valid   <= cfg_enable & offer_found & !ctx_take;
-      offer_channel <= offer_pick;
-      slice_yield   <= cfg_enable & (candidate_resample != 4'd0);
-      if (candidate_resample[offer_pick]) begin
-        offer_from_estimate <= 1'b0;
-        ctx_after           <= 1'b0;
-        ctx_marker          <= resample_marker[offer_pick];
-        ctx_modem           <= resample_modem[offer_pick];
-        ctx_sob             <= resample_sob[offer_pick];
-        ctx_status          <= resample_status[offer_pick];
-        ctx_frac            <= resample_frac[offer_pick];
-        ctx_next            <= resample_next[offer_pick];
-        ctx_remaining       <= resample_marker[offer_pick] ? 15'd1 : resample_remaining[offer_pick];
-        ctx_rate            <= resample_rate[offer_pick];
-      end else begin
-        offer_from_estimate <= 1'b1;
-        ctx_after           <= 1'b1;
-        ctx_marker          <= estimate_state[offer_pick] == E_END;
-        ctx_modem           <= estimate_modem[offer_pick];
-        ctx_sob             <= 1'b1;
-        ctx_status          <= estimate_status[offer_pick];
-        ctx_frac            <= {estimate_phase[offer_pick], 18'd0};
-        ctx_next            <= estimate_start[offer_pick];
-        ctx_remaining       <= (estimate_state[offer_pick] == E_END) ? 15'd1 : estimate_outputs[offer_pick];
-        ctx_rate            <= estimate_rate[offer_pick];
-      end
+      offer_valid         <= cfg_enable & offer_found & !ctx_take;
+      offer_channel       <= offer_pick;
+      offer_from_estimate <= !candidate_resample[offer_pick];
+      slice_yield         <= cfg_enable & (candidate_resample != 4'd0);
     end
   end
 
+  // Present the offered slot's fields as they stand
+  always_comb begin
+    if (offer_from_estimate) begin
+      ctx_marker    = estimate_state[offer_channel] == E_END;
+      ctx_modem     = estimate_modem[offer_channel];
+      ctx_sob       = 1'b1;
+      ctx_status    = estimate_status[offer_channel];
+      ctx_frac      = {estimate_phase[offer_channel], 18'd0};
+      ctx_next      = estimate_start[offer_channel];
+      ctx_remaining = estimate_outputs[offer_channel];
+      ctx_rate      = estimate_rate[offer_channel];
+    end else begin
+      ctx_marker    = resample_marker[offer_channel];
+      ctx_modem     = resample_modem[offer_channel];
+      ctx_sob       = resample_sob[offer_channel];
+      ctx_status    = resample_status[offer_channel];
+      ctx_frac      = resample_frac[offer_channel];
+      ctx_next      = resample_next[offer_channel];
+      ctx_remaining = resample_remaining[offer_channel];
+      ctx_rate      = resample_rate[offer_channel];
+    end
+    if (ctx_marker)
+      ctx_remaining = 15'd1;
+  end
+
   assign ctx_valid   = offer_valid & !reset_rise;
+  assign ctx_after   = offer_from_estimate;
   assign ctx_channel = offer_channel;
 
   // Running context
