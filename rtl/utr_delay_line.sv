@@ -20,7 +20,7 @@ module utr_delay_line #(
   logic        move;
   logic        gclk [TAPS];
 
-  // Shift by one or two; tap 0 holds the newest sample
+  // Shift by one or two, newest sample in tap 0
   assign move = shift_en & (shift != 2'd0);
 
   assign tap_next[0] = shift[1] ? queue_head1 : queue_head0;

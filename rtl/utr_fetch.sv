@@ -37,17 +37,17 @@ module utr_fetch (
   localparam int DEPTH = 7;
 
   logic        stream_active;
-  logic [1:0]  stream_ch;
-  logic [15:0] stream_ptr;
+  logic [1:0]  stream_source;
+  logic [15:0] stream_index;
   logic [15:0] stream_ahead;
   logic        sample_written;
   logic [2:0]  in_flight;
   logic        stream_go;
 
   logic [3:1]  stream_stage;
-  logic [1:0]  stream_stage_ch [1:3];
+  logic [1:0]  stream_stage_channel [1:3];
   logic [3:1]  est_stage;
-  logic [1:0]  est_stage_ch [1:3];
+  logic [1:0]  est_stage_channel [1:3];
   logic [1:0]  est_last_channel;
   logic [7:0]  est_last_addr;
   logic        est_repeat;
@@ -63,7 +63,7 @@ module utr_fetch (
   logic [3:0]  head_sum;
 
   // Read the stream while the queue has room and the sample is written
-  assign stream_ahead   = chan_count[16*stream_ch +: 16] - stream_ptr;
+  assign stream_ahead   = chan_count[16*stream_source +: 16] - stream_index;
   assign sample_written = !stream_ahead[15] & (stream_ahead != 16'd0);
   assign in_flight      = {2'd0, stream_stage[1]} + {2'd0, stream_stage[2]} + {2'd0, stream_stage[3]};
   assign stream_go      = stream_active & !stream_start & sample_written
@@ -73,44 +73,44 @@ module utr_fetch (
   // Serve the estimator in the other cycles; the grant is registered, so a
   // request still held in its grant cycle is not taken twice
   assign est_repeat = est_stage[1] & (est_rd_channel == est_last_channel) & (est_rd_addr == est_last_addr);
-  assign est_go     = est_rd_req & !est_repeat & !(stream_go & (stream_ch == est_rd_channel));
+  assign est_go     = est_rd_req & !est_repeat & !(stream_go & (stream_source == est_rd_channel));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_active <= 1'b0;
-      stream_ch     <= 2'd0;
-      stream_ptr    <= 16'd0;
+      stream_source <= 2'd0;
+      stream_index  <= 16'd0;
     end else if (stream_start) begin
       stream_active <= 1'b1;
-      stream_ch     <= stream_channel;
-      stream_ptr    <= stream_first;
+      stream_source <= stream_channel;
+      stream_index  <= stream_first;
     end else if (stream_go) begin
-      stream_ptr    <= stream_ptr + 16'd1;
+      stream_index  <= stream_index + 16'd1;
     end
   end
 
   // Track reads through the macro; a new stream drops the old reads
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stream_stage       <= 3'd0;
-      stream_stage_ch[1] <= 2'd0;
-      stream_stage_ch[2] <= 2'd0;
-      stream_stage_ch[3] <= 2'd0;
-      est_stage          <= 3'd0;
-      est_stage_ch[1]    <= 2'd0;
-      est_stage_ch[2]    <= 2'd0;
-      est_stage_ch[3]    <= 2'd0;
-      est_last_channel   <= 2'd0;
-      est_last_addr      <= 8'd0;
+      stream_stage            <= 3'd0;
+      stream_stage_channel[1] <= 2'd0;
+      stream_stage_channel[2] <= 2'd0;
+      stream_stage_channel[3] <= 2'd0;
+      est_stage               <= 3'd0;
+      est_stage_channel[1]    <= 2'd0;
+      est_stage_channel[2]    <= 2'd0;
+      est_stage_channel[3]    <= 2'd0;
+      est_last_channel        <= 2'd0;
+      est_last_addr           <= 8'd0;
     end else begin
-      stream_stage       <= {stream_stage[2:1] & {2{!stream_start}}, stream_go};
-      stream_stage_ch[1] <= stream_ch;
-      stream_stage_ch[2] <= stream_stage_ch[1];
-      stream_stage_ch[3] <= stream_stage_ch[2];
-      est_stage          <= {est_stage[2:1], est_go};
-      est_stage_ch[1]    <= est_rd_channel;
-      est_stage_ch[2]    <= est_stage_ch[1];
-      est_stage_ch[3]    <= est_stage_ch[2];
+      stream_stage            <= {stream_stage[2:1] & {2{!stream_start}}, stream_go};
+      stream_stage_channel[1] <= stream_source;
+      stream_stage_channel[2] <= stream_stage_channel[1];
+      stream_stage_channel[3] <= stream_stage_channel[2];
+      est_stage               <= {est_stage[2:1], est_go};
+      est_stage_channel[1]    <= est_rd_channel;
+      est_stage_channel[2]    <= est_stage_channel[1];
+      est_stage_channel[3]    <= est_stage_channel[2];
       if (est_go) begin
         est_last_channel <= est_rd_channel;
         est_last_addr    <= est_rd_addr;
@@ -120,7 +120,7 @@ module utr_fetch (
 
   assign est_rd_grant = est_stage[1];
   assign est_rd_valid = est_stage[3];
-  assign est_rd_data  = pin[est_stage_ch[3]];
+  assign est_rd_data  = pin[est_stage_channel[3]];
 
   // Drive each buffer's read port from registers
   for (genvar c = 0; c < 4; c++) begin : g_buffer
@@ -129,7 +129,7 @@ module utr_fetch (
     logic        pin_clk;
     logic [23:0] pin_value;
 
-    assign stream_hit = stream_go & (stream_ch == 2'(c));
+    assign stream_hit = stream_go & (stream_source == 2'(c));
     assign est_hit    = est_go & (est_rd_channel == 2'(c));
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -141,7 +141,7 @@ module utr_fetch (
         buf_read[c]  <= stream_hit | est_hit;
         read_done[c] <= buf_read[c];
         if (stream_hit)
-          buf_addr[8*c +: 8] <= stream_ptr[7:0];
+          buf_addr[8*c +: 8] <= stream_index[7:0];
         else if (est_hit)
           buf_addr[8*c +: 8] <= est_rd_addr;
       end
@@ -165,7 +165,7 @@ module utr_fetch (
     assign pin[c] = pin_value;
   end
 
-  // Prefetch queue for the resampler
+  // Queue samples for the resampler
   assign queue_push = stream_stage[3];
   assign head_sum   = {1'b0, head} + {2'd0, queue_pop};
   assign head_next  = (head_sum >= 4'(DEPTH)) ? 3'(head_sum - 4'(DEPTH)) : head_sum[2:0];
@@ -202,7 +202,7 @@ module utr_fetch (
       if (!rst_n)
         value <= 24'd0;
       else
-        value <= pin[stream_stage_ch[3]];
+        value <= pin[stream_stage_channel[3]];
     end
 
     assign entry[e] = value;

@@ -43,7 +43,7 @@ module utr_fir #(
   logic [11:0] round_q;
   logic        zero;
 
-  // Valid bits run every cycle
+  // Advance the valid bits every cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       valid <= 5'd0;
@@ -63,7 +63,7 @@ module utr_fir #(
     );
   end
 
-  // Edge 1: taps into the align register
+  // Align the taps at edge 1
   always_ff @(posedge stage_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
       align  <= '0;
@@ -74,7 +74,7 @@ module utr_fir #(
     end
   end
 
-  // Edge 2: taps into the multiplier columns
+  // Move the taps into the multiplier columns at edge 2
   always_ff @(posedge stage_clk[2] or negedge rst_n) begin
     if (!rst_n) begin
       column <= '0;
@@ -85,7 +85,7 @@ module utr_fir #(
     end
   end
 
-  // Edge 3: products
+  // Multiply at edge 3
   for (genvar t = 0; t < TAPS; t++) begin : g_product
     logic signed [11:0] sample_i;
     logic signed [11:0] sample_q;
@@ -118,7 +118,7 @@ module utr_fir #(
       tag_product <= tag_column;
   end
 
-  // Edge 4: column sums, one per coefficient macro
+  // Sum the columns of each macro at edge 4
   always_comb begin
     sum_i[0] = 25'sd0;
     sum_q[0] = 25'sd0;
@@ -151,7 +151,7 @@ module utr_fir #(
     end
   end
 
-  // Edge 5: cross sum, rounding and saturation
+  // Add, round and saturate at edge 5
   assign total_i = 26'(part_i[0]) + 26'(part_i[1]) + 26'sd128;
   assign total_q = 26'(part_q[0]) + 26'(part_q[1]) + 26'sd128;
 
@@ -169,7 +169,7 @@ module utr_fir #(
   assign round_i = saturate(total_i);
   assign round_q = saturate(total_q);
 
-  // End-only beats (status 2 and above) carry zero data
+  // Send zero data on end-only beats, which carry status 2 and above
   assign zero = tag_sum[4] | tag_sum[3];
 
   always_ff @(posedge stage_clk[5] or negedge rst_n) begin

@@ -91,7 +91,7 @@ module utr_nco #(
   logic [1:0]  need;
   logic        en_next;
 
-  // Step of one output, 2^24 plus the signed rate
+  // Form the step, 2^24 plus the signed rate
   assign step_run  = {~rate[15], {8{rate[15]}}, rate};
   assign step_load = {~ctx_rate[15], {8{ctx_rate[15]}}, ctx_rate};
 
@@ -107,7 +107,7 @@ module utr_nco #(
   assign queue_pop  = act ? shift : 2'd0;
   assign issue      = act & issue_mode;
 
-  // Coefficient address of the issued output
+  // Address the coefficients of the issued output
   assign phase_read = issue & !marker;
   assign phase      = sum_one[23:18];
 
@@ -154,7 +154,7 @@ module utr_nco #(
   assign en_next = active & !slice_end & cfg_enable & (queue_after >= {2'd0, need})
                  & (!issue_after | (credit_next & !(end_hold & (remaining_after == 15'd1))));
 
-  // Context and accumulator
+  // Load and advance the context
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active      <= 1'b0;
@@ -210,7 +210,7 @@ module utr_nco #(
     end
   end
 
-  // Beat markers of the issued output
+  // Register the markers of the issued output
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;

@@ -87,7 +87,7 @@ module utr_scheduler #(
   localparam logic [2:0] STATUS_ABORT   = 3'd3;
   localparam logic [2:0] STATUS_REJECT  = 3'd4;
 
-  // Per-channel views of the slots
+  // Slot fields by channel
   logic [3:0]  estimate_valid;
   logic [3:0]  estimate_update;
   logic [3:0]  estimate_startable;
@@ -129,7 +129,7 @@ module utr_scheduler #(
   logic        active_valid;
   logic [1:0]  active_channel;
   logic        active_marker;
-  logic [1:0]  last_channel;
+  logic [1:0]  previous_channel;
   logic        offer_valid;
   logic [1:0]  offer_channel;
   logic        offer_from_estimate;
@@ -164,16 +164,16 @@ module utr_scheduler #(
   logic [21:0] timing_new;
   logic [15:0] start_new;
 
-  logic        mul_busy;
-  logic [1:0]  mul_channel;
-  logic [3:0]  mul_count;
-  logic [14:0] mul_a;
-  logic [30:0] mul_acc;
-  logic        mul_pick_valid;
-  logic [1:0]  mul_pick;
-  logic        mul_finish;
-  logic [7:0]  mul_offset;
-  logic [15:0] mul_last;
+  logic        tail_busy;
+  logic [1:0]  tail_channel;
+  logic [3:0]  tail_count;
+  logic [14:0] tail_bits;
+  logic [30:0] tail_sum;
+  logic        tail_pick_valid;
+  logic [1:0]  tail_pick;
+  logic        tail_finish;
+  logic [7:0]  tail_offset;
+  logic [15:0] tail_index;
 
   logic [2:0]  wb_select;
   logic [7:0]  wb_pending;
@@ -221,17 +221,17 @@ module utr_scheduler #(
   assign active_ahead   = chan_count[16*active_channel +: 16] - nco_newest;
   assign active_overrun = signed'(active_ahead) > OVERRUN_AHEAD;
 
-  // Tracker update of the estimate that finishes
+  // Form the tracker update of a finished estimate
   assign error_delta   = {est_error[9], est_error} - {5'd0, estimate_phase[est_channel]};
   assign error_shifted = signed'(error_delta) >>> cfg_track_k;
   assign timing_new    = estimate_timing[est_channel] + {{11{error_shifted[10]}}, error_shifted};
   assign start_new     = estimate_start[est_channel] + {{12{est_error[9]}}, est_error[9:6]};
 
-  // Last sample of a burst: first output's sample plus (N - 1) steps
-  assign mul_offset = 8'(({8'd0, estimate_phase[mul_channel], 18'd0} + {mul_acc[30], mul_acc}) >> 24);
-  assign mul_last   = estimate_start[mul_channel] + HALF + {1'b0, estimate_outputs[mul_channel]} - 16'd1
-                    + {{8{mul_offset[7]}}, mul_offset};
-  assign mul_finish = mul_busy & (mul_count == 4'd15) & (estimate_state[mul_channel] == E_LAST);
+  // Find the last sample that a burst needs
+  assign tail_offset = 8'(({8'd0, estimate_phase[tail_channel], 18'd0} + {tail_sum[30], tail_sum}) >> 24);
+  assign tail_index  = estimate_start[tail_channel] + HALF + {1'b0, estimate_outputs[tail_channel]} - 16'd1
+                     + {{8{tail_offset[7]}}, tail_offset};
+  assign tail_finish = tail_busy & (tail_count == 4'd15) & (estimate_state[tail_channel] == E_LAST);
 
   for (genvar c = 0; c < 4; c++) begin : g_channel
     logic        checked_here;
@@ -297,13 +297,13 @@ module utr_scheduler #(
     logic [7:0]  p_modem;
     logic [2:0]  p_status;
 
-    // Events of this channel
+    // Decode this channel's events
     assign checked_here  = check_channel == 2'(c);
     assign load_here     = eload_valid & (eload_channel == 2'(c)) & !e_valid;
     assign start_here    = (est_start_now | est_late_now) & (est_pick == 2'(c));
     assign late_here     = est_late_now & (est_pick == 2'(c));
     assign done_here     = est_done & est_running & (est_channel == 2'(c));
-    assign finish_here   = mul_finish & (mul_channel == 2'(c));
+    assign finish_here   = tail_finish & (tail_channel == 2'(c));
     assign take_here     = ctx_take & (offer_channel == 2'(c));
     assign take_estimate = take_here & offer_from_estimate;
     assign end_here      = slice_end & active_valid & (active_channel == 2'(c));
@@ -318,7 +318,7 @@ module utr_scheduler #(
     assign candidate_estimate[c] = estimate_ready & ((e_state == E_END) | (e_checked & e_eligible))
                                  & r_valid & r_active & !reset_rise;
 
-    // Estimate slot
+    // Run the estimate slot
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         e_valid      <= 1'b0;
@@ -392,7 +392,7 @@ module utr_scheduler #(
             end else if (finish_here) begin
               e_state      <= E_DONE;
               e_start      <= e_start + HALF;
-              e_time[15:0] <= mul_last;
+              e_time[15:0] <= tail_index;
             end
           end
 
@@ -433,7 +433,7 @@ module utr_scheduler #(
       end
     end
 
-    // Grant fields that stay for the life of the slot
+    // Keep the grant fields for the life of the slot
     utr_clock_gate u_estimate_gate (
       .clk     (clk),
       .enable  (load_here),
@@ -479,7 +479,7 @@ module utr_scheduler #(
     assign resample_save   = end_here & !burst_done;
     assign resample_change = resample_load | resample_save;
 
-    // Resample slot
+    // Run the resample slot
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         r_valid  <= 1'b0;
@@ -591,7 +591,7 @@ module utr_scheduler #(
     assign resample_next[c]      = r_next;
     assign resample_last[c]      = r_last;
 
-    // Status write-back at the end of each burst
+    // Hold the status write-back of each ended burst
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         p_valid  <= 1'b0;
@@ -654,39 +654,39 @@ module utr_scheduler #(
 
   // Multiply (N - 1) by the rate, one bit per cycle from the top
   always_comb begin
-    mul_pick_valid = 1'b0;
-    mul_pick       = 2'd0;
+    tail_pick_valid = 1'b0;
+    tail_pick       = 2'd0;
     for (int c = 3; c >= 0; c--) begin
       if (estimate_valid[c] & (estimate_state[c] == E_LAST)) begin
-        mul_pick_valid = 1'b1;
-        mul_pick       = 2'(c);
+        tail_pick_valid = 1'b1;
+        tail_pick       = 2'(c);
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mul_busy    <= 1'b0;
-      mul_channel <= 2'd0;
-      mul_count   <= 4'd0;
-      mul_a       <= 15'd0;
-      mul_acc     <= 31'd0;
-    end else if (!mul_busy | (estimate_state[mul_channel] != E_LAST) | mul_finish) begin
-      mul_busy    <= mul_pick_valid & !(mul_finish & (mul_pick == mul_channel));
-      mul_channel <= mul_pick;
-      mul_count   <= 4'd0;
-      mul_a       <= estimate_outputs[mul_pick] - 15'd1;
-      mul_acc     <= 31'd0;
-    end else if (mul_count != 4'd15) begin
-      mul_count <= mul_count + 4'd1;
-      mul_a     <= mul_a << 1;
-      mul_acc   <= {mul_acc[29:0], 1'b0}
-                 + (mul_a[14] ? {{15{estimate_rate[mul_channel][15]}}, estimate_rate[mul_channel]} : 31'd0);
+      tail_busy    <= 1'b0;
+      tail_channel <= 2'd0;
+      tail_count   <= 4'd0;
+      tail_bits    <= 15'd0;
+      tail_sum     <= 31'd0;
+    end else if (!tail_busy | (estimate_state[tail_channel] != E_LAST) | tail_finish) begin
+      tail_busy    <= tail_pick_valid & !(tail_finish & (tail_pick == tail_channel));
+      tail_channel <= tail_pick;
+      tail_count   <= 4'd0;
+      tail_bits    <= estimate_outputs[tail_pick] - 15'd1;
+      tail_sum     <= 31'd0;
+    end else if (tail_count != 4'd15) begin
+      tail_count <= tail_count + 4'd1;
+      tail_bits  <= tail_bits << 1;
+      tail_sum   <= {tail_sum[29:0], 1'b0}
+                  + (tail_bits[14] ? {{15{estimate_rate[tail_channel][15]}}, estimate_rate[tail_channel]} : 31'd0);
     end
   end
 
   // Offer the next context round robin, after the running channel
-  assign offer_base = active_valid ? active_channel : last_channel;
+  assign offer_base = active_valid ? active_channel : previous_channel;
 
   always_comb begin
     offer_found = 1'b0;
@@ -744,23 +744,23 @@ module utr_scheduler #(
   assign ctx_after   = offer_from_estimate;
   assign ctx_channel = offer_channel;
 
-  // Running context
+  // Track the running context
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active_valid      <= 1'b0;
       active_channel    <= 2'd0;
       active_marker     <= 1'b0;
-      last_channel      <= 2'd3;
+      previous_channel  <= 2'd3;
       sample_reset_seen <= 1'b0;
     end else begin
       sample_reset_seen <= sample_reset;
       if (ctx_take) begin
-        active_valid   <= 1'b1;
-        active_channel <= offer_channel;
-        active_marker  <= ctx_marker;
-        last_channel   <= offer_channel;
+        active_valid     <= 1'b1;
+        active_channel   <= offer_channel;
+        active_marker    <= ctx_marker;
+        previous_channel <= offer_channel;
       end else if (slice_end) begin
-        active_valid   <= 1'b0;
+        active_valid     <= 1'b0;
       end
     end
   end
@@ -797,7 +797,7 @@ module utr_scheduler #(
   assign wb_timing = estimate_timing[wb_select[1:0]];
   assign wb_status = report_status[wb_select[1:0]];
 
-  // Busy while any slot is occupied or beats are in flight
+  // Report busy while a slot is occupied or beats are in flight
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       resampler_busy <= 1'b0;

@@ -9,8 +9,9 @@ module utr_sram_1p64x64 (
   output logic [63:0] rdata
 );
 
-  // Read enable shares the memory enable so that no gate sits between the
-  // input register and the pin; a write then also reads through, which is unused
+  // Tie the read enable to the memory enable, so that no gate sits between the
+  // input register and the pin. A write then also reads through, and nothing
+  // uses that data.
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),
