@@ -90,6 +90,7 @@ module utr_scheduler #(
   // Slot fields by channel
   logic [3:0]  estimate_valid;
   logic [3:0]  estimate_update;
+  logic [3:0]  estimate_converted;
   logic [3:0]  estimate_startable;
   logic [3:0]  estimate_late;
   logic [2:0]  estimate_state    [4];
@@ -191,9 +192,9 @@ module utr_scheduler #(
 
   // Check one channel's slots per cycle against its count and the time
   assign check_count = chan_count[16*check_channel +: 16];
-  assign check_start = (estimate_state[check_channel] == E_WAIT)
-                     ? estimate_time[check_channel][15:0] - origin[16*check_channel +: 16]
-                     : estimate_start[check_channel];
+  assign check_start = estimate_converted[check_channel]
+                     ? estimate_start[check_channel]
+                     : estimate_time[check_channel][15:0] - origin[16*check_channel +: 16];
   assign check_ahead = check_count - check_start;
   assign check_lag   = ((estimate_state[check_channel] == E_DONE) ? {7'd0, check_count} : sample_time)
                      - estimate_time[check_channel];
@@ -357,8 +358,8 @@ module utr_scheduler #(
               e_state  <= e_window_late ? E_END : E_LAST;
               e_status <= e_window_late ? STATUS_LATE : 3'd0;
             end
-            // Convert the start to a channel index while it waits
-            if (checked_here & origin_valid[c] & !start_here) begin
+            // Convert the start to a channel index once the origin is valid
+            if (checked_here & origin_valid[c] & !e_have_start) begin
               e_start      <= check_start;
               e_have_start <= 1'b1;
             end
@@ -455,18 +456,19 @@ module utr_scheduler #(
       end
     end
 
-    assign estimate_valid[c]    = e_valid;
-    assign estimate_update[c]   = e_update;
-    assign estimate_state[c]    = e_state;
-    assign estimate_status[c]   = e_status;
-    assign estimate_modem[c]    = e_modem;
-    assign estimate_time[c]     = e_time;
-    assign estimate_phase[c]    = e_phase;
-    assign estimate_timing[c]   = e_timing;
-    assign estimate_rate[c]     = e_rate;
-    assign estimate_outputs[c]  = e_outputs;
-    assign estimate_preamble[c] = e_preamble;
-    assign estimate_start[c]    = e_start;
+    assign estimate_valid[c]     = e_valid;
+    assign estimate_update[c]    = e_update;
+    assign estimate_converted[c] = e_have_start;
+    assign estimate_state[c]     = e_state;
+    assign estimate_status[c]    = e_status;
+    assign estimate_modem[c]     = e_modem;
+    assign estimate_time[c]      = e_time;
+    assign estimate_phase[c]     = e_phase;
+    assign estimate_timing[c]    = e_timing;
+    assign estimate_rate[c]      = e_rate;
+    assign estimate_outputs[c]   = e_outputs;
+    assign estimate_preamble[c]  = e_preamble;
+    assign estimate_start[c]     = e_start;
 
     // End a resample slot that can no longer finish
     assign overrun    = r_active ? (active_overrun & active_valid & (active_channel == 2'(c)))
