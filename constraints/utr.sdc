@@ -97,16 +97,17 @@ set_output_delay {*}$register -max $register_budget $register_outputs
 set_output_delay {*}$register -min 0.0 $register_outputs
 
 # Scan ports
-# Chains 0 to 5 run on core_clk, chain 6 on sample_clk and chain 7 on reg_clk.
-set chain_clocks {core core core core core core sample register}
+# Chains 0 to 5 run on core_clk, chain 6 on sample_clk and chain 7 on reg_clk. Each scan port gets
+# 40% of its clock's period each way, which is the tester's 16 ns in shift.
 if {$utr_mode eq "shift" || !$test_pins_held} {
-  foreach chain {0 1 2 3 4 5 6 7} arrival $chain_clocks {
-    set clock [lindex [set $arrival] 1]
-    set budget [expr {$utr_mode eq "shift" ? 16.0 : 0.4 * [dict get $periods $clock]}]
-    set_input_delay {*}[set $arrival] -max $budget [get_ports "scan_in\[$chain\]"]
-    set_input_delay {*}[set $arrival] -min 0.0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}[set $arrival] -max $budget [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}[set $arrival] -min 0.0 [get_ports "scan_out\[$chain\]"]
+  foreach {arrival chains} [list $core {0 1 2 3 4 5} $sample {6} $register {7}] {
+    set budget [expr {0.4 * [dict get $periods [lindex $arrival 1]]}]
+    foreach chain $chains {
+      set_input_delay {*}$arrival -max $budget [get_ports "scan_in\[$chain\]"]
+      set_input_delay {*}$arrival -min 0.0 [get_ports "scan_in\[$chain\]"]
+      set_output_delay {*}$arrival -max $budget [get_ports "scan_out\[$chain\]"]
+      set_output_delay {*}$arrival -min 0.0 [get_ports "scan_out\[$chain\]"]
+    }
   }
 }
 set chain_ends [get_cells -quiet -filter "ref_name =~ sg13g2_*df*" \
