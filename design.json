@@ -41,7 +41,10 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload", "+test=sample_reset", "+test=bonded", "+test=reg_reset", "+test=reject",
+      "+test=core_reset", "+test=stress", "+test=registers", "+test=timebase", "+test=drift"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/utr_model.py",
