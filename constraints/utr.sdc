@@ -98,25 +98,19 @@ set_output_delay {*}$register -min 0.0 $register_outputs
 
 # Scan ports
 # Chains 0 to 5 run on core_clk, chain 6 on sample_clk and chain 7 on reg_clk. Each scan port gets
-# 40% of its clock's period each way, which is the tester's 16 ns in shift.
-if {$utr_mode eq "shift" || !$test_pins_held} {
-  foreach {arrival chains} [list $core {0 1 2 3 4 5} $sample {6} $register {7}] {
-    set budget [expr {0.4 * [dict get $periods [lindex $arrival 1]]}]
-    foreach chain $chains {
-      set_input_delay {*}$arrival -max $budget [get_ports "scan_in\[$chain\]"]
-      set_input_delay {*}$arrival -min 0.0 [get_ports "scan_in\[$chain\]"]
-      set_output_delay {*}$arrival -max $budget [get_ports "scan_out\[$chain\]"]
-      set_output_delay {*}$arrival -min 0.0 [get_ports "scan_out\[$chain\]"]
-    }
+# 40% of its clock's period each way, which is the tester's 16 ns in shift. The ports stay timed in
+# func too, because the library's checks on SCD do not depend on SCE.
+foreach {arrival chains} [list $core {0 1 2 3 4 5} $sample {6} $register {7}] {
+  set budget [expr {0.4 * [dict get $periods [lindex $arrival 1]]}]
+  foreach chain $chains {
+    set_input_delay {*}$arrival -max $budget [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$arrival -min 0.0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$arrival -max $budget [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$arrival -min 0.0 [get_ports "scan_out\[$chain\]"]
   }
 }
-set chain_ends [get_cells -quiet -filter "ref_name =~ sg13g2_*df*" \
-  [get_fanin -to [get_ports scan_out*] -startpoints_only -flat -only_cells]]
-if {$utr_mode eq "func" && $test_pins_held && [llength $chain_ends]} {
-  # scan_out repeats the last flop of its chain and is read by the tester in shift mode alone,
-  # where it is timed, so functional mode leaves it out. Before stitching it is tied low.
-  set_false_path -to [get_ports scan_out*]
-}
+
+# Test pins in the flow
 if {!$test_pins_held} {
   # scan_en and test_mode change only between test phases, so the flow bounds their spread to
   # every register instead of timing them against one of the three clocks.

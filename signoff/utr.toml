@@ -9,6 +9,15 @@ synth = "build/flow/synth/utr.v"
 def = "build/flow/orfs/results/ihp-sg13g2/utr/base/6_final.def"
 gds = "build/flow/orfs/results/ihp-sg13g2/utr/base/6_final.gds"
 
+# Scan ports in func, where the library times SCD whatever SCE holds
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 # Modes
 [[mode]]
 name = "func"
