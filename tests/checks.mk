@@ -1,0 +1,21 @@
+# Project checks beyond sign-off
+
+CHECK_RESULTS ?= build/flow/orfs/results/ihp-sg13g2/utr/base
+CHECK_SYNTH_NETLIST ?= build/flow/synth/utr.v
+CHECK_FINAL_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+
+.PHONY: checks xprop xprop-rtl xprop-synth xprop-final
+
+checks: xprop
+
+# Known control outputs after each reset
+xprop: xprop-rtl xprop-synth
+
+xprop-rtl:
+	tests/xprop/run.sh rtl
+
+xprop-synth:
+	tests/xprop/run.sh $(CHECK_SYNTH_NETLIST) synth
+
+xprop-final:
+	tests/xprop/run.sh $(CHECK_FINAL_NETLIST) final
