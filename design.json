@@ -43,7 +43,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload", "+test=sample_reset", "+test=bonded", "+test=reg_reset", "+test=reject",
-      "+test=core_reset", "+test=stress", "+test=registers", "+test=timebase", "+test=drift"
+      "+test=core_reset", "+test=stress", "+test=registers", "+test=timebase", "+test=drift",
+      "+test=stress +seed=2", "+test=core_reset +seed=2"
     ]
   },
   "spec": "doc/plan.rst",
