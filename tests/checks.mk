@@ -2,11 +2,12 @@
 
 CHECK_RESULTS ?= build/flow/orfs/results/ihp-sg13g2/utr/base
 CHECK_SYNTH_NETLIST ?= build/flow/synth/utr.v
+CHECK_PLACED_DEF ?= $(CHECK_RESULTS)/3_5_place_dp.def
 CHECK_FINAL_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 
-.PHONY: checks xprop xprop-rtl xprop-synth xprop-final
+.PHONY: checks xprop xprop-rtl xprop-synth xprop-final scan scan-place
 
-checks: xprop
+checks: xprop scan
 
 # Known control outputs after each reset
 xprop: xprop-rtl xprop-synth
@@ -19,3 +20,10 @@ xprop-synth:
 
 xprop-final:
 	tests/xprop/run.sh $(CHECK_FINAL_NETLIST) final
+
+# Scan shift through every chain
+scan:
+	tests/scan/run.sh $(CHECK_FINAL_NETLIST) final
+
+scan-place:
+	tests/scan/run.sh $(CHECK_PLACED_DEF) place
