@@ -3,11 +3,13 @@
 CHECK_RESULTS ?= build/flow/orfs/results/ihp-sg13g2/utr/base
 CHECK_SYNTH_NETLIST ?= build/flow/synth/utr.v
 CHECK_PLACED_DEF ?= $(CHECK_RESULTS)/3_5_place_dp.def
+CHECK_FINAL_DEF ?= $(CHECK_RESULTS)/6_final.def
 CHECK_FINAL_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+CHECK_ECO_DEF ?=
 
-.PHONY: checks xprop xprop-rtl xprop-synth xprop-final scan scan-place
+.PHONY: checks xprop xprop-rtl xprop-synth xprop-final scan scan-place physical physical-place physical-eco
 
-checks: xprop scan
+checks: xprop xprop-final scan physical
 
 # Known control outputs after each reset
 xprop: xprop-rtl xprop-synth
@@ -27,3 +29,13 @@ scan:
 
 scan-place:
 	tests/scan/run.sh $(CHECK_PLACED_DEF) place
+
+# Hold buffer share, utilization and cell count
+physical:
+	tests/physical/run.sh --hold-limit 6 $(CHECK_FINAL_DEF)
+
+physical-place:
+	tests/physical/run.sh --hold-limit 6 $(CHECK_PLACED_DEF)
+
+physical-eco:
+	tests/physical/run.sh --hold-limit 8 $(CHECK_ECO_DEF)
