@@ -152,7 +152,7 @@ if { $utilization_tolerance ne "" && abs($utilization - $target_utilization) > $
 # Placed cells against the planned size
 set difference [expr { $cells - $planned }]
 set share [expr { 100.0 * $difference / $planned }]
-puts [format "PHYSICAL: cell count %d placed cells at TAPS %s, %+d against the planned %d (%+.1f%%), %d of them inserted by repair" \
+puts [format "PHYSICAL: cell count %d placed cells at TAPS %s, %+d against the planned %d (%+.1f%%), %d of them added after synthesis" \
   $cells $taps $difference $planned $share $inserted]
 if { $size_tolerance ne "" && abs($share) > $size_tolerance } {
   fail [format "cell count is %+.1f%% from the planned %d, tolerance %s%%" $share $planned $size_tolerance]
