@@ -35,7 +35,7 @@ vars = { UTR_MODE = "shift" }
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 lef = "$sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"
-gds = "build/flow/orfs/results/ihp-sg13g2/utr/base/6_final.gds"
+gds = "$sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds"
 lib = { slow = "$sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 model = ["$sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v", "$sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
