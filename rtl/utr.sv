@@ -1,7 +1,7 @@
 // Upstream timing tracker and resampler
 
 module utr #(
-  parameter int TAPS = 8
+  parameter int TAPS = 6
 ) (
   input  logic        core_clk,
   input  logic        sample_clk,
