@@ -1,0 +1,125 @@
+# Synthesis and layout of utr with gatesyn and laypnr
+
+include flow/kit.mk
+
+SYNTH_EXE := gatesyn
+PNR_EXE := $(shell command -v laypnr)
+NUM_CORES := 8
+
+FLOW_WORK := build/flow
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+FLOW_SDC ?= constraints/utr.sdc
+OUTLINE_FILE ?= flow/outline.mk
+SYNTH_NETLIST := $(FLOW_WORK)/synth/utr.v
+ORFS_WORK := $(FLOW_WORK)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/utr/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/ihp-sg13g2/utr/base
+STAMPS := $(FLOW_WORK)/stamps
+COUNT_LEFS = $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(MACRO_LEFS)
+FLOW_SETTINGS := flow/config.mk flow/kit.mk $(OUTLINE_FILE) $(FLOW_SDC)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(ORFS_WORK) OUTLINE_FILE=$(abspath $(OUTLINE_FILE)) SDC_FILE=$(abspath $(FLOW_SDC)) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES)
+PNR = $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit
+OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
+
+.PHONY: synth outline floorplan place place-gp place-report check-layout ci-layout FORCE
+
+# Synthesis
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl flow/kit.mk
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL in rtl/"; exit 1; }
+	@mkdir -p $(FLOW_WORK)/synth
+	SYNTH_TOP=utr SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_NETLIST=$@ \
+	SYNTH_REPORTS=$(FLOW_WORK)/synth/reports PLATFORM_DIR=$(KIT_DIR) NUM_CORES=$(NUM_CORES) \
+	SYNTH_LIBS="$(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF_FILE) $(CELL_LEF_FILE) $(MACRO_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE_CELLS)" $(SYNTH_EXE) tools/synth.tcl > $(FLOW_WORK)/synth.log 2>&1 \
+	  || { tail -20 $(FLOW_WORK)/synth.log; exit 1; }
+	@grep "^SYNTH\|^Note: \[FLOW-04[0-2]\]\|^Warning" $(FLOW_WORK)/synth.log
+	FLOW_LEFS="$(COUNT_LEFS)" FLOW_LIBS="$(CELL_SLOW_LIB)" FLOW_NETLIST=$@ \
+	  $(OPENROAD) flow/counts.tcl > $(FLOW_WORK)/synth/reports/counts.log 2>&1
+	@grep "^COUNTS" $(FLOW_WORK)/synth/reports/counts.log | tee $(FLOW_WORK)/synth/reports/counts.rpt
+
+# Regenerate the frozen outline from the netlist, by hand only
+outline: $(SYNTH_NETLIST)
+	OUTLINE_LEFS="$(TECH_LEF_FILE) $(CELL_LEF_FILE) $(MACRO_LEFS)" OUTLINE_NETLIST=$(SYNTH_NETLIST) \
+	OUTLINE_FILE=$(OUTLINE_FILE) $(OPENROAD) flow/outline.tcl
+
+# A stage reruns only when the content of its inputs changes
+define stage
+$(STAMPS)/$(1).sum: $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(ORFS_RESULTS)/$(1).odb: $(STAMPS)/$(1).sum
+	$(ORFS) do-$(1) $(3)
+	FLOW_DB=$$@ FLOW_DEF=$(ORFS_RESULTS)/$(1).def $(PNR) flow/write_def.tcl
+endef
+
+$(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
+	@mkdir -p $(ORFS_RESULTS)
+	cmp -s $< $@ || cp $< $@
+	cmp -s $(FLOW_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc || cp $(FLOW_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+
+$(eval $(call stage,1_synth,$(ORFS_RESULTS)/1_2_yosys.v $(FLOW_SETTINGS)))
+$(eval $(call stage,2_1_floorplan,$(ORFS_RESULTS)/1_synth.odb $(FLOW_SETTINGS) \
+  flow/tracks.tcl flow/route_layers.tcl flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl))
+$(eval $(call stage,2_2_floorplan_macro,$(ORFS_RESULTS)/2_1_floorplan.odb $(FLOW_SETTINGS) flow/macros.tcl))
+$(eval $(call stage,2_3_floorplan_tapcell,$(ORFS_RESULTS)/2_2_floorplan_macro.odb $(FLOW_SETTINGS) flow/rows.tcl))
+$(eval $(call stage,2_4_floorplan_pdn,$(ORFS_RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_SETTINGS) flow/pdn.tcl,\
+  do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call stage,3_1_place_gp_skip_io,$(ORFS_RESULTS)/2_4_floorplan_pdn.odb $(FLOW_SETTINGS) \
+  flow/scan_stitch.tcl flow/ties.tcl flow/trace.tcl))
+$(eval $(call stage,3_2_place_iop,$(ORFS_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_SETTINGS)))
+$(eval $(call stage,3_3_place_gp,$(ORFS_RESULTS)/3_2_place_iop.odb $(FLOW_SETTINGS)))
+$(eval $(call stage,3_4_place_resized,$(ORFS_RESULTS)/3_3_place_gp.odb $(FLOW_SETTINGS)))
+$(eval $(call stage,3_5_place_dp,$(ORFS_RESULTS)/3_4_place_resized.odb $(FLOW_SETTINGS),do-3_place do-3_place.sdc))
+
+floorplan: $(ORFS_RESULTS)/2_4_floorplan_pdn.odb
+place-gp: $(ORFS_RESULTS)/3_3_place_gp.odb
+place: $(ORFS_RESULTS)/3_5_place_dp.odb
+
+# Reports and checks of the placed layout
+
+FLOW_REPORTS := $(FLOW_WORK)/reports
+FLOW_PICTURE ?= runs/utr_placed.png
+SLOW_LIBS = $(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
+CHECK_ENV = CHECK_LEFS="$(COUNT_LEFS)" CHECK_LIBS="$(SLOW_LIBS)" CHECK_SDC=$(FLOW_SDC) \
+  CHECK_OUTLINE=$(OUTLINE_FILE) CHECK_CONFIG=flow/config.mk
+PLACED_DEF := $(FLOW_WORK)/placed.def
+
+place-report: $(ORFS_RESULTS)/3_5_place_dp.odb
+	@mkdir -p $(FLOW_REPORTS)
+	for stage in 3_3_place_gp 3_5_place_dp; do \
+	  UTR_MODE=func FLOW_REPORTS=$(FLOW_REPORTS) FLOW_LIBS="$(SLOW_LIBS)" FLOW_DB=$(ORFS_RESULTS)/$$stage.odb \
+	    FLOW_SDC=$(FLOW_SDC) FLOW_RC=$(KIT_DIR)/setRC.tcl $(PNR) flow/timing.tcl > $(FLOW_REPORTS)/timing_$$stage.rpt 2>&1 \
+	    || { tail $(FLOW_REPORTS)/timing_$$stage.rpt; exit 1; }; \
+	  grep "^TIMING" $(FLOW_REPORTS)/timing_$$stage.rpt; \
+	done
+	FLOW_LEFS="$(COUNT_LEFS)" FLOW_LIBS="$(CELL_SLOW_LIB)" FLOW_DEF=$(ORFS_RESULTS)/3_5_place_dp.def \
+	  $(OPENROAD) flow/counts.tcl > $(FLOW_REPORTS)/counts.log 2>&1
+	@grep "^COUNTS" $(FLOW_REPORTS)/counts.log | tee $(FLOW_REPORTS)/counts.rpt
+	FLOW_DB=$(ORFS_RESULTS)/3_5_place_dp.odb FLOW_CONGESTION=$(FLOW_REPORTS)/congestion.rpt \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 $(PNR) flow/congestion.tcl > $(FLOW_REPORTS)/congestion.log 2>&1
+	@sed -n '/Final congestion report/,/Total wirelength/p' $(FLOW_REPORTS)/congestion.log
+	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(COUNT_LEFS)" FLOW_DEF=$(ORFS_RESULTS)/3_5_place_dp.def \
+	  FLOW_PICTURE=$(abspath $(FLOW_PICTURE)) FLOW_PICTURE_HEIGHT=400 $(OPENROAD) flow/picture.tcl 2>&1 | grep "^PICTURE"
+
+check-layout: $(ORFS_RESULTS)/3_5_place_dp.odb
+	$(CHECK_ENV) CHECK_DEF=$(ORFS_RESULTS)/3_5_place_dp.def $(OPENROAD) flow/check_layout.tcl 2>&1 | grep "^CHECK"
+
+# Synthesis and the flow through global placement, with every check that CI holds it to;
+# the placed DEF is the one for the early sign-off run
+ci-layout: $(ORFS_RESULTS)/3_3_place_gp.odb
+	cp $(ORFS_RESULTS)/3_3_place_gp.def $(PLACED_DEF)
+	for mode in flow func shift; do \
+	  env $$(test $$mode = flow || echo UTR_MODE=$$mode) $(CHECK_ENV) CHECK_DEF=$(PLACED_DEF) \
+	    $(OPENROAD) flow/ci_checks.tcl > $(FLOW_WORK)/ci_checks_$$mode.log 2>&1; status=$$?; \
+	  grep "^CHECK" $(FLOW_WORK)/ci_checks_$$mode.log; test $$status = 0 || exit 1; \
+	done
+	$(CHECK_ENV) CHECK_DEF=$(PLACED_DEF) $(OPENROAD) flow/check_layout.tcl > $(FLOW_WORK)/check_layout.log 2>&1; \
+	  status=$$?; grep "^CHECK" $(FLOW_WORK)/check_layout.log; exit $$status
