@@ -1,0 +1,5 @@
+# utr partition
+
+.DEFAULT_GOAL := place
+
+include tools/flow.mk

@@ -1,0 +1,52 @@
+# Flow settings of utr
+
+UTR_FLOW := $(dir $(lastword $(MAKEFILE_LIST)))
+include $(UTR_FLOW)kit.mk
+OUTLINE_FILE ?= $(UTR_FLOW)outline.mk
+
+export DESIGN_NAME = utr
+export DESIGN_NICKNAME = utr
+export PLATFORM = ihp-sg13g2
+
+# Libraries and macros
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_GDS = $(MACRO_GDS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
+export FAST_LIB_FILES = $(CELL_FAST_LIB) $(MACRO_FAST_LIBS)
+export ADDITIONAL_TYP_LIBS = $(MACRO_TYP_LIBS)
+
+# Floorplan
+include $(OUTLINE_FILE)
+export MAKE_TRACKS = $(UTR_FLOW)tracks.tcl
+export FASTROUTE_TCL = $(UTR_FLOW)route_layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export REMOVE_ABC_BUFFERS = 1
+
+# Place the pins with the floorplan, which also skips the flow's own pin placer; the
+# platform would read the pad ring's files along with such a script unless told not to
+export FOOTPRINT_TCL = $(UTR_FLOW)pins.tcl
+export LOAD_ADDITIONAL_FILES = 0
+
+# Tie cells are shared by place once the chains are stitched, not one to each load
+export SKIP_REPAIR_TIE_FANOUT = 1
+export POST_FLOORPLAN_TCL = $(UTR_FLOW)floorplan.tcl
+
+# Macros and grid
+export MACRO_PLACEMENT_TCL = $(UTR_FLOW)macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(UTR_FLOW)rows.tcl
+export PDN_TCL = $(UTR_FLOW)pdn.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(UTR_FLOW)scan_stitch.tcl
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Leave timing out of placement on IHP while scan is stitched in the flow; synthesis
+# leaves margin for it instead
+export GPL_TIMING_DRIVEN = 0
+
+# At 0.6 the global routing estimate after placement overflows on 149 edges and no
+# area passes 105%; 0.5 and 0.7 spread or packed the cells without relief
+export PLACE_DENSITY = 0.60
