@@ -1,0 +1,4 @@
+# Stage database to DEF
+
+read_db $::env(FLOW_DB)
+write_def $::env(FLOW_DEF)
