@@ -47,6 +47,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # leaves margin for it instead
 export GPL_TIMING_DRIVEN = 0
 
-# At 0.6 the global routing estimate after placement overflows on 149 edges and no
-# area passes 105%; 0.5 and 0.7 spread or packed the cells without relief
-export PLACE_DENSITY = 0.60
+# At 0.55 the routing estimate after placement overflows by 67 tracks and no area
+# passes 102%; 0.6 overflowed by 148, and 0.5 and 0.65 gave no better routes for much
+# longer wires on the Gray decode in utr_csr
+export PLACE_DENSITY = 0.55
