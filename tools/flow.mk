@@ -94,7 +94,7 @@ PLACED_DEF := $(FLOW_WORK)/placed.def
 
 place-report: $(ORFS_RESULTS)/3_5_place_dp.odb
 	@mkdir -p $(FLOW_REPORTS)
-	for stage in 3_3_place_gp 3_5_place_dp; do \
+	@for stage in 3_3_place_gp 3_5_place_dp; do \
 	  UTR_MODE=func FLOW_REPORTS=$(FLOW_REPORTS) FLOW_LIBS="$(SLOW_LIBS)" FLOW_DB=$(ORFS_RESULTS)/$$stage.odb \
 	    FLOW_SDC=$(FLOW_SDC) FLOW_RC=$(KIT_DIR)/setRC.tcl $(PNR) flow/timing.tcl > $(FLOW_REPORTS)/timing_$$stage.rpt 2>&1 \
 	    || { tail $(FLOW_REPORTS)/timing_$$stage.rpt; exit 1; }; \
@@ -116,10 +116,10 @@ check-layout: $(ORFS_RESULTS)/3_5_place_dp.odb
 # the placed DEF is the one for the early sign-off run
 ci-layout: $(ORFS_RESULTS)/3_3_place_gp.odb
 	cp $(ORFS_RESULTS)/3_3_place_gp.def $(PLACED_DEF)
-	for mode in flow func shift; do \
+	@for mode in flow func shift; do \
 	  env $$(test $$mode = flow || echo UTR_MODE=$$mode) $(CHECK_ENV) CHECK_DEF=$(PLACED_DEF) \
 	    $(OPENROAD) flow/ci_checks.tcl > $(FLOW_WORK)/ci_checks_$$mode.log 2>&1; status=$$?; \
 	  grep "^CHECK" $(FLOW_WORK)/ci_checks_$$mode.log; test $$status = 0 || exit 1; \
 	done
-	$(CHECK_ENV) CHECK_DEF=$(PLACED_DEF) $(OPENROAD) flow/check_layout.tcl > $(FLOW_WORK)/check_layout.log 2>&1; \
+	@$(CHECK_ENV) CHECK_DEF=$(PLACED_DEF) $(OPENROAD) flow/check_layout.tcl > $(FLOW_WORK)/check_layout.log 2>&1; \
 	  status=$$?; grep "^CHECK" $(FLOW_WORK)/check_layout.log; exit $$status
