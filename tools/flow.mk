@@ -30,7 +30,12 @@ OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl flow/kit.mk
+$(STAMPS)/synth.sum: $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl flow/kit.mk FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL in rtl/"; exit 1; }
 	@mkdir -p $(FLOW_WORK)/synth
 	SYNTH_TOP=utr SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_NETLIST=$@ \
