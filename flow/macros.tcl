@@ -10,7 +10,7 @@ set table_channel 80.0
 set band 160.0
 set gap 40.0
 set corner_gap 120.0
-set halo 10.0
+set halo [lindex $::env(MACRO_PLACE_HALO) 0]
 
 # Find the core and the inner corner of its L, the one vertex inside its box
 set core_x0 1e9
