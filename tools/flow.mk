@@ -13,7 +13,6 @@ OUTLINE_FILE ?= flow/outline.mk
 SYNTH_NETLIST := $(FLOW_WORK)/synth/utr.v
 ORFS_WORK := $(FLOW_WORK)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/utr/base
-ORFS_REPORTS := $(ORFS_WORK)/reports/ihp-sg13g2/utr/base
 STAMPS := $(FLOW_WORK)/stamps
 COUNT_LEFS = $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(MACRO_LEFS)
 FLOW_SETTINGS := flow/config.mk flow/kit.mk $(OUTLINE_FILE) $(FLOW_SDC)
