@@ -414,6 +414,7 @@ module utr_csr #(
   for (genvar c = 0; c < 4; c++) begin : g_channel
     logic [15:0] gray;
     logic [15:0] binary;
+    logic [15:0] last_gray;
     logic [6:0]  quiet;
     logic [15:0] minuend;
     logic [15:0] captured;
@@ -421,6 +422,9 @@ module utr_csr #(
     logic        capture;
 
     assign gray = count_gray[16*c +: 16];
+
+    // Compare in Gray code, so the change needs no decode in front of it
+    assign last_gray = chan_count[16*c +: 16] ^ (chan_count[16*c +: 16] >> 1);
 
     for (genvar b = 0; b < 16; b++) begin : g_bit
       assign binary[b] = ^gray[15:b];
@@ -432,7 +436,7 @@ module utr_csr #(
         count_change[c]        <= 1'b0;
       end else begin
         chan_count[16*c +: 16] <= binary;
-        count_change[c]        <= settle[2] && (binary != chan_count[16*c +: 16]);
+        count_change[c]        <= settle[2] && (gray != last_gray);
       end
     end
 
