@@ -192,7 +192,7 @@ the sample time exactly (see Time base and origins).
      - out
      - 1
      - reg_clk
-     - the access failed and wrote nothing, valid with csr_ack
+     - the access failed, valid with csr_ack
 
 .. list-table:: Demodulator port
    :header-rows: 1
@@ -271,6 +271,13 @@ An access is answered with csr_err, and writes nothing, in these cases:
 * any access while the core is in reset, as the port sees it through its
   synchronizer. This answer comes 1 to 3 reg_clk cycles after the request.
 
+A request that is pending when the core reset is asserted is answered with
+csr_err and is never carried out after the reset, because the core takes a new
+request only once it has seen csr_req low. One exception breaks the rule that
+csr_err writes nothing. A COEF or TABLE write that the core took just before the
+core reset can still land in the SRAM while you get csr_err. After a csr_err
+around a core reset, you must write the word again before you rely on it.
+
 Register map
 ------------
 
@@ -342,12 +349,13 @@ table entry in use before you enable the block.
      - timing table, [8:1] entry (modem ID), [0] half
 
 STATUS.busy is 1 while any estimate or resample slot is occupied or any output
-beat is in flight. Directly after a core reset, time_loaded, origin_valid and busy
-are 0, and the origins then fill in as the core captures them (see Resets).
+beat is in flight. A pending write-back to the timing table does not count.
+Directly after a core reset, time_loaded, origin_valid and busy are 0, and the
+origins then fill in as the core captures them (see Resets).
 
 A TIME read returns the current sample time. A TIME write loads the sample time,
-clears the prescaler, sets time_loaded and recaptures all four origins. An ORIGIN
-write sets that channel's origin_valid.
+clears the prescaler and sets time_loaded. What TIME and ORIGIN writes do to the
+origins is given in Time base and origins.
 
 Preamble symbol n (0 to 63) sits in PREAMBLE word n/16 at bits
 [2(n%16)+1 : 2(n%16)]. The low bit is the sign of I and the high bit the sign of
@@ -407,6 +415,13 @@ The word at phase p of C0 holds taps 0 to ceil(TAPS/2)-1 of phase p in lanes 0
 upwards, and the word at phase p of C1 holds the remaining taps, so tap t of C1
 is lane t - ceil(TAPS/2). A coefficient of 256 is unity gain.
 
+The reference model computes the coefficient set that the testbench loads, and
+you can load the same. With H = floor(TAPS/2), tap t of phase p is
+sinc(H - t - p/64) times the Hann window w[t] = sin^2(pi (t+1)/(TAPS+1)). Each
+phase is scaled to a sum of 256 and rounded half away from zero, and the rounding
+residue is added to the largest tap, the lowest index on a tie. Lane bits
+[12j+11:12j+10] and unused lanes are written as 0.
+
 Time base and origins
 ---------------------
 
@@ -425,16 +440,21 @@ rules keep the origins:
   the sample domain in reset.
 * While origin_valid[c] is clear, the first change of count[c] sets
   origin[c] = sample_time[15:0] - count[c] and sets origin_valid[c].
+* After a core reset the first counts that the core receives only refill its
+  synchronizer and are not changes, so a channel that delivers no samples
+  captures no origin.
 * A TIME write sets origin[c] = csr_wdata[15:0] - count[c] for every channel. It
   does not change origin_valid.
-* An ORIGIN write sets origin[c] and origin_valid[c].
+* An ORIGIN write sets origin[c]. It also sets origin_valid[c], unless the core
+  sees the sample domain in reset.
 * A channel is silent when its count has not changed for 64 consecutive
   sample-time steps. Any change of the count ends silence.
 * At every sample-time step one channel is checked, in the order 0, 1, 2, 3, 0
   and so on. When the channel has a valid origin and is not silent, the core
   forms diff = sample_time[15:0] - count[c] - origin[c] as a signed 16-bit
-  number. The origin is increased by 1 when diff is 2 or more, and decreased by
-  1 when diff is -2 or less.
+  number, with the sample time and count taken at the step. The origin is
+  increased by 1 when diff is 2 or more, and decreased by 1 when diff is -2 or
+  less.
 
 Grants
 ------
@@ -478,6 +498,10 @@ s = (T - origin[c]) mod 2^16. The estimate window is counts s - 4 to s + 2L + 3,
 which is 2L + 8 samples. Below, W is the number of window samples written,
 W = count[c] - (s - 4) taken modulo 2^16 and read as a signed 16-bit number.
 
+The core checks the ready, late, eligible, overrun and silent conditions of this
+section and the next in turn, one channel per core cycle, so each decision can
+come up to 4 core cycles after its condition first holds.
+
 A slot is ready when W is 2L + 8 or more. The estimator serves ready slots one at
 a time, round robin over the channels.
 
@@ -497,22 +521,32 @@ count:
   burst ends with status 1.
 
 A grant with L = 0 gets no estimate. Its burst is resampled at M = 64s + phase,
-ends with status 0 and writes no tracker update.
+ends with status 0 and writes no tracker update. The late rule on the sample time
+applies to it while its slot waits, until it moves to its resample slot, and the
+rule on W is checked once, when its start is converted.
 
 A burst whose estimator read falls more than 248 samples behind its channel's
-count is aborted with status 3. When the estimate is done and the channel's
-resample slot is free, the burst moves to the resample slot and frees the
-estimate slot.
+count is aborted with status 3. Its estimate still runs to its end, the burst
+then ends, and no tracker update is written. When the estimate is done and the
+channel's resample slot is free, the burst moves to the resample slot and frees
+the estimate slot.
 
 Resampling and output
 ---------------------
 
 Each channel has one resample slot, and the resampler serves one slot at a time,
-round robin over the eligible slots. A slot is eligible when it only has an end
-beat to send (late, rejected, or aborted before any output), when at least 16
-samples are written beyond the newest sample its next output needs, or when all
-its remaining samples are written. The resampler stays on one slot for at most 64
-outputs while another eligible slot waits, and longer when none waits.
+round robin over the eligible slots. Below, n = i_k + H is the newest sample that
+the slot's next output k needs (see Arithmetic), and count differences are read
+as signed 16-bit numbers. A slot is eligible in any of these cases:
+
+* it only has an end beat to send (late, rejected, or aborted before any output),
+* count[c] - n is 17 or more, so at least 16 samples are written beyond n,
+* the burst's last sample, i_(N-1) + H, is written.
+
+The resampler stays on one slot for at most 64 outputs while another eligible
+slot waits, and longer when none waits. A slice also ends while another slot is
+eligible when the slot being served has no readable sample left and no output in
+flight.
 
 Within a slot whose samples are written, the resampler gives one beat per core
 cycle while dmd_ready is high. Between the last beat of one slot and the first
@@ -538,16 +572,25 @@ that are in their buffers before they start:
 
 A burst is aborted with status 3 in each of these cases:
 
-* the core sees the sample domain in reset, which ends every occupied estimate
-  and resample slot,
-* its channel's count is more than 248 samples ahead of the oldest sample that
-  the burst still needs (overrun),
-* its channel is silent while its resample slot waits for samples.
+* the core sees the sample domain enter reset, which ends every estimate and
+  resample slot occupied at that moment,
+* overrun, when count[c] - (n - TAPS + 1) exceeds 248 for a slot that waits,
+* its channel is silent while its resample slot waits for samples and the
+  burst's remaining samples are not all written.
 
-While CTRL.enable is 0, dispatch takes nothing from the queue and the resampler
-starts no output. Estimates in progress complete. The output FIFO holds 8 beats,
-and the resampler starts an output only against a free entry, so dmd_ready low never
-stalls the pipeline.
+The slot being served measures overrun from the newest sample in its delay line,
+which trails n by up to 2 samples, so it can abort up to 2 samples early. A burst
+whose estimate is running when the sample reset is seen ends when the estimate
+does. A slot loaded while the sample reset lasts is not aborted. It waits for its
+channel's new origin, and it ends late if its start passes meanwhile.
+
+While CTRL.enable is 0, dispatch takes nothing from the queue, the estimator
+starts no new estimate and the resampler starts no output. After the write that
+clears enable the resampler stops within two core cycles, even in mid-slice, and
+the outputs it has started still reach the port. Estimates in progress complete.
+The late rule on the sample time still applies to slots that wait. The output
+FIFO holds 8 beats, and the resampler starts an output only against a free entry,
+so dmd_ready low never stalls the pipeline.
 
 Output beats and status
 -----------------------
@@ -556,7 +599,9 @@ Every accepted grant gives exactly one beat with dmd_sob and exactly one with
 dmd_eob, the same beat when the burst has no samples to send. The only exception
 is a core reset, which drops every accepted grant without markers. Beats of one
 burst come in order, and bursts of different channels may interleave in slices.
-Every beat carries its burst's modem and channel.
+Every beat carries its burst's modem and channel. A channel holds one pending
+status write-back to the table, and the dmd_eob beat of its next burst waits
+while that write-back is pending.
 
 dmd_valid follows the usual valid/ready rule. Once high, it holds with its beat
 until a cycle in which dmd_ready is high, unless a core reset drops the beat.
@@ -629,8 +674,8 @@ Resampler
 ~~~~~~~~~
 
 Positions are kept with 24 fraction bits. The start position is tau_0, with
-integer part M >>> 6 (modulo 2^16) and fraction (M & 63) x 2^18. With the rate
-sign-extended::
+integer part (M >>> 6) mod 2^16, so that a negative M wraps, and fraction
+(M & 63) x 2^18. With the rate sign-extended::
 
    step    = 2^24 + rate
    tau_k   = tau_0 + k*step
@@ -643,8 +688,10 @@ I and Q separately::
    acc = sum over t = 0..TAPS-1 of h[phase_k][t] * x[i_k + H - t]
    y   = clamp( (acc + 128) >>> 8, -2048, 2047 )
 
-A burst reads samples i_0 + H - TAPS + 1 to i_(N-1) + H. Between two outputs the
-position advances by 0, 1 or 2 samples.
+A burst reads samples i_0 + H - TAPS + 1 to i_(N-1) + H. For odd TAPS every
+delay line reload also reads the sample just before the oldest one that its next
+output needs, and no output uses that sample. Between two outputs the position
+advances by 0, 1 or 2 samples.
 
 Where requests meet
 -------------------
@@ -682,19 +729,19 @@ Burst buffer ports
 
 Each buffer has a write port on sample_clk and a read port on core_clk. The core
 reads only samples whose count it has already seen and at most 248 samples behind
-that count, so the two ports never use one word at the same time. On the read
-port the resampler goes first, and the estimator reads in the cycles that the
-resampler leaves free.
+that count (249 for odd TAPS, with the unused reload sample), so the two ports
+never use one word at the same time. On the read port the resampler goes first,
+and the estimator reads in the cycles that the resampler leaves free.
 
 Coefficient memories
 ~~~~~~~~~~~~~~~~~~~~
 
 The coefficient macros have one port, which the resampler uses while CTRL.enable
 is 1. A COEF access in that state is answered with csr_err, leaves the staging
-register unchanged and touches neither macro. The resampler stops reading
-coefficients within two core cycles of the write that clears enable. The next
-register access needs a full handshake through both synchronizers before it
-reaches the core, so it never meets a resampler read.
+register unchanged and touches neither macro. The write that clears enable stops
+the resampler (see Resampling and output), and the next register access needs a
+full handshake through both synchronizers before it reaches the core, so it
+never meets a resampler read.
 
 Staging register
 ~~~~~~~~~~~~~~~~
@@ -707,19 +754,30 @@ Queue head
 ~~~~~~~~~~
 
 The head blocks every grant behind it, whatever their channels. It waits for
-enable, for its own channel's estimate slot and for its advance. The slot frees once
-the burst in it has its estimate and the channel's resample slot is free. Every
-burst ends in bounded time, because one that waits for samples ends late or is
-aborted under the rules of Burst timing and Resampling and output.
+enable, for its own channel's estimate slot and for its advance. The slot frees
+once the burst in it has its estimate and the channel's resample slot is free.
+Every burst ends in bounded time, because one that waits for samples ends late or
+is aborted under the rules of Burst timing and Resampling and output.
 
 Origins and sample time
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A TIME write takes effect at once for every later comparison. Slots that have
 already converted their start keep it, and slots still waiting for an origin
-convert with the origin that holds when the origin becomes valid. The order of a
-TIME or ORIGIN write and a capture or tracking step of the same origin in one
-core cycle is not yet fixed.
+convert with the origin that holds when the origin becomes valid.
+
+When a TIME or ORIGIN write and a capture load the same origin in one core
+cycle, the value of the write wins, and origin_valid is set. A tracking step
+runs in the three core cycles after its sample-time step. A TIME or ORIGIN write
+or a capture that loads the checked channel's origin in those cycles wins, and
+that step is dropped, not repeated.
+
+Preamble and threshold
+~~~~~~~~~~~~~~~~~~~~~~
+
+The estimator reads PREAMBLE and THRESHOLD while an estimate runs, so a write to
+either during an estimate changes that estimate's result. You must not change
+them while grants are in flight.
 
 Resets
 ------
@@ -744,25 +802,29 @@ reset is used alone, during traffic and in the first cycles after it ends.
        contents are kept, and the sample domain goes on counting.
      - Registers read their reset values. Channels that are running set
        origin_valid at their first count change, with origins taken against the
-       unloaded sample time. gnt_ready stays low until you write TIME, which
-       recaptures every origin, and no burst starts until you set CTRL.enable.
+       unloaded sample time. A stopped channel keeps origin_valid clear, even
+       after the TIME write, until its count changes or you write its ORIGIN.
+       gnt_ready stays low until you write TIME, which recaptures every origin,
+       and no burst starts until you set CTRL.enable.
        A register request in the first cycles after the release can still be
        answered with csr_err, and then writes nothing.
    * - sample_rst_n
      - The intake ignores smpN_valid and every count is 0. While the core sees
-       the reset, STATUS[1] is 1, every origin_valid is clear, and every estimate
-       and resample slot that is occupied ends with status 3. Queued grants stay
-       queued.
+       the reset, STATUS[1] is 1 and every origin_valid is clear. Every estimate
+       and resample slot occupied when the core first sees the reset ends with
+       status 3. Queued grants stay queued.
      - Samples are taken again from the third or the fourth sample_clk edge after
        sample_rst_n rises, depending on where the release falls against the
        clock. The first sample gets count 0, and the first change of each count
        that the core sees captures the channel's new origin. A grant dispatched
-       after the reset waits in its estimate slot for that origin. Reception
-       goes on without register access.
+       during or after the reset waits in its estimate slot for that origin.
+       Reception goes on without register access.
    * - reg_rst_n
      - csr_ack is low and requests are ignored. An access that the core has
        already taken completes there, writes included, and its answer is
        dropped.
-     - A request held from the first cycle after the release is taken once the
-       port sees the core's busy level low, which means the core has finished
-       any earlier access. The request gets its own answer.
+     - The port starts no access in the first two reg_clk cycles after the
+       release, while its synchronizers fill. It then starts one only when the
+       core is out of reset and the core's busy and acknowledge levels are both
+       low, so a request held from the first cycle after the release waits for
+       any earlier access to finish and gets its own answer.
