@@ -89,8 +89,7 @@ fix below is part of *utr plan* and *utr interface*.
        about 630 clock buffers add about 2,200 cells.
      - medium
      - Placed cells are the measure, tie cells are shared up to fanout 8, and
-       TAPS is set from the first placed run with an allowance for the clock
-       tree and repair.
+       TAPS is set from the placed count of the first placed run.
      - cell counts at the first synthesis and the first placement in runs/
    * - R8
      - The VDDARRAY! band of the 64x64 macros is only 18.9 um tall, so Metal5

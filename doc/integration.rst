@@ -2,8 +2,8 @@ utr integration notes
 =====================
 
 utr is delivered as one flat hard partition in IHP SG13G2 with its seven SRAM
-macros inside. Its outline is an L of about 2,090 x 1,300 um with a notch of
-about 835 x 585 um at the north-west corner. The notch is not part of the
+macros inside. Its outline is an L of 2,141.28 x 1,338.12 um with a notch of
+856.32 x 601.02 um at the north-west corner. The notch is not part of the
 partition. It is kept free for the down-converter, which must sit beside the ADC
 bumps, and the LEF abstract gives it as outside the outline, so you can place the
 down-converter there. The sizes are derived in *utr plan*, section Sizes and

@@ -14,8 +14,10 @@ slices, so a buffer of 256 samples per channel serves bursts of any length. A
 timing table keeps each modem's ranging offset, fractional phase and rate
 offset, and each estimate corrects the stored timing for the modem's next burst.
 
-The block is hardened in IHP SG13G2 as one flat partition of about 32,000 placed
-cells with its seven SRAM macros inside. There is no lower level of hierarchy,
+The block is hardened in IHP SG13G2 as one flat partition with its seven SRAM
+macros inside, at TAPS = 6 (taps per phase of the resampler). The specification
+sizes it at about 32,000 placed cells, and section Sizes and margins gives the
+count that placement reached. There is no lower level of hierarchy,
 so flat timing across a hierarchy does not apply. Times are in ns, lengths in um,
 areas in um2, positions in samples (one sample is 97.66 ns) and fractional timing
 in 1/64 sample. The ports, registers and all rules that you can observe at them,
@@ -72,7 +74,7 @@ memories and the timing table.
      - u_fetch
      - core
      - buffer read ports with read data registered at the macro, and a
-       4-entry prefetch queue for the resampler
+       7-entry prefetch queue for the resampler
    * - utr_estimator
      - u_estimator
      - core
@@ -100,7 +102,7 @@ memories and the timing table.
    * - utr_output
      - u_output
      - core
-     - 8-entry output FIFO and the demodulator port
+     - output FIFO of 8 beats and the demodulator port
    * - utr_csr_port
      - u_csr_port
      - reg
@@ -198,8 +200,11 @@ count arrive well within the time between two count changes.
 
 The register handshake is four-phase. The core returns a busy level from the
 moment it takes a request until it has seen the request fall after its
-acknowledge, and after its own reset the port passes no request until busy is
-low.
+acknowledge. After its own reset the port waits until its synchronizers hold
+the core's levels, and then starts an access only when the core is out of reset
+and both busy and acknowledge read low. After a core reset the core takes a
+request only once it has seen the request level low, so a request raised before
+the core reset is never carried out after it.
 
 Resets
 ------
@@ -229,15 +234,20 @@ the tester controls the reset pins.
      - port handshake state
      - every core state
 
-The core reset is asserted through the synchronizer as well as released, so
-every core register, including those at the SRAM inputs, clears right after one
-core_clk edge. The macros then see clean address, data and enable values at
-their next edge, and a table or coefficient write in flight either completes or
-never starts. An asynchronous clear could change those inputs close to a macro
-clock edge and corrupt the contents that the core reset must keep. core_clk must
-run while core_rst_n is low, for at least 4 cycles. The net from the synchronizer
-to the register reset pins is timed for recovery and removal at both corners and
-has no false path.
+The core reset is asserted through the synchronizer as well as released, so every
+core register, including those at the SRAM inputs, clears right after one
+core_clk edge. The macros then see clean address, data and enable values at their
+next edge, and a table or coefficient write in flight either completes or never
+starts. One that completes is still answered with csr_err, because the port sees
+the core in reset before the answer. An asynchronous clear could change those
+inputs close to a macro clock edge and corrupt the contents that the core reset
+must keep. core_clk must run while core_rst_n is low, for at least 4 cycles. The
+net from the synchronizer to the register reset pins is timed for recovery and
+removal at both corners and has no false path.
+
+Every register resets to 0, because the scan flop has a reset and no set.
+CTRL.minislot_shift is therefore stored as the shift XOR 3, which reads back as 3
+after a reset.
 
 The sample reset can act asynchronously. A write that it cuts short can damage
 only words that are never read again, because the count restarts at 0 and the
@@ -249,9 +259,10 @@ Used alone, each reset leaves the other domains running:
   has answered every request with csr_err. You load TIME, which recaptures the
   origins and opens the grant port, and then set CTRL.enable. The demodulator has
   seen every open burst dropped without an end beat.
-* After a sample reset, the core has ended every burst in flight with status 3
-  and kept the queued grants. It captures each channel's new origin from its
-  first sample, and reception goes on without software.
+* After a sample reset, the core has ended every burst that was in flight when
+  the reset began with status 3, and kept the queued grants. It captures each
+  channel's new origin from its first sample, and reception goes on without
+  software.
 * After a reg reset, an access that the core had already taken has completed and
   its answer has been dropped. The first new access waits for the core's busy
   level to fall, so it gets its own answer.
@@ -263,11 +274,11 @@ Time base and channel origins
 
 Grants are timed in sample time, a 23-bit count that steps once per sample time
 and that software loads through TIME to match the scheduler's minislot time in
-samples.
-gnt_start is a 16-bit minislot number, so grant time wraps at 2^(16+shift)
-samples, at most 2^23 (819.2 ms) with the largest minislot shift. The sample time
-is wide enough for that case, and every comparison with a grant time is made at
-the grant's own modulus, so the two wrap together.
+samples. The prescaler raises time_tick in the cycle whose closing edge advances
+the sample time. gnt_start is a 16-bit minislot number, so grant time wraps at
+2^(16+shift) samples, at most 2^23 (819.2 ms) with the largest minislot shift.
+The sample time is wide enough for that case, and every comparison with a grant
+time is made at the grant's own modulus, so the two wrap together.
 
 The queue holds its head until the start is less than 2^15 samples (3.2 ms)
 ahead. A burst's start must later be converted to the 16-bit channel count, and
@@ -280,6 +291,11 @@ TIME write recaptures all four origins from the current counts, so loading the
 time base never leaves an origin that refers to the old time. You can also write
 an origin directly.
 
+A count change is detected by comparing the synchronized Gray code with the Gray
+code of the last decoded count, so no decode sits in front of the compare. After
+a core reset the first decoded counts only refill the synchronizer and are not
+taken as changes, so a stopped channel captures no origin from them.
+
 The ADC clock and the master clock differ by their tolerances. A difference of
 10 ppm moves a channel about 100 samples a second against the sample time, far
 outside the estimator's search window of 4 samples either side. The core
@@ -289,7 +305,9 @@ samples. The count crosses a synchronizer and the sample-time step can fall
 anywhere within a sample, so the difference jitters by one sample with no drift
 at all. The dead band of one sample keeps the origin still in that case and
 holds the error within two samples otherwise. One step per channel every four
-sample times is far more than any clock tolerance needs.
+sample times is far more than any clock tolerance needs. Each step is computed in
+the cycles after the tick from the sample time and count taken at the tick, and
+a load of that origin in those cycles cancels it.
 
 A channel that stops delivering samples is marked silent after 64 sample times
 (6.25 us) without a count change. Tracking stops on a silent channel, so its
@@ -310,37 +328,68 @@ Grants, estimates and slices
 
 The grant queue is a strict FIFO of 16 entries. Its head leaves when the block is
 enabled, its own channel's estimate slot is free and its start is close enough.
-Each channel has one estimate slot and one resample slot, so at most eight bursts
-are in flight beside the queue.
+Dispatch copies the waiting head into its own registers without popping it, so
+that the lead check, which is registered, starts from registers. It pops the head
+once the check passes, and then reads the table and loads the slot. Each channel
+has one estimate slot and one resample slot, so at most eight bursts are in
+flight beside the queue.
 
 Dispatch reads the modem's table entry on the table's single port, where
-write-backs come first, grant reads second and register accesses last. A grant
-read waits while any write-back is pending. A burst writes its tracker update as
-soon as its estimate is done, and its status when it ends. Both are
+write-backs come first, grant reads second and register accesses last. Every
+operation on the port, a read or a read-modify-write, takes 4 cycles. A grant
+read is withheld while any write-back is pending. A burst writes its tracker
+update as soon as its estimate is done, and its status when it ends. Both are
 read-modify-write of the one entry, so the rate offset, which sets the NCO step,
 changes only through the register port. The next grant of the same modem on the
-same channel can be dispatched only after the earlier burst has left the
-estimate slot, so it always reads the updated timing. Bursts of one modem on
-different channels read the entry independently.
+same channel can be dispatched only after the earlier burst has left the estimate
+slot, so it always reads the updated timing. Bursts of one modem on different
+channels read the entry independently. Each channel holds at most one pending
+status write-back.
+
+The count and time comparisons of all slots (ready, late, eligible, overrun while
+waiting and silent) run in one checker that visits one channel per cycle, so a
+decision can come one round of the checker after its condition first holds (*utr
+interface*, section Burst timing).
 
 The estimator serves the estimate slots whose windows have been written, one at a
-time, round robin. It streams the window through 9 correlators, one per lag, and
-takes about 170 cycles for a preamble of 64 symbols. The burst then moves to its
-channel's resample slot as soon as that slot is free.
+time, round robin. It streams the window through 9 correlators, one per lag. It
+reads 2L + 7 samples, because the last window sample, s + 2L + 3, belongs to no
+lag, and it takes 160 cycles for a preamble of 64 symbols when its read port is
+free. est_busy is high from the cycle after est_start through est_done, and a
+start while it is high is ignored. The fetch unit registers the read grant, and
+the data follow exactly 2 cycles after the grant cycle. The estimator presents
+its next address in the grant cycle. Overrun is checked on every granted read,
+and an estimate that has overrun still runs to its end. For a peak inside the
+window den is at least 1 and the magnitude of num at most den, so the den = 0 and
+min(32, ...) cases of the interpolation never act and are not built. The
+reference model keeps them.
 
-The resampler serves one resample slot at a time, round robin over the slots
-that can make progress. It stays on a slot for a slice of at most 64 outputs
-while another slot waits. A switch saves the read pointer, the NCO fraction and
-the remaining output count, reloads the TAPS samples that end at the new slot's
-read pointer, and starts again, which costs about 12 idle output cycles at TAPS
-= 8. A round over four slots takes at most 4 x (64 + 16) = 320 cycles, in which
-each channel writes 24.6 samples against the 64 outputs of its slice, so every
-backlog drains. Four channels need 4 outputs per 13 cycles, about 31% of the
-resampler.
+After the estimate the scheduler computes the exact index of the burst's last
+sample serially, which takes about 17 cycles before the rule of all remaining
+samples written can let the burst run. The burst then moves to its channel's
+resample slot as soon as that slot is free.
 
-The output FIFO holds 8 beats. The NCO starts an output only when a FIFO entry is
-free for it, counting the beats still in the pipeline, so dmd_ready never stalls
-the pipeline.
+The resampler serves one resample slot at a time, round robin over the slots that
+can make progress. It stays on a slot for a slice of at most 64 outputs while
+another slot waits. A switch saves the read pointer, the NCO fraction and the
+remaining output count, reloads the delay line with ceil(TAPS/2) two-sample
+shifts that end at the new slot's read pointer, and starts again. The first
+output after the reload waits for one spare sample. For odd TAPS the reload reads
+one older sample that no output uses. A switch costs 10 idle output cycles at
+TAPS = 6, 12 at 8, and 14 at 9 and 10, and a prefilled burst gets one output per
+cycle at any rate offset (1000 on the figure burst_cycles_per_1000_outputs). A
+round over four slots takes at most 4 x (64 + 16) = 320 cycles, in which each
+channel writes 24.6 samples against the 64 outputs of its slice, so every backlog
+drains. Four channels need 4 outputs per 13 cycles, about 31% of the resampler.
+
+The fetch unit keeps a prefetch queue of 7 samples for the resampler. The 4
+entries first planned cannot sustain one output per cycle against a read latency
+of 3 cycles and a registered credit.
+
+The output FIFO is the port register and 7 stored entries, 8 beats in all. The NCO
+starts an output only when a beat is free for it, counting the beats still in the
+pipeline, and the credit takes the same cycle's dmd_ready into account, so
+dmd_ready never stalls the pipeline.
 
 Lag budget
 ----------
@@ -366,26 +415,30 @@ with the longest preamble whose estimate waits behind the other three channels.
      -
      - 10
    * - estimator busy with the other three channels
-     - 3 x 170
-     - 40
+     - 3 x 160
+     - 37
    * - the burst's own estimate
-     - 170
+     - 160
      - 13
    * - one resampler round
      - 320
      - 25
    * - total
      -
-     - 224
+     - 221
 
-Cycles turn into samples at 13 cycles per sample, rounded up. The total of 224
-samples leaves 24 samples inside the read limit of 248 that *utr interface* sets
-for late and overrun bursts, and that limit keeps 8 samples clear of the write
-side. A preamble of 96 symbols would add 64 samples to the first line alone and
-pass the limit, so 64 symbols is the longest preamble, and a longer one is
-rejected. The tracker update is written about 200 samples after the burst's first
-preamble sample, so the next burst of that modem on that channel never waits for
-it beyond this budget.
+Cycles turn into samples at 13 cycles per sample, rounded up. The total of 221
+samples leaves 27 samples inside the read limit of 248 that *utr interface* sets
+for late and overrun bursts, more than the early abort of the slot being served
+needs. The limit keeps 8 samples clear of the write side, and 7 for odd TAPS,
+where the reload reads one older sample. The estimate times assume a free read
+port. The resampler has priority on each buffer, so an estimate on the channel
+that it is serving takes longer, and this budget does not cover that case. A
+preamble of 96 symbols would add 64 samples to the first line alone and pass the
+limit, so 64 symbols is the longest preamble, and a longer one is rejected. The
+tracker update is written about 200 samples after the burst's first preamble
+sample, so the next burst of that modem on that channel never waits for it beyond
+this budget.
 
 Resampler pipeline
 ------------------
@@ -427,59 +480,82 @@ taps get a whole cycle. Should the placed loop still miss, the delay line become
 a circular buffer that the NCO advances by a pointer, and the taps are put in
 order in the align stage.
 
+The coefficient unit takes a register access only in a cycle without a resampler
+read, and acknowledges it 2 cycles later with all 64 bits from the read data
+register at the macro pins. A write also returns the word it wrote.
+
 Sizes and margins
 -----------------
 
 Cells
 ~~~~~
 
-The synthesized estimate at TAPS = 8 is taken from the unit estimates of the
-Karshin-UTR architecture, section Size.
+The plan's estimate at TAPS = 8 came from the unit estimates of the Karshin-UTR
+architecture, section Size. The last column gives the trial synthesis at
+TAPS = 8, in which the units without a figure were not counted separately.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 50 25 25
 
    * - unit
-     - cells
+     - planned
+     - synthesized
    * - intake x 4 and synchronizers
      - 1,200
+     -
    * - grant queue
      - 2,000
+     - 1,350
    * - dispatch and table port
      - 1,500
+     -
    * - slots, scheduler and fetch
      - 4,000
+     - 7,600
    * - estimator
      - 5,000
+     - 4,650
    * - NCO and delay line
      - 1,200
+     -
    * - multiplier array and sums
      - 13,000
+     - 9,700
    * - output FIFO
      - 800
+     -
    * - register port and registers
      - 2,500
-   * - synthesized total
+     - 2,600
+   * - total
      - 31,200
+     - 31,667
 
 The specification counts placed cells, so tie cells, clock gates, clock buffers
 and repair buffers count too. About 1,600 macro inputs are tied, and sharing tie
-cells up to the fanout limit of 8 keeps them near 200. The clock trees add about
-630 buffers and repair adds more, for an allowance of about 2,000 cells after
-placement.
+cells up to the library's fanout limit of 8 keeps them at 210 cells. The plan
+allowed about 2,000 cells after placement, mostly for the clock trees.
 
-TAPS is chosen after the first synthesis and placement as the value whose placed
-count plus that allowance comes nearest 32,000. Each tap adds about 1,700 cells.
-On the estimate alone, TAPS = 8 gives 31,200 + 200 + 2,000 = 33,400 and TAPS = 7
-gives 31,700, so the first placed run decides between them. Any TAPS from 6 to 10
-gives the same throughput, and the coefficient word fits every one of them.
+TAPS is the value from 6 to 10 whose placed count comes nearest 32,000. Trial
+synthesis of the same RTL gave 28,764 cells at TAPS = 6 and 30,284 at TAPS = 7,
+so a tap costs about 1,450 cells. TAPS = 8 placed at 36,521 cells, because
+placement repair added about 4,300 buffers, most of them for the fanout limit and
+about 1,100 of them in the tree of scan_en. The allowance was far too small, and
+every TAPS would place above 32,000, so TAPS = 6, the smallest value, comes
+nearest. Any TAPS from 6 to 10 gives the same throughput, and the coefficient
+word fits every one of them.
+
+The placement run at TAPS 6, recorded in runs/placement.rst, placed 34,342 cells
+from a synthesis of 29,775 cells, which includes later RTL edits. The placed
+count is above the planned 32,000 by 2,342 cells (7.3%) before the clock tree,
+and the clock tree and timing repair will add more.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-About 4,400 scan flops of 64 um2 take 0.28 mm2, and the other cells about 0.30
-mm2, for about 0.58 mm2 of cells.
+Synthesis at TAPS = 6 gives 598,981 um2 of cells, with each of its 5,790 flops
+counted at the 63.5 um2 of the scan flop.
 
 .. list-table::
    :header-rows: 1
@@ -494,30 +570,52 @@ mm2, for about 0.58 mm2 of cells.
      - RM_IHPSG13_2P_256x32_c2_bm_bist
      - 702.83 x 136.97
      - 4
-     - 385,200
+     - 385,066
    * - T
      - RM_IHPSG13_1P_256x64_c2_bm_bist
      - 784.48 x 118.78
      - 1
-     - 93,200
+     - 93,181
    * - C0, C1
      - RM_IHPSG13_1P_64x64_c2_bm_bist
      - 784.48 x 64.36
      - 2
-     - 101,000
+     - 100,978
    * - total
      -
      -
      - 7
-     - 579,400
+     - 579,225
 
-Cells and macros together take about 1.16 mm2, and the starting utilization of
-52% asks for an L-shaped core of about 2.23 mm2. The outline is W x H with
-W = 1.6 H and the north-west notch 0.4 W wide and 0.45 H tall, so the core area
-is (1 - 0.4 x 0.45) W H = 0.82 x 1.6 H^2 = 1.312 H^2. That gives H of about
-1,300 um, W of about 2,090 um and a notch of about 835 x 585 um. Utilization is
-measured on the L, not on the bounding box, by the project's own floorplan check.
-The outline is fixed at RTL freeze.
+Cells and macros together take 1,178,206 um2, and the starting utilization of
+52% asks for an L-shaped core of 2,265,781 um2. The die is W x H with W = 1.6 H
+and a north-west notch 0.4 W wide and 0.45 H tall. The core lies 10.08 um inside
+the die at the east and west edges and 11.34 um inside at the north and south
+edges, the notch edges included, so its area is
+(W - 20.16)(H - 22.68) - 0.18 W H. Solving for H and rounding the die up to whole
+rows (3.78 um) and sites (0.48 um), and the notch to the nearest, gives these
+figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - die
+     - 2,141.28 x 1,338.12 um
+   * - notch
+     - 856.32 x 601.02 um
+   * - L-shaped core
+     - 2,275,541 um2
+   * - utilization at synthesis
+     - 51.8%
+   * - utilization after placement
+     - 53.7%
+
+Utilization is measured on the L, not on the bounding box, by the project's own
+floorplan check. The outline is computed from the synthesized netlist and is
+fixed at RTL freeze.
 
 SRAM paths
 ~~~~~~~~~~
@@ -530,7 +628,7 @@ data register, which is why that register is placed at the pins.
 
 The macro inputs hold for up to 0.99 ns at the slow corner (data and mask) and
 0.36 ns at the fast one. About 430 macro inputs toggle, and each gets one or two
-delay cells of about 16 um2, at most about 14,000 um2 or 2.4% of cell area
+delay cells of about 16 um2, at most about 14,000 um2 or 2.3% of cell area
 against the specification's 6% (8% in the ECO revision).
 
 NCO loop
@@ -538,8 +636,8 @@ NCO loop
 
 The loop has 7.512 - 0.225 - 0.35 = 6.94 ns after uncertainty and setup. It runs
 from the phase register through the 24-bit accumulation and the shift decision
-to the enables of the delay line, which reach 2 x 12 x TAPS flops (192 at TAPS =
-8, 240 at TAPS = 10) through duplicated enables and a tree of three levels at
+to the enables of the delay line, which reach 2 x 12 x TAPS flops (144 at TAPS =
+6, 240 at TAPS = 10) through duplicated enables and a tree of three levels at
 fanout 8. The estimate is about 5.7 ns, which leaves about 1.2 ns. The delay line
 and NCO are placed within about 100 um of each other to keep it.
 
@@ -590,25 +688,25 @@ Floorplan
 Outline and macros
 ~~~~~~~~~~~~~~~~~~
 
-The core is an L of about 2,090 x 1,300 um with the notch at the north-west
-corner. The south-west leg under the notch is 835 um wide and 715 um tall, and
-the north-east leg beside it is 1,255 um wide and 585 um tall. The inner corner,
+The die is the L of section Area and outline, with the notch at the north-west
+corner. The south-west leg under the notch is 856 um wide and 737 um tall, and
+the north-east leg beside it is 1,285 um wide and 601 um tall. The inner corner,
 where the notch's two edges meet, holds the NCO, the delay line and the fetch
 unit. Nothing is placed or routed in the notch, which is kept free for the
 down-converter beside the ADC bumps.
 
 ::
 
-   y=1300 +-------------+--------------------------------+
+   y=1338 +-------------+--------------------------------+
           |             |                 B2  pins S     |
           |    notch    |                 B3  pins N     |
           |             |   C0  pins S                   |
-    y=715 +-------------+ * multiplier band   output FIFO|
+    y=737 +-------------+ * multiplier band   output FIFO|
           | B0  pins S  |   C1  pins N                   |
           | B1  pins N  |   estimator                    |
           | T   pins N  |   grant queue, dispatch, regs  |
       y=0 +-------------+--------------------------------+
-          x=0        x=835                          x=2090
+          x=0        x=856                          x=2141
 
    * inner corner: NCO, delay line, fetch (not to scale)
 
@@ -656,8 +754,8 @@ Metal5 is free and it runs east to west.
      - MX
      - north, into the band
 
-The south-west leg holds 137 + 137 + 119 = 393 um of macro height in 715 um, and
-the east side of the core holds 137 + 137 + 64 + 64 = 402 um in 1,300 um, with the
+The south-west leg holds 137 + 137 + 119 = 393 um of macro height in 737 um, and
+the east side of the die holds 137 + 137 + 64 + 64 = 402 um in 1,338 um, with the
 rest for channels and the multiplier band. Each lane of multipliers sits under
 its own coefficient data pins, so the 80-bit coefficient bus and the four read
 buses meet at the inner corner over short wires. The grant queue, dispatch and
@@ -688,8 +786,8 @@ Pins
      - dmd_*
      - 41
 
-The notch edges are 835 and 585 um long, the south edge 2,090 um and the east
-edge 1,300 um, so every edge has room to spare at its pin count.
+The notch edges are 856 and 601 um long, the south edge 2,141 um and the east
+edge 1,338 um, so every edge has room to spare at its pin count.
 
 Routing and power
 ~~~~~~~~~~~~~~~~~
