@@ -3,10 +3,10 @@
 
 set -u
 
-usage="usage: tests/xprop/run.sh rtl|NETLIST.v [NAME]"
+usage="usage: tests/xprop/run.sh rtl|NETLIST.v|LAYOUT.def [NAME]"
 root=$(cd "$(dirname "$0")/../.." && pwd)
 design=${1:?$usage}
-name=${2:-$([ "$design" = rtl ] && echo rtl || basename "$design" .v)}
+name=${2:-$([ "$design" = rtl ] && echo rtl || basename "${design%.*}")}
 work=${BUILD_DIR:-$root/build/checks}/xprop/$name
 seconds=${XPROP_SECONDS:-1800}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
@@ -26,13 +26,28 @@ source "$hooks"
 simulator_found || fail "simulator not found"
 
 # Collect the design, the kit's cell models and the SRAM models
+rm -rf "$work"
+mkdir -p "$work"
 if [ "$design" = rtl ]; then
   sources=($(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')) \
     || fail "cannot read design.json"
   sources=("${sources[@]/#/$root/}")
 else
   [[ "$design" = /* ]] || design=$root/$design
+  [ -f "$design" ] || fail "missing $design"
   sources=("$design")
+fi
+
+# Write the netlist of a layout
+if [[ "$design" = *.def ]]; then
+  command -v openroad > /dev/null || fail "openroad not found"
+  lefs=$(cd "$root" && printf 'show:\n\t@echo $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(MACRO_LEFS)\n' |
+    make -s --no-print-directory -f flow/kit.mk -f - show) || fail "cannot read flow/kit.mk"
+  echo "xprop: writing the netlist of $design"
+  NETLIST_LEFS="$lefs" NETLIST_DEF=$design NETLIST_OUT=$work/netlist.v timeout 600 \
+    openroad -no_init -threads 4 -exit "$root/tests/xprop/netlist.tcl" > "$work/netlist.log" 2>&1 \
+    || { tail -n 5 "$work/netlist.log"; fail "no netlist written from $design"; }
+  sources=("$work/netlist.v")
 fi
 models=("$sram"/RM_IHPSG13_2P_256x32_c2_bm_bist.v
         "$sram"/RM_IHPSG13_1P_256x64_c2_bm_bist.v
@@ -45,8 +60,6 @@ for file in "$bench" "${sources[@]}" "${models[@]}" "${libraries[@]}"; do
 done
 
 # Write the file list
-rm -rf "$work"
-mkdir -p "$work"
 list=$work/files.f
 {
   echo "+define+FUNCTIONAL"

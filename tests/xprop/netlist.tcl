@@ -1,0 +1,7 @@
+# Netlist of a layout
+
+foreach lef $::env(NETLIST_LEFS) {
+  read_lef $lef
+}
+read_def $::env(NETLIST_DEF)
+write_verilog $::env(NETLIST_OUT)
