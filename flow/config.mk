@@ -51,3 +51,7 @@ export GPL_TIMING_DRIVEN = 0
 # passes 102%; 0.6 overflowed by 148, and 0.5 and 0.65 gave no better routes for much
 # longer wires on the Gray decode in utr_csr
 export PLACE_DENSITY = 0.55
+
+# Constraints for the hooks, which run after the flow has unset SDC_FILE
+export UTR_SDC := $(abspath $(SDC_FILE))
+

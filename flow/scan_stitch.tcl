@@ -80,17 +80,49 @@ proc can_end { inst } {
   return [expr { ![is_first_stage $inst] && ($net eq "NULL" || [llength [$net getBTerms]] == 0) }]
 }
 
+# Keep first stages off the two links at each end of a chain. A first stage next to a scan
+# port, or driving the last flop of the chain, fails the crossing check in shift, so the
+# first two flops that may end a chain are brought to its head and the last two to its tail.
+proc clear_ends { order } {
+  set head {}
+  foreach inst $order {
+    if { [can_end $inst] } {
+      lappend head $inst
+      if { [llength $head] == 2 } {
+        break
+      }
+    }
+  }
+  set tail {}
+  foreach inst [lreverse $order] {
+    if { [can_end $inst] && $inst ni $head } {
+      set tail [linsert $tail 0 $inst]
+      if { [llength $tail] == 2 } {
+        break
+      }
+    }
+  }
+  if { [llength $head] < 2 || [llength $tail] < 2 } {
+    return {}
+  }
+  set middle {}
+  foreach inst $order {
+    if { $inst ni $head && $inst ni $tail } {
+      lappend middle $inst
+    }
+  }
+  return [concat $head $middle $tail]
+}
+
 # Stitch each chain from scan_in[n] to scan_out[n]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 set index 0
 foreach chain $chains {
   lassign $chain clock insts
-  set order [order_chain $insts]
-  for { set last [expr { [llength $order] - 1 }] } { $last >= 0 && ![can_end [lindex $order $last]] } { incr last -1 } {}
-  if { $last < 0 } {
-    utl::error FLW 922 "Chain $index on $clock has no flop that may end it."
+  set order [clear_ends [order_chain $insts]]
+  if { [llength $order] == 0 } {
+    utl::error FLW 922 "Chain $index on $clock has too few flops that may end it."
   }
-  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set net [$scan_in getNet]

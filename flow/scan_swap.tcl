@@ -32,3 +32,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "SCAN: $swapped flops swapped to [$scan_master getName] ($masters)"
+
+# Read the constraints again, because destroying the plain flops dropped every exception
+# that names their pins
+read_sdc $::env(UTR_SDC)
