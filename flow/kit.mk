@@ -10,12 +10,12 @@ COEF_MACRO = RM_IHPSG13_1P_64x64_c2_bm_bist
 
 MACRO_LEFS = $(SRAM_DIR)/lef/$(BUFFER_MACRO).lef $(KIT_DIR)/lef/$(TABLE_MACRO).lef $(KIT_DIR)/lef/$(COEF_MACRO).lef
 MACRO_GDS = $(SRAM_DIR)/gds/$(BUFFER_MACRO).gds $(KIT_DIR)/gds/$(TABLE_MACRO).gds $(KIT_DIR)/gds/$(COEF_MACRO).gds
-MACRO_SLOW_LIBS = $(SRAM_DIR)/lib/$(BUFFER_MACRO)_slow_1p08V_125C.lib \
-  $(KIT_DIR)/lib/$(TABLE_MACRO)_slow_1p08V_125C.lib $(KIT_DIR)/lib/$(COEF_MACRO)_slow_1p08V_125C.lib
-MACRO_FAST_LIBS = $(SRAM_DIR)/lib/$(BUFFER_MACRO)_fast_1p32V_m55C.lib \
-  $(KIT_DIR)/lib/$(TABLE_MACRO)_fast_1p32V_m55C.lib $(KIT_DIR)/lib/$(COEF_MACRO)_fast_1p32V_m55C.lib
-MACRO_TYP_LIBS = $(SRAM_DIR)/lib/$(BUFFER_MACRO)_typ_1p20V_25C.lib \
-  $(KIT_DIR)/lib/$(TABLE_MACRO)_typ_1p20V_25C.lib $(KIT_DIR)/lib/$(COEF_MACRO)_typ_1p20V_25C.lib
+
+# Liberty of every macro from the PDK: the platform's single-port views give their read data
+# a capacitance limit of 6.4e-14 pF, which no wire meets, where the PDK's give 0.064 pF
+MACRO_SLOW_LIBS = $(foreach macro,$(BUFFER_MACRO) $(TABLE_MACRO) $(COEF_MACRO),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+MACRO_FAST_LIBS = $(foreach macro,$(BUFFER_MACRO) $(TABLE_MACRO) $(COEF_MACRO),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+MACRO_TYP_LIBS = $(foreach macro,$(BUFFER_MACRO) $(TABLE_MACRO) $(COEF_MACRO),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 
 CELL_SLOW_LIB = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CELL_FAST_LIB = $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
