@@ -55,3 +55,18 @@ export PLACE_DENSITY = 0.55
 # Constraints for the hooks, which run after the flow has unset SDC_FILE
 export UTR_SDC := $(abspath $(SDC_FILE))
 
+# Clock tree
+# Leaf clusters of eight at most, because the library's fanout limit of 8 binds clock nets
+# too. The tree builder takes its options from CTS_ARGS alone once that is set.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+export CTS_MAX_SKEW = 0.15
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew $(CTS_MAX_SKEW)
+export POST_CTS_TCL = $(UTR_FLOW)cts_post.tcl
+
+# Timing repair after the tree
+# The port budgets count from the tree's mean arrival, so repair waits for the post-tree hook
+# to read the constraints again
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.1
