@@ -23,7 +23,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 PNR = $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: synth outline floorplan place place-gp place-report check-layout ci-layout FORCE
+.PHONY: synth outline floorplan place place-gp cts route-global route final gds place-report route-report \
+  check-layout ci-layout FORCE
 
 # Synthesis
 
@@ -83,9 +84,28 @@ $(eval $(call stage,3_3_place_gp,$(ORFS_RESULTS)/3_2_place_iop.odb $(FLOW_SETTIN
 $(eval $(call stage,3_4_place_resized,$(ORFS_RESULTS)/3_3_place_gp.odb $(FLOW_SETTINGS)))
 $(eval $(call stage,3_5_place_dp,$(ORFS_RESULTS)/3_4_place_resized.odb $(FLOW_SETTINGS),do-3_place do-3_place.sdc))
 
+$(eval $(call stage,4_1_cts,$(ORFS_RESULTS)/3_5_place_dp.odb $(FLOW_SETTINGS) \
+  flow/cts_post.tcl flow/clock_skew.tcl,do-4_cts))
+$(eval $(call stage,5_1_grt,$(ORFS_RESULTS)/4_1_cts.odb $(FLOW_SETTINGS) flow/grt_pre.tcl flow/grt_post.tcl))
+$(eval $(call stage,5_2_route,$(ORFS_RESULTS)/5_1_grt.odb $(FLOW_SETTINGS) flow/drt_post.tcl))
+$(eval $(call stage,5_3_fillcell,$(ORFS_RESULTS)/5_2_route.odb $(FLOW_SETTINGS),do-5_route do-5_route.sdc))
+$(eval $(call stage,6_1_fill,$(ORFS_RESULTS)/5_3_fillcell.odb $(FLOW_SETTINGS),do-6_1_fill.sdc do-6_final.sdc))
+
+# The final report writes the DEF before it extracts, and the GDS is streamed from that DEF
+$(ORFS_RESULTS)/6_final.def: $(ORFS_RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_report
+
+$(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/6_final.def
+	$(ORFS) do-gds
+
 floorplan: $(ORFS_RESULTS)/2_4_floorplan_pdn.odb
 place-gp: $(ORFS_RESULTS)/3_3_place_gp.odb
 place: $(ORFS_RESULTS)/3_5_place_dp.odb
+cts: $(ORFS_RESULTS)/4_1_cts.odb
+route-global: $(ORFS_RESULTS)/5_1_grt.odb
+route: $(ORFS_RESULTS)/5_3_fillcell.odb
+final: $(ORFS_RESULTS)/6_final.def
+gds: $(ORFS_RESULTS)/6_final.gds
 
 # Reports and checks of the placed layout
 
@@ -112,6 +132,27 @@ place-report: $(ORFS_RESULTS)/3_5_place_dp.odb
 	@sed -n '/Final congestion report/,/Total wirelength/p' $(FLOW_REPORTS)/congestion.log
 	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(COUNT_LEFS)" FLOW_DEF=$(ORFS_RESULTS)/3_5_place_dp.def \
 	  FLOW_PICTURE=$(abspath $(FLOW_PICTURE)) FLOW_PICTURE_HEIGHT=400 $(OPENROAD) flow/picture.tcl 2>&1 | grep "^PICTURE"
+
+# Reports of the routed layout
+
+ROUTED_PICTURE ?= runs/utr_routed.png
+FAST_LIBS = $(CELL_FAST_LIB) $(MACRO_FAST_LIBS)
+
+route-report: $(ORFS_RESULTS)/6_final.def
+	@mkdir -p $(FLOW_REPORTS)
+	@for mode in flow func shift; do \
+	  env $$(test $$mode = flow || echo UTR_MODE=$$mode) FLOW_SLOW_LIBS="$(SLOW_LIBS)" FLOW_FAST_LIBS="$(FAST_LIBS)" \
+	    FLOW_DB=$(ORFS_RESULTS)/6_final.odb FLOW_SPEF=$(ORFS_RESULTS)/6_final.spef FLOW_SDC=$(FLOW_SDC) \
+	    $(PNR) flow/route_report.tcl > $(FLOW_REPORTS)/route_$$mode.rpt 2>&1 \
+	    || { tail $(FLOW_REPORTS)/route_$$mode.rpt; exit 1; }; \
+	  grep "^ROUTED\|^CLOCKS" $(FLOW_REPORTS)/route_$$mode.rpt | grep -v "free sites\|^CLOCKS" | grep -v "^ROUTED: flow" || true; \
+	done
+	@grep "^ROUTED\|^CLOCKS" $(FLOW_REPORTS)/route_flow.rpt
+	@grep "violations = \|DRT-9910" $(ORFS_WORK)/logs/ihp-sg13g2/utr/base/5_2_route.log | tail -2
+	@grep -h "Found .* violations" $(ORFS_WORK)/reports/ihp-sg13g2/utr/base/drt_antennas.log || true
+	tests/physical/run.sh --hold-limit 6 $(ORFS_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(COUNT_LEFS)" FLOW_DEF=$(ORFS_RESULTS)/6_final.def \
+	  FLOW_PICTURE=$(abspath $(ROUTED_PICTURE)) FLOW_PICTURE_HEIGHT=400 $(OPENROAD) flow/picture.tcl 2>&1 | grep "^PICTURE"
 
 check-layout: $(ORFS_RESULTS)/3_5_place_dp.odb
 	$(CHECK_ENV) CHECK_DEF=$(ORFS_RESULTS)/3_5_place_dp.def $(OPENROAD) flow/check_layout.tcl 2>&1 | grep "^CHECK"
