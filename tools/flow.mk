@@ -152,7 +152,7 @@ route-report: $(ORFS_RESULTS)/6_final.def
 	@grep -h "Found .* violations" $(ORFS_WORK)/reports/ihp-sg13g2/utr/base/drt_antennas.log || true
 	tests/physical/run.sh --hold-limit 6 $(ORFS_RESULTS)/6_final.def
 	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(COUNT_LEFS)" FLOW_DEF=$(ORFS_RESULTS)/6_final.def \
-	  FLOW_PICTURE=$(abspath $(ROUTED_PICTURE)) FLOW_PICTURE_HEIGHT=400 $(OPENROAD) flow/picture.tcl 2>&1 | grep "^PICTURE"
+	  FLOW_PICTURE=$(abspath $(ROUTED_PICTURE)) FLOW_PICTURE_HEIGHT=400 $(OPENROAD) flow/route_picture.tcl 2>&1 | grep "^PICTURE"
 
 check-layout: $(ORFS_RESULTS)/3_5_place_dp.odb
 	$(CHECK_ENV) CHECK_DEF=$(ORFS_RESULTS)/3_5_place_dp.def $(OPENROAD) flow/check_layout.tcl 2>&1 | grep "^CHECK"
