@@ -14,8 +14,10 @@ VIEW_LIBS_typ = $(CELL_TYP_LIB) $(MACRO_TYP_LIBS)
 VIEW_LIBS_fast = $(CELL_FAST_LIB) $(MACRO_FAST_LIBS)
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/utr_$(corner).spef)
 
-# The kit has one set of extraction rules, and it serves every corner
+# The kit's extraction rules are nominal only, so the slow and fast corners take 12% more and
+# less capacitance, as the sign-off does
 EXTRACTION_RULES := $(KIT_DIR)/rcx_patterns.rules
+CORNER_CAPACITANCE := slow 1.12 typ 1.0 fast 0.88
 
 .PHONY: handoff signoff clean-flow
 
@@ -38,8 +40,8 @@ $(HANDOFF)/utr.lef: $(ORFS_RESULTS)/6_final.def flow/abstract.tcl $(OUTLINE_FILE
 
 $(VIEW_SPEFS) &: $(ORFS_RESULTS)/6_final.def flow/extract.tcl
 	@mkdir -p $(HANDOFF)
-	@FLOW_DB=$(ORFS_RESULTS)/6_final.odb FLOW_VIEWS=$(HANDOFF) \
-	  FLOW_EXTRACTION="$(foreach corner,$(VIEW_CORNERS),$(corner) $(EXTRACTION_RULES))" \
+	@FLOW_DB=$(ORFS_RESULTS)/6_final.odb FLOW_VIEWS=$(HANDOFF) FLOW_RULES=$(EXTRACTION_RULES) \
+	  FLOW_CAPACITANCE="$(CORNER_CAPACITANCE)" \
 	  $(PNR) flow/extract.tcl > $(HANDOFF)/spef.log 2>&1 || { tail $(HANDOFF)/spef.log; exit 1; }
 	@grep "^VIEWS" $(HANDOFF)/spef.log
 

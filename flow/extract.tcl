@@ -2,10 +2,30 @@
 
 read_db $::env(FLOW_DB)
 
-# Extract once for each corner's rules (max for slow, nominal for typical, min for fast)
-foreach { corner rules } $::env(FLOW_EXTRACTION) {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules
-  write_spef [file join $::env(FLOW_VIEWS) utr_$corner.spef]
-  puts "VIEWS: utr_$corner.spef from [file tail $rules]"
+# Scale every capacitance of a SPEF file: each net's total and each value under *CAP
+proc scale_capacitance { from to factor } {
+  set input [open $from]
+  set output [open $to w]
+  set section ""
+  while { [gets $input line] >= 0 } {
+    if { [string match {\*D_NET *} $line] || ($section eq "*CAP" && [regexp {^\d+\s} $line]) } {
+      regsub {\S+$} $line [format %.6g [expr { [lindex [split $line] end] * $factor }]] line
+    } elseif { [string index $line 0] eq "*" } {
+      set section [lindex [split $line] 0]
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
 }
+
+# Extract once with the kit's nominal rules, and give each corner its share of the capacitance
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_RULES)
+set nominal [file join $::env(FLOW_VIEWS) utr_nominal.spef]
+write_spef $nominal
+foreach { corner factor } $::env(FLOW_CAPACITANCE) {
+  scale_capacitance $nominal [file join $::env(FLOW_VIEWS) utr_$corner.spef] $factor
+  puts "VIEWS: utr_$corner.spef, capacitance $factor times nominal"
+}
+file delete $nominal
