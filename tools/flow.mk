@@ -154,17 +154,23 @@ route-report: $(ORFS_RESULTS)/6_final.def
 	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(COUNT_LEFS)" FLOW_DEF=$(ORFS_RESULTS)/6_final.def \
 	  FLOW_PICTURE=$(abspath $(ROUTED_PICTURE)) FLOW_PICTURE_HEIGHT=400 $(OPENROAD) flow/route_picture.tcl 2>&1 | grep "^PICTURE"
 
-check-layout: $(ORFS_RESULTS)/3_5_place_dp.odb
-	$(CHECK_ENV) CHECK_DEF=$(ORFS_RESULTS)/3_5_place_dp.def $(OPENROAD) flow/check_layout.tcl 2>&1 | grep "^CHECK"
+# Floorplan and scan targets, on the detailed placement or on CHECK_LAYOUT_DEF=$(PLACED_DEF) in CI
+CHECK_LAYOUT_DEF ?= $(ORFS_RESULTS)/3_5_place_dp.def
 
-# Synthesis and the flow through global placement, with every check that CI holds it to;
-# the placed DEF is the one for the early sign-off run
-ci-layout: $(ORFS_RESULTS)/3_3_place_gp.odb
-	cp $(ORFS_RESULTS)/3_3_place_gp.def $(PLACED_DEF)
+$(ORFS_RESULTS)/3_5_place_dp.def: $(ORFS_RESULTS)/3_5_place_dp.odb ;
+
+check-layout: $(CHECK_LAYOUT_DEF)
+	@$(CHECK_ENV) CHECK_DEF=$< $(OPENROAD) flow/check_layout.tcl > $(FLOW_WORK)/check_layout.log 2>&1; \
+	  status=$$?; grep "^CHECK" $(FLOW_WORK)/check_layout.log; exit $$status
+
+# Synthesis and the flow through global placement, with the constraint and supply checks
+# of CI; the placed DEF is the one for the early sign-off run and the layout check
+$(PLACED_DEF): $(ORFS_RESULTS)/3_3_place_gp.odb
+	cp $(ORFS_RESULTS)/3_3_place_gp.def $@
+
+ci-layout: $(PLACED_DEF)
 	@for mode in flow func shift; do \
 	  env $$(test $$mode = flow || echo UTR_MODE=$$mode) $(CHECK_ENV) CHECK_DEF=$(PLACED_DEF) \
 	    $(OPENROAD) flow/ci_checks.tcl > $(FLOW_WORK)/ci_checks_$$mode.log 2>&1; status=$$?; \
 	  grep "^CHECK" $(FLOW_WORK)/ci_checks_$$mode.log; test $$status = 0 || exit 1; \
 	done
-	@$(CHECK_ENV) CHECK_DEF=$(PLACED_DEF) $(OPENROAD) flow/check_layout.tcl > $(FLOW_WORK)/check_layout.log 2>&1; \
-	  status=$$?; grep "^CHECK" $(FLOW_WORK)/check_layout.log; exit $$status
