@@ -47,7 +47,9 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 # still find a tree where synthesis would otherwise leave a chain of single bits
 set_timing_derate -late 1.15 -cell_delay
 set_timing_derate -late 1.15 -net_delay
-synthesize
+
+# Write the inner stages beside the netlist, which guide the equivalence check
+synthesize -stages [file join [file dirname $netlist] stages]
 
 write_netlist -noattr $netlist.tmp
 file rename -force $netlist.tmp $netlist
