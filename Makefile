@@ -3,6 +3,7 @@
 .DEFAULT_GOAL := place
 
 include tools/flow.mk
+include tools/equiv.mk
 include tests/checks.mk
 
 # Hand-off views of the routed partition
@@ -73,3 +74,10 @@ signoff: $(ORFS_RESULTS)/6_final.gds handoff
 # Remove the flow's results, so that the next make builds them again from the RTL
 clean-flow:
 	rm -rf $(STAMPS) $(FLOW_WORK)/synth $(ORFS_WORK) $(HANDOFF)
+
+# Continuous integration, in a checkout that has no build link of its own
+.PHONY: ci
+
+ci:
+	@mkdir -p build
+	@tests/ci/run.sh
