@@ -48,8 +48,13 @@ The test command, which CI runs, is:
 It runs the sign-off command on the function checks (lock, design, bench,
 coverage, mutants), the reference model's self-checks, the TAPS test against
 the model, synthesis and the flow through global placement, the equivalence
-check of that netlist against the RTL, the sign-off command's early check on
-the placed design, and the floorplan and scan check.
+check of that netlist against the RTL (`make equiv`), the sign-off command's
+early check on the placed design, the floorplan and scan check, and the
+project's own checks that need no routed layout (reset check on the RTL and
+the synthesized netlist, scan shift, hold buffers and utilization of the
+placed design). Each step is timed, and the run ends with a line such as
+`12 passed, 0 failed`. The whole run took about 5 minutes from a clean
+checkout.
 
 Other targets: `make synth`, `make place` (detailed placement, the default),
 `make place-report` (timing, counts and the picture) and `make check-layout`.
