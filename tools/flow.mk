@@ -17,9 +17,10 @@ STAMPS := $(FLOW_WORK)/stamps
 COUNT_LEFS = $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(MACRO_LEFS)
 FLOW_SETTINGS := flow/config.mk flow/kit.mk $(OUTLINE_FILE) $(FLOW_SDC)
 
+# The hold repair after detailed routing uses laypnr's repair_routed_timing
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(ORFS_WORK) OUTLINE_FILE=$(abspath $(OUTLINE_FILE)) SDC_FILE=$(abspath $(FLOW_SDC)) \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES)
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/route_hold.tcl
 PNR = $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
@@ -87,7 +88,7 @@ $(eval $(call stage,3_5_place_dp,$(ORFS_RESULTS)/3_4_place_resized.odb $(FLOW_SE
 $(eval $(call stage,4_1_cts,$(ORFS_RESULTS)/3_5_place_dp.odb $(FLOW_SETTINGS) \
   flow/cts_post.tcl flow/clock_skew.tcl,do-4_cts))
 $(eval $(call stage,5_1_grt,$(ORFS_RESULTS)/4_1_cts.odb $(FLOW_SETTINGS) flow/grt_pre.tcl flow/grt_post.tcl))
-$(eval $(call stage,5_2_route,$(ORFS_RESULTS)/5_1_grt.odb $(FLOW_SETTINGS) flow/drt_post.tcl))
+$(eval $(call stage,5_2_route,$(ORFS_RESULTS)/5_1_grt.odb $(FLOW_SETTINGS) tools/route_hold.tcl))
 $(eval $(call stage,5_3_fillcell,$(ORFS_RESULTS)/5_2_route.odb $(FLOW_SETTINGS),do-5_route do-5_route.sdc))
 $(eval $(call stage,6_1_fill,$(ORFS_RESULTS)/5_3_fillcell.odb $(FLOW_SETTINGS),do-6_1_fill.sdc do-6_final.sdc))
 
