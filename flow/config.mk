@@ -74,7 +74,6 @@ export HOLD_SLACK_MARGIN = 0.1
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(UTR_FLOW)grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(UTR_FLOW)grt_post.tcl
-export POST_DETAIL_ROUTE_TCL = $(UTR_FLOW)drt_post.tcl
 
 # Fill with plain fill cells, because the decap cells break Metal1 spacing (M1.b)
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
