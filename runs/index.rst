@@ -5,14 +5,24 @@ Each row is one run of the flow on the full RTL. Timing is at the slow corner in
 the functional mode, with 5% OCV and 225 ps of setup uncertainty on core_clk;
 before the clock tree it uses ideal clocks and wires estimated from placement.
 Overflow is that of a global routing estimate on the placed layout, in tracks.
-Area is the standard cells' area; the seven macros add 579,225 um2.
+After the tree, clocks are propagated. Routed rows give the sign-off's
+figures on extracted wires, with hold at the fast corner, and overflow that of
+the flow's global route. Area is the standard cells' area; the seven macros add
+579,225 um2.
 
-==============================  ======  ========  ========  ====  ========  ===  ==========  =================================
-Run                             Stage   WNS (ns)  TNS (ns)  Hold  Overflow  DRC  Area (um2)  Record
-==============================  ======  ========  ========  ====  ========  ===  ==========  =================================
-TAPS 8, stock synthesis         placed  -3.553    -26.653   --    --        --   687,937     `placement <placement.rst>`_
-TAPS 8, layout figures          placed  -0.142    -0.213    --    1,002     --   677,292     `placement <placement.rst>`_
-TAPS 6, figures, density 0.6    placed  -3.198    -11.468   --    --        --   --          `placement <placement.rst>`_
-TAPS 6, derate 1.15, dens. 0.6  placed  -0.460    -0.460    --    148       --   640,951     `placement <placement.rst>`_
-TAPS 6, derate 1.15, dens. 0.55 placed  -0.337    -0.337    --    67        --   642,708     `placement <placement.rst>`_
-==============================  ======  ========  ========  ====  ========  ===  ==========  =================================
+===============================  ======  ========  ========  =====  ========  ===  ==========  =================================
+Run                              Stage   WNS (ns)  TNS (ns)  Hold   Overflow  DRC  Area (um2)  Record
+===============================  ======  ========  ========  =====  ========  ===  ==========  =================================
+TAPS 8, stock synthesis          placed  -3.553    -26.653   --     --        --   687,937     `placement <placement.rst>`_
+TAPS 8, layout figures           placed  -0.142    -0.213    --     1,002     --   677,292     `placement <placement.rst>`_
+TAPS 6, figures, density 0.6     placed  -3.198    -11.468   --     --        --   --          `placement <placement.rst>`_
+TAPS 6, derate 1.15, dens. 0.6   placed  -0.460    -0.460    --     148       --   640,951     `placement <placement.rst>`_
+TAPS 6, derate 1.15, dens. 0.55  placed  -0.337    -0.337    --     67        --   642,708     `placement <placement.rst>`_
+SRAM clocks on register leaves   tree    0.161     0         0.100  --        --   --          `routing <routing.rst>`_
+SRAM clocks on the tree          tree    0.710     0         0.100  --        --   --          `routing <routing.rst>`_
+adjustments 0.65, 0.5, 0.15      global  --        --        --     53        --   --          `routing <routing.rst>`_
+adjustments 0.4, notch pulled    global  --        --        --     0         --   --          `routing <routing.rst>`_
+hold on global routes, 0.1       routed  0.620     0         0.004  1         --   673,191     `routing <routing.rst>`_
+hold 0.15, slew margin 35%       routed  0.534     0         0.009  1         --   679,727     `routing <routing.rst>`_
+hold also on extracted wires     routed  0.663     0         0.099  1         0    677,150     `routing <routing.rst>`_
+===============================  ======  ========  ========  =====  ========  ===  ==========  =================================
