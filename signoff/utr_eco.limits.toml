@@ -119,3 +119,9 @@ max = 1000
 [[goal]]
 figure = "bench_grant_switch_cycles"
 max = 16
+
+# outline fixed at RTL freeze by 52% starting utilization of the L-shaped core
+# (2,141.28 x 1,338.12 um bounding box with an 856.32 x 601.02 um notch)
+[[goal]]
+figure = "die_area_um2"
+max = 2865290
