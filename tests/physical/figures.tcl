@@ -149,6 +149,61 @@ if { $utilization_tolerance ne "" && abs($utilization - $target_utilization) > $
   fail [format "utilization %.1f%% is more than %s points from %s%%" $utilization $utilization_tolerance $target_utilization]
 }
 
+# Trace the scan enable tree from its port through buffers and inverters
+set scan_tree {}
+set port [$block findBTerm scan_en]
+set nets [expr { $port eq "NULL" ? {} : [list [$port getNet]] }]
+while { [llength $nets] } {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      if { [$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} $cell] && [$inst getSourceType] eq "TIMING" } {
+        dict set scan_tree [$inst getName] 1
+        foreach out [$inst getITerms] {
+          if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  set nets $next
+}
+
+# Sort the placed cells by where they came from
+set origins {synthesis placement_buffers scan_enable_tree clock_trees hold_buffers ties antenna_diodes}
+foreach origin $origins {
+  set by_origin($origin) 0
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master getType] eq "CORE_SPACER" } {
+    continue
+  }
+  set name [$inst getName]
+  if { [dict exists $scan_tree $name] } {
+    set origin scan_enable_tree
+  } elseif { [$master getType] eq "CORE_ANTENNACELL" } {
+    set origin antenna_diodes
+  } elseif { [regexp {^sg13g2_tie} [$master getName]] } {
+    set origin ties
+  } elseif { [string match "${hold_prefix}*" $name] } {
+    set origin hold_buffers
+  } elseif { [string match clk* $name] && [$inst getSourceType] eq "TIMING" } {
+    set origin clock_trees
+  } elseif { [$inst getSourceType] eq "TIMING" && ![string match remap* $name] } {
+    set origin placement_buffers
+  } else {
+    set origin synthesis
+  }
+  incr by_origin($origin)
+}
+foreach origin $origins {
+  puts [format "PHYSICAL: cells from %-18s %6d" $origin $by_origin($origin)]
+}
+
 # Placed cells against the planned size
 set difference [expr { $cells - $planned }]
 set share [expr { 100.0 * $difference / $planned }]
