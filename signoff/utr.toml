@@ -9,6 +9,32 @@ synth = "build/flow/synth/utr.v"
 def = "build/flow/orfs/results/ihp-sg13g2/utr/base/6_final.def"
 gds = "build/flow/orfs/results/ihp-sg13g2/utr/base/6_final.gds"
 
+# Hand-off views kept in the repository, written by make handoff
+[[rebuilt]]
+committed = "handoff/utr_func.sdc"
+built = "build/handoff/utr_func.sdc"
+[[rebuilt]]
+committed = "handoff/utr_shift.sdc"
+built = "build/handoff/utr_shift.sdc"
+[[rebuilt]]
+committed = "handoff/utr_slow.lib"
+built = "build/handoff/utr_slow.lib"
+[[rebuilt]]
+committed = "handoff/utr_typ.lib"
+built = "build/handoff/utr_typ.lib"
+[[rebuilt]]
+committed = "handoff/utr_fast.lib"
+built = "build/handoff/utr_fast.lib"
+[[rebuilt]]
+committed = "handoff/utr.lef"
+built = "build/handoff/utr.lef"
+[[rebuilt]]
+committed = "handoff/utr_downconverter.pins"
+built = "build/handoff/utr_downconverter.pins"
+[[rebuilt]]
+committed = "handoff/utr_demodulator.pins"
+built = "build/handoff/utr_demodulator.pins"
+
 # Scan ports in func, where the library times SCD whatever SCE holds
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

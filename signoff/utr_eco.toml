@@ -22,6 +22,32 @@ layers = ["TopMetal1"]
 figure = "cells_moved"
 max = 1141
 
+# Hand-off views kept in the repository, written by make handoff-eco (abstract and pin orders by make handoff)
+[[rebuilt]]
+committed = "handoff/utr_eco_func.sdc"
+built = "build/handoff/utr_eco_func.sdc"
+[[rebuilt]]
+committed = "handoff/utr_eco_shift.sdc"
+built = "build/handoff/utr_eco_shift.sdc"
+[[rebuilt]]
+committed = "handoff/utr_eco_slow.lib"
+built = "build/handoff/utr_eco_slow.lib"
+[[rebuilt]]
+committed = "handoff/utr_eco_typ.lib"
+built = "build/handoff/utr_eco_typ.lib"
+[[rebuilt]]
+committed = "handoff/utr_eco_fast.lib"
+built = "build/handoff/utr_eco_fast.lib"
+[[rebuilt]]
+committed = "handoff/utr.lef"
+built = "build/handoff/utr.lef"
+[[rebuilt]]
+committed = "handoff/utr_downconverter.pins"
+built = "build/handoff/utr_downconverter.pins"
+[[rebuilt]]
+committed = "handoff/utr_demodulator.pins"
+built = "build/handoff/utr_demodulator.pins"
+
 # Scan ports in func, where the library times SCD whatever SCE holds
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
