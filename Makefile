@@ -20,7 +20,9 @@ PIN_ORDERS := $(HANDOFF)/utr_downconverter.pins $(HANDOFF)/utr_demodulator.pins
 EXTRACTION_RULES := $(KIT_DIR)/rcx_patterns.rules
 CORNER_CAPACITANCE := slow 1.12 typ 1.0 fast 0.88
 
-.PHONY: handoff views signoff clean-flow
+.PHONY: handoff views clock-report signoff clean-flow
+
+clock-report: $(foreach revision,utr utr_eco,$(foreach corner,slow fast,$(HANDOFF)/$(revision)_clocks_$(corner).txt))
 
 REVISION_VIEWS = $(foreach view,.gds .v _func.sdc _shift.sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib),$(HANDOFF)/$(1)$(view))
 
@@ -66,6 +68,13 @@ $(HANDOFF)/$(1)_%.sdc: $(HANDOFF)/$(1)_slow.spef $(3) $(FLOW_SDC) flow/write_sdc
 	  FLOW_SPEF=$$< FLOW_OUT=$$@ $(PNR) flow/write_sdc.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
 	@$$(call LABEL_VIEW,#,$$@,flow/write_sdc.tcl,make $(4))
 	@grep "^VIEWS" $$@.log
+
+# Report each clock's insertion delay and skew at one corner a session, for the top's trees
+$(HANDOFF)/$(1)_clocks_%.txt: $(HANDOFF)/$(1)_%.spef $(3) $(FLOW_SDC) flow/clock_insertion.tcl flow/clock_skew.tcl
+	@UTR_MODE=func FLOW_LIBS="$$(VIEW_LIBS_$$*)" FLOW_DB=$(2)/6_final.odb FLOW_SDC=$(3) FLOW_SPEF=$$< \
+	  $(PNR) flow/clock_insertion.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
+	@grep "^CLOCKS" $$@.log > $$@
+	@cat $$@
 endef
 
 $(eval $(call revision_views,utr,$(ORFS_RESULTS),$(FLOW_SDC),handoff))
@@ -123,6 +132,20 @@ eco-gds: $(ECO_RESULTS)/6_final.gds
 $(eval $(call revision_views,utr_eco,$(ECO_RESULTS),$(ECO_SDC),handoff-eco))
 
 handoff-eco: $(call REVISION_VIEWS,utr_eco)
+
+# Report the worst hold path of the ECO revision in both layouts, at the fast corner with the stepping's constraints
+TRACE_PIN := u_buffer1.u_macro/A_DIN[5]
+
+.PHONY: eco-trace
+
+eco-trace: $(HANDOFF)/utr_fast.spef $(HANDOFF)/utr_eco_fast.spef $(ECO_RESULTS)/6_final.def
+	@for revision in base eco; do \
+	  spef=$(HANDOFF)/utr_fast.spef; [ $$revision = eco ] && spef=$(HANDOFF)/utr_eco_fast.spef; \
+	  UTR_MODE=func FLOW_LIBS="$(VIEW_LIBS_fast)" FLOW_DB=$(ORFS_WORK)/results/ihp-sg13g2/utr/$$revision/6_final.odb \
+	  FLOW_SDC=$(ECO_SDC) FLOW_SPEF=$$spef TRACE_PIN="$(TRACE_PIN)" \
+	    $(PNR) eco/trace_hold.tcl > $(HANDOFF)/trace_$$revision.log 2>&1 || { tail $(HANDOFF)/trace_$$revision.log; exit 1; }; \
+	  echo "== $$revision"; sed -n '/^Startpoint/,/slack/p' $(HANDOFF)/trace_$$revision.log; \
+	done
 
 # Copy the views that the repository keeps, for both revisions; sign-off holds them equal to the built ones
 COMMITTED_VIEWS := $(HANDOFF)/utr.lef $(PIN_ORDERS) $(foreach revision,utr utr_eco,\

@@ -78,10 +78,91 @@ cell area                       677,150 um2      678,250 um2
 
 Hold at the fast corner fell from +0.079 to +0.047 ns. The worst hold path
 after the ECO is SRAM write data, ``u_intake1.sample[5]`` to
-``u_buffer1.u_macro/A_DIN[5]``. The hold repair worked to its margin of 0.05 ns
-on the base layout's extracted parasitics and estimates for the changed nets,
-and the sign-off reads 3 ps less on the new extraction. Why that path lost
-hold against the base was not traced further.
+``u_buffer1.u_macro/A_DIN[5]``. ``make eco-trace`` reports that path in both
+layouts at the fast corner, with the stepping's constraints and each layout's
+own extraction:
+
+.. code-block:: text
+
+    == base
+         2    0.0219    0.0582    0.1583    0.6202 v u_intake1.sample[5]$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
+         1    0.1416    0.3031    0.2272    0.8474 v load_slew771/X (sg13g2_buf_1)
+         1    0.0178    0.0494    0.1576    1.0050 v load_slew772/X (sg13g2_buf_1)
+                                  0.3197    0.8356   library hold time
+                                            0.1701   slack (MET)
+    == eco
+         2    0.0223    0.0699    0.1596    0.6211 ^ u_intake1.sample[5]$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
+         1    0.0639    0.0889    0.1118    0.7329 ^ load_slew771/X (sg13g2_buf_2)
+         1    0.0130    0.0413    0.0860    0.8188 ^ load_slew772/X (sg13g2_buf_1)
+         1    0.0028    0.0154    0.0443    0.8631 ^ hold8921/X (sg13g2_buf_1)
+         1    0.0031    0.0151    0.0368    0.9000 ^ hold8924/X (sg13g2_buf_1)
+         1    0.0067    0.0236    0.0431    0.9430 ^ hold8973/X (sg13g2_buf_1)
+                                  0.3774    0.8920   library hold time
+                                            0.0511   slack (MET)
+
+In the base layout the net between the two slew buffers, net763, was routed
+with a detour of 1,370 um between cells about 530 um apart. Its 0.14 pF gave
+the slowest transition of the base layout (1.155 ns at ``load_slew772/A`` at
+the slow corner), and it also gave this path 0.17 ns of hold slack. The ECO
+resized ``load_slew771`` for the transition limit, so the net was routed again,
+now in 571 um. The path became 0.19 ns faster, and the sharper data edge raised
+the macro's hold time from 0.320 to 0.377 ns. Hold repair then added three
+buffers, which stop at its margin of 0.05 ns. So the path lost its slack to the
+slew fix, became the worst hold path, and ends 32 ps below the base layout's
+worst, which lay elsewhere. The sign-off reads it 4 ps lower again (+0.047 ns).
+
+Power grid
+----------
+
+The ECO must leave the power grid exactly as the base layout has it. The
+sign-off's frozen check holds only TopMetal1, so the project compares the rest
+of the grid with a check of its own. It reads the special wiring of VDD and VSS
+from both DEF files and compares every shape: the Metal1 rails, the Metal5
+straps and fill, the TopMetal1 straps and the via stacks between them. A shape
+is compared by net, layer, width, points, via name and shape type, so a moved
+shape shows as one removed and one added shape. The via definitions that the
+grid uses must be identical too. The check fails if a file is missing, if its
+SPECIALNETS section can't be read, or if a supply net has no Metal1, Metal5 or
+TopMetal1 wires. You run it with ``make grid-eco``, which is part of
+``make checks-eco`` and takes about 10 s.
+
+The ECO revision passes with no difference. The shapes compared are:
+
+=================  ======  ======
+Layer              VDD     VSS
+=================  ======  ======
+Metal1 wires       196     197
+Metal5 wires       2,991   2,877
+TopMetal1 wires    28      28
+Via1               2,845   2,731
+Via2               2,845   2,731
+Via3               2,845   2,731
+Via4               7,481   7,559
+TopVia1            4,511   4,419
+total              23,742  23,273
+=================  ======  ======
+
+The Metal5 wires of each net are 47 core straps of 1.2 um, 99 SRAM straps of
+1.8 um and the 0.62 um fill pieces of the grid.
+
+.. code-block:: text
+
+    grid: VDD: 23742 shapes in the base, 23742 in the ECO, 0 differ
+    grid: VSS: 23273 shapes in the base, 23273 in the ECO, 0 differ
+    grid: 11 via definitions in use, 11 of them in the DEF, 0 changed
+    grid: PASS 47015 shapes of VDD, VSS unchanged
+
+To see the check fail, run ``make grid-eco-fault``. It writes a copy of the ECO
+DEF to ``build/checks/grid/moved_strap.def`` with the first 1.2 um Metal5 strap
+moved north by 0.48 um (``CHECK_GRID_SHIFT``). The target passes only if the
+comparison fails on the copy and reports that strap:
+
+.. code-block:: text
+
+    grid:   removed VDD Metal5 STRIPE width 1.2 (1798.28 844.23) (2104.68 844.23)
+    grid:   added VDD Metal5 STRIPE width 1.2 (1798.28 844.71) (2104.68 844.71)
+    grid: FAIL 2 differences in the supply grid
+    grid: PASS fault caught, the moved strap fails the comparison
 
 Whole sign-off
 --------------
@@ -114,6 +195,6 @@ Not checked
 -----------
 
 The frozen check holds the ports, the logic, the clock tree, the pins, their
-order, the outline and TopMetal1. The grid's Metal1 rails and Metal5 straps
-share their layers with signal wires, so they are not compared; the script
-never edits special wires.
+order, the outline and TopMetal1, and the grid check above holds the rest of
+the grid in the DEF. The grid check compares only the DEF, not the GDS written
+from it, and not the supply pins in the PINS section.

@@ -8,13 +8,14 @@ CHECK_FINAL_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 CHECK_ECO_RESULTS ?= build/flow/orfs/results/ihp-sg13g2/utr/eco
 CHECK_ECO_DEF ?= $(CHECK_ECO_RESULTS)/6_final.def
 CHECK_ECO_NETLIST ?= $(CHECK_ECO_RESULTS)/6_final.v
+CHECK_GRID_SHIFT ?= 0.48
 
 .PHONY: checks checks-eco xprop xprop-rtl xprop-synth xprop-final xprop-eco scan scan-place scan-eco physical \
-  physical-place physical-eco
+  physical-place physical-eco grid-eco grid-eco-fault
 
 checks: xprop xprop-final scan physical
 
-checks-eco: xprop-eco scan-eco physical-eco
+checks-eco: xprop-eco scan-eco physical-eco grid-eco
 
 # Known control outputs after each reset
 xprop: xprop-rtl xprop-synth
@@ -50,3 +51,10 @@ physical-place:
 
 physical-eco:
 	tests/physical/run.sh --hold-limit 8 $(CHECK_ECO_DEF)
+
+# Power grid of the ECO against the base layout
+grid-eco:
+	tests/grid/run.sh $(CHECK_FINAL_DEF) $(CHECK_ECO_DEF)
+
+grid-eco-fault:
+	tests/grid/run.sh --move-strap $(CHECK_GRID_SHIFT) $(CHECK_FINAL_DEF) $(CHECK_ECO_DEF)
