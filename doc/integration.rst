@@ -31,7 +31,7 @@ Every signal pin sits on the edge that faces the unit it connects to.
      - dmd_*
 
 The order of the pins along each edge is in two pin order files that the flow
-writes with the other views under build/handoff. utr_downconverter.pins covers
+writes with the other views, and that the repository keeps in handoff/. utr_downconverter.pins covers
 the two notch edges and utr_demodulator.pins covers the east edge. Each line
 gives the edge (notch_north, notch_west or east), the pin, its layer and the
 centre of its shape in um. The pins are listed west to east along a horizontal
@@ -50,7 +50,32 @@ Metal1, Metal5 and TopMetal1 for its grid. Nothing is drawn on TopMetal2, which
 is yours. Your TopMetal2 straps should cross the TopMetal1 pins, because that is
 where the partition's grid is fed.
 
-The partition holds its static IR drop to 3% of the supply on each rail,
+At the sustained workload of the testbench (all four channels busy, one output
+per core cycle within bursts), the base revision draws the power below at the
+typical corner (1.2 V, 25 C), as the base revision's whole sign-off run
+reads it.
+The supply is one rail pair, and the SRAMs' array and periphery supplies are
+joined to VDD inside the partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - rail
+     - power
+     - current
+     - of which
+   * - VDD
+     - 21.22 mW
+     - 17.7 mA
+     - 6.83 mW clock network, 0.85 mW SRAMs, 0.01 mW leakage
+   * - VSS
+     - return
+     - 17.7 mA
+     -
+
+The static drop for that current is 0.053% on VDD and 0.038% on VSS, read from
+the TopMetal1 pins. The partition holds its static IR drop to 3% of the supply on each rail,
 measured from its own TopMetal1 pins. The drops of the levels add, so your chip
 budget must leave this partition its 3% and hold the top's own drop, from the
 bumps to those pins, within what remains.
@@ -84,6 +109,63 @@ frequency, because the partition counts sample time as 13 core cycles. The phase
 of the master clock is not needed at the boundary, because software aligns the
 sample time through the TIME register. The partition has no divided or generated
 clock at any port. In scan shift all three clocks are driven at 40 ns (25 MHz).
+
+Each clock's tree starts at its port. The table gives the insertion delay from
+the port to the clock pins of the registers, from the routed layout with its
+extracted parasitics, one corner at a time (``make clock-report``). Skew is
+the spread between the earliest and the latest register. The ECO revision's
+trees differ by at most 3 ps. Balance your trees to these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 22 12 26
+
+   * - clock
+     - registers
+     - corner
+     - insertion, earliest to latest
+     - mean
+     - skew
+   * - core_clk
+     - 5,437
+     - slow
+     - 2.224 to 2.503 ns
+     - 2.328 ns
+     - 0.279 ns
+   * - core_clk
+     - 5,437
+     - fast
+     - 0.894 to 0.992 ns
+     - 0.935 ns
+     - 0.098 ns
+   * - sample_clk
+     - 262
+     - slow
+     - 1.228 to 1.295 ns
+     - 1.253 ns
+     - 0.067 ns
+   * - sample_clk
+     - 262
+     - fast
+     - 0.472 to 0.494 ns
+     - 0.484 ns
+     - 0.022 ns
+   * - reg_clk
+     - 91
+     - slow
+     - 0.650 to 0.658 ns
+     - 0.654 ns
+     - 0.009 ns
+   * - reg_clk
+     - 91
+     - fast
+     - 0.266 to 0.269 ns
+     - 0.267 ns
+     - 0.003 ns
+
+The SRAM clock pins lie within 0.11 ns of their clock's mean at the slow
+corner, and the timing table's is the earliest. The Liberty views were written
+with the built trees, so their arcs include these latencies.
 
 Port timing
 -----------
@@ -127,9 +209,40 @@ flops directly. Hold scan_en and test_mode low in functional mode.
 Test
 ----
 
-The partition has eight scan chains on scan_in[7:0] and scan_out[7:0], six on
-core_clk, one on sample_clk and one on reg_clk. scan_en opens every clock gate
-during shift.
+The partition has eight scan chains on scan_in[7:0] and scan_out[7:0]. Every
+flop of the design is on a chain, and each chain runs on one clock. scan_en
+opens every clock gate during shift. The lengths are those of the scan shift
+check on the routed netlist, the same for both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - chain
+     - clock
+     - flops
+   * - 0 to 4
+     - core_clk
+     - 906 each
+   * - 5
+     - core_clk
+     - 907
+   * - 6
+     - sample_clk
+     - 262
+   * - 7
+     - reg_clk
+     - 91
+
+Shift takes 907 cycles to load the longest chain at 25 MHz.
+
+Fill and density
+----------------
+
+The partition carries no metal fill, and its GDS was not checked against the
+kit's density rules. The top must fill the partition's area with the rest of
+the chip and check density on the chip's GDS. Only filler cells are placed in
+the rows, and the Metal5 fill pieces of the grid are part of the grid.
 
 Views
 -----
@@ -160,14 +273,23 @@ you can exchange them without changing the top's floorplan.
      - extracted parasitics of each revision at each RC corner (max, nominal,
        min)
    * - SDC
-     - constraints of the functional mode, with the port budgets resolved
-       against the built clock tree. The ECO revision's SDC carries its 60 ps
-       hold uncertainty and 0.8 ns transition limit.
+     - constraints of the functional mode and of the scan shift mode, with the
+       port budgets resolved against the built clock tree. The ECO revision's
+       SDC carries its 60 ps hold uncertainty and 0.8 ns transition limit.
    * - pin order
      - the order of the pins along the edges that face the down-converter and
        the demodulator, the same for both revisions
 
 ``make handoff`` writes the base revision's views to build/handoff as utr.*,
-and ``make handoff-eco`` the ECO revision's as utr_eco.*. The Makefile builds
-every view from a clean checkout. Whether a revision has
+and ``make handoff-eco`` the ECO revision's as utr_eco.*. The SDC files are
+utr_func.sdc and utr_shift.sdc, and the Liberty files utr_slow.lib, utr_typ.lib
+and utr_fast.lib, with utr_eco in place of utr for the ECO revision. The
+Makefile builds every view from a clean checkout.
+
+The repository keeps the LEF abstract, the Liberty views of both revisions at
+the three corners, both modes' SDC and the two pin order files in handoff/.
+``make views`` copies them there from build/handoff, and the first line of
+each names the script that wrote it. Every whole sign-off run holds them equal
+to the views just built. The netlists, SPEF and GDS are not kept in the
+repository, so build them with ``make handoff handoff-eco``. Whether a revision has
 signed off is stated in the README.
