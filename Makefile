@@ -157,11 +157,12 @@ views: $(COMMITTED_VIEWS)
 
 # Sign-off and the project's own checks
 
-# Both revisions are judged one after the other, because a whole run takes most of the machine
+# Both revisions are judged one after the other at the release bars, because a whole run takes most
+# of the machine
 signoff: $(ORFS_RESULTS)/6_final.gds handoff $(ECO_RESULTS)/6_final.gds handoff-eco
 	@status=0; \
-	signoff run signoff/utr.toml -j $(NUM_CORES) --out build/signoff/utr || status=1; \
-	signoff run signoff/utr_eco.toml -j $(NUM_CORES) --out build/signoff/utr_eco || status=1; \
+	signoff run signoff/utr.toml --release -j $(NUM_CORES) --out build/signoff/utr || status=1; \
+	signoff run signoff/utr_eco.toml --release -j $(NUM_CORES) --out build/signoff/utr_eco || status=1; \
 	$(MAKE) --no-print-directory checks checks-eco equiv-eco || status=1; \
 	exit $$status
 
