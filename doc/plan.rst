@@ -432,13 +432,84 @@ samples leaves 27 samples inside the read limit of 248 that *utr interface* sets
 for late and overrun bursts, more than the early abort of the slot being served
 needs. The limit keeps 8 samples clear of the write side, and 7 for odd TAPS,
 where the reload reads one older sample. The estimate times assume a free read
-port. The resampler has priority on each buffer, so an estimate on the channel
-that it is serving takes longer, and this budget does not cover that case. A
-preamble of 96 symbols would add 64 samples to the first line alone and pass the
+port, and the next subsection adds the reads of the resampler on the same
+buffer. A preamble of 96 symbols would add 64 samples to the first line alone and pass the
 limit, so 64 symbols is the longest preamble, and a longer one is rejected. The
 tracker update is written about 200 samples after the burst's first preamble
 sample, so the next burst of that modem on that channel never waits for it beyond
 this budget.
+
+Estimate and resampler on one buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On each buffer's read port the resampler goes first, and the estimator reads in
+the cycles that the resampler leaves free. Reads of different buffers never wait
+for each other, so the estimator loses a cycle only when the resampler reads the
+same channel in that cycle. While the resampler serves a slot whose samples are
+written, it reads that buffer in every cycle, because it gives one output per
+cycle and each output moves the delay line by about one sample.
+
+The only burst that the resampler can read from the buffer of a waiting estimate
+is the burst before it on that channel. That burst's samples end before the
+window, and its oldest needed sample stays within 248 samples of the count, or
+the burst is aborted. With W window samples written, that burst has at most
+248 - TAPS - W samples left to read, and the slice that reads them adds a reload
+of 2 ceil(TAPS/2) samples. An estimate that starts at window count W therefore
+loses at most 248 - W cycles to one slice of the resampler, and 249 - W for odd
+TAPS.
+
+In the worst case the burst's window completes together with three other windows
+of 64 symbols, and its own estimate comes last. The resampler serves the burst
+before it for one slice during that estimate, and then the rest of its round.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - part
+     - cycles
+     - samples
+   * - preamble, search window and reload, as above
+     -
+     - 146
+   * - estimator busy with the other three channels
+     - 3 x 160
+     - 37
+   * - the burst's own estimate
+     - 160
+     - 13
+   * - resampler reads of the burst before it, one slice
+     - 75
+     - 6
+   * - one resampler round, grant switches included
+     - 320
+     - 25
+   * - total
+     -
+     - 227
+   * - read limit, 256 words less the 8 kept clear of the write side
+     -
+     - 248
+
+The estimate starts at a window count of 136 + 37 = 173, so the slice can take at
+most 248 - 173 = 75 of its cycles. The total of 227 samples leaves 21 inside the
+limit. When the burst before it is still running at the end of the estimate, the
+burst follows it through a grant switch of at most 16 cycles, which the round
+already counts, so no overrun can occur in this case.
+
+The estimator stays within the limit as well. Its first read is its oldest, and
+it comes at most 173 + 6 = 179 samples behind. Even an estimate that starts at
+the late limit of 232 can lose only 16 cycles to the burst before it, and it then
+reads at most 234 samples behind.
+
+Only a grant that overlaps the burst before it on the same channel takes the
+estimator past the limit. The resampler can then read the whole backlog of that
+burst, up to 249 - TAPS samples and about 260 cycles, while about 20 more samples
+arrive. An estimate that starts within about 4 samples of the late limit then
+reads more than 248 samples behind, and the burst ends with status 3 and writes
+no tracker update, which is what *utr interface* specifies in section Burst
+timing. The lag run of the testbench checks the worst case above against this
+budget and produces the overrun with overlapping grants.
 
 Resampler pipeline
 ------------------
