@@ -44,7 +44,7 @@
     "plusargs": [
       "+test=workload", "+test=sample_reset", "+test=bonded", "+test=reg_reset", "+test=reject",
       "+test=core_reset", "+test=stress", "+test=registers", "+test=timebase", "+test=drift",
-      "+test=stress +seed=2", "+test=core_reset +seed=2"
+      "+test=stress,core_reset +seed=2", "+test=count_wrap,full_burst"
     ]
   },
   "spec": "doc/plan.rst",
