@@ -42,9 +42,9 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload", "+test=sample_reset", "+test=bonded", "+test=reg_reset", "+test=reject",
-      "+test=core_reset", "+test=stress", "+test=registers", "+test=timebase", "+test=drift",
-      "+test=stress +seed=2", "+test=core_reset +seed=2", "+test=lag"
+      "+test=workload", "+test=sample_reset", "+test=bonded", "+test=reject", "+test=stress",
+      "+test=registers", "+test=timebase", "+test=drift", "+test=reg_reset,core_reset",
+      "+test=stress,core_reset +seed=2", "+test=count_wrap,full_burst", "+test=lag"
     ]
   },
   "spec": "doc/plan.rst",
