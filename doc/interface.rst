@@ -806,8 +806,10 @@ reset is used alone, during traffic and in the first cycles after it ends.
        after the TIME write, until its count changes or you write its ORIGIN.
        gnt_ready stays low until you write TIME, which recaptures every origin,
        and no burst starts until you set CTRL.enable.
-       A register request in the first cycles after the release can still be
-       answered with csr_err, and then writes nothing.
+       The register port sees the core in reset until 16 core_clk cycles after
+       the release, plus its synchronizer, so a register request raised in the
+       first 9 reg_clk cycles after the release can be answered with csr_err,
+       and then writes nothing.
    * - sample_rst_n
      - The intake ignores smpN_valid and every count is 0. While the core sees
        the reset, STATUS[1] is 1 and every origin_valid is clear. Every estimate

@@ -245,6 +245,14 @@ must keep. core_clk must run while core_rst_n is low, for at least 4 cycles. The
 net from the synchronizer to the register reset pins is timed for recovery and
 removal at both corners and has no false path.
 
+The register port learns of a core reset through a synchronizer on reg_clk, so
+it can raise a request before it sees a short reset. The core therefore shows
+the reset to the port until 16 core_clk cycles (120 ns) after the release, and
+takes a request only after that and once it has seen the request level low. The
+port sees the level within 3 reg_clk cycles (60 ns), and the core sees a dropped
+request within 3 core_clk cycles, so a request that the port refuses is never
+taken by the core, and one that the core takes is never refused.
+
 Every register resets to 0, because the scan flop has a reset and no set.
 CTRL.minislot_shift is therefore stored as the shift XOR 3, which reads back as 3
 after a reset.

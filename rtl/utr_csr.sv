@@ -69,6 +69,7 @@ module utr_csr #(
   logic        request;
   logic        take;
   logic        armed;
+  logic [4:0]  release_count;
   logic        take_clk;
   logic        command_we;
   logic [11:0] command_addr;
@@ -142,21 +143,31 @@ module utr_csr #(
     .q     (request)
   );
 
-  // Follow the reset for the register port. This flop samples the reset instead of being
-  // cleared by it, so that it reads 1 throughout a core reset.
-  /* verilator lint_off SYNCASYNCNET */
-  always_ff @(posedge clk) begin
-    core_in_reset <= !rst_n;
+  // Count 16 cycles after the reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_count <= 5'd0;
+    end else if (!release_count[4]) begin
+      release_count <= release_count + 5'd1;
+    end
   end
-  /* verilator lint_on SYNCASYNCNET */
 
-  // Take a request only after seeing the level low, so one raised before a core reset is left alone
+  // Show the reset to the register port until 16 cycles after its release. The port's
+  // synchronizer must see the level before the core takes a request, or a request raised just
+  // after a short reset is refused by the port and still carried out by the core. This flop has
+  // no reset of its own, so that it reads 1 throughout a core reset.
+  always_ff @(posedge clk) begin
+    core_in_reset <= !release_count[4];
+  end
+
+  // Take a request only after the port has seen the reset and the level is low, so one raised
+  // before or during a core reset is left alone
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
     end else if (take) begin
       armed <= 1'b0;
-    end else if (settle[2] && !request) begin
+    end else if (release_count[4] && !core_in_reset && !request) begin
       armed <= 1'b1;
     end
   end
