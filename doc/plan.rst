@@ -17,7 +17,7 @@ offset, and each estimate corrects the stored timing for the modem's next burst.
 The block is hardened in IHP SG13G2 as one flat partition with its seven SRAM
 macros inside, at TAPS = 6 (taps per phase of the resampler). The requirements
 estimate about 32,000 placed cells, and section Sizes and margins corrects the
-planned size to 38,000, because the library's fanout limit adds buffer trees. There is no lower level of hierarchy,
+planned size to 39,000, because the library's fanout limit adds buffer trees. There is no lower level of hierarchy,
 so flat timing across a hierarchy does not apply. Times are in ns, lengths in um,
 areas in um2, positions in samples (one sample is 97.66 ns) and fractional timing
 in 1/64 sample. The ports, registers and all rules that you can observe at them,
@@ -627,9 +627,9 @@ word fits every one of them.
 
 The requirements' figure of 32,000 cells is an estimate, and the design places
 at more because the library's fanout limit of 8 binds every net. A net with more
-than eight loads gets a buffer tree, so the scan enable alone needs 1,185 buffers
-to reach the 5,790 flops, and placement and timing repair add about 4,400 more.
-The planned size is therefore 38,000 placed cells at TAPS = 6, with the
+than eight loads gets a buffer tree, so the scan enable alone needs 1,170 buffers
+to reach the 5,795 flops, and placement and timing repair add about 4,400 more.
+The planned size is therefore 39,000 placed cells at TAPS = 6, with the
 breakdown below. The figures are the physical check's count on the routed base
 layout (``make physical``), which sorts the cells by the step that added them.
 
@@ -639,29 +639,31 @@ layout (``make physical``), which sorts the cells by the step that added them.
 
    * - class
      - cells
-   * - synthesis: logic, flops and clock gates (532 of them remapped by timing
+   * - synthesis: logic, flops and clock gates (377 of them remapped by timing
        repair)
-     - 28,720
+     - 28,783
    * - placement and timing repair buffers (fanout, slew, wire length, ports,
        rebuffering)
-     - 4,407
+     - 4,448
    * - scan enable tree
-     - 1,185
+     - 1,170
    * - clock trees of core_clk, sample_clk and reg_clk
-     - 1,926
+     - 2,042
    * - hold buffers
-     - 1,555
+     - 2,151
    * - ties
      - 210
    * - antenna diodes
-     - 50
+     - 56
    * - total
-     - 38,053
+     - 38,860
 
-Synthesis alone gives 29,715 cells, of which 595 are buffers and 10 are ties
-that placement replaces. The ECO revision adds 33 slew buffers, 82 hold buffers
-and one antenna diode and places 38,169 cells. Neither the function nor the
-fanout limit changes to reach a smaller count.
+Synthesis alone gives 29,700 cells, of which 615 are buffers and 10 are ties
+that placement replaces. The ECO revision adds 15 slew buffers and 112 hold
+buffers and places 38,987 cells. Neither the function nor the fanout limit
+changes to reach a smaller count. The hold buffers vary most from one layout to
+the next: an earlier layout of nearly the same netlist placed 38,053 cells with
+1,555 of them.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
