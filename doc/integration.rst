@@ -66,16 +66,16 @@ joined to VDD inside the partition.
      - current
      - of which
    * - VDD
-     - 21.22 mW
-     - 17.7 mA
-     - 6.83 mW clock network, 0.85 mW SRAMs, 0.01 mW leakage
+     - 21.80 mW
+     - 18.2 mA
+     - 7.35 mW clock network, 0.85 mW SRAMs, 0.01 mW leakage
    * - VSS
      - return
-     - 17.7 mA
+     - 18.2 mA
      -
 
-The static drop for that current is 0.053% on VDD and 0.038% on VSS, read from
-the TopMetal1 pins. The partition holds its static IR drop to 3% of the supply on each rail,
+The static drop for that current is 0.041% on VDD and 0.044% on VSS, read from
+the TopMetal1 pins. The ECO revision draws within 0.1 mW of the same. The partition holds its static IR drop to 3% of the supply on each rail,
 measured from its own TopMetal1 pins. The drops of the levels add, so your chip
 budget must leave this partition its 3% and hold the top's own drop, from the
 bumps to those pins, within what remains.
@@ -111,59 +111,80 @@ sample time through the TIME register. The partition has no divided or generated
 clock at any port. In scan shift all three clocks are driven at 40 ns (25 MHz).
 
 Each clock's tree starts at its port. The table gives the insertion delay from
-the port to the clock pins of the registers, from the routed layout with its
-extracted parasitics, one corner at a time (``make clock-report``). Skew is
-the spread between the earliest and the latest register. The ECO revision's
-trees differ by at most 3 ps. Balance your trees to these figures.
+the port to the clock pins of the registers, in ns, from each revision's routed
+layout with its extracted parasitics, one corner at a time
+(``make clock-report``). Skew is the spread between the earliest and the latest
+register. Balance your trees to these figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 12 22 12 26
+   :widths: 12 9 8 17 8 8 17 8 8
 
    * - clock
      - registers
      - corner
-     - insertion, earliest to latest
+     - utr insertion
+     - mean
+     - skew
+     - utr_eco insertion
      - mean
      - skew
    * - core_clk
-     - 5,437
+     - 5,442
      - slow
-     - 2.224 to 2.503 ns
-     - 2.328 ns
-     - 0.279 ns
+     - 2.697 to 3.031
+     - 2.823
+     - 0.334
+     - 2.700 to 3.060
+     - 2.830
+     - 0.359
    * - core_clk
-     - 5,437
+     - 5,442
      - fast
-     - 0.894 to 0.992 ns
-     - 0.935 ns
-     - 0.098 ns
+     - 1.082 to 1.194
+     - 1.122
+     - 0.113
+     - 1.083 to 1.195
+     - 1.124
+     - 0.112
    * - sample_clk
      - 262
      - slow
-     - 1.228 to 1.295 ns
-     - 1.253 ns
-     - 0.067 ns
+     - 1.239 to 1.311
+     - 1.271
+     - 0.072
+     - 1.237 to 1.306
+     - 1.269
+     - 0.069
    * - sample_clk
      - 262
      - fast
-     - 0.472 to 0.494 ns
-     - 0.484 ns
-     - 0.022 ns
+     - 0.505 to 0.526
+     - 0.515
+     - 0.021
+     - 0.505 to 0.524
+     - 0.514
+     - 0.020
    * - reg_clk
      - 91
      - slow
-     - 0.650 to 0.658 ns
-     - 0.654 ns
-     - 0.009 ns
+     - 0.585 to 0.602
+     - 0.594
+     - 0.017
+     - 0.585 to 0.602
+     - 0.594
+     - 0.017
    * - reg_clk
      - 91
      - fast
-     - 0.266 to 0.269 ns
-     - 0.267 ns
-     - 0.003 ns
+     - 0.244 to 0.249
+     - 0.247
+     - 0.005
+     - 0.244 to 0.249
+     - 0.247
+     - 0.005
 
-The SRAM clock pins lie within 0.11 ns of their clock's mean at the slow
+The SRAM clock pins lie within 0.15 ns of their clock's mean at the slow
 corner, and the timing table's is the earliest. The Liberty views were written
 with the built trees, so their arcs include these latencies.
 
@@ -221,12 +242,9 @@ check on the routed netlist, the same for both revisions.
    * - chain
      - clock
      - flops
-   * - 0 to 4
+   * - 0 to 5
      - core_clk
-     - 906 each
-   * - 5
-     - core_clk
-     - 907
+     - 907 each
    * - 6
      - sample_clk
      - 262

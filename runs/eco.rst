@@ -191,6 +191,50 @@ own checks pass on the ECO layout (reset check, scan shift through all eight
 chains, 2.35% hold buffers against the limit of 8%), and ``make equiv-eco``
 proves the ECO netlist equal to the RTL.
 
+ECO on the rebuilt base layout
+------------------------------
+
+The core reset fix described in *utr plan*, section Resets, changed the RTL
+after this record was first written, so both revisions were built again from
+commit 5168390 and the same script ran on the new base layout. It made these
+changes, and the whole sign-off of the release run passed:
+
+=========================  ======
+Change                     Count
+=========================  ======
+cells resized              118
+cells added                127 (15 slew buffers, 112 hold buffers)
+cells moved                7
+cells removed              0
+nets routed again          427
+=========================  ======
+
+==============================  ===============  ===============
+Item                            base layout      ECO revision
+==============================  ===============  ===============
+worst transition, slow          1.08 ns (78      0.717 ns
+                                pins over 0.8
+                                by the router)
+setup, func, slow               +0.624 ns        +0.639 ns
+hold, fast, 60 ps               +0.084 ns        +0.084 ns
+hold buffers (share of area)    2,151 (3.06%)    2,263 (3.18%)
+placed cells                    38,860           38,987
+power, workload, typical        21.80 mW         21.82 mW
+==============================  ===============  ===============
+
+The base layout's figures in the first column are the sign-off's with the base
+limits, apart from the count of pins over 0.8 ns, which is the router's report
+in the ECO log. Hold at 60 ps is the base figure less the extra 20 ps.
+
+The worst hold path is now the register port's write data
+(``csr_wdata[13]`` to ``u_csr_port.wdata_hold[13]``), which the ECO does not
+touch. The SRAM write data path that was worst in the first ECO came back in
+the same form one bit over. ``make eco-trace TRACE_PIN='u_buffer1.u_macro/A_DIN[4]'``
+shows net741 routed in 1,350 um in the base layout between slew buffers about
+600 um apart, and in 626 um after the ECO resized ``load_slew749``. The path
+went from +0.145 to +0.083 ns, with three more hold buffers than the base layout
+had on it, by the router's reading.
+
 Not checked
 -----------
 

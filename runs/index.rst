@@ -28,4 +28,8 @@ hold 0.15, slew margin 35%       routed  0.534     0         0.009  1         --
 hold also on extracted wires     routed  0.663     0         0.099  1         0    677,150     `routing <routing.rst>`_
 whole sign-off of that layout    signed  0.663     0         0.099  --        0    677,150     `sign-off <signoff.rst>`_
 ECO for the outdoor stepping     signed  0.671     0         0.047  --        0    678,250     `ECO <eco.rst>`_
+core reset shown 16 cycles       signed  0.624     0         0.104  --        0    686,348     `release <release.rst>`_
+ECO on that layout               signed  0.639     0         0.084  --        0    687,502     `release <release.rst>`_
+release 1.0, first clean run     failed  0.624     0         0.104  --        0    686,348     `release <release.rst>`_
+release 1.0                      signed  0.624     0         0.104  --        0    686,348     `release <release.rst>`_
 ===============================  ======  ========  ========  =====  ========  ===  ==========  =================================

@@ -1,0 +1,77 @@
+Release 1.0
+===========
+
+Release 1.0 closes both revisions on the RTL with the core reset fix
+(*utr plan*, section Resets) and hands off their views. It was judged by
+``make signoff`` in a clean clone with an empty build folder, which rebuilds
+both revisions from the RTL, writes their hand-off views and runs:
+
+.. code-block:: text
+
+    signoff run signoff/utr.toml --release -j 8 --out build/signoff/utr
+    signoff run signoff/utr_eco.toml --release -j 8 --out build/signoff/utr_eco
+    make checks checks-eco equiv-eco
+
+A first clean run, on commit 5168390, failed only the record check of both
+revisions, because ``runs/signoff.csv`` still held the figures of the layout
+before the RTL change:
+
+.. code-block:: text
+
+    FAIL  record       14 of 17 items passed, 0 s
+            fail listed: 3 figures are not in runs/signoff.csv (--record writes them): ...
+            fail excepted_endpoints: 12190, recorded as 12182 (within 0.02)
+            fail power_mw: 21.8, recorded as 21.22 (within 0.424)
+
+The release bars refuse ``--record``, so the figures were recorded by whole
+runs of their own on the same layouts, and the clean run was repeated on the
+release commit.
+
+Release run
+-----------
+
+The record runs on the same layouts, from the build of commit 0006e77 with the
+views of commit 5168390, ended as follows:
+
+.. code-block:: text
+
+    signoff run signoff/utr.toml -j 8 --out build/signoff/utr --record
+    PASS  drc          3 of 3 items passed, 3928 s
+    SIGNOFF PASS utr: 30 passed; not applicable: frozen, levels, faults, record
+    signoff run signoff/utr_eco.toml -j 8 --out build/signoff/utr_eco --record
+    PASS  drc          3 of 3 items passed, 3623 s
+    SIGNOFF PASS utr_eco: 31 passed; not applicable: levels, faults, record
+
+Main figures
+------------
+
+==============================  ==========================  ==========================
+Item                            utr                         utr_eco
+==============================  ==========================  ==========================
+setup, func, slow               +0.624 ns                   +0.639 ns
+hold, fast                      +0.104 ns (40 ps)           +0.084 ns (60 ps)
+hold, slow                      +0.308 ns (40 ps)           +0.288 ns (60 ps)
+worst transition, slow          1.08 ns (at most 1.2)       0.717 ns (at most 0.8)
+static IR drop, VDD and VSS     0.041% and 0.044%           0.042% and 0.044%
+power, workload, typical        21.80 mW                    21.82 mW
+cell area                       686,348 um2                 687,502 um2
+placed cells                    38,860                      38,987
+hold buffers, share of area     3.06%                       3.18%
+instances moved                 --                          7 (at most 1,141)
+coverage, lines and branches    99.7% and 99.0%             99.7% and 99.0%
+mutants, all and control        100% and 100%               100% and 100%
+DRC and LVS                     no marker                   no marker
+==============================  ==========================  ==========================
+
+The DRC deck took between 10 and 65 minutes a run on the same layout, as the
+machine's other load changed, so the time of ``make signoff`` varies with it.
+
+What the runs left out
+----------------------
+
+The SRAMs are black boxes to the DRC and LVS decks, and the density rules and
+the kit's stricter antenna deck were not run. Equivalence is proved with
+scan_en at 0, and the scan shift check stands in for the scan outputs. In the
+comparison with the RTL, 212 of 19,542 compare points rest on random cycles.
+The power figure leaves out glitch power. The IR drop is static, fed at the
+TopMetal1 pins. The shift mode was not searched for crossings.

@@ -16,62 +16,90 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 [doc/integration.rst](doc/integration.rst), and the runs in
 [runs/index.rst](runs/index.rst).
 
-## Status
+## Release 1.0
 
-The base revision is **signed off**: the whole sign-off run on the routed
-layout ended with `SIGNOFF PASS` in both modes at all three corners (see
-[runs/signoff.rst](runs/signoff.rst)), and the project's own checks pass on the
-final netlist and layout. [signoff/pending](signoff/pending) holds no row.
+Release 1.0 of both revisions is judged by `make signoff` from a clean
+checkout, which rebuilds both revisions to GDS with their hand-off views and
+runs both whole sign-offs at the release bars. This commit is the candidate.
+The sign-off figures below come from whole runs on the same layouts, which
+passed and wrote [runs/signoff.csv](runs/signoff.csv):
 
-The RTL is frozen at commit e79df2c. Later RTL changes need a reason from a
-report, a review or a failing test. The outline, computed from the frozen
-netlist for 52% utilization of the L-shaped core, is 2,141.28 x 1,338.12 um
-with a notch of 856.32 x 601.02 um, which gives a die of 2,865,290 um2 as a
-bounding box and 2,350,624 um2 as drawn.
+| revision | command | verdict |
+|---|---|---|
+| utr (base, headend) | `signoff run signoff/utr.toml --record` | `SIGNOFF PASS`, 30 checks |
+| utr_eco (outdoor stepping) | `signoff run signoff/utr_eco.toml --record` | `SIGNOFF PASS`, 31 checks |
 
-The ECO revision for the outdoor stepping (utr_eco) is **signed off** too. A
-script on the routed base database (`eco/eco.tcl`, `make eco-gds`) repairs it
-against 60 ps of hold uncertainty and a transition limit of 0.8 ns, and its own
-sign-off configuration, with the base layout as the start of its frozen table,
-ended with `SIGNOFF PASS` (see [runs/eco.rst](runs/eco.rst)). Its limits file
-repeats the locked base limits with those two changes, because the sign-off
-command lets no included limits file override another.
+In a clean `make signoff` on commit 5168390, whose layouts are the same, every
+check passed but the record, and the project's own checks passed on both layouts (reset check,
+scan shift through all eight chains, hold buffers, utilization, and the ECO's
+supply grid against the base), and the equivalence proof of the ECO netlist
+against the RTL held. Both runs are described in
+[runs/release.rst](runs/release.rst). [signoff/pending](signoff/pending) holds
+no row.
 
-| ECO target | specification | measured | run |
-|---|---|---|---|
-| maximum transition | 0.8 ns | 0.694 ns (base layout: 1.155 ns, 66 pins over) | ECO whole sign-off |
-| hold, fast, 60 ps | at least 0 | +0.047 ns | ECO whole sign-off |
-| setup, slow, budgets unchanged | at least 0 | +0.671 ns | ECO whole sign-off |
-| hold buffers | under 8% of cell area | 2.35% (1,637 cells) | own check on the ECO layout |
-| instances moved | at most 3% | 2 of 38,053 | ECO whole sign-off (frozen) |
-| frozen RTL, clock tree, pins, outline, grid top straps | unchanged | unchanged | ECO whole sign-off (frozen) |
-| equivalence with the base RTL | proved | proved | ECO whole sign-off and `make equiv-eco` |
+Closed in this release: both revisions signed off at their targets, the
+outline locked as the die area goal, the planned size corrected to 39,000
+cells, the runs across the channel count wrap, through a full-length burst and
+at the worst lag case, the ECO's whole supply grid held equal to the base, and
+the hand-off views of both revisions (LEF, Liberty at three corners, SDC of both
+modes, pin orders) kept in [handoff/](handoff) and held equal to the built ones
+by every whole run. What stays open is listed under Known weaknesses.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| placed cells | about 32,000 (estimate), planned 38,000 | 38,053 with the trees and repairs, TAPS 6 | own check on the final layout |
-| TAPS | 6 to 10 | 6, the value nearest 32,000 placed cells | placement at TAPS 8 (36,521 cells) and 6 |
-| utilization of the L-shaped core | 52% at the floorplan | 51.8% at synthesis, 55.2% routed | hold also on extracted wires |
-| core_clk setup, slow, 5% OCV, 225 ps | at least 0 | +0.663 ns | whole sign-off |
-| setup in shift, slow | at least 0 | +1.78 ns | whole sign-off |
-| hold, fast and slow, 40 ps | at least 0 | +0.099 ns fast, +0.249 ns slow | whole sign-off |
-| maximum transition | 1.2 ns | 1.155 ns | whole sign-off |
-| static IR drop per rail | 3% | 0.053% (VDD), 0.038% (VSS) | whole sign-off |
-| hold buffers | at most 6% of cell area | 2.25% (1,555 cells) | own check on the final layout |
-| throughput, cycles per 1000 outputs | at most 1000 | 1000 | bench run `+test=workload` |
-| grant switch, idle cycles | at most 16 | 10 | bench run `+test=workload` |
-| coverage, lines and branches | at least 90% | 99.7% and 99.0% | whole sign-off |
-| DRC and LVS | no marker | none | whole sign-off |
+The RTL was frozen at commit e79df2c. One change followed, at commit 0006e77,
+for a fault that a testbench run found: a register write raised just after a
+short core reset could be refused by the register port and still carried out by
+the core. The core now shows its reset to the port until 16 core cycles after
+the release. Both revisions were then built and signed off again. The outline,
+computed from the frozen netlist for 52% utilization of the L-shaped core, is
+2,141.28 x 1,338.12 um with a notch of 856.32 x 601.02 um, which gives a die of
+2,865,290 um2 as a bounding box and 2,350,624 um2 as drawn.
 
-Figures are from the base layout built at commit 42da9de and the ECO layout
-built at commit ff22307 (the base layout did not change between them), the two
-whole sign-off runs recorded in [runs/signoff.csv](runs/signoff.csv) and the
-runs named in the tables. The requirements estimated about 32,000 placed cells. The design places at
-38,053 because the library's fanout limit of 8 binds every net: the scan enable
-tree, placement repair and the clock trees add about 7,500 buffers to the 28,720
-cells that synthesis leaves after repair, and hold repair adds 1,555. The plan's
-section Sizes and margins corrects the planned size to 38,000 with that
-breakdown, at TAPS 6, the smallest allowed value.
+### Base revision
+
+| target | specification | measured |
+|---|---|---|
+| placed cells | about 32,000 (estimate), planned 39,000 | 38,860 with the trees and repairs, TAPS 6 |
+| TAPS | 6 to 10 | 6, the smallest value |
+| utilization of the L-shaped core | 52% at the floorplan | 51.8% at synthesis, 55.6% routed |
+| die area | at most 2,865,290 um2 | 2,865,290 um2 |
+| core_clk setup, slow, 5% OCV, 225 ps | at least 0 | +0.624 ns |
+| setup in shift, slow | at least 0 | +5.85 ns |
+| hold, fast and slow, 40 ps | at least 0 | +0.104 ns fast, +0.308 ns slow |
+| maximum transition | 1.2 ns | 1.08 ns |
+| static IR drop per rail | 3% | 0.041% (VDD), 0.044% (VSS) |
+| hold buffers | at most 6% of cell area | 3.06% (2,151 cells), own check |
+| throughput, cycles per 1000 outputs | at most 1000 | 1000 (`+test=workload`) |
+| grant switch, idle cycles | at most 16 | 10 (`+test=workload`) |
+| coverage, lines and branches | at least 90% | 99.7% and 99.0% |
+| mutants caught, all and control | at least 85% and 70% | 100% (30 of 30) and 100% (20 of 20) |
+| DRC and LVS | no marker | none |
+
+The requirements estimated about 32,000 placed cells. The design places at
+38,860 because the library's fanout limit of 8 binds every net: the scan enable
+tree, placement repair and the clock trees add about 7,700 buffers to the 28,783
+cells that synthesis leaves after repair, and hold repair adds 2,151. The
+plan's section Sizes and margins corrects the planned size to 39,000 with that
+breakdown, at TAPS 6, the smallest allowed value. Neither the function nor the
+fanout limit changed.
+
+### ECO revision
+
+A script on the routed base database (`eco/eco.tcl`, `make eco-gds`) repairs it
+against 60 ps of hold uncertainty and a transition limit of 0.8 ns. Its own
+sign-off configuration has the base layout as the start of its frozen table,
+and its limits file repeats the locked base limits with those two changes,
+because the sign-off command lets no included limits file override another.
+
+| ECO target | specification | measured |
+|---|---|---|
+| maximum transition | 0.8 ns | 0.717 ns (base layout: 1.08 ns) |
+| hold, fast, 60 ps | at least 0 | +0.084 ns |
+| setup, slow, budgets unchanged | at least 0 | +0.639 ns |
+| hold buffers | under 8% of cell area | 3.18% (2,263 cells), own check |
+| instances moved | at most 3% | 7 of 38,860 |
+| frozen RTL, clock tree, pins, outline, TopMetal1 | unchanged | unchanged (sign-off) |
+| frozen Metal1 rails, Metal5 straps and vias | unchanged | unchanged (own grid check) |
+| equivalence with the base RTL | proved | proved, in sign-off and `make equiv-eco` |
 
 ## Known weaknesses
 
@@ -82,19 +110,34 @@ breakdown, at TAPS 6, the smallest allowed value.
 - The late, ready, overrun and silent-channel decisions come up to 4 cycles
   after their condition first holds, because one checker serves the four
   channels in turn.
-- The lag budget was not worked through for the case in which the resampler
-  and the estimator read the same channel's buffer in one slice.
+- The lag budget for the estimator and the resampler on one buffer
+  (*utr plan*, section Lag budget) covers sharing on the burst's own estimate.
+  With all four estimates sharing their buffers in the worst alignment it was
+  only bounded, at 247 samples against the limit of 248, and no test reaches
+  that case.
+- The overrun part of `+test=lag` sits one or two samples past the limit, so a
+  change of a few cycles in the read port's timing would change its outcome,
+  and its first part is a constructed arrangement that reaches 30 of the
+  budget's 75 shared cycles.
+- The count wrap run reaches the wrap after a pre-roll in which the channels
+  deliver a sample on every sample_clk edge before TIME is written, which the
+  specification allows, instead of 6.4 ms at the nominal rate.
 - With the seed 2 draw, two mutants survive the testbench: a stuck-at-0 on
   bit 14 of the NCO's remaining-output count where it feeds the hold of a
   burst's last beat, and a stuck read-done flag in the coefficient unit's
-  second macro. Neither changes what the ports show, by the reasoning in
-  [tb/README.rst](tb/README.rst), which is an argument and not a proof, so no
-  test targets them. The default draw, which the sign-off runs, catches every
-  mutant.
-- The testbench does not cover scan_en, the 16-bit wrap of a channel count,
-  bursts of the full 32,640 outputs or TAPS other than 6 (see
-  [tb/README.rst](tb/README.rst)). TAPS 9 and 10 are compared with the model
-  in the TAPS test only.
+  second macro. The full-burst run takes the count through that value, and a
+  cycle-by-cycle comparison of every output port over all twelve runs found no
+  difference for either; the reasoning in [tb/README.rst](tb/README.rst) that
+  neither can reach a port is an argument and not a proof. The default draw,
+  which the sign-off runs, catches every mutant.
+- The testbench does not cover scan_en or TAPS other than 6 (see
+  [tb/README.rst](tb/README.rst)). TAPS 9 and 10 are compared with the model in
+  the TAPS test only.
+- Not run: the kit's stricter antenna deck on the GDS and the density rules
+  (the partition has no metal fill). The shift mode was not searched for
+  crossings, and the reset crossing from core_rst_n is listed with a reason,
+  not verified. In the sign-off's comparison with the RTL, 212 of 19,542
+  compare points rest on random cycles.
 
 ## Running it
 
@@ -114,15 +157,18 @@ placed design). Each step is timed, and the run ends with a line such as
 empty HOME passed in 3 minutes 47 seconds.
 
 `make signoff` rebuilds every result from a clean checkout: both revisions to
-GDS, their hand-off views, the whole sign-off of each, the project's own checks
-on both layouts and the ECO's equivalence proof. It runs outside CI and takes
-about two and a half hours on eight threads, most of it in the two DRC runs.
+GDS, their hand-off views, the whole sign-off of each at the release bars, the
+project's own checks on both layouts and the ECO's equivalence proof. It runs
+outside CI and took 26 minutes on eight threads on commit 5168390. The DRC deck
+alone took from 10 to 65 minutes a run on the same layout, as the machine's
+other load changed.
 
 Other targets: `make synth`, `make place` (detailed placement, the default),
 `make place-report` (timing, counts and the picture), `make check-layout`,
 `make gds`, `make route-report`, `make handoff` (base views, pin orders and
-abstract in `build/handoff`), `make eco-gds`, `make handoff-eco`, `make checks`
-and `make checks-eco`. Results go to `build/`, which you should make a link to
+abstract in `build/handoff`), `make eco-gds`, `make handoff-eco`, `make views`
+(copies the kept views to `handoff/`), `make clock-report`, `make eco-trace`,
+`make checks` and `make checks-eco`. Results go to `build/`, which you should make a link to
 a folder outside the checkout.
 
 ## Tools
@@ -143,6 +189,8 @@ runs are listed in [tools/README.rst](tools/README.rst).
 | tests/ | test cases, the TAPS test and the project's own checks |
 | constraints/ | the SDC for the functional and scan shift modes |
 | flow/ | floorplan, power grid, scan, placement and check scripts |
+| eco/ | the ECO script and its hold path report |
+| handoff/ | hand-off views kept for the top: LEF, Liberty, SDC, pin orders |
 | tools/ | everything that names the team's tools |
 | signoff/ | the sign-off configuration, the locked limits and the open items |
 | doc/ | specification, review table and integration notes |
