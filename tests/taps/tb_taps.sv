@@ -345,7 +345,10 @@ module tb_taps #(
     core_rst_n = 1'b1;
     sample_rst_n = 1'b1;
     reg_rst_n = 1'b1;
-    repeat (8) @(posedge reg_clk);
+
+    // Wait until the register port no longer sees the core reset, which lasts up to 9 reg_clk
+    // cycles after the release
+    repeat (16) @(posedge reg_clk);
 
     // Check the elaborated TAPS
     csr_read(12'h000, value);
