@@ -30,8 +30,8 @@ release commit.
 Release run
 -----------
 
-The record runs on the same layouts, from the build of commit 0006e77 with the
-views of commit 5168390, ended as follows:
+The figures were recorded by whole runs of their own on the same layouts,
+from the build of commit 0006e77 with the views of commit 5168390:
 
 .. code-block:: text
 
@@ -41,6 +41,34 @@ views of commit 5168390, ended as follows:
     signoff run signoff/utr_eco.toml -j 8 --out build/signoff/utr_eco --record
     PASS  drc          3 of 3 items passed, 3623 s
     SIGNOFF PASS utr_eco: 31 passed; not applicable: levels, faults, record
+
+A clean run on commit 86d7874, which held the recorded figures, was stopped
+after its base sign-off had passed, because CI on that commit failed the TAPS
+test: the test read ID 8 reg_clk cycles after the resets, inside the window in
+which the register port now sees the core reset, and got csr_err as
+*utr interface*, section Resets, specifies. The test now waits 16 cycles.
+
+The clean run on the release commit, 215e81a, which adds only a longer wait
+after reset in the TAPS test of CI, took 23 minutes 45 seconds and passed
+every check of both revisions at the release bars:
+
+.. code-block:: text
+
+    PASS  rebuilt      8 of 8 items passed, 1 s
+    PASS  drc          3 of 3 items passed, 545 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS utr: 31 passed; not applicable: frozen, levels, faults
+    PASS  frozen       7 of 7 items passed, 181 s
+    PASS  drc          3 of 3 items passed, 638 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS utr_eco: 32 passed; not applicable: levels, faults
+    grid: PASS 47015 shapes of VDD, VSS unchanged
+    equiv: exit 0 after 9 s, log in build/equiv_eco/out/eqcheck.log
+
+The project's own checks passed on both layouts in the same run: the reset
+check on the RTL, the synthesized netlist and both final netlists, the scan
+shift through all eight chains of both, the hold buffer share and utilization
+of both, and the grid comparison of the ECO with the base.
 
 Main figures
 ------------
@@ -63,7 +91,7 @@ mutants, all and control        100% and 100%               100% and 100%
 DRC and LVS                     no marker                   no marker
 ==============================  ==========================  ==========================
 
-The DRC deck took between 10 and 65 minutes a run on the same layout, as the
+The DRC deck took between 9 and 65 minutes a run on the same layout, as the
 machine's other load changed, so the time of ``make signoff`` varies with it.
 
 What the runs left out

@@ -18,24 +18,24 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 
 ## Release 1.0
 
-Release 1.0 of both revisions is judged by `make signoff` from a clean
-checkout, which rebuilds both revisions to GDS with their hand-off views and
-runs both whole sign-offs at the release bars. This commit is the candidate.
-The sign-off figures below come from whole runs on the same layouts, which
-passed and wrote [runs/signoff.csv](runs/signoff.csv):
+Release 1.0 of both revisions is commit 215e81a. From a clean checkout of that
+commit with an empty build folder, `make signoff` rebuilt both revisions to GDS
+with their hand-off views in 24 minutes on eight threads, and ran both whole
+sign-offs at the release bars:
 
 | revision | command | verdict |
 |---|---|---|
-| utr (base, headend) | `signoff run signoff/utr.toml --record` | `SIGNOFF PASS`, 30 checks |
-| utr_eco (outdoor stepping) | `signoff run signoff/utr_eco.toml --record` | `SIGNOFF PASS`, 31 checks |
+| utr (base, headend) | `signoff run signoff/utr.toml --release` | `SIGNOFF PASS`, 31 checks passed |
+| utr_eco (outdoor stepping) | `signoff run signoff/utr_eco.toml --release` | `SIGNOFF PASS`, 32 checks passed |
 
-In a clean `make signoff` on commit 5168390, whose layouts are the same, every
-check passed but the record, and the project's own checks passed on both layouts (reset check,
+In the same run the project's own checks passed on both layouts (reset check,
 scan shift through all eight chains, hold buffers, utilization, and the ECO's
 supply grid against the base), and the equivalence proof of the ECO netlist
-against the RTL held. Both runs are described in
-[runs/release.rst](runs/release.rst). [signoff/pending](signoff/pending) holds
-no row.
+against the RTL held. The figures below are from that run and match
+[runs/signoff.csv](runs/signoff.csv), which the record check compares them
+with. [runs/release.rst](runs/release.rst) describes the run.
+[signoff/pending](signoff/pending) holds no row. Later commits change only
+documents.
 
 Closed in this release: both revisions signed off at their targets, the
 outline locked as the die area goal, the planned size corrected to 39,000
@@ -153,15 +153,15 @@ early check on the placed design, the floorplan and scan check, and the
 project's own checks that need no routed layout (reset check on the RTL and
 the synthesized netlist, scan shift, hold buffers and utilization of the
 placed design). Each step is timed, and the run ends with a line such as
-`12 passed, 0 failed`. From a clean clone of commit 4d01e2d, `.ci/run` with an
-empty HOME passed in 3 minutes 47 seconds.
+`12 passed, 0 failed`. From a clean clone of commit 215e81a, `.ci/run` with an
+empty HOME passed in 4 minutes 28 seconds.
 
 `make signoff` rebuilds every result from a clean checkout: both revisions to
 GDS, their hand-off views, the whole sign-off of each at the release bars, the
 project's own checks on both layouts and the ECO's equivalence proof. It runs
-outside CI and took 26 minutes on eight threads on commit 5168390. The DRC deck
-alone took from 10 to 65 minutes a run on the same layout, as the machine's
-other load changed.
+outside CI and took 24 minutes on eight threads for release 1.0. The DRC deck
+alone took from 9 to 65 minutes a run on the same layout, as the machine's
+other load changed, so allow up to two and a half hours.
 
 Other targets: `make synth`, `make place` (detailed placement, the default),
 `make place-report` (timing, counts and the picture), `make check-layout`,
