@@ -31,6 +31,6 @@ ECO for the outdoor stepping     signed  0.671     0         0.047  --        0 
 core reset shown 16 cycles       signed  0.624     0         0.104  --        0    686,348     `release <release.rst>`_
 ECO on that layout               signed  0.639     0         0.084  --        0    687,502     `release <release.rst>`_
 release 1.0, first clean run     failed  0.624     0         0.104  --        0    686,348     `release <release.rst>`_
-release 1.0, second clean run    stopped 0.624     0         0.104  --        0    686,348     `release <release.rst>`_
+release 1.0, second clean run    halted  0.624     0         0.104  --        0    686,348     `release <release.rst>`_
 release 1.0                      signed  0.624     0         0.104  --        0    686,348     `release <release.rst>`_
 ===============================  ======  ========  ========  =====  ========  ===  ==========  =================================
