@@ -63,7 +63,7 @@ every check of both revisions at the release bars:
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS utr_eco: 32 passed; not applicable: levels, faults
     grid: PASS 47015 shapes of VDD, VSS unchanged
-    equiv: exit 0 after 9 s, log in build/equiv_eco/out/eqcheck.log
+    equiv: exit 0 after 9 s
 
 The project's own checks passed on both layouts in the same run: the reset
 check on the RTL, the synthesized netlist and both final netlists, the scan
