@@ -20,9 +20,18 @@ PIN_ORDERS := $(HANDOFF)/utr_downconverter.pins $(HANDOFF)/utr_demodulator.pins
 EXTRACTION_RULES := $(KIT_DIR)/rcx_patterns.rules
 CORNER_CAPACITANCE := slow 1.12 typ 1.0 fast 0.88
 
-.PHONY: handoff views clock-report signoff clean-flow
+.PHONY: handoff views clock-report clock-tree power-report signoff clean-flow
 
 clock-report: $(foreach revision,utr utr_eco,$(foreach corner,slow fast,$(HANDOFF)/$(revision)_clocks_$(corner).txt))
+
+# Tree cells by level and registers by gate, at the slow corner
+clock-tree: $(foreach revision,utr utr_eco,$(HANDOFF)/$(revision)_tree_slow.tsv)
+	@for revision in utr utr_eco; do echo "== $$revision"; python3 flow/clock_tree.py $(HANDOFF)/$${revision}_tree_slow.tsv || exit 1; done
+
+# Power by group, unit, clock gate and free register, from a whole sign-off run of each revision
+power-report:
+	@for revision in utr utr_eco; do echo "== $$revision"; \
+	  python3 flow/power_report.py build/signoff/$$revision $(SYNTH_NETLIST) || exit 1; done
 
 REVISION_VIEWS = $(foreach view,.gds .v _func.sdc _shift.sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib),$(HANDOFF)/$(1)$(view))
 
@@ -75,6 +84,10 @@ $(HANDOFF)/$(1)_clocks_%.txt: $(HANDOFF)/$(1)_%.spef $(3) $(FLOW_SDC) flow/clock
 	  $(PNR) flow/clock_insertion.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
 	@grep "^CLOCKS" $$@.log > $$@
 	@cat $$@
+
+$(HANDOFF)/$(1)_tree_%.tsv: $(HANDOFF)/$(1)_%.spef $(3) $(FLOW_SDC) flow/clock_tree.tcl flow/clock_skew.tcl
+	@UTR_MODE=func FLOW_LIBS="$$(VIEW_LIBS_$$*)" FLOW_DB=$(2)/6_final.odb FLOW_SDC=$(3) FLOW_SPEF=$$< FLOW_OUT=$$@ \
+	  $(PNR) flow/clock_tree.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
 endef
 
 $(eval $(call revision_views,utr,$(ORFS_RESULTS),$(FLOW_SDC),handoff))
