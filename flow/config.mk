@@ -58,11 +58,16 @@ export UTR_SDC := $(abspath $(SDC_FILE))
 # Clock tree
 # Leaf clusters of eight at most, because the library's fanout limit of 8 binds clock nets
 # too. The tree builder takes its options from CTS_ARGS alone once that is set.
+# The tree is built from the stronger buffers and inverters alone and finds its own buffer
+# distance. With 160 um and every size it was 31 levels deep from the corner port, with 506
+# cells of drive 1 and 2 padding gated branches, whose delays grew by up to 0.28 ns once
+# routed. The skew bound of 0.1 ns leaves the routing's share inside the 0.15 ns target.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 160
-export CTS_MAX_SKEW = 0.15
+export CTS_MAX_SKEW = 0.1
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew $(CTS_MAX_SKEW)
+  -max_skew $(CTS_MAX_SKEW) -buf_list "$(CTS_BUF_LIST)"
+export PRE_CTS_TCL = $(UTR_FLOW)cts_pre.tcl
 export POST_CTS_TCL = $(UTR_FLOW)cts_post.tcl
 
 # Timing repair after the tree
