@@ -134,6 +134,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched into eight chains after the floorplan"
 
+# Power at the workload, typical corner: 10% below release 1.0 (21.80 mW base, 21.82 mW ECO)
+[[goal]]
+figure = "power_mw"
+max = 19.6
+
+# The workload run keeps release 1.0's length, so that power is measured on the same activity
+[[goal]]
+figure = "workload_ns"
+min = 462243.864
+max = 462243.864
+
 # Power
 [power]
 workload = "test=workload"
