@@ -28,6 +28,16 @@ clock-report: $(foreach revision,utr utr_eco,$(foreach corner,slow fast,$(HANDOF
 clock-tree: $(foreach revision,utr utr_eco,$(HANDOFF)/$(revision)_tree_slow.tsv)
 	@for revision in utr utr_eco; do echo "== $$revision"; python3 flow/clock_tree.py $(HANDOFF)/$${revision}_tree_slow.tsv || exit 1; done
 
+# Floorplan picture of the routed base layout: outline, macros, cell density and pins
+FLOORPLAN_PICTURE ?= runs/utr_floorplan.png
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: floorplan-picture
+
+floorplan-picture: $(ORFS_RESULTS)/6_final.def flow/floorplan_picture.py
+	@FLOW_LEFS="$(COUNT_LEFS)" FLOW_DEF=$< FLOW_PICTURE=$(FLOORPLAN_PICTURE) FLOW_PICTURE_HEIGHT=600 \
+	  $(KLAYOUT_PYTHON) flow/floorplan_picture.py
+
 # Power by group, unit, clock gate and free register, from a whole sign-off run of each revision
 power-report:
 	@for revision in utr utr_eco; do echo "== $$revision"; \
