@@ -255,6 +255,7 @@ module utr #(
   utr_intake u_intake0 (
     .clk        (sample_clk),
     .rst_n      (sample_reset_n),
+    .scan_en    (scan_en),
     .in_valid   (smp_valid[0]),
     .in_i       (smp_i[0]),
     .in_q       (smp_q[0]),
@@ -267,6 +268,7 @@ module utr #(
   utr_intake u_intake1 (
     .clk        (sample_clk),
     .rst_n      (sample_reset_n),
+    .scan_en    (scan_en),
     .in_valid   (smp_valid[1]),
     .in_i       (smp_i[1]),
     .in_q       (smp_q[1]),
@@ -279,6 +281,7 @@ module utr #(
   utr_intake u_intake2 (
     .clk        (sample_clk),
     .rst_n      (sample_reset_n),
+    .scan_en    (scan_en),
     .in_valid   (smp_valid[2]),
     .in_i       (smp_i[2]),
     .in_q       (smp_q[2]),
@@ -291,6 +294,7 @@ module utr #(
   utr_intake u_intake3 (
     .clk        (sample_clk),
     .rst_n      (sample_reset_n),
+    .scan_en    (scan_en),
     .in_valid   (smp_valid[3]),
     .in_i       (smp_i[3]),
     .in_q       (smp_q[3]),
@@ -610,6 +614,7 @@ module utr #(
   utr_nco #(.TAPS(TAPS)) u_nco (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .cfg_enable     (cfg_enable),
     .ctx_valid      (ctx_valid),
     .ctx_after      (ctx_after),

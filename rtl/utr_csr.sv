@@ -106,10 +106,15 @@ module utr_csr #(
   logic [2:0]  shift_code;
 
   logic [63:0] count_gray;
+  logic [63:0] count_binary;
+  logic [3:0]  count_moved;
+  logic        count_clk;
   logic [2:0]  settle;
   logic [3:0]  count_change;
   logic [3:0]  origin_load;
   logic [3:0]  prescaler;
+  logic        time_step;
+  logic        time_clk;
 
   logic [1:0]  drift_pointer;
   logic [1:0]  drift_channel;
@@ -120,6 +125,7 @@ module utr_csr #(
   logic        drift_down;
   logic [15:0] drift_origin;
   logic [15:0] drift_result;
+  logic        drift_clk;
 
   // Synchronize the sample domain and the request
   utr_sync #(.WIDTH(64)) u_count_sync (
@@ -389,26 +395,41 @@ module utr_csr #(
 
   // Advance the time base every 13 cycles
   assign time_write = write_ok && sel_time;
+  assign time_step  = prescaler == 4'd12;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_time <= 23'd0;
       prescaler   <= 4'd0;
       time_tick   <= 1'b0;
       time_loaded <= 1'b0;
     end else if (time_write) begin
-      sample_time <= command_wdata[22:0];
       prescaler   <= 4'd0;
       time_tick   <= 1'b0;
       time_loaded <= 1'b1;
     end else begin
       time_tick <= (prescaler == 4'd11);
-      if (prescaler == 4'd12) begin
-        prescaler   <= 4'd0;
-        sample_time <= sample_time + 23'd1;
+      if (time_step) begin
+        prescaler <= 4'd0;
       end else begin
         prescaler <= prescaler + 4'd1;
       end
+    end
+  end
+
+  utr_clock_gate u_time_gate (
+    .clk     (clk),
+    .enable  (time_write || time_step),
+    .scan_en (scan_en),
+    .gclk    (time_clk)
+  );
+
+  always_ff @(posedge time_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_time <= 23'd0;
+    end else if (time_write) begin
+      sample_time <= command_wdata[22:0];
+    end else begin
+      sample_time <= sample_time + 23'd1;
     end
   end
 
@@ -431,6 +452,9 @@ module utr_csr #(
     logic [15:0] captured;
     logic        origin_write;
     logic        capture;
+    logic        drift_here;
+    logic        origin_clk;
+    logic [15:0] origin_value;
 
     assign gray = count_gray[16*c +: 16];
 
@@ -441,13 +465,14 @@ module utr_csr #(
       assign binary[b] = ^gray[15:b];
     end
 
+    assign count_moved[c]          = gray != last_gray;
+    assign count_binary[16*c +: 16] = binary;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        chan_count[16*c +: 16] <= 16'd0;
-        count_change[c]        <= 1'b0;
+        count_change[c] <= 1'b0;
       end else begin
-        chan_count[16*c +: 16] <= binary;
-        count_change[c]        <= settle[2] && (gray != last_gray);
+        count_change[c] <= settle[2] && count_moved[c];
       end
     end
 
@@ -469,18 +494,28 @@ module utr_csr #(
     assign minuend      = time_write ? command_wdata[15:0] : sample_time[15:0];
     assign captured     = minuend - chan_count[16*c +: 16];
     assign origin_load[c] = origin_write || time_write || capture;
+    assign drift_here     = (drift_up || drift_down) && (drift_channel == 2'(c));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    utr_clock_gate u_origin_gate (
+      .clk     (clk),
+      .enable  (origin_load[c] || drift_here),
+      .scan_en (scan_en),
+      .gclk    (origin_clk)
+    );
+
+    always_ff @(posedge origin_clk or negedge rst_n) begin
       if (!rst_n) begin
-        origin[16*c +: 16] <= 16'd0;
+        origin_value <= 16'd0;
       end else if (origin_write) begin
-        origin[16*c +: 16] <= command_wdata[15:0];
+        origin_value <= command_wdata[15:0];
       end else if (time_write || capture) begin
-        origin[16*c +: 16] <= captured;
-      end else if ((drift_up || drift_down) && (drift_channel == 2'(c))) begin
-        origin[16*c +: 16] <= drift_result;
+        origin_value <= captured;
+      end else begin
+        origin_value <= drift_result;
       end
     end
+
+    assign origin[16*c +: 16] = origin_value;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -493,22 +528,52 @@ module utr_csr #(
     end
   end
 
+  // Decode the counts when any of them moves. A count that has not moved decodes to its held
+  // value, so one gate serves all four.
+  utr_clock_gate u_count_gate (
+    .clk     (clk),
+    .enable  (count_moved != 4'd0),
+    .scan_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chan_count <= 64'd0;
+    end else begin
+      chan_count <= count_binary;
+    end
+  end
+
   // Track drift on one channel per tick over three cycles; any origin load in between cancels the step
-  always_ff @(posedge clk or negedge rst_n) begin
+  utr_clock_gate u_drift_gate (
+    .clk     (clk),
+    .enable  (time_tick),
+    .scan_en (scan_en),
+    .gclk    (drift_clk)
+  );
+
+  always_ff @(posedge drift_clk or negedge rst_n) begin
     if (!rst_n) begin
       drift_pointer <= 2'd0;
       drift_channel <= 2'd0;
       drift_base    <= 16'd0;
-      drift_armed   <= 1'b0;
-      drift_up      <= 1'b0;
-      drift_down    <= 1'b0;
+    end else begin
+      drift_pointer <= drift_pointer + 2'd1;
+      drift_channel <= drift_pointer;
+      drift_base    <= sample_time[15:0] - chan_count[16*drift_pointer +: 16];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drift_armed <= 1'b0;
+      drift_up    <= 1'b0;
+      drift_down  <= 1'b0;
     end else begin
       drift_armed <= 1'b0;
       if (time_tick) begin
-        drift_pointer <= drift_pointer + 2'd1;
-        drift_channel <= drift_pointer;
-        drift_base    <= sample_time[15:0] - chan_count[16*drift_pointer +: 16];
-        drift_armed   <= origin_valid[drift_pointer] && !chan_silent[drift_pointer] && !origin_load[drift_pointer];
+        drift_armed <= origin_valid[drift_pointer] && !chan_silent[drift_pointer] && !origin_load[drift_pointer];
       end
       drift_up   <= drift_armed && !origin_load[drift_channel] && !drift_diff[15] && (drift_diff[15:1] != 15'd0);
       drift_down <= drift_armed && !origin_load[drift_channel] && drift_diff[15] && (drift_diff != 16'hFFFF);

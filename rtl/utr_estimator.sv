@@ -40,6 +40,10 @@ module utr_estimator (
   logic [15:0] count;
   logic [15:0] behind;
 
+  logic        request_clk;
+  logic        read_clk;
+  logic        index_clk;
+  logic        error_clk;
   logic        fold_clk;
   logic        symbol_clk;
   logic        magnitude_clk;
@@ -106,33 +110,60 @@ module utr_estimator (
   // Capture the request and count the reads that fetch has granted
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      est_busy       <= 1'b0;
-      est_rd_channel <= 2'd0;
-      preamble       <= 7'd0;
-      read_index     <= 16'd0;
-      reads_left     <= 8'd0;
-      est_overrun    <= 1'b0;
+      est_busy    <= 1'b0;
+      est_overrun <= 1'b0;
     end else begin
       if (start) begin
-        est_busy       <= 1'b1;
-        est_rd_channel <= est_channel;
-        preamble       <= est_preamble;
-        read_index     <= est_first;
-        // Read 2L + 7 samples, since the last one of the 2L + 8 window meets no lag
-        reads_left     <= {est_preamble, 1'b1} + 8'd6;
-        est_overrun    <= 1'b0;
+        est_busy    <= 1'b1;
+        est_overrun <= 1'b0;
       end else begin
         if (est_done) begin
           est_busy <= 1'b0;
         end
         if (est_rd_grant) begin
-          read_index <= read_index + 16'd1;
-          reads_left <= reads_left - 8'd1;
           if (behind > OVERRUN_LAG) begin
             est_overrun <= 1'b1;
           end
         end
       end
+    end
+  end
+
+  utr_clock_gate u_request_gate (
+    .clk     (clk),
+    .enable  (start),
+    .scan_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      est_rd_channel <= 2'd0;
+      preamble       <= 7'd0;
+    end else begin
+      est_rd_channel <= est_channel;
+      preamble       <= est_preamble;
+    end
+  end
+
+  utr_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (start || est_rd_grant),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_index <= 16'd0;
+      reads_left <= 8'd0;
+    end else if (start) begin
+      read_index <= est_first;
+      // Read 2L + 7 samples, since the last one of the 2L + 8 window meets no lag
+      reads_left <= {est_preamble, 1'b1} + 8'd6;
+    end else begin
+      read_index <= read_index + 16'd1;
+      reads_left <= reads_left - 8'd1;
     end
   end
 
@@ -161,15 +192,26 @@ module utr_estimator (
   // Count the samples as they arrive
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_index <= 8'd0;
       sample_valid <= 1'b0;
     end else begin
       sample_valid <= est_rd_valid;
-      if (start) begin
-        sample_index <= 8'd0;
-      end else if (est_rd_valid) begin
-        sample_index <= sample_index + 8'd1;
-      end
+    end
+  end
+
+  utr_clock_gate u_index_gate (
+    .clk     (clk),
+    .enable  (start || est_rd_valid),
+    .scan_en (scan_en),
+    .gclk    (index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_index <= 8'd0;
+    end else if (start) begin
+      sample_index <= 8'd0;
+    end else begin
+      sample_index <= sample_index + 8'd1;
     end
   end
 
@@ -527,13 +569,24 @@ module utr_estimator (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      est_done  <= 1'b0;
-      est_error <= 10'd0;
+      est_done <= 1'b0;
     end else begin
       est_done <= dividing && quotient[6];
-      if (dividing && quotient[6]) begin
-        est_error <= {peak_lag - 4'd4, 6'd0} + 10'(fraction);
-      end
+    end
+  end
+
+  utr_clock_gate u_error_gate (
+    .clk     (clk),
+    .enable  (dividing && quotient[6]),
+    .scan_en (scan_en),
+    .gclk    (error_clk)
+  );
+
+  always_ff @(posedge error_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      est_error <= 10'd0;
+    end else begin
+      est_error <= {peak_lag - 4'd4, 6'd0} + 10'(fraction);
     end
   end
 

@@ -43,6 +43,7 @@ module utr_fetch (
   logic        sample_written;
   logic [2:0]  in_flight;
   logic        stream_go;
+  logic        index_clk;
 
   logic [3:1]  stream_stage;
   logic [1:0]  stream_stage_channel [1:3];
@@ -52,6 +53,7 @@ module utr_fetch (
   logic [7:0]  est_last_addr;
   logic        est_repeat;
   logic        est_go;
+  logic        last_clk;
 
   logic [3:0]  read_done;
   logic [23:0] pin [4];
@@ -79,13 +81,26 @@ module utr_fetch (
     if (!rst_n) begin
       stream_active <= 1'b0;
       stream_source <= 2'd0;
-      stream_index  <= 16'd0;
     end else if (stream_start) begin
       stream_active <= 1'b1;
       stream_source <= stream_channel;
-      stream_index  <= stream_first;
-    end else if (stream_go) begin
-      stream_index  <= stream_index + 16'd1;
+    end
+  end
+
+  utr_clock_gate u_index_gate (
+    .clk     (clk),
+    .enable  (stream_start | stream_go),
+    .scan_en (scan_en),
+    .gclk    (index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_index <= 16'd0;
+    end else if (stream_start) begin
+      stream_index <= stream_first;
+    end else begin
+      stream_index <= stream_index + 16'd1;
     end
   end
 
@@ -100,8 +115,6 @@ module utr_fetch (
       est_stage_channel[1]    <= 2'd0;
       est_stage_channel[2]    <= 2'd0;
       est_stage_channel[3]    <= 2'd0;
-      est_last_channel        <= 2'd0;
-      est_last_addr           <= 8'd0;
     end else begin
       stream_stage            <= {stream_stage[2:1] & {2{!stream_start}}, stream_go};
       stream_stage_channel[1] <= stream_source;
@@ -111,10 +124,24 @@ module utr_fetch (
       est_stage_channel[1]    <= est_rd_channel;
       est_stage_channel[2]    <= est_stage_channel[1];
       est_stage_channel[3]    <= est_stage_channel[2];
-      if (est_go) begin
-        est_last_channel <= est_rd_channel;
-        est_last_addr    <= est_rd_addr;
-      end
+    end
+  end
+
+  // Remember the read last taken for the estimator
+  utr_clock_gate u_last_gate (
+    .clk     (clk),
+    .enable  (est_go),
+    .scan_en (scan_en),
+    .gclk    (last_clk)
+  );
+
+  always_ff @(posedge last_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      est_last_channel <= 2'd0;
+      est_last_addr    <= 8'd0;
+    end else begin
+      est_last_channel <= est_rd_channel;
+      est_last_addr    <= est_rd_addr;
     end
   end
 
@@ -126,6 +153,8 @@ module utr_fetch (
   for (genvar c = 0; c < 4; c++) begin : g_buffer
     logic        stream_hit;
     logic        est_hit;
+    logic        addr_clk;
+    logic [7:0]  addr_value;
     logic        pin_clk;
     logic [23:0] pin_value;
 
@@ -134,18 +163,31 @@ module utr_fetch (
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        buf_read[c]        <= 1'b0;
-        buf_addr[8*c +: 8] <= 8'd0;
-        read_done[c]       <= 1'b0;
+        buf_read[c]  <= 1'b0;
+        read_done[c] <= 1'b0;
       end else begin
         buf_read[c]  <= stream_hit | est_hit;
         read_done[c] <= buf_read[c];
-        if (stream_hit)
-          buf_addr[8*c +: 8] <= stream_index[7:0];
-        else if (est_hit)
-          buf_addr[8*c +: 8] <= est_rd_addr;
       end
     end
+
+    utr_clock_gate u_addr_gate (
+      .clk     (clk),
+      .enable  (stream_hit | est_hit),
+      .scan_en (scan_en),
+      .gclk    (addr_clk)
+    );
+
+    always_ff @(posedge addr_clk or negedge rst_n) begin
+      if (!rst_n)
+        addr_value <= 8'd0;
+      else if (stream_hit)
+        addr_value <= stream_index[7:0];
+      else
+        addr_value <= est_rd_addr;
+    end
+
+    assign buf_addr[8*c +: 8] = addr_value;
 
     // Register read data at the macro pins
     utr_clock_gate u_pin_gate (

@@ -31,8 +31,12 @@ module utr_grant_queue (
   logic [4:0]       count;
   logic [4:0]       count_next;
   logic             push;
+  logic [WIDTH-1:0] payload;
 
   assign push = gnt_valid && gnt_ready;
+
+  // Keep the port's toggling off the entry inputs between pushes
+  assign payload = {gnt_preamble, gnt_length, gnt_start, gnt_channel, gnt_modem} & {WIDTH{push}};
 
   // Store each entry behind its own clock gate
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
@@ -49,7 +53,7 @@ module utr_grant_queue (
       if (!rst_n) begin
         stored <= '0;
       end else begin
-        stored <= {gnt_preamble, gnt_length, gnt_start, gnt_channel, gnt_modem};
+        stored <= payload;
       end
     end
 

@@ -3,6 +3,7 @@
 module utr_intake (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [11:0] in_i,
   input  logic [11:0] in_q,
@@ -14,31 +15,54 @@ module utr_intake (
 
   logic [15:0] count;
   logic [23:0] sample;
+  logic        capture_clk;
+  logic        publish_clk;
 
   // Register the bus into the buffer write port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wr_en   <= 1'b0;
-      wr_addr <= 8'd0;
-      sample  <= 24'd0;
-      count   <= 16'd0;
+      wr_en <= 1'b0;
     end else begin
-      wr_en   <= in_valid;
-      wr_addr <= count[7:0];
-      sample  <= {in_q, in_i};
-      if (in_valid) begin
-        count <= count + 16'd1;
-      end
+      wr_en <= in_valid;
+    end
+  end
+
+  // Take and count valid samples only. The buffer writes the sample just in the cycle after a
+  // valid one, so holding it in between changes nothing.
+  utr_clock_gate u_capture_gate (
+    .clk     (clk),
+    .enable  (in_valid),
+    .scan_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample <= 24'd0;
+      count  <= 16'd0;
+    end else begin
+      sample <= {in_q, in_i};
+      count  <= count + 16'd1;
     end
   end
 
   assign wr_data = {8'd0, sample};
 
-  // Publish the count in the cycle the buffer takes the write
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Publish the count in the cycle the buffer takes the write. The count moves only on a
+  // valid sample, so the address and the Gray copy follow it one cycle later, under wr_en.
+  utr_clock_gate u_publish_gate (
+    .clk     (clk),
+    .enable  (wr_en),
+    .scan_en (scan_en),
+    .gclk    (publish_clk)
+  );
+
+  always_ff @(posedge publish_clk or negedge rst_n) begin
     if (!rst_n) begin
+      wr_addr    <= 8'd0;
       count_gray <= 16'd0;
     end else begin
+      wr_addr    <= count[7:0];
       count_gray <= count ^ (count >> 1);
     end
   end

@@ -5,6 +5,7 @@ module utr_nco #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        cfg_enable,
 
   input  logic        ctx_valid,
@@ -90,6 +91,12 @@ module utr_nco #(
   logic [1:0]  need_run;
   logic [1:0]  need;
   logic        en_next;
+  logic        step_switch;
+  logic        load_clk;
+  logic        step_clk;
+  logic        newest_clk;
+  logic        issue_clk;
+  logic        tag_clk;
 
   // Form the step, 2^24 plus the signed rate
   assign step_run  = {~rate[15], {8{rate[15]}}, rate};
@@ -154,59 +161,113 @@ module utr_nco #(
   assign en_next = active & !slice_end & cfg_enable & (queue_after >= {2'd0, need})
                  & (!issue_after | (credit_next & !(end_hold & (remaining_after == 15'd1))));
 
-  // Load and advance the context
+  // Track the context state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active      <= 1'b0;
-      marker      <= 1'b0;
-      reload_left <= 3'd0;
-      acc         <= 24'd0;
-      rate        <= 16'd0;
-      step_now    <= 25'd0;
-      step_pair   <= 26'd0;
-      newest      <= 16'd0;
-      remaining   <= 15'd0;
-      slice_count <= 7'd0;
-      sob_pending <= 1'b0;
-      status      <= 3'd0;
-      channel     <= 2'd0;
-      modem       <= 8'd0;
-      act         <= 1'b0;
+      active <= 1'b0;
+      act    <= 1'b0;
     end else if (ctx_take) begin
-      active      <= 1'b1;
-      marker      <= ctx_marker;
-      reload_left <= ctx_marker ? 3'd0 : RELOAD_STEPS;
-      acc         <= ctx_frac;
-      rate        <= ctx_rate;
-      step_now    <= 25'd0;
-      step_pair   <= {1'b0, step_load};
-      newest      <= ctx_next - RELOAD_SPAN;
-      remaining   <= ctx_remaining;
-      slice_count <= 7'd0;
-      sob_pending <= ctx_sob;
-      status      <= ctx_status;
-      channel     <= ctx_channel;
-      modem       <= ctx_modem;
-      act         <= 1'b0;
+      active <= 1'b1;
+      act    <= 1'b0;
     end else begin
       act <= en_next;
       if (slice_end)
         active <= 1'b0;
-      if (act) begin
-        newest <= newest + {14'd0, shift};
-        if (reloading)
-          reload_left <= reload_left - 3'd1;
-      end
-      if (act & (reload_left == 3'd1)) begin
-        step_now  <= step_run;
-        step_pair <= {step_run, 1'b0};
-      end
-      if (issue) begin
-        acc         <= sum_one[23:0];
-        remaining   <= remaining - 15'd1;
-        slice_count <= slice_count + {6'd0, !slice_count[6]};
-        sob_pending <= 1'b0;
-      end
+    end
+  end
+
+  // Load the fixed fields of the context
+  utr_clock_gate u_load_gate (
+    .clk     (clk),
+    .enable  (ctx_take),
+    .scan_en (scan_en),
+    .gclk    (load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker  <= 1'b0;
+      rate    <= 16'd0;
+      status  <= 3'd0;
+      channel <= 2'd0;
+      modem   <= 8'd0;
+    end else begin
+      marker  <= ctx_marker;
+      rate    <= ctx_rate;
+      status  <= ctx_status;
+      channel <= ctx_channel;
+      modem   <= ctx_modem;
+    end
+  end
+
+  // Switch the step from the load rate to the running rate
+  assign step_switch = act & (reload_left == 3'd1);
+
+  utr_clock_gate u_step_gate (
+    .clk     (clk),
+    .enable  (ctx_take | step_switch),
+    .scan_en (scan_en),
+    .gclk    (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_now  <= 25'd0;
+      step_pair <= 26'd0;
+    end else if (ctx_take) begin
+      step_now  <= 25'd0;
+      step_pair <= {1'b0, step_load};
+    end else begin
+      step_now  <= step_run;
+      step_pair <= {step_run, 1'b0};
+    end
+  end
+
+  // Advance the newest sample and the reload on each shift
+  utr_clock_gate u_newest_gate (
+    .clk     (clk),
+    .enable  (ctx_take | act),
+    .scan_en (scan_en),
+    .gclk    (newest_clk)
+  );
+
+  always_ff @(posedge newest_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reload_left <= 3'd0;
+      newest      <= 16'd0;
+    end else if (ctx_take) begin
+      reload_left <= ctx_marker ? 3'd0 : RELOAD_STEPS;
+      newest      <= ctx_next - RELOAD_SPAN;
+    end else begin
+      reload_left <= reload_after;
+      newest      <= newest + {14'd0, shift};
+    end
+  end
+
+  // Advance the phase and the counts on each issued output
+  utr_clock_gate u_issue_gate (
+    .clk     (clk),
+    .enable  (ctx_take | issue),
+    .scan_en (scan_en),
+    .gclk    (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc         <= 24'd0;
+      remaining   <= 15'd0;
+      slice_count <= 7'd0;
+      sob_pending <= 1'b0;
+    end else if (ctx_take) begin
+      acc         <= ctx_frac;
+      remaining   <= ctx_remaining;
+      slice_count <= 7'd0;
+      sob_pending <= ctx_sob;
+    end else begin
+      acc         <= sum_one[23:0];
+      remaining   <= remaining - 15'd1;
+      slice_count <= slice_count + {6'd0, !slice_count[6]};
+      sob_pending <= 1'b0;
     end
   end
 
@@ -214,11 +275,23 @@ module utr_nco #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
-      beat_tag   <= 15'd0;
     end else begin
       beat_valid <= issue;
-      if (issue)
-        beat_tag <= {modem, channel, last_beat ? status : 3'd0, last_beat, sob_pending};
+    end
+  end
+
+  utr_clock_gate u_tag_gate (
+    .clk     (clk),
+    .enable  (issue),
+    .scan_en (scan_en),
+    .gclk    (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_tag <= 15'd0;
+    end else begin
+      beat_tag <= {modem, channel, last_beat ? status : 3'd0, last_beat, sob_pending};
     end
   end
 

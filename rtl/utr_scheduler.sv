@@ -175,6 +175,8 @@ module utr_scheduler #(
   logic        tail_finish;
   logic [7:0]  tail_offset;
   logic [15:0] tail_index;
+  logic        tail_clk;
+  logic        launch_clk;
 
   logic [2:0]  wb_select;
   logic [7:0]  wb_pending;
@@ -253,6 +255,9 @@ module utr_scheduler #(
     logic        resample_load;
     logic        resample_save;
     logic        resample_change;
+    logic        convert_step;
+    logic        track_step;
+    logic        finish_step;
 
     logic        e_valid;
     logic [2:0]  e_state;
@@ -274,6 +279,9 @@ module utr_scheduler #(
     logic [14:0] e_outputs;
     logic [6:0]  e_preamble;
     logic        e_clk;
+    logic        e_time_clk;
+    logic        e_track_clk;
+    logic        e_start_clk;
 
     logic        r_valid;
     logic        r_active;
@@ -297,6 +305,7 @@ module utr_scheduler #(
     logic        p_valid;
     logic [7:0]  p_modem;
     logic [2:0]  p_status;
+    logic        p_clk;
 
     // Decode this channel's events
     assign checked_here  = check_channel == 2'(c);
@@ -328,10 +337,6 @@ module utr_scheduler #(
         e_update     <= 1'b0;
         e_abort      <= 1'b0;
         e_have_start <= 1'b0;
-        e_time       <= 23'd0;
-        e_phase      <= 6'd0;
-        e_timing     <= 22'd0;
-        e_start      <= 16'd0;
       end else if (load_here) begin
         e_valid      <= 1'b1;
         e_state      <= eload_reject ? E_END : E_WAIT;
@@ -339,9 +344,6 @@ module utr_scheduler #(
         e_update     <= 1'b0;
         e_abort      <= 1'b0;
         e_have_start <= 1'b0;
-        e_time       <= eload_time;
-        e_phase      <= eload_phase;
-        e_timing     <= eload_timing;
       end else if (e_valid) begin
         if (wb_taken & (wb_select == 3'(c)))
           e_update <= 1'b0;
@@ -360,7 +362,6 @@ module utr_scheduler #(
             end
             // Convert the start to a channel index once the origin is valid
             if (checked_here & origin_valid[c] & !e_have_start) begin
-              e_start      <= check_start;
               e_have_start <= 1'b1;
             end
           end
@@ -375,9 +376,6 @@ module utr_scheduler #(
               end else if (est_peak_ok) begin
                 e_state  <= E_LAST;
                 e_status <= 3'd0;
-                e_start  <= start_new;
-                e_phase  <= est_error[5:0];
-                e_timing <= timing_new;
                 e_update <= 1'b1;
               end else begin
                 e_state  <= E_LAST;
@@ -391,9 +389,7 @@ module utr_scheduler #(
               e_state  <= E_END;
               e_status <= STATUS_ABORT;
             end else if (finish_here) begin
-              e_state      <= E_DONE;
-              e_start      <= e_start + HALF;
-              e_time[15:0] <= tail_index;
+              e_state <= E_DONE;
             end
           end
 
@@ -411,6 +407,66 @@ module utr_scheduler #(
         if (free_estimate)
           e_valid <= 1'b0;
       end
+    end
+
+    // Load the slot's times, tracking and start under their own gates
+    assign convert_step = e_valid & (e_state == E_WAIT) & checked_here & origin_valid[c] & !e_have_start;
+    assign track_step   = e_valid & (e_state == E_RUN) & done_here & !(e_abort | reset_rise | est_overrun)
+                        & est_peak_ok;
+    assign finish_step  = e_valid & (e_state == E_LAST) & !reset_rise & finish_here;
+
+    utr_clock_gate u_time_gate (
+      .clk     (clk),
+      .enable  (load_here | finish_step),
+      .scan_en (scan_en),
+      .gclk    (e_time_clk)
+    );
+
+    always_ff @(posedge e_time_clk or negedge rst_n) begin
+      if (!rst_n)
+        e_time <= 23'd0;
+      else if (load_here)
+        e_time <= eload_time;
+      else
+        e_time <= {e_time[22:16], tail_index};
+    end
+
+    utr_clock_gate u_track_gate (
+      .clk     (clk),
+      .enable  (load_here | track_step),
+      .scan_en (scan_en),
+      .gclk    (e_track_clk)
+    );
+
+    always_ff @(posedge e_track_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        e_phase  <= 6'd0;
+        e_timing <= 22'd0;
+      end else if (load_here) begin
+        e_phase  <= eload_phase;
+        e_timing <= eload_timing;
+      end else begin
+        e_phase  <= est_error[5:0];
+        e_timing <= timing_new;
+      end
+    end
+
+    utr_clock_gate u_start_gate (
+      .clk     (clk),
+      .enable  (convert_step | track_step | finish_step),
+      .scan_en (scan_en),
+      .gclk    (e_start_clk)
+    );
+
+    always_ff @(posedge e_start_clk or negedge rst_n) begin
+      if (!rst_n)
+        e_start <= 16'd0;
+      else if (convert_step)
+        e_start <= check_start;
+      else if (track_step)
+        e_start <= start_new;
+      else
+        e_start <= e_start + HALF;
     end
 
     // Keep the checks only for the contents they were made on
@@ -596,15 +652,28 @@ module utr_scheduler #(
     // Hold the status write-back of each ended burst
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        p_valid  <= 1'b0;
+        p_valid <= 1'b0;
+      end else if (end_here & burst_done) begin
+        p_valid <= 1'b1;
+      end else if (wb_taken & (wb_select == 3'(4 + c))) begin
+        p_valid <= 1'b0;
+      end
+    end
+
+    utr_clock_gate u_report_gate (
+      .clk     (clk),
+      .enable  (end_here & burst_done),
+      .scan_en (scan_en),
+      .gclk    (p_clk)
+    );
+
+    always_ff @(posedge p_clk or negedge rst_n) begin
+      if (!rst_n) begin
         p_modem  <= 8'd0;
         p_status <= 3'd0;
-      end else if (end_here & burst_done) begin
-        p_valid  <= 1'b1;
+      end else begin
         p_modem  <= r_modem;
         p_status <= r_status;
-      end else if (wb_taken & (wb_select == 3'(4 + c))) begin
-        p_valid  <= 1'b0;
       end
     end
 
@@ -633,24 +702,37 @@ module utr_scheduler #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      est_running  <= 1'b0;
-      est_pointer  <= 2'd0;
-      est_start    <= 1'b0;
+      est_running <= 1'b0;
+      est_pointer <= 2'd0;
+      est_start   <= 1'b0;
+    end else begin
+      est_start <= est_start_now;
+      if (est_start_now) begin
+        est_running <= 1'b1;
+      end else if (est_done) begin
+        est_running <= 1'b0;
+      end
+      if (est_start_now | est_late_now)
+        est_pointer <= est_pick;
+    end
+  end
+
+  utr_clock_gate u_launch_gate (
+    .clk     (clk),
+    .enable  (est_start_now),
+    .scan_en (scan_en),
+    .gclk    (launch_clk)
+  );
+
+  always_ff @(posedge launch_clk or negedge rst_n) begin
+    if (!rst_n) begin
       est_channel  <= 2'd0;
       est_first    <= 16'd0;
       est_preamble <= 7'd0;
     end else begin
-      est_start <= est_start_now;
-      if (est_start_now) begin
-        est_running  <= 1'b1;
-        est_channel  <= est_pick;
-        est_first    <= estimate_start[est_pick] - 16'd4;
-        est_preamble <= estimate_preamble[est_pick];
-      end else if (est_done) begin
-        est_running  <= 1'b0;
-      end
-      if (est_start_now | est_late_now)
-        est_pointer <= est_pick;
+      est_channel  <= est_pick;
+      est_first    <= estimate_start[est_pick] - 16'd4;
+      est_preamble <= estimate_preamble[est_pick];
     end
   end
 
@@ -666,7 +748,17 @@ module utr_scheduler #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the multiplier only while it is busy or a slot waits in E_LAST. A running product
+  // always ends in tail_finish at a count of 15, so the step does not test the count. Idle, the
+  // channel and the bits keep stale values until the next pick reloads them.
+  utr_clock_gate u_tail_gate (
+    .clk     (clk),
+    .enable  (tail_busy | tail_pick_valid),
+    .scan_en (scan_en),
+    .gclk    (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk or negedge rst_n) begin
     if (!rst_n) begin
       tail_busy    <= 1'b0;
       tail_channel <= 2'd0;
@@ -679,7 +771,7 @@ module utr_scheduler #(
       tail_count   <= 4'd0;
       tail_bits    <= estimate_outputs[tail_pick] - 15'd1;
       tail_sum     <= 31'd0;
-    end else if (tail_count != 4'd15) begin
+    end else begin
       tail_count <= tail_count + 4'd1;
       tail_bits  <= tail_bits << 1;
       tail_sum   <= {tail_sum[29:0], 1'b0}

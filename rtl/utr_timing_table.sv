@@ -36,6 +36,7 @@ module utr_timing_table (
   logic        start_write_back;
   logic        start_grant;
   logic        start_register;
+  logic        start_any;
   logic        modify;
   logic        update;
   logic [21:0] timing;
@@ -47,9 +48,11 @@ module utr_timing_table (
   logic        mem_enable;
   logic        mem_write;
   logic [7:0]  mem_addr;
+  logic        addr_clk;
   logic [63:0] mem_wdata;
   logic [63:0] mem_rdata;
   logic [63:0] read_data;
+  logic        read_clk;
 
   // Arbitrate write-back, grant read, register access. Dispatch withholds rd_req while
   // wb_pending is high, so a grant read never meets a write-back here.
@@ -58,6 +61,7 @@ module utr_timing_table (
   assign start_write_back = idle && wb_valid;
   assign start_grant      = idle && rd_req;
   assign start_register   = idle && !wb_valid && !rd_req && table_req;
+  assign start_any        = start_write_back || start_grant || start_register;
   assign modify           = (step == 2'd3) && (operation == OP_WRITE_BACK);
   assign wb_pending       = wb_valid;
 
@@ -77,7 +81,7 @@ module utr_timing_table (
         operation <= OP_REGISTER;
       end
 
-      if (start_write_back || start_grant || start_register) begin
+      if (start_any) begin
         step <= 2'd1;
       end else if (!idle) begin
         step <= step + 2'd1;
@@ -118,21 +122,36 @@ module utr_timing_table (
     if (!rst_n) begin
       mem_enable <= 1'b0;
       mem_write  <= 1'b0;
-      mem_addr   <= 8'd0;
     end else begin
-      mem_enable <= start_write_back || start_grant || start_register || modify;
+      mem_enable <= start_any || modify;
       if (start_write_back) begin
         mem_write <= 1'b0;
-        mem_addr  <= wb_modem;
       end else if (start_grant) begin
         mem_write <= 1'b0;
-        mem_addr  <= rd_modem;
       end else if (start_register) begin
         mem_write <= table_write;
-        mem_addr  <= table_addr;
       end else if (modify) begin
         mem_write <= 1'b1;
       end
+    end
+  end
+
+  utr_clock_gate u_addr_gate (
+    .clk     (clk),
+    .enable  (start_any),
+    .scan_en (scan_en),
+    .gclk    (addr_clk)
+  );
+
+  always_ff @(posedge addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_addr <= 8'd0;
+    end else if (start_write_back) begin
+      mem_addr <= wb_modem;
+    end else if (start_grant) begin
+      mem_addr <= rd_modem;
+    end else begin
+      mem_addr <= table_addr;
     end
   end
 
@@ -162,8 +181,16 @@ module utr_timing_table (
     .rdata  (mem_rdata)
   );
 
-  // Register read data at the macro pins
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Register read data at the macro pins. The macro reads at the end of step 1 and holds its
+  // output otherwise, so step 2 is the only cycle with new data.
+  utr_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (step == 2'd2),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= 64'd0;
     end else begin
