@@ -1,8 +1,13 @@
-# Hold repair on the routed layout
+# Clock tree and hold repair on the routed layout
+
+# Even out the routed trees on extracted wires. Routing moved the branches of the core_clk tree
+# by -0.06 to +0.06 ns against the tree's own estimate, which took the skew at the registers
+# over its bound. The rounds go by skew alone, since setup has over 0.5 ns in hand.
+set rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+repair_clock_tree -max_skew 0.08 -no_timing -rounds 6 -more_rounds -extract_args [list -ext_model_file $rules]
 
 # Repair hold once more on extracted wires. At the fast corner the estimate of the global
 # routes read SRAM write data 0.13 ns later than extraction, which left 9 ps of hold there.
-set rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
 repair_routed_timing -hold_margin 0.08 -extract_args [list -ext_model_file $rules]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
