@@ -213,6 +213,20 @@ if { $size_tolerance ne "" && abs($share) > $size_tolerance } {
   fail [format "cell count is %+.1f%% from the planned %d, tolerance %s%%" $share $planned $size_tolerance]
 }
 
+# Cells, cell area and hold buffers against the bounds given, such as an earlier release's figures
+foreach {key value label} [list MAX_CELLS $cells "placed cells" MAX_CELL_AREA $cell_area "cell area, um2" \
+    MAX_HOLD_CELLS $hold_cells "hold buffers"] {
+  set bound $::env(PHYSICAL_$key)
+  if { $bound eq "" } {
+    continue
+  }
+  set verdict [expr { $value <= $bound ? "within" : "over" }]
+  puts [format "PHYSICAL: %s %.0f, %s the bound of %s" $label $value $verdict $bound]
+  if { $value > $bound } {
+    fail [format "%s %.0f over the bound of %s" $label $value $bound]
+  }
+}
+
 if { $failures } {
   puts "PHYSICAL: FAIL $failures figures"
   exit 1

@@ -4,7 +4,8 @@
 set -u
 
 usage="usage: tests/physical/run.sh [--hold-limit PCT] [--hold-prefix PREFIX] [--outline FILE] [--taps N]
-       [--planned-cells N] [--size-tolerance PCT] [--utilization-tolerance POINTS] LAYOUT.def"
+       [--planned-cells N] [--size-tolerance PCT] [--utilization-tolerance POINTS]
+       [--max-cells N] [--max-cell-area UM2] [--max-hold-cells N] LAYOUT.def"
 root=$(cd "$(dirname "$0")/../.." && pwd)
 hold_limit=6
 hold_prefix=hold
@@ -13,6 +14,9 @@ taps=""
 planned=39000
 size_tolerance=""
 utilization_tolerance=""
+max_cells=""
+max_cell_area=""
+max_hold_cells=""
 layout=""
 
 fail() {
@@ -30,12 +34,16 @@ while [ $# -gt 0 ]; do
     --planned-cells) planned=${2:?$usage}; shift 2 ;;
     --size-tolerance) size_tolerance=${2:?$usage}; shift 2 ;;
     --utilization-tolerance) utilization_tolerance=${2:?$usage}; shift 2 ;;
+    --max-cells) max_cells=${2:?$usage}; shift 2 ;;
+    --max-cell-area) max_cell_area=${2:?$usage}; shift 2 ;;
+    --max-hold-cells) max_hold_cells=${2:?$usage}; shift 2 ;;
     -*) echo "$usage"; exit 1 ;;
     *) [ -z "$layout" ] || { echo "$usage"; exit 1; }; layout=$1; shift ;;
   esac
 done
 [ -n "$layout" ] || { echo "$usage"; exit 1; }
-for value in "$hold_limit" "$planned" $size_tolerance $utilization_tolerance $taps; do
+for value in "$hold_limit" "$planned" $size_tolerance $utilization_tolerance $taps $max_cells $max_cell_area \
+  $max_hold_cells; do
   [[ "$value" =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "not a number: $value"
 done
 
@@ -63,6 +71,7 @@ echo "physical: reading $layout with outline $outline"
 PHYSICAL_LEFS="$lefs" PHYSICAL_DEF=$layout PHYSICAL_OUTLINE=$outline PHYSICAL_HOLD_PREFIX=$hold_prefix \
 PHYSICAL_HOLD_LIMIT=$hold_limit PHYSICAL_PLANNED_CELLS=$planned PHYSICAL_SIZE_TOLERANCE=$size_tolerance \
 PHYSICAL_TARGET_UTILIZATION=52 PHYSICAL_UTILIZATION_TOLERANCE=$utilization_tolerance PHYSICAL_TAPS=$taps \
+PHYSICAL_MAX_CELLS=$max_cells PHYSICAL_MAX_CELL_AREA=$max_cell_area PHYSICAL_MAX_HOLD_CELLS=$max_hold_cells \
   timeout 900 openroad -no_init -threads 4 -exit "$root/tests/physical/figures.tcl" > "$log" 2>&1
 status=$?
 grep '^PHYSICAL:' "$log" | sed 's/^PHYSICAL: /physical: /'
