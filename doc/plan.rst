@@ -148,6 +148,16 @@ In shift mode all three clocks run at 40 ns. Each clock has its own tree with
 leaf clusters of at most 8, and the SRAM clock pins are balanced with the
 registers around them.
 
+A register that loads only under an enable sits behind a clock gate
+(utr_clock_gate) whose enable is that load condition, and its always_ff loads on
+every edge of the gated clock, so no hold multiplexer is built. Of the 5,795
+registers, 5,284 are gated this way in 143 gates. The synchronizers, the reset
+synchronizers, half of the register port on reg_clk and registers that change on
+most edges stay on the free clocks. scan_en opens every gate in shift. A
+register that is loaded from a port shared by many gated registers gets its data
+through an AND with the load condition, so that the port's toggling between
+loads does not reach the registers (the grant queue).
+
 Because core_clk is 13 times the master clock, 13 core cycles are one sample
 time. The core counts sample time with a prescaler on core_clk, and no port uses
 a divided clock, so the integrator supplies no phase of the master clock. The
@@ -627,11 +637,14 @@ word fits every one of them.
 
 The requirements' figure of 32,000 cells is an estimate, and the design places
 at more because the library's fanout limit of 8 binds every net. A net with more
-than eight loads gets a buffer tree, so the scan enable alone needs 1,170 buffers
-to reach the 5,795 flops, and placement and timing repair add about 4,400 more.
-The planned size is therefore 39,000 placed cells at TAPS = 6, with the
-breakdown below. The figures are the physical check's count on the routed base
-layout (``make physical``), which sorts the cells by the step that added them.
+than eight loads gets a buffer tree, so the scan enable alone needs about 1,100
+buffers to reach the 5,795 flops and 143 clock gates, and placement and timing
+repair add about 4,500 more. The planned size is therefore 39,000 placed cells
+at TAPS = 6. Release 1.0 placed 38,860. Release 1.1 places 36,124, with the
+breakdown below, because clock gating took the hold multiplexers out of 904
+registers and the new clock trees need fewer cells and hold buffers. The figures
+are the physical check's count on the routed base layout (``make physical``),
+which sorts the cells by the step that added them.
 
 .. list-table::
    :header-rows: 1
@@ -639,28 +652,27 @@ layout (``make physical``), which sorts the cells by the step that added them.
 
    * - class
      - cells
-   * - synthesis: logic, flops and clock gates (377 of them remapped by timing
-       repair)
-     - 28,783
+   * - synthesis: logic, flops and clock gates, some remapped by timing repair
+     - 27,829
    * - placement and timing repair buffers (fanout, slew, wire length, ports,
        rebuffering)
-     - 4,448
+     - 4,534
    * - scan enable tree
-     - 1,170
+     - 1,096
    * - clock trees of core_clk, sample_clk and reg_clk
-     - 2,042
+     - 1,382
    * - hold buffers
-     - 2,151
+     - 1,035
    * - ties
      - 210
    * - antenna diodes
-     - 56
+     - 38
    * - total
-     - 38,860
+     - 36,124
 
-Synthesis alone gives 29,700 cells, of which 615 are buffers and 10 are ties
-that placement replaces. The ECO revision adds 15 slew buffers and 112 hold
-buffers and places 38,987 cells. Neither the function nor the fanout limit
+Synthesis alone gives 28,848 cells, of which 707 are buffers and 10 are ties
+that placement replaces. The ECO revision adds 14 slew buffers and 53 hold
+buffers and places 36,191 cells. Neither the function nor the fanout limit
 changes to reach a smaller count. The hold buffers vary most from one layout to
 the next: an earlier layout of nearly the same netlist placed 38,053 cells with
 1,555 of them.
