@@ -132,60 +132,60 @@ register. Balance your trees to these figures.
    * - core_clk
      - 5,442
      - slow
-     - 2.697 to 3.031
-     - 2.823
-     - 0.334
-     - 2.700 to 3.060
-     - 2.830
-     - 0.359
+     - 1.566 to 1.705
+     - 1.630
+     - 0.139
+     - 1.567 to 1.709
+     - 1.630
+     - 0.142
    * - core_clk
      - 5,442
      - fast
-     - 1.082 to 1.194
-     - 1.122
-     - 0.113
-     - 1.083 to 1.195
-     - 1.124
-     - 0.112
+     - 0.636 to 0.689
+     - 0.662
+     - 0.053
+     - 0.636 to 0.692
+     - 0.662
+     - 0.055
    * - sample_clk
      - 262
      - slow
-     - 1.239 to 1.311
-     - 1.271
-     - 0.072
-     - 1.237 to 1.306
-     - 1.269
-     - 0.069
+     - 0.952 to 1.016
+     - 0.983
+     - 0.063
+     - 0.952 to 1.015
+     - 0.983
+     - 0.064
    * - sample_clk
      - 262
      - fast
-     - 0.505 to 0.526
-     - 0.515
-     - 0.021
-     - 0.505 to 0.524
-     - 0.514
-     - 0.020
+     - 0.411 to 0.434
+     - 0.426
+     - 0.023
+     - 0.411 to 0.434
+     - 0.426
+     - 0.023
    * - reg_clk
      - 91
      - slow
-     - 0.585 to 0.602
-     - 0.594
-     - 0.017
-     - 0.585 to 0.602
-     - 0.594
-     - 0.017
+     - 0.485 to 0.492
+     - 0.488
+     - 0.007
+     - 0.485 to 0.492
+     - 0.488
+     - 0.007
    * - reg_clk
      - 91
      - fast
-     - 0.244 to 0.249
-     - 0.247
-     - 0.005
-     - 0.244 to 0.249
-     - 0.247
-     - 0.005
+     - 0.198 to 0.206
+     - 0.202
+     - 0.008
+     - 0.198 to 0.206
+     - 0.202
+     - 0.008
 
-The SRAM clock pins lie within 0.15 ns of their clock's mean at the slow
-corner, and the timing table's is the earliest. The Liberty views were written
+The SRAM clock pins lie within 0.07 ns of their clock's mean at the slow
+corner, and the timing table's is the earliest, at -0.064 ns. The Liberty views were written
 with the built trees, so their arcs include these latencies.
 
 Port timing

@@ -670,8 +670,8 @@ which sorts the cells by the step that added them.
    * - total
      - 36,124
 
-Synthesis alone gives 28,848 cells, of which 707 are buffers and 10 are ties
-that placement replaces. The ECO revision adds 14 slew buffers and 53 hold
+Synthesis alone gives 28,841 cells, of which about 700 are buffers and 10 are
+ties that placement replaces. The ECO revision adds 14 slew buffers and 53 hold
 buffers and places 36,191 cells. Neither the function nor the fanout limit
 changes to reach a smaller count. The hold buffers vary most from one layout to
 the next: an earlier layout of nearly the same netlist placed 38,053 cells with

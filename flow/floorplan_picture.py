@@ -17,7 +17,7 @@ PIN_GROUPS = [
     ("demodulator ports", re.compile(r"^dmd_"), 0x40C040),
     ("grant ports", re.compile(r"^gnt_"), 0xE0A020),
     ("register port", re.compile(r"^csr_"), 0x40A0E0),
-    ("clocks and resets", re.compile(r"_(clk|rst_n)$"), 0xFFFFFF),
+    ("clocks and resets", re.compile(r"_(clk|rst_n)$"), 0x000000),
     ("scan and test", re.compile(r"^(scan_|test_mode)"), 0xC060E0),
 ]
 
