@@ -180,12 +180,16 @@ views: $(COMMITTED_VIEWS)
 
 # Sign-off and the project's own checks
 
-# Both revisions are judged one after the other at the release bars, because a whole run takes most
-# of the machine
+# Both revisions are judged side by side at the release bars, on 8 and 6 threads, because the DRC
+# deck's extra rules run on one core each for up to an hour
 signoff: $(ORFS_RESULTS)/6_final.gds handoff $(ECO_RESULTS)/6_final.gds handoff-eco
+	@mkdir -p build/signoff
 	@status=0; \
-	signoff run signoff/utr.toml --release -j $(NUM_CORES) --out build/signoff/utr || status=1; \
-	signoff run signoff/utr_eco.toml --release -j $(NUM_CORES) --out build/signoff/utr_eco || status=1; \
+	signoff run signoff/utr.toml --release -j 8 --out build/signoff/utr > build/signoff/utr.log 2>&1 & base=$$!; \
+	signoff run signoff/utr_eco.toml --release -j 6 --out build/signoff/utr_eco > build/signoff/utr_eco.log 2>&1 \
+	  || status=1; \
+	wait $$base || status=1; \
+	cat build/signoff/utr.log build/signoff/utr_eco.log; \
 	$(MAKE) --no-print-directory checks checks-eco equiv-eco || status=1; \
 	exit $$status
 
