@@ -18,9 +18,9 @@ module tb_taps #(
   logic core_clk = 1'b0;
   logic sample_clk = 1'b0;
   logic reg_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic sample_rst_n = 1'b0;
-  logic reg_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic sample_rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
 
   always #(CORE_HALF) core_clk = ~core_clk;
   always #(SAMPLE_HALF) sample_clk = ~sample_clk;
@@ -340,7 +340,13 @@ module tb_taps #(
     $display("tb_taps: TAPS %0d, case %s: %0d samples, %0d outputs, phase %0d, rate %0d",
              TAPS, case_path, case_samples, case_outputs, case_phase, case_rate);
 
-    // Reset every domain
+    // Reset every domain. The resets start inactive for a few clocks and then fall, so that each
+    // reset synchronizer's output falls too. A register on a gated clock sees no clock edge during
+    // reset, and in a two-state simulator it takes its asynchronous reset only from that edge.
+    repeat (4) @(negedge reg_clk);
+    core_rst_n = 1'b0;
+    sample_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
     repeat (8) @(negedge core_clk);
     core_rst_n = 1'b1;
     sample_rst_n = 1'b1;
