@@ -66,16 +66,17 @@ joined to VDD inside the partition.
      - current
      - of which
    * - VDD
-     - 21.80 mW
-     - 18.2 mA
-     - 7.35 mW clock network, 0.85 mW SRAMs, 0.01 mW leakage
+     - 10.67 mW
+     - 8.9 mA
+     - 4.32 mW clock network, 0.50 mW SRAMs, 0.01 mW leakage
    * - VSS
      - return
-     - 18.2 mA
+     - 8.9 mA
      -
 
-The static drop for that current is 0.041% on VDD and 0.044% on VSS, read from
-the TopMetal1 pins. The ECO revision draws within 0.1 mW of the same. The partition holds its static IR drop to 3% of the supply on each rail,
+The static drop for that current is 0.029% on VDD and 0.053% on VSS, read from
+the TopMetal1 pins. The ECO revision draws within 0.1 mW of the same. Release
+1.0 drew 21.80 mW (18.2 mA) at the same workload. The partition holds its static IR drop to 3% of the supply on each rail,
 measured from its own TopMetal1 pins. The drops of the levels add, so your chip
 budget must leave this partition its 3% and hold the top's own drop, from the
 bumps to those pins, within what remains.
@@ -226,6 +227,13 @@ clock.
 
 In test_mode the reset synchronizers are bypassed and the reset ports reach the
 flops directly. Hold scan_en and test_mode low in functional mode.
+
+Most registers sit on gated clocks that do not run during reset, and they are
+cleared by their asynchronous reset alone. In a two-state RTL simulation of the
+partition, let each reset fall after its clock has run for a few cycles, so
+that the internal reset of each domain falls too and the simulator applies it
+to those registers. A reset held low from time 0 leaves them at their random
+start values when a synchronizer starts at 0.
 
 Test
 ----
