@@ -84,6 +84,12 @@ runs on commit 8ed2a25, described in [runs/power.rst](runs/power.rst) and
 
 ### Base revision
 
+The RTL was frozen at commit e79df2c and changed after that for the core reset
+fault of release 1.0 (commit 0006e77) and for the clock gating of release 1.1.
+The outline, computed from the frozen netlist for 52% utilization of the
+L-shaped core, is 2,141.28 x 1,338.12 um with a notch of 856.32 x 601.02 um,
+which gives a die of 2,865,290 um2 as a bounding box and 2,350,624 um2 as drawn.
+
 | target | specification | measured |
 |---|---|---|
 | placed cells | about 32,000 (estimate), planned 39,000 | 36,124 with the trees and repairs, TAPS 6 |
