@@ -209,8 +209,9 @@ its outline, pins, pin orders, macros, grid and function.
 - Not run: the kit's stricter antenna deck on the GDS and the density rules
   (the partition has no metal fill). The shift mode was not searched for
   crossings, and the reset crossing from core_rst_n is listed with a reason,
-  not verified. In the sign-off's comparison with the RTL, 212 of 19,542
-  compare points rest on random cycles.
+  not verified. In the sign-off's comparison with the RTL, 275 of 19,542
+  compare points rest on random cycles (212 in release 1.0), among them the
+  decoded channel counts that the new count gate loads.
 
 ## Running it
 
