@@ -36,4 +36,6 @@ release 1.0                      signed  0.624     0         0.104  --        0 
 tree: drive 4+, skew 0.1, gates  routed  0.376     0         0.096  --        --   --          `power <power.rst>`_
 gated RTL, routed trees retuned  signed  0.442     0         0.085  --        0    661,479     `power <power.rst>`_
 ECO on that layout               signed  0.461     0         0.058  --        0    662,084     `power <power.rst>`_
+release 1.1                      signed  0.442     0         0.085  --        0    661,479     `release <release.rst>`_
+release 1.1, ECO                 signed  0.461     0         0.058  --        0    662,084     `release <release.rst>`_
 ===============================  ======  ========  ========  =====  ========  ===  ==========  =================================

@@ -205,6 +205,9 @@ fail on a bad input: the physical check with a bound of 1,000 hold buffers, the
 clock check with a skew bound of 0.1 ns, and the abstract check with one pin
 rectangle moved by 5 nm (``make abstract-fault``).
 
+The clean release run on commit 4c95a90 rebuilt the same layouts and passed at
+the release bars (*Releases*, section Release 1.1).
+
 Not checked: glitch power, since the activity comes from a simulation without
 cell delays; power at any corner but the typical one; and the gated registers'
 enable paths in the shift mode beyond what sign-off times. With the changed

@@ -27,14 +27,24 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 
 Release 1.1 recovers power on both revisions: at the workload each now draws
 half of what release 1.0 drew, on the same testbench and activity. Release 1.1
-is not declared yet: whole sign-off runs of both revisions, without
-`--release`, passed every check on the layouts built at commit 8ed2a25, and the
-clean-checkout `make signoff` at the release bars is still to be run.
+of both revisions is commit 4c95a90. From a clean checkout of that commit with
+an empty build folder, `make signoff` rebuilt both revisions to GDS with their
+hand-off views in 19 minutes 26 seconds, and ran both whole sign-offs side by
+side at the release bars:
 
 | revision | command | verdict |
 |---|---|---|
-| utr (base, headend) | `signoff run signoff/utr.toml --release` | `SIGNOFF PASS`, 31 checks passed (without `--release`) |
-| utr_eco (outdoor stepping) | `signoff run signoff/utr_eco.toml --release` | `SIGNOFF PASS`, 32 checks passed (without `--release`) |
+| utr (base, headend) | `signoff run signoff/utr.toml --release` | `SIGNOFF PASS`, 31 checks passed |
+| utr_eco (outdoor stepping) | `signoff run signoff/utr_eco.toml --release` | `SIGNOFF PASS`, 32 checks passed |
+
+In the same run the project's own checks passed on both layouts (reset check,
+scan shift through all eight chains, placed cells, cell area and hold buffers
+against release 1.0, core_clk skew and insertion, the abstract and pin orders
+against release 1.0, and the ECO's supply grid against the base), and the
+equivalence proof of the ECO netlist against the RTL held.
+[runs/release.rst](runs/release.rst) describes the run, and
+[signoff/pending](signoff/pending) holds no row. Later commits change only
+documents.
 
 Three changes, each traced to its cause in [runs/power.rst](runs/power.rst):
 
@@ -73,14 +83,16 @@ release 1.0 figure, and the abstract's geometry and the pin orders to release
 | hold, fast | +0.104 ns | +0.085 ns | +0.084 ns | +0.058 ns |
 | hold, slow | +0.308 ns | +0.289 ns | +0.288 ns | +0.273 ns |
 
-Setup and hold slack came down but stay inside the limits. The worst setup
-path is the read of a coefficient SRAM into its pin register, and the new tree
-clocks those SRAMs with their registers, where release 1.0's clocked them
-0.06 ns ahead. Hold at the fast corner ends just above the margins at which
-hold repair stops, 0.08 ns in the base flow and 0.05 ns in the ECO. The figures of release 1.1 are from the
-runs on commit 8ed2a25, described in [runs/power.rst](runs/power.rst) and
-[runs/release.rst](runs/release.rst), and match
-[runs/signoff.csv](runs/signoff.csv).
+Setup and hold slack came down but stay inside the limits. The worst setup path
+is the read of a coefficient SRAM into its pin register, and the new tree clocks
+those SRAMs with their registers, where release 1.0's clocked them 0.06 ns
+ahead. Hold at the fast corner ends just above the margins at which hold repair
+stops, 0.08 ns in the base flow and 0.05 ns in the ECO. The figures of release
+1.1 are from the release run on commit 4c95a90 and match
+[runs/signoff.csv](runs/signoff.csv), which its record check compared them with.
+The whole runs on the layouts of commit 8ed2a25 in
+[runs/power.rst](runs/power.rst) built the same DEF files and gave the same
+figures.
 
 ### Base revision
 
@@ -154,8 +166,11 @@ command:
     mkdir -p /var/cache/utr-1.0 && ln -s /var/cache/utr-1.0 build
     make signoff
 
-Its hand-off views are those in `handoff/` at that commit. Release 1.1 keeps
-its outline, pins, pin orders, macros, grid and function.
+Its hand-off views are those in `handoff/` at that commit. During the work on
+release 1.1, `make handoff` in a checkout of 215e81a rebuilt the base layout,
+and the sign-off's lock and rebuilt checks passed on it: its LEF, Liberty, SDC
+and pin order files came out equal to the committed ones. Release 1.1 keeps
+release 1.0's outline, pins, pin orders, macros, grid and function.
 
 ## Known weaknesses
 
@@ -227,15 +242,16 @@ early check on the placed design, the floorplan and scan check, and the
 project's own checks that need no routed layout (reset check on the RTL and
 the synthesized netlist, scan shift, hold buffers and utilization of the
 placed design). Each step is timed, and the run ends with a line such as
-`12 passed, 0 failed`. From a clean clone of commit 215e81a, `.ci/run` with an
-empty HOME passed in 4 minutes 28 seconds.
+`12 passed, 0 failed`. From a clean clone of commit 4c95a90, `.ci/run` with an
+empty HOME passed in 7 minutes 24 seconds.
 
 `make signoff` rebuilds every result from a clean checkout: both revisions to
 GDS, their hand-off views, the whole sign-off of each at the release bars, the
 project's own checks on both layouts and the ECO's equivalence proof. It runs
-outside CI and took 24 minutes on eight threads for release 1.0. The DRC deck
-alone took from 9 to 65 minutes a run on the same layout, as the machine's
-other load changed, so allow up to two and a half hours.
+outside CI and took 19 minutes 26 seconds for release 1.1, with the two
+sign-offs side by side on eight and six threads. The DRC deck alone took from
+9 to 80 minutes a run on the same layout, as the machine's other load changed,
+so allow up to two hours.
 
 Other targets: `make synth`, `make place` (detailed placement, the default),
 `make place-report` (timing, counts and the picture), `make check-layout`,
