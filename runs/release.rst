@@ -124,7 +124,7 @@ every check of both revisions at the release bars:
     PASS  drc          3 of 3 items passed, 545 s
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS utr: 31 passed; not applicable: frozen, levels, faults
-    PASS  frozen       7 of 7 items passed, 206 s
+    PASS  frozen       7 of 7 items passed, 181 s
     PASS  drc          3 of 3 items passed, 638 s
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS utr_eco: 32 passed; not applicable: levels, faults
