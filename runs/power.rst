@@ -33,6 +33,19 @@ clock pins and the tree cells.
     POWER:   repair buffers            5535    1.035
     POWER:   logic                    22978    0.979
 
+By unit, the registers and the cells that synthesis named after their unit put
+the scheduler, the register block and the grant queue first. Logic that
+synthesis left unnamed and the repair buffers count by kind:
+
+.. code-block:: text
+
+    POWER: cells by unit (cells that repairs added count by kind): cells, mW
+    POWER:   u_scheduler               1100    2.650
+    POWER:   u_csr                      646    1.931
+    POWER:   u_grant_queue              687    1.865
+    POWER:   u_nco                      165    0.801
+    POWER:   u_fir                      761    0.694
+
 A register costs about 5 uW for every clock edge it sees, whether or not its
 data changes. The 93 clock gates served 4,124 registers, but 1,363 core_clk
 registers and all 262 sample_clk registers got every edge. Most of them load
@@ -75,6 +88,10 @@ path:
     TREE:   registers 5442, arrival 2.697 to 3.031 ns, mean 2.823, middle 98% 2.709 to 2.981
     TREE:   u_estimator.u_peak_gate.u_cell                      62 2.697 2.727    24  2.179
     TREE:   u_coef.g_macro[0].u_pin_gate.u_cell                 64 2.900 3.031    23  2.115
+
+The sample_clk tree had 178 cells in 19 levels, 90 of them single-load
+repeaters and 55 of drive 1 and 2, for 262 registers and four SRAM clock pins;
+the reg_clk tree had 21 cells in 7 levels for 91 registers behind one gate.
 
 The tree builder met its skew bound on its own estimate (127.6 ps, latency
 2,679 to 2,807 ps). Routing then moved the registers by -0.015 to +0.278 ns,
@@ -163,6 +180,9 @@ cost nothing between pushes, and the clock tree draws 4.0 mW instead of 7.1:
     POWER:   clock gates                143    0.314
     POWER:   (none)                                   core_clk     459  1.000  0.007   2.390   5.21
     POWER:   u_grant_queue.g_entry[4].u_gate.u_cell   core_clk      41  0.000  0.000   0.000   0.01
+    POWER:   u_csr                      653    1.162
+    POWER:   u_scheduler               1118    0.803
+    POWER:   u_grant_queue              687    0.109
 
 Both whole runs ended ``SIGNOFF PASS`` without ``--release`` (31 and 32 checks),
 with the power goal met:

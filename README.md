@@ -106,7 +106,7 @@ which gives a die of 2,865,290 um2 as a bounding box and 2,350,624 um2 as drawn.
 |---|---|---|
 | placed cells | about 32,000 (estimate), planned 39,000 | 36,124 with the trees and repairs, TAPS 6 |
 | TAPS | 6 to 10 | 6, the smallest value |
-| utilization of the L-shaped core | 52% at the floorplan | 51.8% at synthesis, 54.5% routed |
+| utilization of the L-shaped core | 52% at the floorplan | 51.8% for the frozen netlist; 51.4% placed and 54.5% routed in release 1.1 |
 | die area | at most 2,865,290 um2 | 2,865,290 um2 |
 | core_clk setup, slow, 5% OCV, 225 ps | at least 0 | +0.442 ns |
 | setup and recovery in shift, slow | at least 0 | +1.876 ns |
