@@ -46,8 +46,8 @@ synthesis left unnamed and the repair buffers count by kind:
     POWER:   u_nco                      165    0.801
     POWER:   u_fir                      761    0.694
 
-A register costs about 5 uW for every clock edge it sees, whether or not its
-data changes. The 93 clock gates served 4,124 registers, but 1,363 core_clk
+A register that sees every clock edge costs about 5 uW at 133 MHz, whether or
+not its data changes. The 93 clock gates served 4,124 registers, but 1,363 core_clk
 registers and all 262 sample_clk registers got every edge. Most of them load
 only under an enable, and their outputs change on under 2% of the edges:
 
@@ -106,21 +106,21 @@ earliest at -0.143 ns.
 Changes
 -------
 
-Each change follows one of the causes above, in the order they were tried on
-global placement and routed layouts:
+Each change follows one of the causes above, in the order they were tried, each
+on a layout routed from the RTL:
 
 1. The tree is built from buffers and inverters of drive 4 to 16 alone, with
    the builder's own buffer distance, a skew bound of 0.1 ns, and each clock
    gate moved to the median of its registers before the tree
    (``flow/config.mk``, ``flow/cts_pre.tcl``). On the release RTL this gave
-   1,278 core_clk tree cells in 12 levels, 1.24 to 1.49 ns of insertion with
+   1,278 core_clk tree cells in 13 levels, 1.24 to 1.49 ns of insertion with
    0.257 ns of skew from the cell choice alone, 0.201 ns with the gates moved,
    and 0.123 ns with the tighter bound; power fell to 20.46 mW.
 2. Fifty new clock gates, opened by scan_en in shift like the others, clock
    904 core_clk and 256 sample_clk registers only on the edges where they load,
    and the grant payload is ANDed with the push before the queue entries
    (``rtl/``). The hold multiplexers of those registers go away, so synthesis
-   gives 28,848 cells against 29,707. The twelve testbench runs give the same
+   gives 28,841 cells against 29,700. The twelve testbench runs give the same
    logs as release 1.0, and a lockstep comparison with the release RTL, run
    once outside the repository, found no difference at any port.
 3. On the gated RTL the routed skew came out at 0.157 ns, again because
@@ -132,8 +132,7 @@ A skew bound of 0.08 ns in the builder made it worse (0.224 ns routed), since
 the builder keeps about 0.1 ns back for routing and then had no room. Building
 the tree without regard to the data paths gave 0.177 ns and 1,223 hold
 buffers. A clock wire resistance set to the routed layers' mix before the tree
-gave the same tree cell for cell. Each of these runs was
-discarded.
+gave the same tree cell for cell. Each of these runs was discarded.
 
 No power recovery stage after routing was written. The changes above took the
 power well under the goal, so no cell off the critical paths had to be
@@ -143,9 +142,9 @@ they were.
 Results
 -------
 
-Figures from the whole sign-off runs of both revisions on the layouts built at commit 8ed2a25
-and from ``make clock-report``, ``make checks`` and ``make checks-eco`` on the
-same layouts:
+Figures from the whole sign-off runs of both revisions on the layouts built at
+commit 8ed2a25, and from ``make clock-report``, ``make checks`` and
+``make checks-eco`` on the same layouts:
 
 =======================================  ==========  ==========  ==========  ==========
 Figure                                   utr 1.0     utr 1.1     ECO 1.0     ECO 1.1
