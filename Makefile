@@ -178,6 +178,27 @@ views: $(COMMITTED_VIEWS)
 	@mkdir -p handoff
 	cp $^ handoff/
 
+# Functional change of the metal-only revision, applied to a copy of the RTL, model and testbench
+
+MECO_SRC := build/meco/src
+MECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/* model/*.py))
+
+.PHONY: meco-src
+
+$(STAMPS)/meco_src.sum: $(MECO_SOURCES) eco/functional.patch FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(MECO_SRC)/applied: $(STAMPS)/meco_src.sum
+	@rm -rf $(MECO_SRC)
+	@mkdir -p $(MECO_SRC)
+	cp -r rtl tb model $(MECO_SRC)/
+	patch -d $(MECO_SRC) -p1 --no-backup-if-mismatch < eco/functional.patch
+	@touch $@
+
+meco-src: $(MECO_SRC)/applied
+
 # Sign-off and the project's own checks
 
 # Both revisions are judged side by side at the release bars, on 8 and 6 threads, because the DRC
