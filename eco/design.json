@@ -76,7 +76,7 @@
       "+test=bonded",
       "+test=reject",
       "+test=stress",
-      "+test=registers",
+      "+test=registers,config_lock",
       "+test=timebase",
       "+test=drift",
       "+test=reg_reset,core_reset",
