@@ -5,6 +5,13 @@ set ::clock_tree_built 1
 read_sdc $::env(UTR_SDC)
 set_propagated_clock [all_clocks]
 
+# Hold the spare flops now that the tree is built; the builder stops on a held flop
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match "spare_c*" [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Repair setup and hold on the placed tree. A third of the transition limit is kept in hand
 # from here on, so that the ECO's limit of 0.8 ns holds on the base layout.
 set ::env(SLEW_MARGIN) 35

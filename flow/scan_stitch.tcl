@@ -147,3 +147,7 @@ foreach chain $chains {
 close $report
 
 source [file join [file dirname [info script]] ties.tcl]
+
+# Place the spare clusters at global level, because the flow sources this hook inside a
+# procedure and the placement's procedures share its variables
+uplevel #0 [list source [file join [file dirname [info script]] spares.tcl]]
