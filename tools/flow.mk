@@ -24,7 +24,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 PNR = $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: synth outline floorplan place place-gp cts route-global route final gds place-report route-report \
+# laypnr's detailed_route cures antennas by itself. In a metal-only ECO it must use metal
+# bridges alone, because a diode would be a new cell.
+ROUTE_ECO_ARGS := -bridge_antennas
+
+.PHONY: meco-synth synth outline floorplan place place-gp cts route-global route final gds place-report route-report \
   check-layout ci-layout FORCE
 
 # Synthesis
@@ -48,6 +52,27 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	FLOW_LEFS="$(COUNT_LEFS)" FLOW_LIBS="$(CELL_SLOW_LIB)" FLOW_NETLIST=$@ \
 	  $(OPENROAD) flow/counts.tcl > $(FLOW_WORK)/synth/reports/counts.log 2>&1
 	@grep "^COUNTS" $(FLOW_WORK)/synth/reports/counts.log | tee $(FLOW_WORK)/synth/reports/counts.rpt
+
+# Synthesis of the metal-only revision's patched RTL, in a folder of its own so that the base
+# netlist stays as it is
+MECO_SYNTH_NETLIST := build/meco/synth/utr.v
+MECO_RTL_FILES = $(addprefix build/meco/src/,$(RTL_FILES))
+
+$(STAMPS)/meco_synth.sum: build/meco/src/applied $(FLOW_SDC) tools/synth.tcl flow/kit.mk FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(MECO_RTL_FILES) $(FLOW_SDC) tools/synth.tcl flow/kit.mk > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(MECO_SYNTH_NETLIST): $(STAMPS)/meco_synth.sum
+	@mkdir -p build/meco/synth
+	SYNTH_TOP=utr SYNTH_RTL="$(MECO_RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_NETLIST=$@ \
+	SYNTH_REPORTS=build/meco/synth/reports PLATFORM_DIR=$(KIT_DIR) NUM_CORES=$(NUM_CORES) \
+	SYNTH_LIBS="$(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF_FILE) $(CELL_LEF_FILE) $(MACRO_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE_CELLS)" $(SYNTH_EXE) tools/synth.tcl > build/meco/synth.log 2>&1 \
+	  || { tail -20 build/meco/synth.log; exit 1; }
+	@grep "^SYNTH\|^Note: \[FLOW-04[0-2]\]\|^Warning" build/meco/synth.log
+
+meco-synth: $(MECO_SYNTH_NETLIST)
 
 # Regenerate the frozen outline from the netlist, by hand only
 outline: $(SYNTH_NETLIST)
@@ -79,7 +104,7 @@ $(eval $(call stage,2_3_floorplan_tapcell,$(ORFS_RESULTS)/2_2_floorplan_macro.od
 $(eval $(call stage,2_4_floorplan_pdn,$(ORFS_RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_SETTINGS) flow/pdn.tcl,\
   do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call stage,3_1_place_gp_skip_io,$(ORFS_RESULTS)/2_4_floorplan_pdn.odb $(FLOW_SETTINGS) \
-  flow/scan_stitch.tcl flow/ties.tcl flow/trace.tcl))
+  flow/scan_stitch.tcl flow/ties.tcl flow/trace.tcl flow/spares.tcl))
 $(eval $(call stage,3_2_place_iop,$(ORFS_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_SETTINGS)))
 $(eval $(call stage,3_3_place_gp,$(ORFS_RESULTS)/3_2_place_iop.odb $(FLOW_SETTINGS)))
 $(eval $(call stage,3_4_place_resized,$(ORFS_RESULTS)/3_3_place_gp.odb $(FLOW_SETTINGS)))

@@ -8,6 +8,8 @@ repair_clock_tree -max_skew 0.08 -no_timing -rounds 6 -more_rounds -extract_args
 
 # Repair hold once more on extracted wires. At the fast corner the estimate of the global
 # routes read SRAM write data 0.13 ns later than extraction, which left 9 ps of hold there.
-repair_routed_timing -hold_margin 0.08 -extract_args [list -ext_model_file $rules]
+# The sign-off's fast hold came within 5 ps of this repair's own, so 0.05 ns is kept in hand;
+# with 0.08 the repair added 426 buffers once the spare cells had moved the tree.
+repair_routed_timing -hold_margin 0.05 -extract_args [list -ext_model_file $rules]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
