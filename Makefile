@@ -22,11 +22,11 @@ CORNER_CAPACITANCE := slow 1.12 typ 1.0 fast 0.88
 
 .PHONY: handoff views clock-report clock-tree power-report signoff clean-flow
 
-clock-report: $(foreach revision,utr utr_eco,$(foreach corner,slow fast,$(HANDOFF)/$(revision)_clocks_$(corner).txt))
+clock-report: $(foreach revision,utr utr_eco utr_meco,$(foreach corner,slow fast,$(HANDOFF)/$(revision)_clocks_$(corner).txt))
 
 # Tree cells by level and registers by gate, at the slow corner
-clock-tree: $(foreach revision,utr utr_eco,$(HANDOFF)/$(revision)_tree_slow.tsv)
-	@for revision in utr utr_eco; do echo "== $$revision"; python3 flow/clock_tree.py $(HANDOFF)/$${revision}_tree_slow.tsv || exit 1; done
+clock-tree: $(foreach revision,utr utr_eco utr_meco,$(HANDOFF)/$(revision)_tree_slow.tsv)
+	@for revision in utr utr_eco utr_meco; do echo "== $$revision"; python3 flow/clock_tree.py $(HANDOFF)/$${revision}_tree_slow.tsv || exit 1; done
 
 # Floorplan picture of the routed base layout: outline, macros, cell density and pins
 FLOORPLAN_PICTURE ?= runs/utr_floorplan.png
@@ -40,8 +40,9 @@ floorplan-picture: $(ORFS_RESULTS)/6_final.def flow/floorplan_picture.py
 
 # Power by group, unit, clock gate and free register, from a whole sign-off run of each revision
 power-report:
-	@for revision in utr utr_eco; do echo "== $$revision"; \
-	  python3 flow/power_report.py build/signoff/$$revision $(SYNTH_NETLIST) || exit 1; done
+	@for revision in utr utr_eco utr_meco; do echo "== $$revision"; netlist=$(SYNTH_NETLIST); \
+	  [ $$revision = utr_meco ] && netlist=$(MECO_SYNTH_NETLIST); \
+	  python3 flow/power_report.py build/signoff/$$revision $$netlist || exit 1; done
 
 REVISION_VIEWS = $(foreach view,.gds .v _func.sdc _shift.sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib),$(HANDOFF)/$(1)$(view))
 
@@ -170,8 +171,66 @@ eco-trace: $(HANDOFF)/utr_fast.spef $(HANDOFF)/utr_eco_fast.spef $(ECO_RESULTS)/
 	  echo "== $$revision"; sed -n '/^Startpoint/,/slack/p' $(HANDOFF)/trace_$$revision.log; \
 	done
 
-# Copy the views that the repository keeps, for both revisions; sign-off holds them equal to the built ones
-COMMITTED_VIEWS := $(HANDOFF)/utr.lef $(PIN_ORDERS) $(foreach revision,utr utr_eco,\
+# Metal-only revision: the register lock of the patched RTL, made on the routed utr_eco layout with
+# spare cells and metal alone
+
+MECO_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/utr/meco
+MECO_SDC := constraints/utr_eco.sdc
+ORFS_MECO = $(subst SDC_FILE=$(abspath $(FLOW_SDC)),SDC_FILE=$(abspath $(MECO_SDC)),$(ORFS)) FLOW_VARIANT=meco
+MECO_INPUTS := $(ECO_RESULTS)/6_final.def eco/meco.tcl eco/meco_db.tcl eco/find_nets.py eco/route_changed.tcl \
+  eco/splice_def.py eco/compare_def.py eco/def_nets.py eco/wires_to_tcl.py tools/meco_route.sh
+
+# Nets of the release logic that the change taps, each checked for its function first
+MECO_TYPICAL_LIB := $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+space := $(subst ,, )
+MECO_ADDRESS_ZERO := ~($(subst $(space), | ,$(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11,l['u_csr.command_addr[$(bit)]'])))
+MECO_NOT_ID_NET := _00651_
+MECO_MEMORY_STATE_NET := _03082_
+
+# Spares set aside before the first attempt
+MECO_AVOID :=
+
+.PHONY: meco meco-gds handoff-meco
+
+$(STAMPS)/meco.sum: $(MECO_INPUTS) FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(MECO_RESULTS)/6_final.def: $(STAMPS)/meco.sum
+	@mkdir -p $(MECO_RESULTS) $(ORFS_WORK)/logs/ihp-sg13g2/utr/meco
+	python3 eco/find_nets.py $(ECO_RESULTS)/6_final.v $(MECO_TYPICAL_LIB) --start $(MECO_NOT_ID_NET) \
+	  --sparse command_addr --target "$(MECO_ADDRESS_ZERO)" --check $(MECO_NOT_ID_NET) --complement
+	python3 eco/find_nets.py $(ECO_RESULTS)/6_final.v $(MECO_TYPICAL_LIB) --start $(MECO_MEMORY_STATE_NET) \
+	  --target "l['u_csr.state[1]'] & ~l['u_csr.state[0]']" --check $(MECO_MEMORY_STATE_NET)
+	MECO_LEFS="$(COUNT_LEFS)" MECO_START_DEF=$(ECO_RESULTS)/6_final.def MECO_NETS=$(MECO_RESULTS)/changed_nets.txt \
+	MECO_PATCHED_DEF=$(MECO_RESULTS)/6_0_patched.def MECO_NOT_ID_NET=$(MECO_NOT_ID_NET) \
+	MECO_MEMORY_STATE_NET=$(MECO_MEMORY_STATE_NET) MECO_AVOID="$(MECO_AVOID)" ECO_LEFS="$(COUNT_LEFS)" \
+	ECO_ROUTE_ARGS="$(ROUTE_ECO_ARGS)" tools/meco_route.sh "$(PNR)" $(MECO_RESULTS)
+	python3 eco/wires_to_tcl.py $@.new $(MECO_RESULTS)/changed_nets.txt $(MECO_RESULTS)/wires.tcl
+	@mkdir -p $(MECO_RESULTS)/db
+	MECO_START_DB=$(ECO_RESULTS)/6_final.odb MECO_NETS=$(MECO_RESULTS)/db/changed_nets.txt \
+	MECO_PATCHED_DEF=$(MECO_RESULTS)/db/patched.def MECO_NOT_ID_NET=$(MECO_NOT_ID_NET) \
+	MECO_MEMORY_STATE_NET=$(MECO_MEMORY_STATE_NET) MECO_AVOID="$$(cat $(MECO_RESULTS)/avoid.txt)" \
+	MECO_WIRES=$(MECO_RESULTS)/wires.tcl MECO_DB=$(MECO_RESULTS)/6_final.odb MECO_NETLIST=$(MECO_RESULTS)/6_final.v \
+	  $(PNR) eco/meco_db.tcl > $(MECO_RESULTS)/db.log 2>&1 || { tail $(MECO_RESULTS)/db.log; exit 1; }
+	cmp $(MECO_RESULTS)/changed_nets.txt $(MECO_RESULTS)/db/changed_nets.txt
+	cp $(ECO_RESULTS)/6_final.sdc $(MECO_RESULTS)/6_final.sdc
+	mv $@.new $@
+
+$(MECO_RESULTS)/6_final.gds: $(MECO_RESULTS)/6_final.def
+	$(ORFS_MECO) do-gds
+
+meco: $(MECO_RESULTS)/6_final.def
+meco-gds: $(MECO_RESULTS)/6_final.gds
+
+# Hand-off views of the metal-only revision; its abstract and pin orders are those of the base
+$(eval $(call revision_views,utr_meco,$(MECO_RESULTS),$(MECO_SDC),handoff-meco))
+
+handoff-meco: $(call REVISION_VIEWS,utr_meco)
+
+# Copy the views that the repository keeps, for every revision; sign-off holds them equal to the built ones
+COMMITTED_VIEWS := $(HANDOFF)/utr.lef $(PIN_ORDERS) $(foreach revision,utr utr_eco utr_meco,\
   $(foreach view,_func.sdc _shift.sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib),$(HANDOFF)/$(revision)$(view)))
 
 views: $(COMMITTED_VIEWS)
@@ -201,17 +260,21 @@ meco-src: $(MECO_SRC)/applied
 
 # Sign-off and the project's own checks
 
-# Both revisions are judged side by side at the release bars, on 8 and 6 threads, because the DRC
-# deck's extra rules run on one core each for up to an hour
-signoff: $(ORFS_RESULTS)/6_final.gds handoff $(ECO_RESULTS)/6_final.gds handoff-eco
+# The three revisions are judged side by side at the release bars, on 6, 4 and 4 threads, because
+# the DRC deck's extra rules run on one core each for up to an hour
+signoff: $(ORFS_RESULTS)/6_final.gds handoff $(ECO_RESULTS)/6_final.gds handoff-eco $(MECO_SYNTH_NETLIST) \
+  $(MECO_RESULTS)/6_final.gds handoff-meco
 	@mkdir -p build/signoff
 	@status=0; \
-	signoff run signoff/utr.toml --release -j 8 --out build/signoff/utr > build/signoff/utr.log 2>&1 & base=$$!; \
-	signoff run signoff/utr_eco.toml --release -j 6 --out build/signoff/utr_eco > build/signoff/utr_eco.log 2>&1 \
+	signoff run signoff/utr.toml --release -j 6 --out build/signoff/utr > build/signoff/utr.log 2>&1 & base=$$!; \
+	signoff run signoff/utr_eco.toml --release -j 4 --out build/signoff/utr_eco > build/signoff/utr_eco.log 2>&1 & \
+	  eco=$$!; \
+	signoff run signoff/utr_meco.toml --release -j 4 --out build/signoff/utr_meco > build/signoff/utr_meco.log 2>&1 \
 	  || status=1; \
 	wait $$base || status=1; \
-	cat build/signoff/utr.log build/signoff/utr_eco.log; \
-	$(MAKE) --no-print-directory checks checks-eco equiv-eco || status=1; \
+	wait $$eco || status=1; \
+	cat build/signoff/utr.log build/signoff/utr_eco.log build/signoff/utr_meco.log; \
+	$(MAKE) --no-print-directory checks checks-eco equiv-eco checks-meco || status=1; \
 	exit $$status
 
 # Remove the flow's results, so that the next make builds them again from the RTL

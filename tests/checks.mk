@@ -8,22 +8,36 @@ CHECK_FINAL_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 CHECK_ECO_RESULTS ?= build/flow/orfs/results/ihp-sg13g2/utr/eco
 CHECK_ECO_DEF ?= $(CHECK_ECO_RESULTS)/6_final.def
 CHECK_ECO_NETLIST ?= $(CHECK_ECO_RESULTS)/6_final.v
+CHECK_MECO_RESULTS ?= build/flow/orfs/results/ihp-sg13g2/utr/meco
+CHECK_MECO_DEF ?= $(CHECK_MECO_RESULTS)/6_final.def
+CHECK_MECO_NETLIST ?= $(CHECK_MECO_RESULTS)/6_final.v
 CHECK_GRID_SHIFT ?= 0.48
 CHECK_HANDOFF ?= build/handoff
 
-# Release 1.0 and its figures, which later releases may not exceed
-RELEASE_1_0 := 215e81a
-BASE_BOUNDS := --max-cells 38860 --max-cell-area 686348 --max-hold-cells 2151
+# Bounds from earlier releases. The base may exceed release 1.1's 36,124 placed cells and
+# 661,479 um2 by 1% besides its spare clusters, and its 1,035 hold buffers by 10%; the ECO
+# revisions keep release 1.0's figures.
+RELEASE_1_1 := 4c95a90
+BASE_BOUNDS := --max-cells 36485 --max-cell-area 668094 --max-hold-cells 1138
 ECO_BOUNDS := --max-cells 38987 --max-cell-area 687502 --max-hold-cells 2263
-BASE_CLOCKS := --max-skew 0.15 --max-mean 2.823
+BASE_CLOCKS := --max-skew 0.15 --max-mean 1.70
 ECO_CLOCKS := --max-skew 0.15 --max-mean 2.830
 
+# Spare clusters of the base layers, one mix a cluster
+SPARE_MIX := nand2_1:2,nor2_1:2,and2_1:2,or2_1:2,inv_1:2,buf_2:1,mux2_1:1,xor2_1:1,a21oi_1:1,o21ai_1:1,sdfrbpq_1:1,antennanp:2
+SPARE_BOUNDS := --spare-mix $(SPARE_MIX) --max-spare-distance 200 --max-spare-area-pct 3
+
+.PHONY: checks-meco xprop-meco scan-meco clocks-meco grid-meco reroute-meco masks-meco masks-fault reroute-fault \
+  reroute-route-fault
 .PHONY: checks checks-eco xprop xprop-rtl xprop-synth xprop-final xprop-eco scan scan-place scan-eco physical \
-  physical-place physical-eco grid-eco grid-eco-fault clocks clocks-eco abstract abstract-fault
+  physical-place physical-eco physical-meco physical-fault spares-eco spares-eco-fault grid-eco grid-eco-fault \
+  clocks clocks-eco abstract abstract-fault
 
 checks: xprop xprop-final scan physical clocks abstract
 
-checks-eco: xprop-eco scan-eco physical-eco grid-eco clocks-eco
+checks-eco: xprop-eco scan-eco physical-eco spares-eco grid-eco clocks-eco
+
+checks-meco: xprop-meco scan-meco physical-meco grid-meco clocks-meco reroute-meco masks-meco
 
 # Known control outputs after each reset
 xprop: xprop-rtl xprop-synth
@@ -40,6 +54,9 @@ xprop-final:
 xprop-eco:
 	tests/xprop/run.sh $(CHECK_ECO_NETLIST) eco
 
+xprop-meco:
+	tests/xprop/run.sh $(CHECK_MECO_NETLIST) meco
+
 # Scan shift through every chain
 scan:
 	tests/scan/run.sh $(CHECK_FINAL_NETLIST) final
@@ -50,15 +67,35 @@ scan-place:
 scan-eco:
 	tests/scan/run.sh $(CHECK_ECO_NETLIST) eco
 
-# Hold buffer share, utilization and cell count
+scan-meco:
+	tests/scan/run.sh $(CHECK_MECO_NETLIST) meco
+
+# Hold buffer share, utilization, cell count and spare clusters
 physical:
-	tests/physical/run.sh --hold-limit 6 $(BASE_BOUNDS) $(CHECK_FINAL_DEF)
+	tests/physical/run.sh --hold-limit 6 $(BASE_BOUNDS) --spares base $(SPARE_BOUNDS) $(CHECK_FINAL_DEF)
 
 physical-place:
 	tests/physical/run.sh --hold-limit 6 $(CHECK_PLACED_DEF)
 
 physical-eco:
-	tests/physical/run.sh --hold-limit 8 $(ECO_BOUNDS) $(CHECK_ECO_DEF)
+	tests/physical/run.sh --hold-limit 8 $(ECO_BOUNDS) --spares base $(SPARE_BOUNDS) $(CHECK_ECO_DEF)
+
+# Spares used and left in the metal-only revision, whose distances are reported only
+physical-meco:
+	tests/physical/run.sh --hold-limit 8 --spares metal-only $(SPARE_BOUNDS) $(CHECK_MECO_DEF)
+
+# The base layout must fail without the spare cluster whose loss leaves logic farthest away, and without any
+physical-fault:
+	tests/physical/run.sh --hold-limit 6 --spares base $(SPARE_BOUNDS) --drop-cluster worst $(CHECK_FINAL_DEF)
+	tests/physical/run.sh --hold-limit 6 --spares base $(SPARE_BOUNDS) --drop-cluster all $(CHECK_FINAL_DEF)
+
+# Spare-cluster cells of the ECO against the base layout, and a copy with one spare input reconnected
+spares-eco:
+	python3 tests/spares/compare.py $(CHECK_FINAL_DEF) $(CHECK_ECO_DEF)
+
+spares-eco-fault:
+	@mkdir -p build/checks/spares
+	python3 tests/spares/compare.py --fault-copy build/checks/spares/reconnected.def $(CHECK_FINAL_DEF) $(CHECK_ECO_DEF)
 
 # core_clk skew and mean insertion at the slow corner, from make clock-report
 clocks: $(CHECK_HANDOFF)/utr_clocks_slow.txt
@@ -67,19 +104,22 @@ clocks: $(CHECK_HANDOFF)/utr_clocks_slow.txt
 clocks-eco: $(CHECK_HANDOFF)/utr_eco_clocks_slow.txt
 	python3 tests/clocks/check.py $(ECO_CLOCKS) $<
 
-# Abstract geometry and pin orders against release 1.0; the ANTENNA lines follow the routed wires
+clocks-meco: $(CHECK_HANDOFF)/utr_meco_clocks_slow.txt
+	python3 tests/clocks/check.py $(ECO_CLOCKS) $<
+
+# Abstract geometry and pin orders against release 1.1; the ANTENNA lines follow the routed wires
 abstract: $(CHECK_HANDOFF)/utr.lef $(PIN_ORDERS)
 	@mkdir -p build/checks/abstract
 	@for file in utr.lef utr_downconverter.pins utr_demodulator.pins; do \
-	  git show $(RELEASE_1_0):handoff/$$file > build/checks/abstract/$$file || exit 1; done
+	  git show $(RELEASE_1_1):handoff/$$file > build/checks/abstract/$$file || exit 1; done
 	python3 tests/abstract/compare.py build/checks/abstract/utr.lef $(CHECK_HANDOFF)/utr.lef
 	@for file in utr_downconverter.pins utr_demodulator.pins; do \
 	  cmp build/checks/abstract/$$file $(CHECK_HANDOFF)/$$file || { echo "abstract: FAIL $$file differs"; exit 1; }; \
-	  echo "abstract: $$file equal to release 1.0"; done
+	  echo "abstract: $$file equal to release 1.1"; done
 
 abstract-fault: $(CHECK_HANDOFF)/utr.lef
 	@mkdir -p build/checks/abstract
-	@git show $(RELEASE_1_0):handoff/utr.lef > build/checks/abstract/utr.lef
+	@git show $(RELEASE_1_1):handoff/utr.lef > build/checks/abstract/utr.lef
 	python3 tests/abstract/compare.py --move-pin build/checks/abstract/utr.lef $(CHECK_HANDOFF)/utr.lef
 
 # Power grid of the ECO against the base layout
@@ -88,3 +128,41 @@ grid-eco:
 
 grid-eco-fault:
 	tests/grid/run.sh --move-strap $(CHECK_GRID_SHIFT) $(CHECK_FINAL_DEF) $(CHECK_ECO_DEF)
+
+grid-meco:
+	tests/grid/run.sh $(CHECK_FINAL_DEF) $(CHECK_MECO_DEF)
+
+# Nets and masks of the metal-only revision against utr_eco: only the changed nets differ, and
+# no shape from Via3 up
+MASKS_FIXED ?= Via3,Metal4,Via4,Metal5,TopVia1,TopMetal1
+MASKS_PLANT ?= 50/0
+MASKS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CHECK_REROUTE_SHIFT ?= 0.48
+REROUTE_CHECK_ARGS = --nets $(CHECK_MECO_RESULTS)/changed_nets.txt --lef $(TECH_LEF_FILE) \
+  $(CHECK_ECO_DEF) $(CHECK_MECO_DEF)
+
+reroute-meco:
+	tests/reroute/run.sh $(REROUTE_CHECK_ARGS)
+
+reroute-fault:
+	tests/reroute/run.sh --move-wire $(CHECK_REROUTE_SHIFT) $(REROUTE_CHECK_ARGS)
+
+masks-meco:
+	PYTHON_EXE=$(MASKS_PYTHON) tests/masks/run.sh --fixed $(MASKS_FIXED) \
+	  $(CHECK_ECO_RESULTS)/6_final.gds $(CHECK_MECO_RESULTS)/6_final.gds
+
+masks-fault:
+	PYTHON_EXE=$(MASKS_PYTHON) tests/masks/run.sh --plant $(MASKS_PLANT) --fixed $(MASKS_FIXED) \
+	  $(CHECK_ECO_RESULTS)/6_final.gds $(CHECK_MECO_RESULTS)/6_final.gds
+
+# Route a net whose old wires reach Metal4 in the unpatched layout; the run must fail
+reroute-route-fault:
+	@mkdir -p build/checks/reroute/route_fault
+	@ECO_LEFS="$(COUNT_LEFS)" ECO_PATCHED_DEF=$(CHECK_ECO_DEF) \
+	ECO_CHANGED_NETS=tests/cases/reroute_fault.nets ECO_OUT_DEF=build/checks/reroute/route_fault/out.def \
+	ECO_WORK=build/checks/reroute/route_fault ECO_ROUTE_ARGS="$(ROUTE_ECO_ARGS)" \
+	  $(PNR) eco/route_changed.tcl > build/checks/reroute/route_fault.log 2>&1; status=$$?; \
+	  grep "^ECO\|^compare: FAIL" build/checks/reroute/route_fault.log; \
+	  if [ $$status -ne 0 ] && tail -1 build/checks/reroute/route_fault.log | grep -q "^ECO: FAIL the comparison"; then \
+	    echo "reroute: PASS fault caught, removing Metal4 wires fails the route"; \
+	  else echo "reroute: FAIL fault missed (see build/checks/reroute/route_fault.log)"; exit 1; fi

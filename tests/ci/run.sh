@@ -15,7 +15,7 @@ mkdir -p "$logs" || exit 1
 passed=0
 failed=0
 number=0
-total=12
+total=13
 layout=pass
 summary=()
 
@@ -60,8 +60,9 @@ record() {
 # Rows on the pending list show as OPEN and keep the exit status at 0.
 signoff_partial() {
   local log=$logs/$1.signoff
-  shift
-  signoff run signoff/utr.toml -j "$cores" "$@" 2>&1 | tee "$log"
+  local config=$2
+  shift 2
+  signoff run "$config" -j "$cores" "$@" 2>&1 | tee "$log"
   local status=${PIPESTATUS[0]}
   local verdict
   verdict=$(tail -n 1 "$log")
@@ -75,8 +76,15 @@ signoff_partial() {
 }
 
 # Function sign-off and the model
-step function-signoff signoff_partial function \
+step function-signoff signoff_partial function signoff/utr.toml \
   --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+# Function sign-off of the metal-only revision, on its patched copy of the RTL and testbench
+meco_function() {
+  make --no-print-directory meco-src || return 1
+  signoff_partial meco signoff/utr_meco.toml --only lock,design,bench --out build/signoff/ci-meco
+}
+step meco-function meco_function
 step model python3 model/utr_model.py
 step model-cases python3 model/gen_cases.py --check
 step taps tests/taps/run.sh
@@ -90,7 +98,7 @@ fi
 
 # Equivalence and the early sign-off of the placed design
 after_layout equivalence make --no-print-directory equiv
-after_layout early-signoff signoff_partial early --early "$placed" --out build/signoff/ci-early
+after_layout early-signoff signoff_partial early signoff/utr.toml --early "$placed" --out build/signoff/ci-early
 
 # Floorplan and scan targets
 after_layout layout-check make --no-print-directory check-layout CHECK_LAYOUT_DEF="$placed"
