@@ -19,6 +19,7 @@ for attempt in 1 2 3 4 5 6 7 8; do
   grep "^ECO\|^splice\|^compare" "$results/route.log"
   if [ $status -eq 0 ] && tail -1 "$results/route.log" | grep -q "^ECO: PASS"; then
     echo "meco: routed, spares set aside: ${avoid:-none}"
+    echo "$avoid" > "$results/avoid.txt"
     exit 0
   fi
   blocked=$(sed -n 's/.*\[ERROR DRT-0073\] No access point for \([^/ ]*\)\/.*/\1/p' "$results/route.log" | sort -u)
