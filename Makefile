@@ -5,6 +5,7 @@
 include tools/flow.mk
 include tools/equiv.mk
 include tests/checks.mk
+include tests/lockstep/lockstep.mk
 
 # Hand-off views of the routed partition
 
