@@ -179,7 +179,7 @@ MECO_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/utr/meco
 MECO_SDC := constraints/utr_eco.sdc
 ORFS_MECO = $(subst SDC_FILE=$(abspath $(FLOW_SDC)),SDC_FILE=$(abspath $(MECO_SDC)),$(ORFS)) FLOW_VARIANT=meco
 MECO_INPUTS := $(ECO_RESULTS)/6_final.def eco/meco.tcl eco/meco_db.tcl eco/find_nets.py eco/route_changed.tcl \
-  eco/splice_def.py eco/compare_def.py eco/def_nets.py eco/wires_to_tcl.py tools/meco_route.sh
+  eco/splice_def.py eco/compare_def.py eco/def_nets.py eco/wires_to_tcl.py eco/cut_pins.py tools/meco_route.sh
 
 # Nets of the release logic that the change taps, each checked for its function first
 MECO_TYPICAL_LIB := $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib

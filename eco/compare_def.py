@@ -9,12 +9,9 @@ import time
 import def_nets
 
 
-def read_names(path):
-    with open(path, encoding="utf-8") as stream:
-        return {line.strip() for line in stream if line.strip() and not line.startswith("#")}
-
-
 def first_difference(before, after):
+    before = [line for line in before if not line.startswith("#")]
+    after = [line for line in after if not line.startswith("#")]
     for number, (old, new) in enumerate(zip(before, after)):
         if old != new:
             return number, old.rstrip(), new.rstrip()
@@ -22,6 +19,44 @@ def first_difference(before, after):
         number = min(len(before), len(after))
         return number, "".join(before[number:number + 1]).rstrip(), "".join(after[number:number + 1]).rstrip()
     return None
+
+
+def removed_astray(before, lefs, changes, lost_shapes):
+    """Count, net by net, the removed shapes that reach no lost pin through other removed shapes."""
+    astray = {}
+    if not any(lost_shapes.values()):
+        return astray
+    library = def_nets.Library(lefs, before.units)
+    places = def_nets.placements(before)
+    for name, removed in lost_shapes.items():
+        if not removed:
+            continue
+        lost = changes[name][1]
+        if not lost:
+            astray[name] = len(removed)
+            continue
+        pins = [box for pin in lost for box in def_nets.pin_boxes(library, places, *pin)]
+        boxes = [def_nets.shape_boxes(library, shape) for shape in removed]
+
+        # Grow the set of reached shapes from those on or over a lost pin
+        reached = set()
+        for index, shape_boxes in enumerate(boxes):
+            if any(def_nets.touches(box, pin) for _, box in shape_boxes for _, pin in pins):
+                reached.add(index)
+        grown = True
+        while grown:
+            grown = False
+            for index, shape_boxes in enumerate(boxes):
+                if index in reached:
+                    continue
+                if any(layer == other_layer and def_nets.touches(box, other)
+                       for other_index in reached for other_layer, other in boxes[other_index]
+                       for layer, box in shape_boxes):
+                    reached.add(index)
+                    grown = True
+        if len(reached) < len(removed):
+            astray[name] = len(removed) - len(reached)
+    return astray
 
 
 def main():
@@ -42,7 +77,8 @@ def main():
         after = def_nets.Layout(arguments.after)
         vias, order = def_nets.via_table({**before.vias, **after.vias}, arguments.lef)
         shapes = def_nets.Shapes(vias)
-        changed = read_names(arguments.changed) if arguments.changed else None
+        changes = def_nets.read_changes(arguments.changed) if arguments.changed else None
+        changed = set(changes) if changes is not None else None
         allowed = set(arguments.allowed.split(",")) if arguments.allowed else None
         fixed = set(arguments.fixed_layers.split(",")) if arguments.fixed_layers else set()
     except (OSError, def_nets.DefError) as error:
@@ -64,15 +100,13 @@ def main():
     names = set(before.nets) | set(after.nets)
     report = []
     layer_changes = collections.defaultdict(lambda: [0, 0])
+    lost_shapes = {}
     equal = 0
     rewritten = 0
     try:
         for name in sorted(names):
-            if name not in after.nets or name not in before.nets:
-                report.append((name, "removed" if name in before.nets else "added", {}))
-                continue
-            old_text = before.text(name)
-            new_text = after.text(name)
+            old_text = before.text(name) if name in before.nets else f"- {name} ;"
+            new_text = after.text(name) if name in after.nets else f"- {name} ;"
             if old_text == new_text:
                 equal += 1
                 continue
@@ -81,7 +115,12 @@ def main():
             old_shapes = collections.Counter(shapes.of(name, old_wiring))
             new_shapes = collections.Counter(shapes.of(name, new_wiring))
             what = []
-            if sorted(old_pins) != sorted(new_pins):
+            if name not in before.nets or name not in after.nets:
+                what.append("added" if name in after.nets else "removed")
+                old_options = new_options = []
+            if changes is not None and name in changes:
+                lost_shapes[name] = [shape for shape in (old_shapes - new_shapes).elements()]
+            if sorted(old_pins) != sorted(new_pins) and "added" not in what and "removed" not in what:
                 gained = len(set(new_pins) - set(old_pins))
                 lost = len(set(old_pins) - set(new_pins))
                 what.append(f"pins +{gained} -{lost}")
@@ -136,6 +175,18 @@ def main():
                               for layer in layers if layer not in allowed})
             if outside:
                 failures.append(f"changed nets have shapes added or removed on {', '.join(outside)}")
+        try:
+            astray = removed_astray(before, arguments.lef, changes, lost_shapes)
+        except def_nets.DefError as error:
+            print(f"compare: FAIL {error}")
+            return 1
+        for name, count in astray.items():
+            print(f"compare:   {name}: {count} shapes removed away from the pins it lost")
+        if astray:
+            failures.append(f"{len(astray)} changed nets lose shapes away from their lost pins "
+                            f"({' '.join(sorted(astray)[:5])})")
+        else:
+            print(f"compare: every removed shape of the changed nets lies on a branch to a lost pin")
     touched = sorted(layer for layer in layer_changes if layer in fixed)
     if touched:
         failures.append(f"shapes added or removed on the fixed layers {', '.join(touched)}")

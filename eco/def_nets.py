@@ -276,3 +276,178 @@ def via_table(layout_vias, lefs):
     for name, definition in layout_vias.items():
         vias[name] = def_via_layers(definition)
     return vias, order
+
+
+class Library:
+    """Wire widths, via shapes and pin shapes of the LEFs, in DEF units."""
+
+    def __init__(self, paths, units):
+        self.units = units
+        self.widths = {}
+        self.vias = {}
+        self.macros = {}
+        for path in paths:
+            self._read(path)
+
+    def _scale(self, words):
+        return tuple(int(round(float(word) * self.units)) for word in words)
+
+    def _read(self, path):
+        try:
+            stream = open(path, encoding="utf-8", errors="replace")
+        except OSError as error:
+            raise DefError(f"cannot read {path}: {error.strerror}") from None
+        with stream:
+            lines = [line.split("#", 1)[0].replace(";", " ; ").split() for line in stream]
+        block = []
+        for words in lines:
+            if not words:
+                continue
+            keyword = words[0].upper()
+            if not block:
+                if keyword in ("LAYER", "VIA", "MACRO") and len(words) > 1:
+                    block = [(keyword, words[1])]
+                elif keyword in ("VIARULE", "SITE", "PROPERTYDEFINITIONS", "UNITS"):
+                    block = [("SKIP", words[1] if keyword in ("VIARULE", "SITE") else keyword)]
+                continue
+            kind, name = block[0]
+            if keyword == "END" and len(words) > 1 and words[1] == name:
+                self._block(kind, name, block[1:])
+                block = []
+            else:
+                block.append(words)
+
+    def _block(self, kind, name, body):
+        if kind == "LAYER":
+            for words in body:
+                if words[0].upper() == "WIDTH" and len(words) == 3 and name not in self.widths:
+                    self.widths[name] = self._scale(words[1:2])[0]
+        elif kind == "VIA":
+            boxes = []
+            layer = None
+            for words in body:
+                if words[0].upper() == "LAYER":
+                    layer = words[1]
+                elif words[0].upper() == "RECT" and layer is not None:
+                    boxes.append((layer, self._scale(words[1:5])))
+            self.vias[name] = boxes
+        elif kind == "MACRO":
+            size = None
+            pins = {}
+            pin = None
+            layer = None
+            for words in body:
+                keyword = words[0].upper()
+                if keyword == "SIZE" and len(words) >= 4:
+                    size = self._scale([words[1], words[3]])
+                elif keyword == "PIN" and pin is None:
+                    pin = words[1]
+                    pins[pin] = []
+                elif keyword == "END" and pin is not None and len(words) > 1 and words[1] == pin:
+                    pin = None
+                    layer = None
+                elif pin is not None and keyword == "LAYER":
+                    layer = words[1]
+                elif pin is not None and keyword == "RECT" and layer is not None:
+                    values = [word for word in words[1:] if word != ";"]
+                    if values[0].upper() == "MASK":
+                        values = values[2:]
+                    pins[pin].append((layer, self._scale(values[:4])))
+                elif pin is not None and keyword == "POLYGON" and layer is not None:
+                    values = self._scale([word for word in words[1:] if word != ";"])
+                    xs, ys = values[0::2], values[1::2]
+                    pins[pin].append((layer, (min(xs), min(ys), max(xs), max(ys))))
+            self.macros[name] = (size, pins)
+
+
+def placements(layout):
+    """Master, origin and orientation of every placed component."""
+    start, end = layout.sections["COMPONENTS"]
+    places = {}
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    for line in layout.lines[start + 1:end - 1]:
+        match = pattern.match(line)
+        if match:
+            places[match.group(1)] = (match.group(2), int(match.group(3)), int(match.group(4)), match.group(5))
+    return places
+
+
+def pin_boxes(library, places, instance, pin):
+    """Shapes of one instance pin in the layout, as (layer, box) pairs."""
+    if instance not in places:
+        raise DefError(f"instance {instance} is not placed")
+    master, x, y, orientation = places[instance]
+    if master not in library.macros:
+        raise DefError(f"master {master} is in no LEF read")
+    size, pins = library.macros[master]
+    if pin not in pins:
+        raise DefError(f"master {master} has no pin {pin}")
+    width, height = size
+    boxes = []
+    for layer, (x0, y0, x1, y1) in pins[pin]:
+        if orientation == "N":
+            box = (x + x0, y + y0, x + x1, y + y1)
+        elif orientation == "S":
+            box = (x + width - x1, y + height - y1, x + width - x0, y + height - y0)
+        elif orientation == "FN":
+            box = (x + width - x1, y + y0, x + width - x0, y + y1)
+        elif orientation == "FS":
+            box = (x + x0, y + height - y1, x + x1, y + height - y0)
+        else:
+            raise DefError(f"instance {instance} has orientation {orientation}, which is not handled")
+        boxes.append((layer, box))
+    return boxes
+
+
+def shape_boxes(library, shape):
+    """Metal and cut rectangles of a shape key, as (layer, box) pairs."""
+    if shape[0] == "rect":
+        return [(shape[1], shape[2])]
+    if shape[0] == "wire":
+        layer = shape[1]
+        if layer not in library.widths:
+            raise DefError(f"layer {layer} has no width in the LEFs")
+        half = library.widths[layer] // 2
+        ((x0, y0), extension0), ((x1, y1), extension1) = shape[2]
+        if shape[3] is not None:
+            raise DefError(f"wire on {layer} with {shape[3]}, which is not handled")
+        start = half if extension0 is None else int(extension0)
+        end = half if extension1 is None else int(extension1)
+        if y0 == y1:
+            return [(layer, (min(x0, x1) - (start if x0 <= x1 else end), y0 - half,
+                             max(x0, x1) + (end if x0 <= x1 else start), y0 + half))]
+        if x0 == x1:
+            return [(layer, (x0 - half, min(y0, y1) - (start if y0 <= y1 else end),
+                             x0 + half, max(y0, y1) + (end if y0 <= y1 else start)))]
+        raise DefError(f"diagonal wire on {layer}")
+    (x, y), via = shape[2]
+    name = via.split()[0]
+    if name not in library.vias or len(via.split()) > 1 and via.split()[1] != "N":
+        raise DefError(f"via {via} has no shapes in the LEFs")
+    return [(layer, (x + x0, y + y0, x + x1, y + y1)) for layer, (x0, y0, x1, y1) in library.vias[name]]
+
+
+def touches(first, second):
+    return first[0] <= second[2] and second[0] <= first[2] and first[1] <= second[3] and second[1] <= first[3]
+
+
+def read_changes(path):
+    """Changed nets, each with the pins it gained and lost (NET +INST/PIN -INST/PIN)."""
+    changes = collections.OrderedDict()
+    try:
+        stream = open(path, encoding="utf-8")
+    except OSError as error:
+        raise DefError(f"cannot read {path}: {error.strerror}") from None
+    with stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            gained, lost = [], []
+            for word in words[1:]:
+                instance, slash, pin = word[1:].rpartition("/")
+                if word[0] not in "+-" or not slash or not instance or not pin:
+                    raise DefError(f"{path}:{number}: cannot read '{word}', expected +INST/PIN or -INST/PIN")
+                (gained if word[0] == "+" else lost).append((instance, pin))
+            changes[words[0]] = (gained, lost)
+    return changes

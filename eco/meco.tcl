@@ -12,6 +12,8 @@ if { [info exists ::env(MECO_START_DB)] } {
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set changed [dict create]
+set gained [dict create]
+set lost [dict create]
 
 proc find_inst { name } {
   set inst [[ord::get_db_block] findInst $name]
@@ -40,6 +42,22 @@ proc named_net { name } {
 proc centre { inst } {
   set box [$inst getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc term_name { term } {
+  return "[[$term getInst] getName]/[[$term getMTerm] getName]"
+}
+
+proc gain { net term } {
+  global gained
+  mark $net
+  dict lappend gained [$net getName] [term_name $term]
+}
+
+proc lose { net term } {
+  global lost
+  mark $net
+  dict lappend lost [$net getName] [term_name $term]
 }
 
 proc mark { net } {
@@ -93,14 +111,15 @@ proc spare_gate { name master anchor inputs output } {
       $tie setDoNotTouch 0
       $term disconnect
       $tie setDoNotTouch 1
-      mark $tie
+      lose $tie $term
     }
     $term connect $net
-    mark $net
+    gain $net $term
   }
   set net [odb::dbNet_create [ord::get_db_block] $name]
-  [$inst findITerm $output] connect $net
-  mark $net
+  set term [$inst findITerm $output]
+  $term connect $net
+  gain $net $term
   $inst setDoNotTouch 1
   puts [format "MECO: %-28s %-10s %-24s %5.0f um from %s" $name $master [$inst getName] \
     [expr { double($distance) / $dbu }] $anchor]
@@ -113,8 +132,8 @@ proc move_pin { name pin net } {
   set old [$term getNet]
   $term disconnect
   $term connect $net
-  mark $old
-  mark $net
+  lose $old $term
+  gain $net $term
   puts "MECO: $name/$pin from [$old getName] to [$net getName]"
 }
 
@@ -179,31 +198,36 @@ set id_read [spare_gate meco_id_read nor2_1 $version1_flop [list A $not_id_read 
 set version1 [spare_gate meco_version1 or2_1 $version1_flop [list A $version1_next B $id_read] X]
 move_pin $version1_flop D $version1
 
-# Remove a tie net left without loads, so that its tie cell's output is open again
+# Remove a tie net left without loads, so that its tie cell's output is open again. Its
+# wires go with it, and the list keeps it with every pin lost.
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
   if { [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
-    set tie [[lindex [$net getITerms] 0] getInst]
+    set term [lindex [$net getITerms] 0]
+    set tie [$term getInst]
     $net setDoNotTouch 0
     $tie setDoNotTouch 0
-    [lindex [$net getITerms] 0] disconnect
+    $term disconnect
     $tie setDoNotTouch 1
+    lose $net $term
     odb::dbNet_destroy $net
-    dict unset changed $name
     puts "MECO: $name removed, since every spare on it is used"
   }
 }
 
-# Take the wires off every net whose pins changed, for the router
+# List each changed net with the pins it gained and lost. The wires stay, so that the router
+# adds to them and cuts only what touches a lost pin.
 set names [lsort [dict keys $changed]]
 set list [open $::env(MECO_NETS) w]
 foreach name $names {
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
+  set line $name
+  foreach term [expr { [dict exists $gained $name] ? [dict get $gained $name] : {} }] {
+    append line " +$term"
   }
-  puts $list $name
+  foreach term [expr { [dict exists $lost $name] ? [dict get $lost $name] : {} }] {
+    append line " -$term"
+  }
+  puts $list $line
 }
 close $list
 puts "MECO: [llength $names] nets whose pins changed"

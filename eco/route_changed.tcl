@@ -6,43 +6,91 @@ set bottom_layer [expr { [info exists ::env(ECO_BOTTOM_LAYER)] ? $::env(ECO_BOTT
 set top_layer [expr { [info exists ::env(ECO_TOP_LAYER)] ? $::env(ECO_TOP_LAYER) : "Metal3" }]
 file mkdir $work
 
-# Read the kit and the patched layout
+# Cut the wires at the pins that the changed nets lost
+set scripts [file dirname [file normalize [info script]]]
+set python [expr { [info exists ::env(ECO_PYTHON)] ? $::env(ECO_PYTHON) : "python3" }]
+set lef_options {}
+foreach lef $::env(ECO_LEFS) {
+  lappend lef_options --lef $lef
+}
+set cut_def $work/route_changed_cut.def
+if { [catch { exec $python $scripts/cut_pins.py $::env(ECO_PATCHED_DEF) $::env(ECO_CHANGED_NETS) $cut_def \
+                {*}$lef_options --cut-list $work/route_changed_cut.txt \
+                --extend-list $work/route_changed_extend.txt 2>@1 } message] } {
+  puts $message
+  puts "ECO: FAIL cut of the wires at the lost pins"
+  exit 1
+}
+puts $message
+
+# Read the kit and the cut layout
 foreach lef $::env(ECO_LEFS) {
   read_lef $lef
 }
-read_def $::env(ECO_PATCHED_DEF)
+read_def $cut_def
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# Read the changed nets, which the patch leaves without wires
+# Read the changed nets with the pins they gained, and the old pins that each net with wires
+# is extended from. A net with new pins and no wires is routed whole, and one that only lost
+# pins and stays in one piece is held.
+set starts [dict create]
+set stream [open $work/route_changed_extend.txt]
+foreach line [split [read $stream] "\n"] {
+  set words [regexp -all -inline {\S+} $line]
+  if { [llength $words] > 1 } {
+    dict set starts [lindex $words 0] [lrange $words 1 end]
+  }
+}
+close $stream
 set changed [dict create]
+set extended [dict create]
+set removed 0
+set held_changed 0
 set stream [open $::env(ECO_CHANGED_NETS)]
-foreach name [split [read $stream] "\n"] {
-  set name [string trim $name]
-  if { $name eq "" || [string index $name 0] eq "#" } {
+foreach line [split [read $stream] "\n"] {
+  set words [regexp -all -inline {\S+} $line]
+  if { [llength $words] == 0 || [string index [lindex $words 0] 0] eq "#" } {
     continue
+  }
+  set name [lindex $words 0]
+  set gains {}
+  foreach word [lrange $words 1 end] {
+    if { [string index $word 0] eq "+" } {
+      lappend gains [string range $word 1 end]
+    }
   }
   set net [$block findNet $name]
   if { $net eq "NULL" } {
-    puts "ECO: FAIL changed net $name is not in the layout"
-    exit 1
+    incr removed
+    continue
   }
   if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
     puts "ECO: FAIL changed net $name is a supply or special net"
     exit 1
   }
-  if { [$net getWire] ne "NULL" } {
-    puts "ECO: changed net $name still has wires, which are removed"
-    odb::dbWire_destroy [$net getWire]
+  if { [dict exists $starts $name] } {
+    if { [$net getWire] eq "NULL" } {
+      puts "ECO: FAIL net $name is to be extended and has no wires"
+      exit 1
+    }
+    dict set extended $name [list $gains [dict get $starts $name]]
+  } elseif { [llength $gains] == 0 } {
+    incr held_changed
+    continue
+  } elseif { [$net getWire] ne "NULL" } {
+    puts "ECO: FAIL net $name gains pins and has wires, but no old pin to extend from"
+    exit 1
   }
   dict set changed $name $net
 }
 close $stream
 if { [dict size $changed] == 0 } {
-  puts "ECO: FAIL no changed nets in $::env(ECO_CHANGED_NETS)"
+  puts "ECO: FAIL no changed nets to route in $::env(ECO_CHANGED_NETS)"
   exit 1
 }
-puts "ECO: [dict size $changed] changed nets to route on $bottom_layer to $top_layer"
+puts "ECO: [dict size $changed] changed nets to route on $bottom_layer to $top_layer,\
+  [dict size $extended] of them kept and extended, $held_changed only cut, $removed removed"
 
 # Turn every other net into special wiring, shape by shape. The router moves regular wires
 # that are in its way, clock trunks and FIXED or dont_touch nets too, but never special ones.
@@ -50,74 +98,146 @@ if { [info commands odb::dbWireShapeItr] eq "" } {
   puts "ECO: FAIL this router has no odb::dbWireShapeItr, which the held wires are copied with"
   exit 1
 }
-set held 0
-set held_shapes 0
+
+# Copy the wires of a net into special wiring of the same net, shape by shape
+proc hold_wire { net { open_boxes {} } } {
+  global shape shapes
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    return 0
+  }
+  set special [odb::dbSWire_create $net ROUTED]
+  set count 0
+  $shapes begin $wire
+  while { [$shapes next $shape] } {
+    set box [$shape getBox]
+    set open 0
+    foreach pin $open_boxes {
+      if { [on_pin $shape $box $pin] } {
+        set open 1
+      }
+    }
+    if { $open } {
+      continue
+    }
+    if { [$shape isVia] } {
+      set via [$shape getTechVia]
+      if { $via eq "NULL" } {
+        set via [$shape getVia]
+      }
+      set origin [$via getBBox]
+      set x [expr { [$box xMin] - [$origin xMin] }]
+      set y [expr { [$box yMin] - [$origin yMin] }]
+      odb::dbSBox_create $special $via $x $y NONE
+    } else {
+      odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+    }
+    incr count
+  }
+  odb::dbWire_destroy $wire
+  return $count
+}
+
+# A Metal1 shape or a Via1 that lies on a pin
+proc on_pin { shape box pin } {
+  if { [$shape isVia] } {
+    set via [$shape getTechVia]
+    if { $via eq "NULL" } {
+      set via [$shape getVia]
+    }
+    set layer [$via getBottomLayer]
+  } else {
+    set layer [$shape getTechLayer]
+  }
+  if { [$layer getRoutingLevel] != 1 } {
+    return 0
+  }
+  return [expr { [$box xMin] <= [$pin xMax] && [$box xMax] >= [$pin xMin]
+                 && [$box yMin] <= [$pin yMax] && [$box yMax] >= [$pin yMin] }]
+}
+
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
+set held 0
+set held_shapes 0
 set held_nets {}
 foreach net [$block getNets] {
   if { [$net isSpecial] || [dict exists $changed [$net getName]] } {
     continue
   }
   lappend held_nets $net
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    set special [odb::dbSWire_create $net ROUTED]
-    $shapes begin $wire
-    while { [$shapes next $shape] } {
-      set box [$shape getBox]
-      if { [$shape isVia] } {
-        set via [$shape getTechVia]
-        if { $via eq "NULL" } {
-          set via [$shape getVia]
-        }
-        set origin [$via getBBox]
-        set x [expr { [$box xMin] - [$origin xMin] }]
-        set y [expr { [$box yMin] - [$origin yMin] }]
-        odb::dbSBox_create $special $via $x $y NONE
-      } else {
-        odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-      }
-      incr held_shapes
-    }
-    odb::dbWire_destroy $wire
-  }
+  incr held_shapes [hold_wire $net]
   $net setSpecial
   incr held
 }
 puts "ECO: $held nets held as special wiring, $held_shapes shapes, [expr { [clock seconds] - $start }] s"
 
-# Count the violations in a router report, and those that touch a changed net
-proc count_violations { report changed } {
+# Keep the old wires of an extended net as fixed shapes of its own, and leave it only its new
+# pins and one old pin of each part of its wires, so that the router adds just the branches
+# that are missing. The old vias on those old pins are left out, or the router finds them shut;
+# the splice drops a new via that lands on an old one.
+set detached [dict create]
+dict for {name pair} $extended {
+  lassign $pair gains anchors
+  set net [dict get $changed $name]
+  set kept_terms {}
+  set open_boxes {}
+  set others {}
+  foreach term [$net getITerms] {
+    set full "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    if { $full in $gains } {
+      lappend kept_terms $term
+    } elseif { $full in $anchors } {
+      lappend kept_terms $term
+      lappend open_boxes [$term getBBox]
+    } else {
+      lappend others $term
+    }
+  }
+  if { [llength $kept_terms] != [llength $gains] + [llength $anchors] } {
+    puts "ECO: FAIL net $name lacks some of the pins it is extended to or from"
+    exit 1
+  }
+  foreach term $others {
+    $term disconnect
+  }
+  dict set detached $name $others
+  set count [hold_wire $net $open_boxes]
+  puts "ECO: $name keeps $count shapes and is extended from [join $anchors {, }] to [llength $gains] new pins"
+}
+
+# Read the violations of a router report, each as its type, sources and box
+proc read_violations { report } {
   if { ![file exists $report] } {
     puts "ECO: FAIL the router wrote no violation report $report"
     exit 1
   }
   set stream [open $report]
-  set total 0
-  set touching 0
+  set violations {}
+  set current {}
   foreach line [split [read $stream] "\n"] {
-    if { [regexp {^\s*violation type:} $line] } {
-      incr total
-    } elseif { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
-      foreach source $sources {
-        if { [string match "net:*" $source] && [dict exists $changed [string range $source 4 end]] } {
-          incr touching
-          break
-        }
+    if { [regexp {^\s*violation type:\s*(.*)$} $line -> type] } {
+      if { $current ne "" } {
+        lappend violations $current
       }
+      set current [list $type]
+    } elseif { [regexp {^\s*(srcs:.*|bbox.*)$} $line -> text] } {
+      lappend current [string trim $text]
     }
   }
+  if { $current ne "" } {
+    lappend violations $current
+  }
   close $stream
-  return [list $total $touching]
+  return $violations
 }
 
 # Check the patched layout as it stands, so that violations it brings along are known
 set before_report $work/route_changed_before.rpt
 file delete -force $before_report
 drt::check_drc -output_file $before_report
-lassign [count_violations $before_report $changed] violations_before _
-puts "ECO: router violations before routing $violations_before, [expr { [clock seconds] - $start }] s"
+set violations_before [read_violations $before_report]
+puts "ECO: router violations before routing [llength $violations_before], [expr { [clock seconds] - $start }] s"
 
 # Route the changed nets globally on the lower layers
 set_routing_layers -signal $bottom_layer-$top_layer
@@ -134,21 +254,41 @@ detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_
   -verbose 1 {*}$route_args
 puts "ECO: detailed route done, [expr { [clock seconds] - $start }] s"
 
-# Count the violations left, apart from those the patched layout had already
-lassign [count_violations $drc_report $changed] violations_after touching
-set violations [expr { max($touching, $violations_after - $violations_before) }]
-puts "ECO: router violations $violations ($violations_after left in all, $violations_before before routing,\
-  $touching on changed nets)"
+# Count the violations that routing added. Those found before include shorts between the old
+# wires of an extended net and its pins that are detached for routing; they stay as they were,
+# and the final layout is checked whole later.
+set violations_after [read_violations $drc_report]
+set seen [dict create]
+foreach violation $violations_before {
+  dict incr seen $violation
+}
+set violations 0
+foreach violation $violations_after {
+  if { [dict exists $seen $violation] && [dict get $seen $violation] > 0 } {
+    dict incr seen $violation -1
+  } else {
+    incr violations
+    puts "ECO: new violation [join $violation {, }]"
+  }
+}
+puts "ECO: router violations $violations new ([llength $violations_after] left in all,\
+  [llength $violations_before] before routing)"
 
-# Check the antennas of the changed nets
+# Check the antennas of the nets routed whole. An extended net lacks its old wires and most of
+# its pins here, so it is checked in the final layout.
 set antenna_nets 0
+set whole 0
 foreach name [dict keys $changed] {
+  if { [dict exists $extended $name] } {
+    continue
+  }
+  incr whole
   if { [check_antennas -net $name] > 0 } {
     incr antenna_nets
     puts "ECO: antenna violation on $name"
   }
 }
-puts "ECO: check_antennas on [dict size $changed] changed nets: $antenna_nets with violations"
+puts "ECO: check_antennas on $whole nets routed whole: $antenna_nets with violations"
 
 # Measure the new wires by layer and check that they stay low and reach every pin
 set allowed {}
@@ -234,32 +374,45 @@ foreach layer $allowed {
 }
 puts "ECO: $unrouted unrouted nets, $open_pins unreached pins, $high_layers shapes outside $bottom_layer to $top_layer"
 
-# Write the routed nets and splice them into the patched layout. The held nets go without
+# Give the extended nets their other pins back
+dict for {name terms} $detached {
+  set net [dict get $changed $name]
+  foreach term $terms {
+    $term connect $net
+  }
+}
+
+# Write the routed nets and splice them into the cut layout: a net routed whole replaces its
+# statement, and an extended one gets its new wires after its old ones. The held nets go without
 # wires, because their patches can't be written as special paths (ODB-0465) and the splice
-# takes them from the patched layout.
+# takes them from the cut layout.
 foreach net $held_nets {
   foreach special [$net getSWires] {
     odb::dbSWire_destroy $special
   }
   $net clearSpecial
 }
+set routed_list $work/route_changed_routed.txt
+set stream [open $routed_list w]
+dict for {name net} $changed {
+  foreach special [$net getSWires] {
+    odb::dbSWire_destroy $special
+  }
+  puts $stream "$name [expr { [dict exists $extended $name] ? "extended" : "whole" }]"
+}
+close $stream
 write_def $work/route_changed_scratch.def
-set scripts [file dirname [file normalize [info script]]]
-set python [expr { [info exists ::env(ECO_PYTHON)] ? $::env(ECO_PYTHON) : "python3" }]
-if { [catch { exec $python $scripts/splice_def.py $::env(ECO_PATCHED_DEF) $work/route_changed_scratch.def \
-                $::env(ECO_CHANGED_NETS) $::env(ECO_OUT_DEF) 2>@1 } message] } {
+if { [catch { exec $python $scripts/splice_def.py $cut_def $work/route_changed_scratch.def \
+                $routed_list $::env(ECO_OUT_DEF) {*}$lef_options 2>@1 } message] } {
   puts $message
   puts "ECO: FAIL splice of the routed nets"
   exit 1
 }
 puts $message
 
-# Compare the result with the patched layout, net by net
-set lef_options {}
-foreach lef $::env(ECO_LEFS) {
-  lappend lef_options --lef $lef
-}
-set compared [catch { exec $python $scripts/compare_def.py $::env(ECO_PATCHED_DEF) $::env(ECO_OUT_DEF) \
+# Compare the result with the start layout, net by net, if one is given
+set base_def [expr { [info exists ::env(ECO_BASE_DEF)] ? $::env(ECO_BASE_DEF) : $::env(ECO_PATCHED_DEF) }]
+set compared [catch { exec $python $scripts/compare_def.py $base_def $::env(ECO_OUT_DEF) \
   {*}$lef_options --changed $::env(ECO_CHANGED_NETS) --allowed [join $allowed ,] 2>@1 } message]
 puts $message
 

@@ -62,10 +62,14 @@ def main():
     parser.add_argument("output")
     args = parser.parse_args()
 
-    names = {line.strip() for line in open(args.nets) if line.strip() and not line.startswith("#")}
+    listed = [line.split() for line in open(args.nets) if line.strip() and not line.startswith("#")]
+    names = {words[0] for words in listed}
     text = open(args.def_file).read()
     entries = net_entries(text, names)
-    missing = sorted(names - set(entries))
+
+    # A net that lost every pin and gained none is removed by the change, and has no wires
+    removed = {words[0] for words in listed if len(words) > 1 and all(word[0] == "-" for word in words[1:])}
+    missing = sorted(names - set(entries) - removed)
     if missing:
         print(f"wires: FAIL {len(missing)} nets not in {args.def_file}, such as {missing[0]}")
         return 1

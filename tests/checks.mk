@@ -28,7 +28,7 @@ SPARE_MIX := nand2_1:2,nor2_1:2,and2_1:2,or2_1:2,inv_1:2,buf_2:1,mux2_1:1,xor2_1
 SPARE_BOUNDS := --spare-mix $(SPARE_MIX) --max-spare-distance 200 --max-spare-area-pct 3
 
 .PHONY: checks-meco xprop-meco scan-meco clocks-meco grid-meco reroute-meco masks-meco masks-fault reroute-fault \
-  reroute-route-fault
+  reroute-drop-fault reroute-route-fault
 .PHONY: checks checks-eco xprop xprop-rtl xprop-synth xprop-final xprop-eco scan scan-place scan-eco physical \
   physical-place physical-eco physical-meco physical-fault spares-eco spares-eco-fault grid-eco grid-eco-fault \
   clocks clocks-eco abstract abstract-fault
@@ -138,7 +138,7 @@ MASKS_FIXED ?= Via3,Metal4,Via4,Metal5,TopVia1,TopMetal1
 MASKS_PLANT ?= 50/0
 MASKS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECK_REROUTE_SHIFT ?= 0.48
-REROUTE_CHECK_ARGS = --nets $(CHECK_MECO_RESULTS)/changed_nets.txt --lef $(TECH_LEF_FILE) \
+REROUTE_CHECK_ARGS = --nets $(CHECK_MECO_RESULTS)/changed_nets.txt $(foreach lef,$(COUNT_LEFS),--lef $(lef)) \
   $(CHECK_ECO_DEF) $(CHECK_MECO_DEF)
 
 reroute-meco:
@@ -146,6 +146,9 @@ reroute-meco:
 
 reroute-fault:
 	tests/reroute/run.sh --move-wire $(CHECK_REROUTE_SHIFT) $(REROUTE_CHECK_ARGS)
+
+reroute-drop-fault:
+	tests/reroute/run.sh --drop-wire $(REROUTE_CHECK_ARGS)
 
 masks-meco:
 	PYTHON_EXE=$(MASKS_PYTHON) tests/masks/run.sh --fixed $(MASKS_FIXED) \
@@ -155,14 +158,14 @@ masks-fault:
 	PYTHON_EXE=$(MASKS_PYTHON) tests/masks/run.sh --plant $(MASKS_PLANT) --fixed $(MASKS_FIXED) \
 	  $(CHECK_ECO_RESULTS)/6_final.gds $(CHECK_MECO_RESULTS)/6_final.gds
 
-# Route a net whose old wires reach Metal4 in the unpatched layout; the run must fail
+# Route a change list that says a net lost a pin it still holds; the run must fail
 reroute-route-fault:
 	@mkdir -p build/checks/reroute/route_fault
 	@ECO_LEFS="$(COUNT_LEFS)" ECO_PATCHED_DEF=$(CHECK_ECO_DEF) \
 	ECO_CHANGED_NETS=tests/cases/reroute_fault.nets ECO_OUT_DEF=build/checks/reroute/route_fault/out.def \
 	ECO_WORK=build/checks/reroute/route_fault ECO_ROUTE_ARGS="$(ROUTE_ECO_ARGS)" \
 	  $(PNR) eco/route_changed.tcl > build/checks/reroute/route_fault.log 2>&1; status=$$?; \
-	  grep "^ECO\|^compare: FAIL" build/checks/reroute/route_fault.log; \
-	  if [ $$status -ne 0 ] && tail -1 build/checks/reroute/route_fault.log | grep -q "^ECO: FAIL the comparison"; then \
-	    echo "reroute: PASS fault caught, removing Metal4 wires fails the route"; \
+	  grep "^ECO\|^cut: FAIL" build/checks/reroute/route_fault.log; \
+	  if [ $$status -ne 0 ] && tail -1 build/checks/reroute/route_fault.log | grep -q "^ECO: FAIL cut of the wires"; then \
+	    echo "reroute: PASS fault caught, a wrong change list fails the route"; \
 	  else echo "reroute: FAIL fault missed (see build/checks/reroute/route_fault.log)"; exit 1; fi
