@@ -13,10 +13,10 @@ for attempt in 1 2 3 4 5 6 7 8; do
   MECO_AVOID="$avoid" $pnr eco/meco.tcl > "$results/meco.log" 2>&1 || { tail -20 "$results/meco.log"; exit 1; }
   grep "^MECO" "$results/meco.log"
   ECO_PATCHED_DEF=$results/6_0_patched.def ECO_CHANGED_NETS=$results/changed_nets.txt \
-    ECO_OUT_DEF=$results/6_final.def.new ECO_WORK=$results/route \
+    ECO_OUT_DEF=$results/6_final.def.new ECO_WORK=$results/route ECO_BASE_DEF=$MECO_START_DEF \
     $pnr eco/route_changed.tcl > "$results/route.log" 2>&1
   status=$?
-  grep "^ECO\|^splice\|^compare" "$results/route.log"
+  grep "^ECO\|^cut\|^splice\|^compare" "$results/route.log"
   if [ $status -eq 0 ] && tail -1 "$results/route.log" | grep -q "^ECO: PASS"; then
     echo "meco: routed, spares set aside: ${avoid:-none}"
     echo "$avoid" > "$results/avoid.txt"
