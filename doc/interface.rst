@@ -270,6 +270,8 @@ An access is answered with csr_err, and writes nothing, in these cases:
 * any COEF access while CTRL.enable is 1,
 * any access while the core is in reset, as the port sees it through its
   synchronizer. This answer comes 1 to 3 reg_clk cycles after the request.
+* in utr_meco only, a THRESHOLD or PREAMBLE0 to PREAMBLE3 write while the
+  register lock is set (see Preamble and threshold).
 
 A request that is pending when the core reset is asserted is answered with
 csr_err and is never carried out after the reset, because the core takes a new
@@ -299,7 +301,8 @@ table entry in use before you enable the block.
      - ID
      - RO
      -
-     - [31:16] 0x5554, [15:8] version 0x01, [7:0] TAPS
+     - [31:16] 0x5554, [15:8] version (0x01 in utr and utr_eco, 0x02 in utr_meco),
+       [7:0] TAPS
    * - 0x001
      - CTRL
      - RW
@@ -775,9 +778,47 @@ that step is dropped, not repeated.
 Preamble and threshold
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The estimator reads PREAMBLE and THRESHOLD while an estimate runs, so a write to
-either during an estimate changes that estimate's result. You must not change
-them while grants are in flight.
+The estimator reads PREAMBLE and THRESHOLD while an estimate runs. The revisions
+differ in what a write to them does while grants are in flight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - revision
+     - ID version
+     - THRESHOLD and PREAMBLE0 to PREAMBLE3 writes
+   * - utr, utr_eco
+     - 0x01
+     - always taken. A write during an estimate changes that estimate's result,
+       so you must not change them while grants are in flight.
+   * - utr_meco
+     - 0x02
+     - refused while the register lock is set, as below
+
+The core carries out a register write in one core cycle, the execute cycle of
+the access. In utr_meco the register lock is set in a core cycle when STATUS.busy
+is 1 or when any estimate or resample slot is occupied or any output beat is in
+flight. The second condition is the value that STATUS.busy takes one cycle later.
+A THRESHOLD or PREAMBLE write whose execute cycle falls while the lock is set
+writes nothing and is answered with csr_err. Any other write is taken as before.
+
+A grant that is dispatched into an estimate slot in core cycle n occupies the
+slot from cycle n+1, and STATUS.busy reads 1 from cycle n+2.
+
+* A write executed in cycle n, or earlier, is taken. It lands at the clock edge at
+  which the slot fills, so that estimate sees only the new value.
+* A write executed in cycle n+1, or in any later cycle while a slot is held or a
+  beat is in flight, is refused.
+* After the last beat, the lock clears one cycle after the slots are empty, once
+  STATUS.busy has fallen. A write in the last cycle in which STATUS.busy reads 1
+  is refused.
+
+Every estimate therefore sees one value of each register from its dispatch to its
+end. A refused write keeps the old value, which a read returns, and the beats,
+statuses and table updates of the burst follow from it. To change either
+register, wait until STATUS.busy reads 0 with no grant queued, or repeat the
+write until it is answered without csr_err.
 
 Resets
 ------
