@@ -16,8 +16,9 @@ offset, and each estimate corrects the stored timing for the modem's next burst.
 
 The block is hardened in IHP SG13G2 as one flat partition with its seven SRAM
 macros inside, at TAPS = 6 (taps per phase of the resampler). The requirements
-estimate about 32,000 placed cells, and section Sizes and margins corrects the
-planned size to 39,000, because the library's fanout limit adds buffer trees. There is no lower level of hierarchy,
+estimate about 32,000 placed cells. Section Sizes and margins corrects the planned
+size to release 1.2's 36,165 placed cells of logic, because the library's fanout
+limit adds buffer trees, plus 1,440 spare cells. There is no lower level of hierarchy,
 so flat timing across a hierarchy does not apply. Times are in ns, lengths in um,
 areas in um2, positions in samples (one sample is 97.66 ns) and fractional timing
 in 1/64 sample. The ports, registers and all rules that you can observe at them,
@@ -637,14 +638,14 @@ word fits every one of them.
 
 The requirements' figure of 32,000 cells is an estimate, and the design places
 at more because the library's fanout limit of 8 binds every net. A net with more
-than eight loads gets a buffer tree, so the scan enable alone needs about 1,100
+than eight loads gets a buffer tree, so the scan enable alone needs about 1,200
 buffers to reach the 5,795 flops and 143 clock gates, and placement and timing
-repair add about 4,500 more. The planned size is therefore 39,000 placed cells
-at TAPS = 6. Release 1.0 placed 38,860. Release 1.1 places 36,124, with the
-breakdown below, because clock gating took the hold multiplexers out of 904
-registers and the new clock trees need fewer cells and hold buffers. The figures
-are the physical check's count on the routed base layout (``make physical``),
-which sorts the cells by the step that added them.
+repair add about 4,600 more. The planned size is therefore release 1.2's count,
+36,165 placed cells of logic at TAPS = 6, beside the requirements' estimate of
+about 32,000, and the 1,440 cells of the spare clusters come on top (see Spare
+cells). Release 1.0 placed 38,860 and release 1.1 36,124. The figures are the
+physical check's count on the routed base layout (``make physical``), which sorts
+the cells by the step that added them.
 
 .. list-table::
    :header-rows: 1
@@ -653,29 +654,100 @@ which sorts the cells by the step that added them.
    * - class
      - cells
    * - synthesis: logic, flops and clock gates, some remapped by timing repair
-     - 27,829
+     - 27,869
    * - placement and timing repair buffers (fanout, slew, wire length, ports,
        rebuffering)
-     - 4,534
+     - 4,585
    * - scan enable tree
-     - 1,096
+     - 1,208
    * - clock trees of core_clk, sample_clk and reg_clk
-     - 1,382
+     - 1,342
    * - hold buffers
-     - 1,035
+     - 907
    * - ties
      - 210
    * - antenna diodes
-     - 38
-   * - total
-     - 36,124
+     - 44
+   * - logic total
+     - 36,165
+   * - spare clusters (1,080 spares and 360 tie cells)
+     - 1,440
+   * - placed total
+     - 37,605
 
 Synthesis alone gives 28,841 cells, of which about 700 are buffers and 10 are
-ties that placement replaces. The ECO revision adds 14 slew buffers and 53 hold
-buffers and places 36,191 cells. Neither the function nor the fanout limit
-changes to reach a smaller count. The hold buffers vary most from one layout to
-the next: an earlier layout of nearly the same netlist placed 38,053 cells with
-1,555 of them.
+ties that placement replaces. The ECO revision adds 324 hold buffers and 19 slew
+buffers and places 36,509 cells of logic. Neither the function nor the fanout
+limit changes to reach a smaller count. The hold buffers vary most from one
+layout to the next: release 1.1 had 1,035, and an earlier layout of nearly the
+same netlist 1,555.
+
+Spare cells
+~~~~~~~~~~~
+
+Sixty clusters of spare cells sit in the base layers for changes made in metal
+alone. A late fix in this design is control logic: an enable qualified by a
+condition, an error term added to an answer, a decoded constant changed, or a
+state bit added. Each cluster therefore holds the cells that such a fix is built
+from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - cell
+     - count
+     - use
+   * - sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_and2_1, sg13g2_or2_1
+     - 2 each
+     - qualify an enable, merge a term
+   * - sg13g2_inv_1
+     - 2
+     - polarity
+   * - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 1 each
+     - a term and a qualifier in one cell
+   * - sg13g2_mux2_1
+     - 1
+     - a changed select
+   * - sg13g2_xor2_1
+     - 1
+     - a compare bit or an inverted field bit
+   * - sg13g2_buf_2
+     - 1
+     - drive for a long new net
+   * - sg13g2_sdfrbpq_1
+     - 1
+     - a new state bit, the design's scan flop with reset
+   * - sg13g2_antennanp
+     - 2
+     - a diode for a long rerouted net, since a metal-only change can add none
+   * - sg13g2_tielo, sg13g2_tiehi
+     - 5, 1
+     - ties of the cluster's inputs, eight loads to each, and a spare constant 1
+
+A cluster is two rows of 35.04 um. Every input is tied low by the cluster's own
+tie cells, and every output is open. The clusters start on a checkerboard lattice
+of 165 um and are added until every row position lies within 195 um of every cell
+of a cluster, which keeps each placed cell of the logic within 200 um (Manhattan,
+centre to centre) of a whole cluster. On the release 1.2 base the farthest is
+193.4 um. The spares take 15,241 um2, 2.25% of the cell area, against a bound of
+3%.
+
+The spares are placed after the scan chains are stitched and held fixed from
+then on, so no later placement, repair or ECO moves them. The gates and ties are
+dont_touch from the start. The spare flops become dont_touch once the clock tree
+is built, because the tree builder stops on a dont_touch flop. With its clock
+tied low a spare flop is not a sink of any tree.
+
+An ECO that uses a spare flop connects its clock pin to the leaf net of a nearby
+register's clock, so that the flop joins that leaf at about the same arrival. No
+tree is rebuilt, so you must check the leaf's transition and the new sink's skew
+after the change. Its reset comes from the RESET_B net of a neighbouring register
+of the same domain. The flop stays out of the scan chains, with SCE and SCD tied
+low, so it is not scanned, and the chains and their lengths are unchanged. If it
+must be scanned, the ECO breaks one chain link and puts the flop into it, and the
+scan test and the chain lengths of the integration notes change with it.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
