@@ -17,10 +17,10 @@ start = "build/flow/orfs/results/ihp-sg13g2/utr/base/6_final.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["TopMetal1"]
 
-# At most 3% of the base layout's 36,124 placed cells may move
+# At most 3% of the base layout's 37,605 placed cells may move
 [[goal]]
 figure = "cells_moved"
-max = 1083
+max = 1128
 
 # Hand-off views kept in the repository, written by make handoff-eco (abstract and pin orders by make handoff)
 [[rebuilt]]
