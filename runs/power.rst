@@ -121,8 +121,10 @@ on a layout routed from the RTL:
    and the grant payload is ANDed with the push before the queue entries
    (``rtl/``). The hold multiplexers of those registers go away, so synthesis
    gives 28,841 cells against 29,700. The twelve testbench runs give the same
-   logs as release 1.0, and a lockstep comparison with the release RTL, run
-   once outside the repository, found no difference at any port.
+   logs as release 1.0. The committed lockstep comparison of release 1.0's RTL
+   with release 1.1's (``make lockstep-releases``, 16 runs: the twelve
+   testbench runs and four of random register traffic, 2,295,591 core cycles)
+   found no difference at any port, with 2,951 bursts matched beat for beat.
 3. On the gated RTL the routed skew came out at 0.157 ns, again because
    routing moved whole branches by up to 0.06 ns either way. The router's hook
    now retunes the routed trees on extracted wires by skew alone before the
