@@ -187,6 +187,17 @@ space := $(subst ,, )
 MECO_ADDRESS_ZERO := ~($(subst $(space), | ,$(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11,l['u_csr.command_addr[$(bit)]'])))
 MECO_NOT_ID_NET := _00651_
 MECO_MEMORY_STATE_NET := _03082_
+MECO_WRITE_NET := net5573
+MECO_PATTERN_WRITE_NET := _05307_
+MECO_THRESHOLD_SELECT_NET := _03102_
+MECO_THRESHOLD_SELECT_N_NET := _05305_
+MECO_THRESHOLD_WRITE_NET := _05306_
+MECO_EXECUTE_WRITE := l['u_csr.state[0]'] & ~l['u_csr.state[1]'] & l['u_csr.command_we']
+MECO_THRESHOLD_ADDRESS := l['u_csr.command_addr[2]'] & ~($(subst $(space), | ,$(foreach bit,0 1 3 4 5 6 7 8 9 10 11,l['u_csr.command_addr[$(bit)]'])))
+MECO_PATTERN_ADDRESS := $(subst $(space), | ,$(foreach bit,2 3 5 6 7 8 9 10 11,l['u_csr.command_addr[$(bit)]']))
+MECO_NETS_ENV = MECO_NOT_ID_NET=$(MECO_NOT_ID_NET) MECO_MEMORY_STATE_NET=$(MECO_MEMORY_STATE_NET) \
+  MECO_WRITE_NET=$(MECO_WRITE_NET) MECO_PATTERN_WRITE_NET=$(MECO_PATTERN_WRITE_NET) \
+  MECO_THRESHOLD_SELECT_NET=$(MECO_THRESHOLD_SELECT_NET) MECO_THRESHOLD_SELECT_N_NET=$(MECO_THRESHOLD_SELECT_N_NET)
 
 # Spares set aside before the first attempt
 MECO_AVOID :=
@@ -204,15 +215,27 @@ $(MECO_RESULTS)/6_final.def: $(STAMPS)/meco.sum
 	  --sparse command_addr --target "$(MECO_ADDRESS_ZERO)" --check $(MECO_NOT_ID_NET) --complement
 	python3 eco/find_nets.py $(ECO_RESULTS)/6_final.v $(MECO_TYPICAL_LIB) --start $(MECO_MEMORY_STATE_NET) \
 	  --target "l['u_csr.state[1]'] & ~l['u_csr.state[0]']" --check $(MECO_MEMORY_STATE_NET)
+	python3 eco/find_nets.py $(ECO_RESULTS)/6_final.v $(MECO_TYPICAL_LIB) --start $(MECO_WRITE_NET) \
+	  --target "l['u_csr.command_we']" --check $(MECO_WRITE_NET)
+	python3 eco/find_nets.py $(ECO_RESULTS)/6_final.v $(MECO_TYPICAL_LIB) --start $(MECO_PATTERN_WRITE_NET) \
+	  --sparse command_addr --depth 14 --check $(MECO_PATTERN_WRITE_NET) --target "~(l['u_csr.state[0]'] \
+	  & ~l['u_csr.state[1]'] & l['u_csr.command_we'] & l['u_csr.command_addr[4]'] & ~($(MECO_PATTERN_ADDRESS)))"
+	python3 eco/find_nets.py $(ECO_RESULTS)/6_final.v $(MECO_TYPICAL_LIB) --start $(MECO_THRESHOLD_WRITE_NET) \
+	  --sparse command_addr --depth 14 --check $(MECO_THRESHOLD_SELECT_NET) --target "$(MECO_THRESHOLD_ADDRESS)"
+	python3 eco/find_nets.py $(ECO_RESULTS)/6_final.v $(MECO_TYPICAL_LIB) --start $(MECO_THRESHOLD_WRITE_NET) \
+	  --sparse command_addr --depth 14 --check $(MECO_THRESHOLD_SELECT_N_NET) --complement \
+	  --target "$(MECO_THRESHOLD_ADDRESS)"
+	python3 eco/find_nets.py $(ECO_RESULTS)/6_final.v $(MECO_TYPICAL_LIB) --start $(MECO_THRESHOLD_WRITE_NET) \
+	  --sparse command_addr --depth 14 --check $(MECO_THRESHOLD_WRITE_NET) \
+	  --target "$(MECO_EXECUTE_WRITE) & $(MECO_THRESHOLD_ADDRESS)"
 	MECO_LEFS="$(COUNT_LEFS)" MECO_START_DEF=$(ECO_RESULTS)/6_final.def MECO_NETS=$(MECO_RESULTS)/changed_nets.txt \
-	MECO_PATCHED_DEF=$(MECO_RESULTS)/6_0_patched.def MECO_NOT_ID_NET=$(MECO_NOT_ID_NET) \
-	MECO_MEMORY_STATE_NET=$(MECO_MEMORY_STATE_NET) MECO_AVOID="$(MECO_AVOID)" ECO_LEFS="$(COUNT_LEFS)" \
+	MECO_PATCHED_DEF=$(MECO_RESULTS)/6_0_patched.def $(MECO_NETS_ENV) MECO_AVOID="$(MECO_AVOID)" \
+	ECO_LEFS="$(COUNT_LEFS)" \
 	ECO_ROUTE_ARGS="$(ROUTE_ECO_ARGS)" tools/meco_route.sh "$(PNR)" $(MECO_RESULTS)
 	python3 eco/wires_to_tcl.py $@.new $(MECO_RESULTS)/changed_nets.txt $(MECO_RESULTS)/wires.tcl
 	@mkdir -p $(MECO_RESULTS)/db
 	MECO_START_DB=$(ECO_RESULTS)/6_final.odb MECO_NETS=$(MECO_RESULTS)/db/changed_nets.txt \
-	MECO_PATCHED_DEF=$(MECO_RESULTS)/db/patched.def MECO_NOT_ID_NET=$(MECO_NOT_ID_NET) \
-	MECO_MEMORY_STATE_NET=$(MECO_MEMORY_STATE_NET) MECO_AVOID="$$(cat $(MECO_RESULTS)/avoid.txt)" \
+	MECO_PATCHED_DEF=$(MECO_RESULTS)/db/patched.def $(MECO_NETS_ENV) MECO_AVOID="$$(cat $(MECO_RESULTS)/avoid.txt)" \
 	MECO_WIRES=$(MECO_RESULTS)/wires.tcl MECO_DB=$(MECO_RESULTS)/6_final.odb MECO_NETLIST=$(MECO_RESULTS)/6_final.v \
 	  $(PNR) eco/meco_db.tcl > $(MECO_RESULTS)/db.log 2>&1 || { tail $(MECO_RESULTS)/db.log; exit 1; }
 	cmp $(MECO_RESULTS)/changed_nets.txt $(MECO_RESULTS)/db/changed_nets.txt
@@ -280,7 +303,7 @@ signoff: $(ORFS_RESULTS)/6_final.gds handoff $(ECO_RESULTS)/6_final.gds handoff-
 
 # Remove the flow's results, so that the next make builds them again from the RTL
 clean-flow:
-	rm -rf $(STAMPS) $(FLOW_WORK)/synth $(ORFS_WORK) $(HANDOFF)
+	rm -rf $(STAMPS) $(FLOW_WORK)/synth $(ORFS_WORK) $(HANDOFF) build/meco
 
 # Continuous integration, in a checkout that has no build link of its own
 .PHONY: ci

@@ -75,34 +75,24 @@ proc is_free { inst } {
   return 1
 }
 
-# Take the free spare of a master nearest to the cell that it serves
-proc take_spare { master anchor } {
-  lassign [centre [find_inst $anchor]] ax ay
-  set best ""
-  set best_distance -1
+# Take a free spare of a master from a cluster
+proc take_spare { master cluster } {
   foreach inst [[ord::get_db_block] getInsts] {
-    if { ![string match "spare_c*_${master}_*" [$inst getName]] || ![is_free $inst]
-         || [$inst getName] in $::env(MECO_AVOID) } {
-      continue
-    }
-    lassign [centre $inst] x y
-    set distance [expr { abs($x - $ax) + abs($y - $ay) }]
-    if { $best_distance < 0 || $distance < $best_distance } {
-      set best $inst
-      set best_distance $distance
+    if { [string match "spare_${cluster}_${master}_*" [$inst getName]] && [is_free $inst]
+         && [$inst getName] ni $::env(MECO_AVOID) } {
+      return $inst
     }
   }
-  if { $best eq "" } {
-    utl::error FLW 954 "No free spare $master left."
-  }
-  return [list $best $best_distance]
+  utl::error FLW 954 "No free spare $master left in $cluster."
 }
 
 # Wire a spare as a gate: each input off its tie net onto a net of the design, and its output
-# onto a new net
-proc spare_gate { name master anchor inputs output } {
+# onto a new net. The anchor is the cell it serves, for the log.
+proc spare_gate { name master cluster anchor inputs output } {
   global dbu
-  lassign [take_spare $master $anchor] inst distance
+  set inst [take_spare $master $cluster]
+  lassign [centre $inst] x y
+  lassign [centre [find_inst $anchor]] ax ay
   $inst setDoNotTouch 0
   foreach { pin net } $inputs {
     set term [$inst findITerm $pin]
@@ -121,9 +111,28 @@ proc spare_gate { name master anchor inputs output } {
   $term connect $net
   gain $net $term
   $inst setDoNotTouch 1
-  puts [format "MECO: %-28s %-10s %-24s %5.0f um from %s" $name $master [$inst getName] \
-    [expr { double($distance) / $dbu }] $anchor]
+  puts [format "MECO: %-24s %-8s %-24s %5.0f um from %s" $name $master [$inst getName] \
+    [expr { double(abs($x - $ax) + abs($y - $ay)) / $dbu }] $anchor]
   return $net
+}
+
+# The cell that drives a net, and the pin of a cell that a net reaches
+proc driver_of { net } {
+  foreach term [$net getITerms] {
+    if { [$term isOutputSignal] } {
+      return [[$term getInst] getName]
+    }
+  }
+  utl::error FLW 957 "Net [$net getName] has no cell driver."
+}
+
+proc pin_on { name net } {
+  foreach term [[find_inst $name] getITerms] {
+    if { [$term getNet] eq $net && [$term isInputSignal] } {
+      return [[$term getMTerm] getName]
+    }
+  }
+  utl::error FLW 958 "Net [$net getName] reaches no input of $name."
 }
 
 # Move a pin of the design onto a new net
@@ -142,61 +151,75 @@ set busy [pin_net {u_scheduler.resampler_busy$_DFF_PP0_} Q]
 set busy_next [pin_net {u_scheduler.resampler_busy$_DFF_PP0_} D]
 set threshold_gate u_csr.u_threshold_gate.u_cell
 set threshold_write [pin_net $threshold_gate GATE]
-for { set word 0 } { $word < 4 } { incr word } {
-  set pattern_gate($word) "u_csr.g_pattern\\\[$word\\\].u_pattern_gate.u_cell"
-  set pattern_write($word) [pin_net $pattern_gate($word) GATE]
-}
 set error_flop {u_csr.err_hold$_DFF_PP0_}
 set error_next [pin_net $error_flop D]
 set version0_flop {u_csr.rdata_hold[8]$_DFF_PP0_}
 set version1_flop {u_csr.rdata_hold[9]$_DFF_PP0_}
 set version0_next [pin_net $version0_flop D]
 set version1_next [pin_net $version1_flop D]
-set command_write [pin_net {u_csr.command_we$_DFF_PP0_} Q]
+set pattern_gate {u_csr.g_pattern\[0\].u_pattern_gate.u_cell}
 
-# The ID decode (command_addr == 0) and the MEM state, found by eco/find_nets.py
+# Nets that eco/find_nets.py checks before the change: the ID decode (address 0) inverted,
+# the MEM state, the write bit, the shared low-active enable of the four PREAMBLE words, the
+# THRESHOLD select and its complement
 set not_id [named_net $::env(MECO_NOT_ID_NET)]
 set memory_state [named_net $::env(MECO_MEMORY_STATE_NET)]
+set command_write [named_net $::env(MECO_WRITE_NET)]
+set pattern_write_n [named_net $::env(MECO_PATTERN_WRITE_NET)]
+set threshold_select [named_net $::env(MECO_THRESHOLD_SELECT_NET)]
+set threshold_select_n [named_net $::env(MECO_THRESHOLD_SELECT_N_NET)]
+set pattern_loads [$pattern_write_n getITerms]
 
-# The lock: busy now, or a slot held since the last edge, which busy shows one cycle later
-set unlocked [spare_gate meco_unlocked nor2_1 $pattern_gate(0) [list A $busy B $busy_next] Y]
-set unlocked_threshold [spare_gate meco_unlocked_threshold nor2_1 $threshold_gate \
+# The lock, beside the busy register: busy now, or a slot held since the last edge, which
+# busy shows one cycle later. The buffer drives the 330 um to the register block's cluster.
+set unlocked_raw [spare_gate meco_unlocked_raw nor2_1 c19 {u_scheduler.resampler_busy$_DFF_PP0_} \
   [list A $busy B $busy_next] Y]
+set unlocked [spare_gate meco_unlocked buf_2 c19 {u_scheduler.resampler_busy$_DFF_PP0_} \
+  [list A $unlocked_raw] X]
+set locked [spare_gate meco_locked inv_1 c24 $error_flop [list A $unlocked] Y]
 
-# Each register's write enable, held off while locked
-set enable [spare_gate meco_threshold_enable and2_1 $threshold_gate \
-  [list A $threshold_write B $unlocked_threshold] X]
-move_pin $threshold_gate GATE $enable
-for { set word 0 } { $word < 4 } { incr word } {
-  set enable [spare_gate "meco_pattern_enable_$word" and2_1 $pattern_gate($word) \
-    [list A $pattern_write($word) B $unlocked] X]
-  move_pin $pattern_gate($word) GATE $enable
+# THRESHOLD's enable: its NOR takes the select qualified by the lock in place of the select,
+# so that the enable keeps its driver and its wires to the clock gate. B1 stays tied low.
+set threshold_driver [driver_of $threshold_write]
+set select_pin [pin_on $threshold_driver $threshold_select_n]
+set other_pin [expr { $select_pin eq "A" ? "B" : "A" }]
+set threshold_other_n [pin_net $threshold_driver $other_pin]
+set threshold_select_n_locked [spare_gate meco_threshold_select_n a21oi_1 c24 $threshold_driver \
+  [list A1 $threshold_select A2 $unlocked] Y]
+move_pin $threshold_driver $select_pin $threshold_select_n_locked
+
+# PREAMBLE's shared enable, low while a word is written, held high while locked
+set pattern_write [spare_gate meco_pattern_write nand2_1 c24 $pattern_gate \
+  [list A $pattern_write_n B $pattern_write_n] Y]
+set pattern_enable_n [spare_gate meco_pattern_enable_n nand2_1 c24 $pattern_gate \
+  [list A $pattern_write B $unlocked] Y]
+foreach term $pattern_loads {
+  if { ![$term isOutputSignal] } {
+    move_pin [[$term getInst] getName] [[$term getMTerm] getName] $pattern_enable_n
+  }
 }
 
-# A refused write is one that the release logic would have taken
-set low_idle [spare_gate meco_pattern_low_idle nor2_1 $pattern_gate(0) \
-  [list A $pattern_write(0) B $pattern_write(1)] Y]
-set high_idle [spare_gate meco_pattern_high_idle nor2_1 $pattern_gate(2) \
-  [list A $pattern_write(2) B $pattern_write(3)] Y]
-set any_pattern [spare_gate meco_pattern_write nand2_1 $pattern_gate(0) [list A $low_idle B $high_idle] Y]
-set locked [spare_gate meco_locked inv_1 $error_flop [list A $unlocked] Y]
-set refused_n [spare_gate meco_refused_n o21ai_1 $error_flop \
-  [list A1 $threshold_write A2 $any_pattern B1 $locked] Y]
-
-# Answer the refused write with csr_err
-set error_n [spare_gate meco_error_n inv_1 $error_flop [list A $error_next] Y]
-set error [spare_gate meco_error nand2_1 $error_flop [list A $error_n B $refused_n] Y]
+# Answer a THRESHOLD or PREAMBLE write that the release logic takes with the lock: such a
+# write has no other access error, so err_hold's release input is 0 for it
+set threshold_enable [spare_gate meco_threshold_write nor2_1 c24 $threshold_driver \
+  [list A $threshold_select_n B $threshold_other_n] Y]
+set unrefusable [spare_gate meco_no_config_write nor2_1 c24 $error_flop \
+  [list A $threshold_enable B $pattern_write] Y]
+set error [spare_gate meco_error mux2_1 c24 $error_flop [list A0 $locked A1 $error_next S $unrefusable] X]
 move_pin $error_flop D $error
 
-# ID version 0x02: an ID read clears bit 8 and sets bit 9
-set not_id_read [spare_gate meco_not_id_read or2_1 $version0_flop [list A $not_id B $memory_state] X]
-set version0_n [spare_gate meco_version0_n o21ai_1 $version0_flop \
-  [list A1 $not_id_read A2 $command_write B1 $version0_next] Y]
-set version0 [spare_gate meco_version0 inv_1 $version0_flop [list A $version0_n] Y]
+# ID version 0x02: an ID read clears bit 8, which reads 1 in the release, and sets bit 9 through
+# input A of its NAND, whose driver stands beside it, so that bit 9 keeps its driver and wire
+# to the register
+set not_id_read [spare_gate meco_not_id_read or2_1 c24 $version0_flop [list A $not_id B $memory_state] X]
+set id_read_n [spare_gate meco_id_read_n or2_1 c24 $version0_flop [list A $not_id_read B $command_write] X]
+set version0 [spare_gate meco_version0 and2_1 c24 $version0_flop [list A $version0_next B $id_read_n] X]
 move_pin $version0_flop D $version0
-set id_read [spare_gate meco_id_read nor2_1 $version1_flop [list A $not_id_read B $command_write] Y]
-set version1 [spare_gate meco_version1 or2_1 $version1_flop [list A $version1_next B $id_read] X]
-move_pin $version1_flop D $version1
+set version1_driver [driver_of $version1_next]
+set version1_input [pin_net $version1_driver A]
+set version1_term [spare_gate meco_version1_term and2_1 c24 $version1_driver \
+  [list A $version1_input B $id_read_n] X]
+move_pin $version1_driver A $version1_term
 
 # Remove a tie net left without loads, so that its tie cell's output is open again. Its
 # wires go with it, and the list keeps it with every pin lost.
