@@ -179,7 +179,12 @@ MECO_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/utr/meco
 MECO_SDC := constraints/utr_eco.sdc
 ORFS_MECO = $(subst SDC_FILE=$(abspath $(FLOW_SDC)),SDC_FILE=$(abspath $(MECO_SDC)),$(ORFS)) FLOW_VARIANT=meco
 MECO_INPUTS := $(ECO_RESULTS)/6_final.def eco/meco.tcl eco/meco_db.tcl eco/find_nets.py eco/route_changed.tcl \
-  eco/splice_def.py eco/compare_def.py eco/def_nets.py eco/wires_to_tcl.py eco/cut_pins.py tools/meco_route.sh
+  eco/splice_def.py eco/compare_def.py eco/def_nets.py eco/wires_to_tcl.py eco/cut_pins.py tools/meco_route.sh \
+  eco/extract_changed.tcl eco/spef_trees.py
+
+# After routing, the changed nets are extracted from the spliced DEF with OpenROAD, as the sign-off
+# does, and each net's RC network must join its driver and every load. The router's own extractor
+# joins a new wire that runs along an old one, where OpenROAD's leaves the net open.
 
 # Nets of the release logic that the change taps, each checked for its function first
 MECO_TYPICAL_LIB := $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -232,6 +237,12 @@ $(MECO_RESULTS)/6_final.def: $(STAMPS)/meco.sum
 	MECO_PATCHED_DEF=$(MECO_RESULTS)/6_0_patched.def $(MECO_NETS_ENV) MECO_AVOID="$(MECO_AVOID)" \
 	ECO_LEFS="$(COUNT_LEFS)" \
 	ECO_ROUTE_ARGS="$(ROUTE_ECO_ARGS)" tools/meco_route.sh "$(PNR)" $(MECO_RESULTS)
+	@mkdir -p $(MECO_RESULTS)/extract
+	ECO_LEFS="$(COUNT_LEFS)" ECO_DEF=$@.new ECO_CHANGED_NETS=$(MECO_RESULTS)/changed_nets.txt \
+	ECO_RULES=$(EXTRACTION_RULES) ECO_PINS=$(MECO_RESULTS)/extract/pins.txt ECO_SPEF=$(MECO_RESULTS)/extract/changed.spef \
+	  $(OPENROAD) eco/extract_changed.tcl > $(MECO_RESULTS)/extract.log 2>&1 || { tail $(MECO_RESULTS)/extract.log; exit 1; }
+	@grep "^EXTRACT" $(MECO_RESULTS)/extract.log
+	python3 eco/spef_trees.py $(MECO_RESULTS)/extract/changed.spef $(MECO_RESULTS)/extract/pins.txt
 	python3 eco/wires_to_tcl.py $@.new $(MECO_RESULTS)/changed_nets.txt $(MECO_RESULTS)/wires.tcl
 	@mkdir -p $(MECO_RESULTS)/db
 	MECO_START_DB=$(ECO_RESULTS)/6_final.odb MECO_NETS=$(MECO_RESULTS)/db/changed_nets.txt \

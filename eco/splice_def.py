@@ -97,6 +97,55 @@ def drop_clashing_vias(library, shapes, name, old_wiring, lines, spacing=220):
     return kept, dropped
 
 
+def trim_overlaps(shapes, name, old_wiring, lines):
+    """Cut from each new wire the stretch that runs inside an old wire of the same layer and track.
+
+    OpenROAD's extractor breaks a net apart where a new wire doubles an old one, so the new wire is
+    shortened to end at the old wire's end point, where the two join. The metal stays the same,
+    because both wires have the default width and end extension."""
+    runs = {}
+    for shape in shapes.of(name, old_wiring):
+        if shape[0] != "wire" or shape[3] is not None:
+            continue
+        ((x0, y0), first), ((x1, y1), second) = shape[2]
+        if first is not None or second is not None:
+            continue
+        if y0 == y1:
+            runs.setdefault((shape[1], "y", y0), []).append((min(x0, x1), max(x0, x1)))
+        elif x0 == x1:
+            runs.setdefault((shape[1], "x", x0), []).append((min(y0, y1), max(y0, y1)))
+    kept = []
+    trimmed = 0
+    for line in lines:
+        words = def_nets.TOKEN.findall(path_text(line))
+        keys = shapes.path(name, "ROUTED", words)
+        if len(keys) != 1 or keys[0][0] != "wire" or keys[0][3] is not None or keys[0][4] is not None:
+            kept.append(line)
+            continue
+        layer = keys[0][1]
+        ((x0, y0), first), ((x1, y1), second) = keys[0][2]
+        if first is not None or second is not None or (x0 != x1) == (y0 != y1):
+            kept.append(line)
+            continue
+        track = ("y", y0) if y0 == y1 else ("x", x0)
+        start, end = (min(x0, x1), max(x0, x1)) if track[0] == "y" else (min(y0, y1), max(y0, y1))
+        pieces = [(start, end)]
+        for low, high in runs.get((layer,) + track, []):
+            pieces = [piece for begin, finish in pieces
+                      for piece in ((begin, min(finish, low)), (max(begin, high), finish)) if piece[1] > piece[0]]
+        if pieces == [(start, end)]:
+            kept.append(line)
+            continue
+        trimmed += 1
+        indent = line[:len(line) - len(line.lstrip())]
+        for begin, finish in pieces:
+            if track[0] == "y":
+                kept.append(f"{indent}NEW {layer} ( {begin} {track[1]} ) ( {finish} * )\n")
+            else:
+                kept.append(f"{indent}NEW {layer} ( {track[1]} {begin} ) ( * {finish} )\n")
+    return kept, trimmed
+
+
 def near(first, second, spacing):
     dx = max(second[0] - first[2], first[0] - second[2], 0)
     dy = max(second[1] - first[3], first[1] - second[3], 0)
@@ -140,6 +189,7 @@ def main():
         replaced = {}
         added_lines = 0
         dropped_vias = 0
+        trimmed_wires = 0
         for name, kind in kinds.items():
             for layout in (patched, routed):
                 if name not in layout.nets:
@@ -163,6 +213,8 @@ def main():
             lines = [line for line in new_wiring(routed.text(name)) if path_text(line) not in old_paths]
             lines, dropped = drop_clashing_vias(library, shapes, name, old_wiring, lines, arguments.cut_spacing)
             dropped_vias += dropped
+            lines, trimmed = trim_overlaps(shapes, name, old_wiring, lines)
+            trimmed_wires += trimmed
             if not lines:
                 raise def_nets.DefError(f"net {name} gained no wires in {routed.path}")
             replaced[name] = extend(patched.text(name), lines)
@@ -182,7 +234,8 @@ def main():
         return 1
     extended = sum(kind == "extended" for kind in kinds.values())
     print(f"splice: wrote {arguments.out} with {len(replaced) - extended} nets routed whole and {extended} "
-          f"extended by {added_lines} paths from {arguments.routed}, {dropped_vias} new vias dropped onto old ones")
+          f"extended by {added_lines} paths from {arguments.routed}, {dropped_vias} new vias dropped onto old ones, "
+          f"{trimmed_wires} new wires trimmed where they run along old ones")
     return 0
 
 

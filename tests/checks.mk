@@ -28,7 +28,7 @@ SPARE_MIX := nand2_1:2,nor2_1:2,and2_1:2,or2_1:2,inv_1:2,buf_2:1,mux2_1:1,xor2_1
 SPARE_BOUNDS := --spare-mix $(SPARE_MIX) --max-spare-distance 200 --max-spare-area-pct 3
 
 .PHONY: checks-meco xprop-meco scan-meco clocks-meco grid-meco reroute-meco masks-meco masks-fault reroute-fault \
-  reroute-drop-fault reroute-route-fault
+  reroute-drop-fault reroute-route-fault extract-meco extract-fault
 .PHONY: checks checks-eco xprop xprop-rtl xprop-synth xprop-final xprop-eco scan scan-place scan-eco physical \
   physical-place physical-eco physical-meco physical-fault spares-eco spares-eco-fault grid-eco grid-eco-fault \
   clocks clocks-eco abstract abstract-fault
@@ -37,7 +37,7 @@ checks: xprop xprop-final scan physical clocks abstract
 
 checks-eco: xprop-eco scan-eco physical-eco spares-eco grid-eco clocks-eco
 
-checks-meco: xprop-meco scan-meco physical-meco grid-meco clocks-meco reroute-meco masks-meco
+checks-meco: xprop-meco scan-meco physical-meco grid-meco clocks-meco reroute-meco masks-meco extract-meco
 
 # Known control outputs after each reset
 xprop: xprop-rtl xprop-synth
@@ -157,6 +157,16 @@ masks-meco:
 masks-fault:
 	PYTHON_EXE=$(MASKS_PYTHON) tests/masks/run.sh --plant $(MASKS_PLANT) --fixed $(MASKS_FIXED) \
 	  $(CHECK_ECO_RESULTS)/6_final.gds $(CHECK_MECO_RESULTS)/6_final.gds
+
+# RC networks of the changed nets, extracted as the sign-off does, and once more without one Via1 cut
+EXTRACT_CHECK_ARGS = --nets $(CHECK_MECO_RESULTS)/changed_nets.txt --rules $(EXTRACTION_RULES) \
+  $(foreach lef,$(COUNT_LEFS),--lef $(lef)) $(CHECK_MECO_DEF)
+
+extract-meco:
+	NUM_CORES=$(NUM_CORES) tests/extract/run.sh $(EXTRACT_CHECK_ARGS)
+
+extract-fault:
+	NUM_CORES=$(NUM_CORES) tests/extract/run.sh --drop-via $(EXTRACT_CHECK_ARGS)
 
 # Route a change list that says a net lost a pin it still holds; the run must fail
 reroute-route-fault:
