@@ -116,6 +116,21 @@ proc spare_gate { name master cluster anchor inputs output } {
   return $net
 }
 
+# Open a cluster's spare tie-high cell onto a new net, for an input that must be held at 1
+proc spare_constant_one { cluster } {
+  set inst [[ord::get_db_block] findInst "spare_${cluster}_tiehi_0"]
+  if { $inst eq "NULL" || ![is_free $inst] } {
+    utl::error FLW 959 "No free tie-high cell in $cluster."
+  }
+  set net [odb::dbNet_create [ord::get_db_block] "meco_one_$cluster"]
+  $inst setDoNotTouch 0
+  set term [$inst findITerm L_HI]
+  $term connect $net
+  $inst setDoNotTouch 1
+  gain $net $term
+  return $net
+}
+
 # The cell that drives a net, and the pin of a cell that a net reaches
 proc driver_of { net } {
   foreach term [$net getITerms] {
@@ -208,13 +223,19 @@ set unrefusable [spare_gate meco_no_config_write nor2_1 c24 $error_flop \
 set error [spare_gate meco_error mux2_1 c24 $error_flop [list A0 $locked A1 $error_next S $unrefusable] X]
 move_pin $error_flop D $error
 
-# ID version 0x02: an ID read clears bit 8, which reads 1 in the release, and sets bit 9 through
-# input A of its NAND, whose driver stands beside it, so that bit 9 keeps its driver and wire
-# to the register
+# ID version 0x02. An ID read holds input A of bit 8's NAND at 0 and every other input of both
+# NANDs at 1, so bit 8 is cleared by lifting that input and bit 9 is set by lowering its own
+# input A. Both bits keep their drivers and wires to the register.
+set one [spare_constant_one c24]
 set not_id_read [spare_gate meco_not_id_read or2_1 c24 $version0_flop [list A $not_id B $memory_state] X]
 set id_read_n [spare_gate meco_id_read_n or2_1 c24 $version0_flop [list A $not_id_read B $command_write] X]
-set version0 [spare_gate meco_version0 and2_1 c24 $version0_flop [list A $version0_next B $id_read_n] X]
-move_pin $version0_flop D $version0
+set id_read [spare_gate meco_id_read o21ai_1 c24 $version0_flop \
+  [list A1 $not_id_read A2 $command_write B1 $one] Y]
+set version0_driver [driver_of $version0_next]
+set version0_input [pin_net $version0_driver A]
+set version0_term [spare_gate meco_version0_term xor2_1 c24 $version0_driver \
+  [list A $version0_input B $id_read] X]
+move_pin $version0_driver A $version0_term
 set version1_driver [driver_of $version1_next]
 set version1_input [pin_net $version1_driver A]
 set version1_term [spare_gate meco_version1_term and2_1 c24 $version1_driver \
