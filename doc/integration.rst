@@ -127,66 +127,72 @@ register. Balance your trees to these figures.
      - utr insertion
      - mean
      - skew
-     - utr_eco insertion
+     - utr_eco and utr_meco insertion
      - mean
      - skew
    * - core_clk
      - 5,442
      - slow
-     - 1.566 to 1.705
-     - 1.630
-     - 0.139
-     - 1.567 to 1.709
-     - 1.630
-     - 0.142
+     - 1.487 to 1.615
+     - 1.563
+     - 0.129
+     - 1.488 to 1.615
+     - 1.564
+     - 0.127
    * - core_clk
      - 5,442
      - fast
-     - 0.636 to 0.689
-     - 0.662
-     - 0.053
-     - 0.636 to 0.692
-     - 0.662
-     - 0.055
+     - 0.571 to 0.663
+     - 0.615
+     - 0.091
+     - 0.571 to 0.667
+     - 0.616
+     - 0.096
    * - sample_clk
      - 262
      - slow
-     - 0.952 to 1.016
-     - 0.983
-     - 0.063
-     - 0.952 to 1.015
-     - 0.983
-     - 0.064
+     - 0.983 to 1.043
+     - 1.010
+     - 0.061
+     - 0.986 to 1.045
+     - 1.011
+     - 0.059
    * - sample_clk
      - 262
      - fast
-     - 0.411 to 0.434
-     - 0.426
-     - 0.023
-     - 0.411 to 0.434
-     - 0.426
-     - 0.023
+     - 0.393 to 0.420
+     - 0.403
+     - 0.026
+     - 0.394 to 0.420
+     - 0.403
+     - 0.026
    * - reg_clk
      - 91
      - slow
-     - 0.485 to 0.492
-     - 0.488
-     - 0.007
-     - 0.485 to 0.492
-     - 0.488
-     - 0.007
+     - 0.464 to 0.475
+     - 0.469
+     - 0.011
+     - 0.464 to 0.475
+     - 0.469
+     - 0.011
    * - reg_clk
      - 91
      - fast
-     - 0.198 to 0.206
-     - 0.202
-     - 0.008
-     - 0.198 to 0.206
-     - 0.202
-     - 0.008
+     - 0.189 to 0.201
+     - 0.195
+     - 0.012
+     - 0.189 to 0.201
+     - 0.195
+     - 0.012
+
+utr_meco keeps utr_eco's clock trees exactly, and its clock report gives the same
+figures. The clock report reads each revision's own database. A database read
+back from the routed DEF reads the core_clk skew at about 0.2 ns for the same
+trees, because its extraction adds about 20 ohms at each pin, and the sign-off's
+clock check, which reads the DEF, sees the larger figure.
 
 The SRAM clock pins lie within 0.07 ns of their clock's mean at the slow
-corner, and the timing table's is the earliest, at -0.064 ns. The Liberty views were written
+corner, and the timing table's is the earliest, at -0.062 ns. The Liberty views were written
 with the built trees, so their arcs include these latencies.
 
 Port timing
@@ -240,8 +246,9 @@ Test
 
 The partition has eight scan chains on scan_in[7:0] and scan_out[7:0]. Every
 flop of the design is on a chain, and each chain runs on one clock. scan_en
-opens every clock gate during shift. The lengths are those of the scan shift
-check on the routed netlist, the same for both revisions.
+opens every clock gate during shift. The 60 spare flops are on no chain, with
+their clock, reset and scan inputs tied low. The lengths are those of the scan
+shift check on the routed netlist, the same for all three revisions.
 
 .. list-table::
    :header-rows: 1
@@ -273,10 +280,14 @@ the rows, and the Metal5 fill pieces of the grid are part of the grid.
 Views
 -----
 
-Two revisions are handed off. The base revision (utr) is for headend use. The
+Three revisions are handed off. The base revision (utr) is for headend use. The
 ECO revision (utr_eco) is for the outdoor Remote PHY node and has more hold and
-transition margin. Both have the same outline, pins, macros and power grid, so
-you can exchange them without changing the top's floorplan.
+transition margin. The metal-only revision (utr_meco) is utr_eco with the
+register lock (*utr interface*, section Preamble and threshold) made in spare
+cells and Metal1 to Metal3, and its ID register reads version 0x02. All three
+have the same outline, pins, macros and power grid, so you can exchange them
+without changing the top's floorplan. utr_meco has utr_eco's base layers, so
+the two differ only in the masks of Metal1, Via1, Metal2, Via2 and Metal3.
 
 .. list-table::
    :header-rows: 1
@@ -288,8 +299,8 @@ you can exchange them without changing the top's floorplan.
      - full layout of each revision
    * - LEF
      - abstract with the L-shaped outline, pins, supply pins on TopMetal1 and
-       obstructions. The ECO holds the outline, pins and grid, so one abstract
-       serves both revisions.
+       obstructions. The ECOs hold the outline, pins and grid, so one abstract
+       serves every revision.
    * - Liberty
      - timing model of each revision at each corner: slow (1.08 V, 125 C),
        typical (1.2 V, 25 C) and fast (1.32 V, -40 C)
@@ -300,22 +311,25 @@ you can exchange them without changing the top's floorplan.
        min)
    * - SDC
      - constraints of the functional mode and of the scan shift mode, with the
-       port budgets resolved against the built clock tree. The ECO revision's
-       SDC carries its 60 ps hold uncertainty and 0.8 ns transition limit.
+       port budgets resolved against the built clock tree. The SDC of utr_eco
+       and utr_meco carries their 60 ps hold uncertainty and 0.8 ns transition
+       limit.
    * - pin order
      - the order of the pins along the edges that face the down-converter and
-       the demodulator, the same for both revisions
+       the demodulator, the same for every revision
 
 ``make handoff`` writes the base revision's views to build/handoff as utr.*,
-and ``make handoff-eco`` the ECO revision's as utr_eco.*. The SDC files are
+``make handoff-eco`` the ECO revision's as utr_eco.* and ``make handoff-meco``
+the metal-only revision's as utr_meco.*. The SDC files are
 utr_func.sdc and utr_shift.sdc, and the Liberty files utr_slow.lib, utr_typ.lib
-and utr_fast.lib, with utr_eco in place of utr for the ECO revision. The
+and utr_fast.lib, with utr_eco or utr_meco in place of utr for the other
+revisions. The
 Makefile builds every view from a clean checkout.
 
-The repository keeps the LEF abstract, the Liberty views of both revisions at
+The repository keeps the LEF abstract, the Liberty views of every revision at
 the three corners, both modes' SDC and the two pin order files in handoff/.
 ``make views`` copies them there from build/handoff, and the first line of
 each names the script that wrote it. Every whole sign-off run holds them equal
 to the views just built. The netlists, SPEF and GDS are not kept in the
-repository, so build them with ``make handoff handoff-eco``. Whether a revision has
+repository, so build them with ``make handoff handoff-eco handoff-meco``. Whether a revision has
 signed off is stated in the README.
