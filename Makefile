@@ -259,6 +259,19 @@ $(MECO_RESULTS)/6_final.gds: $(MECO_RESULTS)/6_final.def
 meco: $(MECO_RESULTS)/6_final.def
 meco-gds: $(MECO_RESULTS)/6_final.gds
 
+# Worst setup path at the slow corner and hold path at the fast corner through each used spare
+.PHONY: meco-paths
+
+MECO_PATH_DELAY_slow := max
+MECO_PATH_DELAY_fast := min
+
+meco-paths: $(HANDOFF)/utr_meco_slow.spef $(HANDOFF)/utr_meco_fast.spef
+	@$(foreach corner,slow fast,UTR_MODE=func FLOW_LIBS="$(VIEW_LIBS_$(corner))" \
+	  FLOW_DB=$(MECO_RESULTS)/6_final.odb FLOW_SDC=$(MECO_SDC) FLOW_SPEF=$(HANDOFF)/utr_meco_$(corner).spef \
+	  FLOW_DELAY=$(MECO_PATH_DELAY_$(corner)) $(PNR) eco/meco_paths.tcl > $(HANDOFF)/utr_meco_paths_$(corner).log 2>&1 \
+	  || { tail $(HANDOFF)/utr_meco_paths_$(corner).log; exit 1; }; \
+	  echo "== $(corner)"; grep "^PATHS" $(HANDOFF)/utr_meco_paths_$(corner).log;)
+
 # Hand-off views of the metal-only revision; its abstract and pin orders are those of the base
 $(eval $(call revision_views,utr_meco,$(MECO_RESULTS),$(MECO_SDC),handoff-meco))
 
