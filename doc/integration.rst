@@ -66,17 +66,18 @@ joined to VDD inside the partition.
      - current
      - of which
    * - VDD
-     - 10.67 mW
-     - 8.9 mA
-     - 4.32 mW clock network, 0.50 mW SRAMs, 0.01 mW leakage
+     - 10.41 mW
+     - 8.7 mA
+     - 4.09 mW clock network, 0.50 mW SRAMs, 0.01 mW leakage
    * - VSS
      - return
-     - 8.9 mA
+     - 8.7 mA
      -
 
-The static drop for that current is 0.029% on VDD and 0.053% on VSS, read from
-the TopMetal1 pins. The ECO revision draws within 0.1 mW of the same. Release
-1.0 drew 21.80 mW (18.2 mA) at the same workload. The partition holds its static IR drop to 3% of the supply on each rail,
+The static drop for that current is 0.028% on VDD and 0.041% on VSS, read from
+the TopMetal1 pins. utr_eco and utr_meco draw 10.46 mW, within 0.1 mW of the
+same. Release 1.0 drew 21.80 mW (18.2 mA) and release 1.1 10.67 mW at the same
+workload. The partition holds its static IR drop to 3% of the supply on each rail,
 measured from its own TopMetal1 pins. The drops of the levels add, so your chip
 budget must leave this partition its 3% and hold the top's own drop, from the
 bumps to those pins, within what remains.
