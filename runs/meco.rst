@@ -22,7 +22,19 @@ STATUS.busy takes at the next edge. In the register block a THRESHOLD or
 PREAMBLE write is an access error while ``resampler_busy || slot_busy``, and the
 ID constant reads 0x02. The testbench patch adds ``config_lock``, chained into
 the registers run, and expects version 0x02 in every run. The model predicts no
-register behaviour and is unchanged.
+register behaviour and is unchanged. Run once against the release RTL, the
+patched testbench failed every run on the ID check and the chained run also on
+the lock:
+
+.. code-block:: text
+
+    ERROR 663.864 ns: ID reads 0x55540106
+    ERROR 440603.864 ns: THRESHOLD write of 0x3fffffff taken, expected it refused
+    ERROR 460743.864 ns: PREAMBLE0 write of 0x2be9f759 taken, expected it refused
+    BENCH FAIL: 275 errors
+
+On the patched RTL the twelve runs pass, with coverage at 99.75% of lines and
+99.24% of branches and 29 of 30 mutants caught (20 of 20 in control logic).
 
 ``make meco-synth`` synthesizes the patched copy into build/meco/synth, which is
 the revision's ``files.synth``. Against the release RTL the patch changes the
