@@ -292,3 +292,6 @@ foreach place $places {
 puts [format "SPARES: %d cells, %.1f um2, cluster %.2f x %.2f um" $spare_count \
   [expr { double($spare_area) / $dbu / $dbu }] [expr { double($cluster_width) / $dbu }] \
   [expr { 2.0 * $row_height / $dbu }]]
+
+# Join the spares' supply pins to the grid now, as the checks after placement expect
+global_connect
