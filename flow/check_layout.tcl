@@ -452,14 +452,20 @@ for { set index 0 } { $index < 8 } { incr index } {
   incr stitched [llength $flops]
 }
 
-# Every flop a scan flop on a chain, its scan enable from scan_en
+# Every flop a scan flop on a chain, its scan enable from scan_en. The spare flops stay off
+# the chains with their inputs tied, until an ECO uses one.
 set flops 0
+set spare_flops 0
 set plain {}
 set enables {}
 set fanout 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master findMTerm CLK] eq "NULL" || [$master findMTerm Q] eq "NULL" } {
+    continue
+  }
+  if { [string match "spare_c*" [$inst getName]] } {
+    incr spare_flops
     continue
   }
   incr flops
@@ -476,7 +482,7 @@ foreach inst [$block getInsts] {
   }
 }
 result [expr { [llength $plain] == 0 && $stitched == $flops }] "scan flops" \
-  "$flops flops, $stitched on chains, [llength $plain] without scan [lrange $plain 0 3]"
+  "$flops flops, $stitched on chains, $spare_flops spare flops off the chains, [llength $plain] without scan [lrange $plain 0 3]"
 result [expr { [llength $enables] == 0 }] "scan enable" \
   "[llength $enables] flops whose SCE is not reached from scan_en, largest SCE net fanout $fanout"
 
