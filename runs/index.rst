@@ -7,8 +7,8 @@ before the clock tree it uses ideal clocks and wires estimated from placement.
 Overflow is that of a global routing estimate on the placed layout, in tracks.
 After the tree, clocks are propagated. Routed rows give the sign-off's
 figures on extracted wires, with hold at the fast corner, and overflow that of
-the flow's global route. The ECO row is read with the stepping's 60 ps of hold
-uncertainty. Area is the standard cells' area; the seven macros add
+the flow's global route. The ECO and metal-only rows are read with the
+stepping's 60 ps of hold uncertainty. Area is the standard cells' area; the seven macros add
 579,225 um2.
 
 ===============================  ======  ========  ========  =====  ========  ===  ==========  =================================
@@ -38,4 +38,11 @@ gated RTL, routed trees retuned  signed  0.442     0         0.085  --        0 
 ECO on that layout               signed  0.461     0         0.058  --        0    662,084     `power <power.rst>`_
 release 1.1                      signed  0.442     0         0.085  --        0    661,479     `release <release.rst>`_
 release 1.1, ECO                 signed  0.461     0         0.058  --        0    662,084     `release <release.rst>`_
+spares in the base, hold 0.05    signed  0.443     0         0.066  --        0    677,818     `release <release.rst>`_
+ECO on that layout               signed  0.461     0         0.044  --        0    680,538     `release <release.rst>`_
+metal-only lock, 19 spares       failed  -0.883    -0.883    --     --        --   680,538     `meco <meco.rst>`_
+metal-only lock, 14 spares       signed  0.461     0         0.044  --        0    680,538     `meco <meco.rst>`_
+release 1.2                      signed  0.443     0         0.066  --        0    677,818     `release <release.rst>`_
+release 1.2, ECO                 signed  0.461     0         0.044  --        0    680,538     `release <release.rst>`_
+release 1.2, metal-only          signed  0.461     0         0.044  --        0    680,538     `release <release.rst>`_
 ===============================  ======  ========  ========  =====  ========  ===  ==========  =================================

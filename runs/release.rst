@@ -1,6 +1,91 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 puts 60 spare cell clusters into the base layers, rebuilds the hold
+and transition ECO on the new base, and adds the metal-only revision utr_meco,
+which makes the register lock of *utr interface*, section Preamble and
+threshold, in spare cells and Metal1 to Metal3 on the routed utr_eco layout
+(*Metal-only register lock*, the run record of that work). It was judged by
+``make signoff`` in a clean clone of commit 4ff8bd0 with an empty build
+folder, which rebuilt the three revisions from the RTL and the patched copy,
+wrote their hand-off views and ran the three whole sign-offs side by side,
+then the project's own checks and the ECO's equivalence proof. It took
+23 minutes 27 seconds and ended with exit 0:
+
+.. code-block:: text
+
+    PASS  rebuilt      8 of 8 items passed, 1 s
+    PASS  drc          3 of 3 items passed, 689 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS utr: 31 passed; not applicable: frozen, levels, faults
+    PASS  rebuilt      8 of 8 items passed, 1 s
+    PASS  frozen       7 of 7 items passed, 176 s
+    PASS  drc          3 of 3 items passed, 854 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS utr_eco: 32 passed; not applicable: levels, faults
+    PASS  rebuilt      8 of 8 items passed, 1 s
+    PASS  frozen       12 of 12 items passed, 213 s
+    PASS  drc          3 of 3 items passed, 840 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS utr_meco: 32 passed; not applicable: levels, faults
+    physical: hold buffers 907, within the bound of 1138
+    clocks: PASS utr_clocks_slow.txt: skew at most 0.15 ns, mean at most 1.7 ns
+    abstract: PASS outline, pins, layers, shapes and obstructions equal
+    spares: PASS all 1440 spare-cluster cells keep their master, place, orientation and nets (1 s)
+    grid: PASS 47015 shapes of VDD, VSS unchanged
+    equiv: exit 0 after 6 s, log in build/equiv_eco/out/eqcheck.log
+    compare: PASS 34 nets differ, all of them listed as changed, no shape on Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1
+    masks: PASS 5 layers changed, none of the 53 fixed layers
+    trees: PASS 33 nets, each with its pins in one RC network
+
+A first clean run of ``make signoff``, on commit 2af5bc2, ended the same way,
+with the three revisions at ``SIGNOFF PASS`` in 25 minutes, but CI failed on
+that commit: its supply check on the globally placed layout found the spares'
+supply pins on no net, since the flow joined them only at its final report, and
+its layout check then counted the 60 spare flops as flops off the scan chains.
+The spares are now joined to the grid when they are placed, which left the
+routed DEF files of all three revisions byte-identical, and the layout check
+reports the spare flops apart. A clean run on the commit in between, ab61b70,
+was stopped once CI had shown the second fault.
+
+Each sign-off ran with ``--release``, and its record check compared the figures
+with ``runs/signoff.csv``, which runs of their own with ``--record`` had written
+on the same layouts. The DEF files of the three revisions were equal, byte for
+byte, to those of the whole runs made on the same commit's inputs before. CI
+(``.ci/run`` with an empty HOME) passed on a clean clone of the same commit,
+13 of 13 steps in 6 minutes 26 seconds.
+
+==============================  ====================  ====================  ====================
+Item                            utr                   utr_eco               utr_meco
+==============================  ====================  ====================  ====================
+power, workload, typical        10.41 mW              10.46 mW              10.46 mW
+setup, func, slow               +0.443 ns             +0.461 ns             +0.461 ns
+setup and recovery, shift       +2.252 ns             +2.237 ns             +2.237 ns
+hold, fast                      +0.066 ns (40 ps)     +0.044 ns (60 ps)     +0.044 ns (60 ps)
+hold, slow                      +0.221 ns (40 ps)     +0.264 ns (60 ps)     +0.264 ns (60 ps)
+static IR drop, VDD and VSS     0.028% and 0.041%     0.028% and 0.041%     0.028% and 0.041%
+core_clk skew, insertion mean   0.129 ns, 1.563 ns    0.127 ns, 1.564 ns    0.127 ns, 1.564 ns
+cell area with spares           677,818 um2           680,538 um2           680,538 um2
+placed cells with spares        37,605                37,949                37,949
+hold buffers                    907                   1,231                 1,231
+instances moved                 --                    11 (at most 1,128)    0
+nets rerouted                   --                    --                    34 (at most 34)
+coverage, lines and branches    99.75% and 99.24%     99.75% and 99.24%     99.75% and 99.24%
+mutants, all and control        96.7% and 100%        96.7% and 100%        96.7% and 100%
+DRC and LVS                     no marker             no marker             no marker
+==============================  ====================  ====================  ====================
+
+The runs leave out what the earlier releases left out. In the comparison with
+the RTL, 213 of 19,542 compare points rest on random cycles for utr and
+utr_eco, and 276 for utr_meco. One mutant of the default draw survives
+(*utr testbench*, section Mutant survivors).
+
 Release 1.1
 -----------
 
