@@ -179,3 +179,16 @@ reroute-route-fault:
 	  if [ $$status -ne 0 ] && tail -1 build/checks/reroute/route_fault.log | grep -q "^ECO: FAIL cut of the wires"; then \
 	    echo "reroute: PASS fault caught, a wrong change list fails the route"; \
 	  else echo "reroute: FAIL fault missed (see build/checks/reroute/route_fault.log)"; exit 1; fi
+
+# Final DEFs of the released revisions against release 1.2's checksums, written once by
+# tests/released/write_list.py from a build of commit 4ff8bd0
+RELEASED_CHECKSUMS := tests/released/release_1_2.sha256
+
+.PHONY: released released-fault
+
+released:
+	python3 tests/released/compare.py $(RELEASED_CHECKSUMS)
+
+released-fault:
+	@mkdir -p build/checks/released
+	python3 tests/released/compare.py --fault-copy build/checks/released/utr_moved.def $(RELEASED_CHECKSUMS)
