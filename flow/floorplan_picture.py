@@ -134,7 +134,10 @@ def main():
     # Render with one color a layer
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
-    view.set_config("text-font", "1")
+    # Use KLayout's own Sans Serif stroke font (2), since the view draws text only with its
+    # built-in fonts and never with the system's. Font 1 is Gothic, and an unknown number
+    # falls back to a plain stroke font.
+    view.set_config("text-font", "2")
     view.set_config("default-text-size", "30")
     index = view.show_layout(layout, False)
     styles = {"outline": (0xFFFFFF, 0, 3), "cells_low": (0xDDDDDD, 0, 0), "cells_mid": (0xB0B0B0, 0, 0),
