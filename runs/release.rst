@@ -39,10 +39,14 @@ then the project's own checks and the ECO's equivalence proof. It took
     abstract: PASS outline, pins, layers, shapes and obstructions equal
     spares: PASS all 1440 spare-cluster cells keep their master, place, orientation and nets (1 s)
     grid: PASS 47015 shapes of VDD, VSS unchanged
-    equiv: exit 0 after 6 s, log in build/equiv_eco/out/eqcheck.log
+    equiv: exit 0 after 6 s, log in build/equiv_eco/out/
     compare: PASS 34 nets differ, all of them listed as changed, no shape on Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1
     masks: PASS 5 layers changed, none of the 53 fixed layers
     trees: PASS 33 nets, each with its pins in one RC network
+
+The line of the ECO's equivalence proof is shortened here. The equivalence
+checker's log file in that folder is named in ``tools/README.rst``, section
+Equivalence.
 
 A first clean run of ``make signoff``, on commit 2af5bc2, ended the same way,
 with the three revisions at ``SIGNOFF PASS`` in 25 minutes, but CI failed on
