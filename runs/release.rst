@@ -90,6 +90,448 @@ the RTL, 213 of 19,542 compare points rest on random cycles for utr and
 utr_eco, and 276 for utr_meco. One mutant of the default draw survives
 (*utr testbench*, section Mutant survivors).
 
+The rebuild of the three revisions to GDS with their hand-off views took about
+5 minutes of the 23 minutes 27 seconds. The project's own checks of that run
+covered the reset check, scan shift through all eight chains, placed cells,
+cell area, hold buffers and spares, core_clk skew and insertion, the abstract
+and pin orders against release 1.1, the supply grid of both ECOs against the
+base, the spares of utr_eco against the base, and for utr_meco the net-by-net
+and mask comparisons against utr_eco and the extraction of its changed nets.
+
+Spare cells
+~~~~~~~~~~~
+
+Sixty clusters sit in the base layers, placed after the scan stitch and fixed
+from then on (*utr plan*, section Spare cells). Each holds two NAND2, NOR2,
+AND2, OR2 and inverters, one buffer, 2:1 mux, XOR2, AOI21, OAI21 and scan flop
+with reset, and two antenna diodes. Every input is tied low by five tie-low
+cells of the cluster, which also holds a spare tie-high cell. The figures are
+from the release 1.2 run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Item
+     - utr and utr_eco
+     - Bound
+   * - spares by master
+     - 120 each of nand2_1, nor2_1, and2_1, or2_1, inv_1 and antennanp, 60
+       each of buf_2, mux2_1, xor2_1, a21oi_1, o21ai_1 and sdfrbpq_1
+     -
+   * - tie cells
+     - 300 tielo, 60 tiehi
+     -
+   * - area
+     - 15,241 um2, 2.25% of the cell area
+     - at most 3%
+   * - farthest logic cell from a whole cluster
+     - 193.4 um
+     - at most 200 um
+
+``make physical`` counts the spares and fails on a broken bound, and ``make
+physical-fault`` shows it failing without the cluster whose loss leaves logic
+farthest away. ``make spares-eco`` holds every spare's master, place,
+orientation and nets between the base and utr_eco, and the hold and transition
+ECO touched none. Besides their own cells, area and leakage, the spares cost
+the base nothing. Without them the base places 36,165 cells in 662,577 um2
+(bounds 36,485 and 668,094 um2, 1% above release 1.1), and the abstract's
+geometry and the pin orders equal release 1.1's (``make abstract``).
+
+Register lock
+~~~~~~~~~~~~~
+
+In utr_meco a write to THRESHOLD or to PREAMBLE0 to PREAMBLE3 is refused with
+csr_err from the cycle after a grant is dispatched until the slots are empty and
+STATUS.busy has fallen, and the ID version reads 0x02 (*Metal-only register
+lock* gives the patch and the mapping). ``make lockstep`` ran the patched RTL
+against the release RTL on the twelve runs and four runs of random register
+traffic. Every port difference was a refused write (1,948 of them), an ID
+version read, or followed from a refused write, and none was unexplained.
+
+Against utr_eco, no cell moved or changed its master, and no shape changed on
+Via3, Metal4, Via4, Metal5, TopVia1 or TopMetal1. A metal spin of utr_meco
+remakes the masks of Metal1, Via1, Metal2, Via2 and Metal3 (``make
+masks-meco``). The spares used and left in the release 1.2 layout:
+
+=====================  ====  ========
+Master                 Used  Left
+=====================  ====  ========
+a21oi_1                1     59
+and2_1                 1     119
+buf_2                  1     59
+inv_1                  1     119
+mux2_1                 1     59
+nand2_1                2     118
+nor2_1                 3     117
+o21ai_1                1     59
+or2_1                  2     118
+xor2_1                 1     59
+tiehi                  1     59
+antennanp, sdfrbpq_1   0     120, 60
+=====================  ====  ========
+
+Against release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's figures are from its release run on commit 4c95a90, release 1.2's
+from the release run on commit 4ff8bd0. Cells and area count the spare
+clusters, with the figures without them in parentheses. Skew and mean insertion
+are those of ``make clock-report``, which reads each revision's own database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Item
+     - utr 1.1
+     - utr 1.2
+     - utr_eco 1.1
+     - utr_eco 1.2
+     - utr_meco 1.2
+   * - power, workload, typical
+     - 10.67 mW
+     - 10.41 mW
+     - 10.68 mW
+     - 10.46 mW
+     - 10.46 mW
+   * - of which clock network
+     - 4.32 mW
+     - 4.09 mW
+     - 4.33 mW
+     - 4.10 mW
+     - 4.10 mW
+   * - of which registers
+     - 4.41 mW
+     - 4.42 mW
+     - 4.41 mW
+     - 4.42 mW
+     - 4.42 mW
+   * - of which logic
+     - 1.43 mW
+     - 1.41 mW
+     - 1.43 mW
+     - 1.44 mW
+     - 1.44 mW
+   * - of which SRAMs
+     - 0.50 mW
+     - 0.50 mW
+     - 0.50 mW
+     - 0.50 mW
+     - 0.50 mW
+   * - hold buffers
+     - 1,035
+     - 907
+     - 1,088
+     - 1,231
+     - 1,231
+   * - cell area
+     - 661,479 um2
+     - 677,818 um2 (662,577)
+     - 662,084 um2
+     - 680,538 um2 (665,297)
+     - 680,538 um2 (665,297)
+   * - placed cells
+     - 36,124
+     - 37,605 (36,165)
+     - 36,191
+     - 37,949 (36,509)
+     - 37,949 (36,509)
+   * - core_clk skew, slow
+     - 0.139 ns
+     - 0.129 ns
+     - 0.142 ns
+     - 0.127 ns
+     - 0.127 ns
+   * - core_clk mean insertion, slow
+     - 1.630 ns
+     - 1.563 ns
+     - 1.630 ns
+     - 1.564 ns
+     - 1.564 ns
+   * - clock skew as sign-off reads it
+     - 0.178 ns
+     - 0.196 ns
+     - 0.177 ns
+     - 0.207 ns
+     - 0.207 ns
+   * - setup, func, slow
+     - +0.442 ns
+     - +0.443 ns
+     - +0.461 ns
+     - +0.461 ns
+     - +0.461 ns
+   * - setup and recovery, shift, slow
+     - +1.876 ns
+     - +2.252 ns
+     - +1.861 ns
+     - +2.237 ns
+     - +2.237 ns
+   * - hold, fast (40 ps base, 60 ps ECOs)
+     - +0.085 ns
+     - +0.066 ns
+     - +0.058 ns
+     - +0.044 ns
+     - +0.044 ns
+   * - hold, slow
+     - +0.289 ns
+     - +0.221 ns
+     - +0.273 ns
+     - +0.264 ns
+     - +0.264 ns
+
+The base meets every cost bound of the spares: power at most 10.9 mW, hold
+buffers at most 1,138, core_clk skew at most 0.15 ns and mean insertion at most
+1.70 ns, and cells and area within 1% of release 1.1 besides the spares. The
+routed hold repair of the base now keeps 0.05 ns in hand instead of 0.08 ns,
+which moved hold buffers from the base into the ECO. The base has 907 (1,035 in
+release 1.1), and utr_eco adds 324 for its 60 ps uncertainty (53 in release
+1.1), 1,231 in all against 1,088. utr_meco keeps utr_eco's clock trees, and its
+slacks are within 1 ps of utr_eco's. Its new paths through the spares have at
+least +1.589 ns of setup slack at the slow corner and +0.434 ns of hold slack
+at the fast corner (``make meco-paths``).
+
+Base revision against its targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit e79df2c and changed after that for the core reset
+fault of release 1.0 (commit 0006e77) and for the clock gating of release 1.1.
+The outline, computed from the frozen netlist for 52% utilization of the
+L-shaped core, is 2,141.28 x 1,338.12 um with a notch of 856.32 x 601.02 um.
+That gives a die of 2,865,290 um2 as a bounding box and 2,350,624 um2 as drawn.
+The figures are from the release 1.2 run, except where a make target is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Target
+     - Specification
+     - Measured
+   * - placed cells
+     - about 32,000 (estimate), planned 36,165 of logic
+     - 36,165 of logic and 1,440 spare, TAPS 6
+   * - TAPS
+     - 6 to 10
+     - 6, the smallest value
+   * - utilization of the L-shaped core
+     - 52% at the floorplan
+     - 51.8% for the frozen netlist, 55.2% routed with the spares
+   * - die area
+     - at most 2,865,290 um2
+     - 2,865,290 um2
+   * - core_clk setup, slow, 5% OCV, 225 ps
+     - at least 0
+     - +0.443 ns
+   * - setup and recovery in shift, slow
+     - at least 0
+     - +2.252 ns
+   * - hold, fast and slow, 40 ps
+     - at least 0
+     - +0.066 ns fast, +0.221 ns slow
+   * - maximum transition
+     - 1.2 ns, and each pin's Liberty limit
+     - met, least slack +0.177 ns (an SRAM pin's 0.595 ns limit)
+   * - static IR drop per rail
+     - 3%
+     - 0.028% (VDD), 0.041% (VSS)
+   * - hold buffers
+     - at most 6% of cell area, at most 1,138
+     - 1.58% (907 cells), own check
+   * - power at the workload, typical
+     - at most 19.6 mW goal, 10.9 mW for the spares
+     - 10.41 mW
+   * - core_clk skew and mean insertion, slow
+     - at most 0.15 ns and 1.70 ns
+     - 0.129 ns and 1.563 ns, own check
+   * - spares, area and reach
+     - at most 3% and 200 um
+     - 2.25% and 193.4 um, own check
+   * - throughput, cycles per 1000 outputs
+     - at most 1000
+     - 1000 (``+test=workload``)
+   * - grant switch, idle cycles
+     - at most 16
+     - 10 (``+test=workload``)
+   * - coverage, lines and branches
+     - at least 90%
+     - 99.75% and 99.24%
+   * - mutants caught, all and control
+     - at least 85% and 70%
+     - 96.7% (29 of 30) and 100% (20 of 20)
+   * - DRC and LVS
+     - no marker
+     - none
+
+The requirements estimated about 32,000 placed cells. The design places 36,165
+cells of logic because the library's fanout limit of 8 binds every net. The
+scan enable tree, placement repair and the clock trees add about 7,100 buffers
+to the 27,869 cells that synthesis leaves after repair, and hold repair adds
+907. *utr plan*, section Sizes and margins, gives the breakdown. Neither the
+function nor the fanout limit changed.
+
+ECO revision against its targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A script on the routed base database (``eco/eco.tcl``, ``make eco-gds``)
+repairs it against 60 ps of hold uncertainty and a transition limit of 0.8 ns.
+Its own sign-off configuration has the base layout as the start of its frozen
+table, and its limits file repeats the locked base limits with those two
+changes, because the sign-off command lets no included limits file override
+another. The script ran unchanged on the release 1.2 base. It added 343 cells
+(324 hold and 19 slew buffers), resized 138 and moved 11, and touched no spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Target
+     - Specification
+     - Measured
+   * - maximum transition
+     - 0.8 ns
+     - met, least slack +0.107 ns (0.693 ns)
+   * - hold, fast, 60 ps
+     - at least 0
+     - +0.044 ns
+   * - setup, slow, budgets unchanged
+     - at least 0
+     - +0.461 ns
+   * - hold buffers
+     - under 8% of cell area
+     - 1.94% (1,231 cells), own check
+   * - instances moved
+     - at most 3% of the base's 37,605 placed cells
+     - 11 (at most 1,128)
+   * - spares
+     - unchanged
+     - all 1,440 with their master, place and nets, own check
+   * - power at the workload, typical
+     - at most 19.6 mW
+     - 10.46 mW
+   * - core_clk skew and mean insertion, slow
+     - at most 0.15 ns and 2.830 ns
+     - 0.127 ns and 1.564 ns, own check
+   * - frozen RTL, clock tree, pins, outline, TopMetal1
+     - unchanged
+     - unchanged (sign-off)
+   * - frozen Metal1 rails, Metal5 straps and vias
+     - unchanged
+     - unchanged (own grid check)
+   * - equivalence with the base RTL
+     - proved
+     - proved, in sign-off and ``make equiv-eco``
+
+Metal-only revision against its targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+utr_meco starts from the routed utr_eco layout (``make meco-gds``). Its
+sign-off configuration, ``signoff/utr_meco.toml``, includes utr_eco's limits,
+takes the patched RTL and its own synthesis (``make meco-synth``) as its
+design, and holds base layers, clock tree, ports, pins, pin order, outline and
+the six masks from Via3 up against utr_eco, with no exception. Its equivalence
+checks prove the final netlist against the patched RTL and against the patched
+netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Target
+     - Specification
+     - Measured
+   * - base layers
+     - unchanged
+     - unchanged (sign-off), every cell with its master and place
+   * - Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1
+     - unchanged
+     - unchanged (sign-off and ``make masks-meco``)
+   * - nets rerouted
+     - at most the 34 whose pins changed
+     - 34
+   * - every limit of utr_eco
+     - met
+     - met, hold +0.044 ns at 60 ps, transition least slack +0.107 ns
+   * - power at the workload, typical
+     - at most 19.6 mW
+     - 10.46 mW
+   * - core_clk skew, slow
+     - at most 0.15 ns
+     - 0.127 ns, own check
+   * - new paths through spares
+     - at least 0
+     - setup +1.589 ns slow, hold +0.434 ns fast
+   * - equivalence with the patched RTL
+     - proved
+     - proved (sign-off)
+   * - grid, scan and physical checks
+     - pass
+     - pass
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+These hold for release 1.2 and are listed in short in the README.
+
+- A COEF or TABLE write that the core took just before a core reset can still
+  land in its SRAM while the register port answers it with ``csr_err``.
+- utr and utr_eco read PREAMBLE and THRESHOLD live, so a write while grants are
+  in flight changes the estimate under way. utr_meco refuses such writes.
+- The testbench sees the two boundary cycles of the register lock only through
+  the ports, by sweeping a write across a dispatch and across the last beat,
+  so a lock that is one cycle early or late would also pass it. The lockstep
+  comparison holds every refused write to the patched RTL's own window, but it
+  compares neither the RTL's window with the specification's cycle for cycle
+  nor the beats, statuses and table updates of bursts whose estimate ran while
+  a register differed.
+- The late, ready, overrun and silent-channel decisions come up to 4 cycles
+  after their condition first holds, because one checker serves the four
+  channels in turn.
+- The lag budget for the estimator and the resampler on one buffer (*utr
+  plan*, section Lag budget) covers sharing on the burst's own estimate. With
+  all four estimates sharing their buffers in the worst alignment it was only
+  bounded, at 247 samples against the limit of 248, and no test reaches that
+  case.
+- The overrun part of ``+test=lag`` sits one or two samples past the limit, so
+  a change of a few cycles in the read port's timing would change its outcome.
+  Its first part is a constructed arrangement that reaches 30 of the budget's
+  75 shared cycles.
+- The count wrap run reaches the wrap after a pre-roll in which the channels
+  deliver a sample on every sample_clk edge before TIME is written, which the
+  specification allows, instead of 6.4 ms at the nominal rate.
+- One mutant of the sign-off's default draw survives (29 of 30 and 20 of 20
+  caught), a stuck enable of the timing table SRAM that only repeats idle
+  accesses (*utr testbench*, section Mutant survivors). On the release 1.0
+  RTL, the seed 2 draw left two mutants that no port shows, and the reasoning
+  that neither can reach a port is an argument and not a proof.
+- The clock report reads each revision's own database, which gives a core_clk
+  skew of 0.129 ns on the base. The sign-off reads the routed DEF, and its
+  clock check reads 0.196 ns for the same trees, because the extraction of a
+  database read back from the DEF adds about 20 ohms at each pin. The skew
+  target is met on the report's figure only.
+- Spare clusters cover every row position, so some stand where no logic was
+  placed (the top right and the rows between the buffer SRAMs). The held wires
+  of a cluster's tie nets can shut in a spare's output. In c24 the router
+  reached no access point on one inverter's output, and the metal-only flow set
+  it aside and took the other (three inverters in an earlier mapping).
+- Where a changed net of utr_meco lost a pin, its old wires on Metal4 and above
+  stay in place, since those masks are held, and load its driver as dead ends.
+- The power figure leaves out glitch power, and no power recovery stage after
+  routing was written.
+- Registers on the gated clocks see no clock edge during reset. In a two-state
+  simulator they take their asynchronous reset only from a falling edge of
+  their domain's internal reset, which does not come if the reset synchronizer
+  starts at 0. The TAPS test therefore lets its resets fall after the clocks
+  have run, and a simulation of the partition should assert the resets after
+  time 0.
+- The testbench does not cover scan_en or TAPS other than 6 (*utr testbench*).
+  TAPS 9 and 10 are compared with the model in the TAPS test only. The spare
+  cells are not simulated.
+- Not run: the kit's stricter antenna deck on the GDS and the density rules
+  (the partition has no metal fill). The shift mode was not searched for
+  crossings, and the reset crossing from core_rst_n is listed with a reason,
+  not verified.
+
 Release 1.1
 -----------
 
@@ -152,6 +594,16 @@ The runs leave out what release 1.0's left out (below). In the comparison with
 the RTL, 275 of 19,542 compare points rest on random cycles. Three mutants of
 the new default draw survive the locked testbench (*utr testbench*, section
 Mutant survivors).
+
+Rebuilding release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 took the power at the workload from 21.80 to 10.67 mW through
+clock gating, a shallower clock tree and retuned routed trees. Its hand-off
+views are those in ``handoff/`` at commit 4c95a90. During the work on release
+1.2, ``make handoff`` in a checkout of that commit rebuilt its base layout in
+3 minutes 15 seconds, and the sign-off's lock and rebuilt checks passed on it.
+Its LEF, Liberty, SDC and pin order files came out equal to the committed ones.
 
 Release 1.0
 -----------
@@ -258,3 +710,12 @@ scan_en at 0, and the scan shift check stands in for the scan outputs. In the
 comparison with the RTL, 212 of 19,542 compare points rest on random cycles.
 The power figure leaves out glitch power. The IR drop is static, fed at the
 TopMetal1 pins. The shift mode was not searched for crossings.
+
+Rebuilding release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 of both revisions is commit 215e81a, and its hand-off views are
+those in ``handoff/`` at that commit. During the work on release 1.1, ``make
+handoff`` in a checkout of 215e81a rebuilt the base layout, and the sign-off's
+lock and rebuilt checks passed on it. Releases 1.1 and 1.2 keep release 1.0's
+outline, pins, pin orders, macros, grid and base function.
