@@ -79,16 +79,21 @@ outline: $(SYNTH_NETLIST)
 	OUTLINE_LEFS="$(TECH_LEF_FILE) $(CELL_LEF_FILE) $(MACRO_LEFS)" OUTLINE_NETLIST=$(SYNTH_NETLIST) \
 	OUTLINE_FILE=$(OUTLINE_FILE) $(OPENROAD) flow/outline.tcl
 
-# A stage reruns only when the content of its inputs changes
-define stage
-$(STAMPS)/$(1).sum: $(2) FORCE
+# A stage reruns only when the content of its inputs changes: $(1) the stage, $(2) its inputs,
+# $(3) further flow targets, $(4) the results, $(5) the flow's command and $(6) the stamps' prefix
+define variant_stage
+$(STAMPS)/$(strip $(6))$(1).sum: $(2) FORCE
 	@mkdir -p $(STAMPS)
 	@sha256sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(ORFS_RESULTS)/$(1).odb: $(STAMPS)/$(1).sum
-	$(ORFS) do-$(1) $(3)
-	FLOW_DB=$$@ FLOW_DEF=$(ORFS_RESULTS)/$(1).def $(PNR) flow/write_def.tcl
+$(strip $(4))/$(1).odb: $(STAMPS)/$(strip $(6))$(1).sum
+	$(strip $(5)) do-$(1) $(3)
+	FLOW_DB=$$@ FLOW_DEF=$(strip $(4))/$(1).def $(PNR) flow/write_def.tcl
+endef
+
+define stage
+$(call variant_stage,$(1),$(2),$(3),$(ORFS_RESULTS),$(ORFS),)
 endef
 
 $(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
