@@ -306,6 +306,145 @@ $(MECO_SRC)/applied: $(STAMPS)/meco_src.sum
 
 meco-src: $(MECO_SRC)/applied
 
+# Outdoor node derivative: the patched RTL of utr_meco, synthesized as for that revision, laid
+# out on four fifths of the base die under the outdoor stepping's constraints
+
+NODE_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/utr/node
+NODE_SDC := constraints/utr_eco.sdc
+NODE_OUTLINE := flow/outline_node.mk
+NODE_SETTINGS := flow/config.mk flow/config_node.mk flow/kit.mk $(NODE_OUTLINE) constraints/utr.sdc $(NODE_SDC)
+NODE_REPORTS := $(FLOW_WORK)/reports_node
+ORFS_NODE = $(subst DESIGN_CONFIG=$(CURDIR)/flow/config.mk,DESIGN_CONFIG=$(CURDIR)/flow/config_node.mk,$(subst \
+  OUTLINE_FILE=$(abspath $(OUTLINE_FILE)),OUTLINE_FILE=$(abspath $(NODE_OUTLINE)),$(subst \
+  SDC_FILE=$(abspath $(FLOW_SDC)),SDC_FILE=$(abspath $(NODE_SDC)),$(ORFS)))) FLOW_VARIANT=node
+
+.PHONY: outline-node node-floorplan node-place-gp node-place node-cts node-route-global node node-gds \
+  node-place-report node-route-report handoff-node node-pin-order node-pin-order-fault
+
+# Regenerate the node's outline from the bound on its die, by hand only
+outline-node: $(MECO_SYNTH_NETLIST)
+	OUTLINE_LEFS="$(COUNT_LEFS)" OUTLINE_NETLIST=$(MECO_SYNTH_NETLIST) OUTLINE_FILE=$(NODE_OUTLINE) \
+	OUTLINE_MAX_DIE_AREA=2292232 $(OPENROAD) flow/outline.tcl
+
+# The flow reads one constraints file, so the stepping's additions follow the base constraints in it
+$(NODE_RESULTS)/1_2_yosys.v: $(MECO_SYNTH_NETLIST) constraints/utr.sdc $(NODE_SDC)
+	@mkdir -p $(NODE_RESULTS)
+	cmp -s $< $@ || cp $< $@
+	{ cat constraints/utr.sdc; grep -v "^source" $(NODE_SDC); } > $(NODE_RESULTS)/1_2_yosys.sdc.new
+	cmp -s $(NODE_RESULTS)/1_2_yosys.sdc.new $(NODE_RESULTS)/1_2_yosys.sdc \
+	  && rm $(NODE_RESULTS)/1_2_yosys.sdc.new || mv $(NODE_RESULTS)/1_2_yosys.sdc.new $(NODE_RESULTS)/1_2_yosys.sdc
+
+$(NODE_RESULTS)/1_2_yosys.sdc: $(NODE_RESULTS)/1_2_yosys.v ;
+
+$(eval $(call variant_stage,1_synth,$(NODE_RESULTS)/1_2_yosys.v $(NODE_RESULTS)/1_2_yosys.sdc $(NODE_SETTINGS),,\
+  $(NODE_RESULTS),$(ORFS_NODE),node_))
+$(eval $(call variant_stage,2_1_floorplan,$(NODE_RESULTS)/1_synth.odb $(NODE_SETTINGS) \
+  flow/tracks.tcl flow/route_layers.tcl flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl,,$(NODE_RESULTS),$(ORFS_NODE),node_))
+$(eval $(call variant_stage,2_2_floorplan_macro,$(NODE_RESULTS)/2_1_floorplan.odb $(NODE_SETTINGS) flow/macros.tcl,,\
+  $(NODE_RESULTS),$(ORFS_NODE),node_))
+$(eval $(call variant_stage,2_3_floorplan_tapcell,$(NODE_RESULTS)/2_2_floorplan_macro.odb $(NODE_SETTINGS) flow/rows.tcl,,\
+  $(NODE_RESULTS),$(ORFS_NODE),node_))
+$(eval $(call variant_stage,2_4_floorplan_pdn,$(NODE_RESULTS)/2_3_floorplan_tapcell.odb $(NODE_SETTINGS) flow/pdn.tcl,\
+  do-2_floorplan do-2_floorplan.sdc,$(NODE_RESULTS),$(ORFS_NODE),node_))
+$(eval $(call variant_stage,3_1_place_gp_skip_io,$(NODE_RESULTS)/2_4_floorplan_pdn.odb $(NODE_SETTINGS) \
+  flow/scan_stitch.tcl flow/ties.tcl flow/trace.tcl flow/spares.tcl,,$(NODE_RESULTS),$(ORFS_NODE),node_))
+$(eval $(call variant_stage,3_2_place_iop,$(NODE_RESULTS)/3_1_place_gp_skip_io.odb $(NODE_SETTINGS),,\
+  $(NODE_RESULTS),$(ORFS_NODE),node_))
+$(eval $(call variant_stage,3_3_place_gp,$(NODE_RESULTS)/3_2_place_iop.odb $(NODE_SETTINGS),,$(NODE_RESULTS),$(ORFS_NODE),node_))
+$(eval $(call variant_stage,3_4_place_resized,$(NODE_RESULTS)/3_3_place_gp.odb $(NODE_SETTINGS),,\
+  $(NODE_RESULTS),$(ORFS_NODE),node_))
+$(eval $(call variant_stage,3_5_place_dp,$(NODE_RESULTS)/3_4_place_resized.odb $(NODE_SETTINGS),do-3_place do-3_place.sdc,\
+  $(NODE_RESULTS),$(ORFS_NODE),node_))
+$(eval $(call variant_stage,4_1_cts,$(NODE_RESULTS)/3_5_place_dp.odb $(NODE_SETTINGS) flow/cts_post.tcl flow/clock_skew.tcl,\
+  do-4_cts,$(NODE_RESULTS),$(ORFS_NODE),node_))
+$(eval $(call variant_stage,5_1_grt,$(NODE_RESULTS)/4_1_cts.odb $(NODE_SETTINGS) flow/grt_pre.tcl flow/grt_post.tcl,,\
+  $(NODE_RESULTS),$(ORFS_NODE),node_))
+$(eval $(call variant_stage,5_2_route,$(NODE_RESULTS)/5_1_grt.odb $(NODE_SETTINGS) tools/route_hold.tcl,,\
+  $(NODE_RESULTS),$(ORFS_NODE),node_))
+$(eval $(call variant_stage,5_3_fillcell,$(NODE_RESULTS)/5_2_route.odb $(NODE_SETTINGS),do-5_route do-5_route.sdc,\
+  $(NODE_RESULTS),$(ORFS_NODE),node_))
+$(eval $(call variant_stage,6_1_fill,$(NODE_RESULTS)/5_3_fillcell.odb $(NODE_SETTINGS),do-6_1_fill.sdc do-6_final.sdc,\
+  $(NODE_RESULTS),$(ORFS_NODE),node_))
+
+$(NODE_RESULTS)/6_final.def: $(NODE_RESULTS)/6_1_fill.odb
+	$(ORFS_NODE) do-6_report
+
+$(NODE_RESULTS)/6_final.gds: $(NODE_RESULTS)/6_final.def
+	$(ORFS_NODE) do-gds
+
+node-floorplan: $(NODE_RESULTS)/2_4_floorplan_pdn.odb
+node-place-gp: $(NODE_RESULTS)/3_3_place_gp.odb
+node-place: $(NODE_RESULTS)/3_5_place_dp.odb
+node-cts: $(NODE_RESULTS)/4_1_cts.odb
+node-route-global: $(NODE_RESULTS)/5_1_grt.odb
+node: $(NODE_RESULTS)/6_final.def
+node-gds: $(NODE_RESULTS)/6_final.gds
+
+# Timing at placement and after the tree, routing estimate and picture of the placed node
+NODE_PLACED_PICTURE ?= runs/utr_node_placed.png
+
+node-place-report: $(NODE_RESULTS)/3_5_place_dp.odb
+	@mkdir -p $(NODE_REPORTS)
+	@for stage in 3_3_place_gp 3_5_place_dp $(if $(wildcard $(NODE_RESULTS)/4_1_cts.odb),4_1_cts); do \
+	  UTR_MODE=func FLOW_REPORTS=$(NODE_REPORTS) FLOW_LIBS="$(SLOW_LIBS)" FLOW_DB=$(NODE_RESULTS)/$$stage.odb \
+	    FLOW_SDC=$(NODE_SDC) FLOW_RC=$(KIT_DIR)/setRC.tcl $(PNR) flow/timing.tcl > $(NODE_REPORTS)/timing_$$stage.rpt 2>&1 \
+	    || { tail $(NODE_REPORTS)/timing_$$stage.rpt; exit 1; }; \
+	  grep "^TIMING" $(NODE_REPORTS)/timing_$$stage.rpt; \
+	done
+	FLOW_LEFS="$(COUNT_LEFS)" FLOW_LIBS="$(CELL_SLOW_LIB)" FLOW_DEF=$(NODE_RESULTS)/3_5_place_dp.def \
+	  $(OPENROAD) flow/counts.tcl > $(NODE_REPORTS)/counts.log 2>&1
+	@grep "^COUNTS" $(NODE_REPORTS)/counts.log | tee $(NODE_REPORTS)/counts.rpt
+	FLOW_DB=$(NODE_RESULTS)/3_5_place_dp.odb FLOW_CONGESTION=$(NODE_REPORTS)/congestion.rpt \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 $(PNR) flow/congestion.tcl > $(NODE_REPORTS)/congestion.log 2>&1
+	@sed -n '/Final congestion report/,/Total wirelength/p' $(NODE_REPORTS)/congestion.log
+	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(COUNT_LEFS)" FLOW_DEF=$(NODE_RESULTS)/3_5_place_dp.def \
+	  FLOW_PICTURE=$(abspath $(NODE_PLACED_PICTURE)) FLOW_PICTURE_HEIGHT=400 $(OPENROAD) flow/picture.tcl 2>&1 | grep "^PICTURE"
+
+# Timing by mode, routing and picture of the routed node
+NODE_ROUTED_PICTURE ?= runs/utr_node_routed.png
+
+node-route-report: $(NODE_RESULTS)/6_final.def
+	@mkdir -p $(NODE_REPORTS)
+	@for mode in flow func shift; do \
+	  env $$(test $$mode = flow || echo UTR_MODE=$$mode) FLOW_SLOW_LIBS="$(SLOW_LIBS)" FLOW_FAST_LIBS="$(FAST_LIBS)" \
+	    FLOW_DB=$(NODE_RESULTS)/6_final.odb FLOW_SPEF=$(NODE_RESULTS)/6_final.spef FLOW_SDC=$(NODE_SDC) \
+	    $(PNR) flow/route_report.tcl > $(NODE_REPORTS)/route_$$mode.rpt 2>&1 \
+	    || { tail $(NODE_REPORTS)/route_$$mode.rpt; exit 1; }; \
+	  grep "^ROUTED\|^CLOCKS" $(NODE_REPORTS)/route_$$mode.rpt | grep -v "free sites\|^CLOCKS" | grep -v "^ROUTED: flow" || true; \
+	done
+	@grep "^ROUTED\|^CLOCKS" $(NODE_REPORTS)/route_flow.rpt
+	@grep "violations = \|DRT-9910" $(ORFS_WORK)/logs/ihp-sg13g2/utr/node/5_2_route.log | tail -2
+	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(COUNT_LEFS)" FLOW_DEF=$(NODE_RESULTS)/6_final.def \
+	  FLOW_PICTURE=$(abspath $(NODE_ROUTED_PICTURE)) FLOW_PICTURE_HEIGHT=400 $(OPENROAD) flow/route_picture.tcl 2>&1 | grep "^PICTURE"
+
+# Hand-off views of the node, with its own abstract and pin orders
+$(eval $(call revision_views,utr_node,$(NODE_RESULTS),$(NODE_SDC),handoff-node))
+
+NODE_PIN_ORDERS := $(HANDOFF)/utr_node_downconverter.pins $(HANDOFF)/utr_node_demodulator.pins
+
+$(HANDOFF)/utr_node.lef: $(NODE_RESULTS)/6_final.def flow/abstract.tcl $(NODE_OUTLINE)
+	@mkdir -p $(HANDOFF)
+	@FLOW_DB=$(NODE_RESULTS)/6_final.odb FLOW_LEF=$@ FLOW_OUTLINE=$(NODE_OUTLINE) \
+	  $(PNR) flow/abstract.tcl > $(HANDOFF)/utr_node.lef.log 2>&1 || { tail $(HANDOFF)/utr_node.lef.log; exit 1; }
+	@$(call LABEL_VIEW,#,$@,flow/abstract.tcl,make handoff-node)
+	@grep "^VIEWS" $(HANDOFF)/utr_node.lef.log
+
+$(NODE_PIN_ORDERS) &: $(NODE_RESULTS)/6_final.def flow/pin_order.tcl $(NODE_OUTLINE)
+	@mkdir -p $(HANDOFF)
+	@FLOW_DB=$(NODE_RESULTS)/6_final.odb FLOW_OUTLINE=$(NODE_OUTLINE) FLOW_VIEWS=$(HANDOFF) FLOW_PINS_PREFIX=utr_node \
+	  $(PNR) flow/pin_order.tcl > $(HANDOFF)/pins_node.log 2>&1 || { tail $(HANDOFF)/pins_node.log; exit 1; }
+	@grep "^VIEWS" $(HANDOFF)/pins_node.log
+
+handoff-node: $(call REVISION_VIEWS,utr_node) $(HANDOFF)/utr_node.lef $(NODE_PIN_ORDERS)
+
+# Pin order of each edge against the base's: the same pins on the same layers in the same order
+node-pin-order: $(NODE_PIN_ORDERS)
+	@for side in downconverter demodulator; do \
+	  python3 tests/abstract/pin_order.py handoff/utr_$$side.pins $(HANDOFF)/utr_node_$$side.pins || exit 1; done
+
+node-pin-order-fault: $(NODE_PIN_ORDERS)
+	python3 tests/abstract/pin_order.py --swap-first handoff/utr_downconverter.pins $(HANDOFF)/utr_node_downconverter.pins
+
 # Sign-off and the project's own checks
 
 # The three revisions are judged side by side at the release bars, on 6, 4 and 4 threads, because

@@ -116,9 +116,12 @@ foreach inst [$block getInsts] {
   set used [expr { $used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
 }
 set utilization [expr { 100.0 * $used / $core_area }]
-# The outline gives 52% at synthesis; the placer's buffers and the clock tree add to it later
-result [expr { $utilization >= 50.0 && $utilization <= 65.0 }] utilization \
-  [format "%.1f%% of the L-shaped core (%.0f of %.0f um2), allowed 50 to 65%%" $utilization $used $core_area]
+# The outline gives 52% at synthesis; the placer's buffers and the clock tree add to it later.
+# A derivative on a smaller outline gives its own window in CHECK_UTILIZATION.
+lassign [expr { [info exists ::env(CHECK_UTILIZATION)] ? $::env(CHECK_UTILIZATION) : "50 65" }] low_use high_use
+result [expr { $utilization >= $low_use && $utilization <= $high_use }] utilization \
+  [format "%.1f%% of the L-shaped core (%.0f of %.0f um2), allowed %s to %s%%" $utilization $used $core_area \
+    $low_use $high_use]
 
 # Nothing in the notch
 puts "CHECK: notch keep-out"
@@ -293,9 +296,21 @@ set flush [expr { round(0.5 * $dbu) }]
 proc edge { name index } {
   return [lindex $::place($name) $index]
 }
-result [expr { [edge B0 0] - $core_x0 <= $flush && [edge B1 0] - $core_x0 <= $flush && [edge T 0] - $core_x0 <= $flush \
-  && [edge B0 3] <= $inner_y && [edge B0 1] > [edge B1 3] && [edge B1 1] > [edge T 3] && [edge T 1] - $core_y0 <= $flush }] \
-  "south-west leg" "T, B1 and B0 stacked from the bottom, flush west, under the notch"
+# A derivative with a short south-west leg keeps the table flush south and east, by the grant port
+set table_side [expr { [info exists ::env(CHECK_TABLE_SIDE)] ? $::env(CHECK_TABLE_SIDE) : "west" }]
+if { $table_side eq "east" } {
+  result [expr { [edge B0 0] >= $core_x0 && [edge B1 0] >= $core_x0 && [edge B0 2] <= $inner_x && [edge B1 2] <= $inner_x \
+    && [edge B0 3] <= $inner_y && [edge B0 1] > [edge B1 3] && [edge B1 1] - $core_y0 <= $flush }] \
+    "south-west leg" "B1 and B0 stacked from the bottom, under the notch"
+  result [expr { $core_x1 - [edge T 2] <= $flush && [edge T 1] - $core_y0 <= $flush && [edge T 0] >= $inner_x }] \
+    "timing table" "T flush south and east, right of the notch"
+  set pairs {B0 B1 B2 B3 C0 C1}
+} else {
+  result [expr { [edge B0 0] - $core_x0 <= $flush && [edge B1 0] - $core_x0 <= $flush && [edge T 0] - $core_x0 <= $flush \
+    && [edge B0 3] <= $inner_y && [edge B0 1] > [edge B1 3] && [edge B1 1] > [edge T 3] && [edge T 1] - $core_y0 <= $flush }] \
+    "south-west leg" "T, B1 and B0 stacked from the bottom, flush west, under the notch"
+  set pairs {B0 B1 B2 B3 C0 C1 B1 T}
+}
 result [expr { $facing(B0) eq "south" && $facing(B1) eq "north" }] "B0 and B1 face" "B0 pins $facing(B0), B1 pins $facing(B1)"
 result [expr { $facing(T) eq "north" }] "T faces" "T pins $facing(T)"
 result [expr { $core_x1 - [edge B2 2] <= $flush && $core_x1 - [edge B3 2] <= $flush && $core_y1 - [edge B2 3] <= $flush \
@@ -306,7 +321,7 @@ result [expr { [edge C0 0] >= $inner_x && [edge C1 0] >= $inner_x && [edge C0 1]
   && [edge C0 1] > $inner_y && [edge C1 3] < $inner_y && [edge B3 1] > [edge C0 3] }] \
   "coefficient macros" "C0 above and C1 below the band at the inner corner, east of it"
 result [expr { $facing(C0) eq "south" && $facing(C1) eq "north" }] "C0 and C1 face" "C0 pins $facing(C0), C1 pins $facing(C1)"
-foreach { upper lower } {B0 B1 B2 B3 C0 C1 B1 T} {
+foreach { upper lower } $pairs {
   set channel [expr { [edge $upper 1] - [edge $lower 3] }]
   result [expr { $channel >= round(40 * $dbu) }] "channel $upper $lower" "[um $channel] um, at least 40"
 }

@@ -9,7 +9,11 @@ set pair_channel 90.0
 set table_channel 80.0
 set band 160.0
 set gap 40.0
-set corner_gap 120.0
+set corner_gap [expr { [info exists ::env(UTR_CORNER_GAP)] ? $::env(UTR_CORNER_GAP) : 120.0 }]
+
+# A derivative with a shorter north-east leg lowers the coefficient pair and its band below the
+# inner corner by this much, so that C0 keeps its gap to B3
+set band_drop [expr { [info exists ::env(UTR_BAND_DROP)] ? $::env(UTR_BAND_DROP) : 0.0 }]
 set halo [lindex $::env(MACRO_PLACE_HALO) 0]
 
 # Find the core and the inner corner of its L, the one vertex inside its box
@@ -80,14 +84,37 @@ proc place { name x y orient towards_x towards_y } {
 }
 
 # South-west leg: the table at the bottom with pins north, then B1 with pins north and B0
-# above it with pins south, all flush west, so both pairs face across their channels
-lassign [size $macro(T)] width height_table
+# above it with pins south, all flush west, so both pairs face across their channels. A
+# derivative whose leg is too short puts the table flush south and east instead, by the
+# grant port, and starts the pair at the bottom of the leg.
+set table_side [expr { [info exists ::env(UTR_TABLE_SIDE)] ? $::env(UTR_TABLE_SIDE) : "west" }]
+lassign [size $macro(T)] width_table height_table
 lassign [size $macro(B1)] width_buffer height_buffer
-place T $core_x0 $core_y0 MX 1 1
-set y1 [expr { $core_y0 + $height_table + $table_channel }]
-place B1 $core_x0 $y1 MX 1 1
+if { $table_side eq "west" } {
+  place T $core_x0 $core_y0 MX 1 1
+  set y1 [expr { $core_y0 + $height_table + $table_channel }]
+} elseif { $table_side eq "east" } {
+  place T [expr { $core_x1 - $width_table }] $core_y0 MX -1 1
+  set y1 $core_y0
+} else {
+  utl::error FLW 914 "UTR_TABLE_SIDE is west or east, not $table_side."
+}
+
+# With the table gone, the pair can stand against the inner corner instead, which opens a
+# channel along the west edge for the routes between the pair's channel and the leg above B0
+set pair_side [expr { [info exists ::env(UTR_PAIR_SIDE)] ? $::env(UTR_PAIR_SIDE) : "west" }]
+if { $pair_side eq "west" } {
+  set xb $core_x0
+  set towards 1
+} elseif { $pair_side eq "east" } {
+  set xb [expr { $inner_x - $width_buffer }]
+  set towards -1
+} else {
+  utl::error FLW 915 "UTR_PAIR_SIDE is west or east, not $pair_side."
+}
+place B1 $xb $y1 MX $towards 1
 set y0 [expr { $y1 + $height_buffer + $pair_channel }]
-place B0 $core_x0 $y0 R0 1 1
+place B0 $xb $y0 R0 $towards 1
 if { $y0 + $height_buffer > $inner_y - $gap } {
   utl::error FLW 912 "B0 reaches into the notch's margin: the south-west leg is too short."
 }
@@ -102,8 +129,8 @@ place B3 $x2 $y3 MX -1 -1
 # Coefficient macros east of the inner corner, facing the multiplier band between them
 lassign [size $macro(C0)] width_coef height_coef
 set xc [expr { $inner_x + $corner_gap }]
-set yc0 [expr { $inner_y + $band / 2 }]
-set yc1 [expr { $inner_y - $band / 2 - $height_coef }]
+set yc0 [expr { $inner_y + $band / 2 - $band_drop }]
+set yc1 [expr { $inner_y - $band / 2 - $height_coef - $band_drop }]
 place C0 $xc $yc0 R0 1 1
 place C1 $xc $yc1 MX 1 -1
 if { $yc0 + $height_coef > $y3 - $gap } {

@@ -71,7 +71,8 @@ puts "PINS: [place_row $names $corner_x east $start $step] on the notch's west-f
 set names [concat [ports {csr_*}] reg_clk reg_rst_n core_clk core_rst_n sample_rst_n \
   scan_en test_mode [ports {scan_in* scan_out*}] [ports {gnt_*}]]
 set step 4
-set start [on_track [expr { ($corner_x + $die_x) / 2 - [llength $names] * $step * $x_pitch / 2 }] $x_pitch]
+set centre [expr { [info exists ::env(UTR_SOUTH_PINS_CENTRE)] ? $::env(UTR_SOUTH_PINS_CENTRE) : ($corner_x + $die_x) / 2 }]
+set start [on_track [expr { $centre - [llength $names] * $step * $x_pitch / 2 }] $x_pitch]
 puts "PINS: [place_row $names 0.0 north $start $step] on the south edge"
 
 # Demodulator port on the east edge, level with the inner corner beside the output FIFO

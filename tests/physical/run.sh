@@ -4,7 +4,7 @@
 set -u
 
 usage="usage: tests/physical/run.sh [--hold-limit PCT] [--hold-prefix PREFIX] [--outline FILE] [--taps N]
-       [--planned-cells N] [--size-tolerance PCT] [--utilization-tolerance POINTS]
+       [--planned-cells N] [--target-utilization PCT] [--size-tolerance PCT] [--utilization-tolerance POINTS]
        [--max-cells N] [--max-cell-area UM2] [--max-hold-cells N] [--spares auto|base|metal-only]
        [--spare-mix CELL:N,...] [--max-spare-distance UM] [--max-spare-area-pct PCT]
        [--drop-cluster NN|worst|all] LAYOUT.def"
@@ -14,6 +14,7 @@ hold_prefix=hold
 outline=$root/flow/outline.mk
 taps=""
 planned=36165
+target_utilization=52
 size_tolerance=""
 utilization_tolerance=""
 max_cells=""
@@ -39,6 +40,7 @@ while [ $# -gt 0 ]; do
     --outline) outline=${2:?$usage}; shift 2 ;;
     --taps) taps=${2:?$usage}; shift 2 ;;
     --planned-cells) planned=${2:?$usage}; shift 2 ;;
+    --target-utilization) target_utilization=${2:?$usage}; shift 2 ;;
     --size-tolerance) size_tolerance=${2:?$usage}; shift 2 ;;
     --utilization-tolerance) utilization_tolerance=${2:?$usage}; shift 2 ;;
     --max-cells) max_cells=${2:?$usage}; shift 2 ;;
@@ -54,7 +56,7 @@ while [ $# -gt 0 ]; do
   esac
 done
 [ -n "$layout" ] || { echo "$usage"; exit 1; }
-for value in "$hold_limit" "$planned" $size_tolerance $utilization_tolerance $taps $max_cells $max_cell_area \
+for value in "$hold_limit" "$planned" "$target_utilization" $size_tolerance $utilization_tolerance $taps $max_cells $max_cell_area \
   $max_hold_cells "$max_spare_distance" "$max_spare_area_pct"; do
   [[ "$value" =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "not a number: $value"
 done
@@ -104,7 +106,7 @@ log=$work/$(basename "${layout%.*}").log
 echo "physical: reading $layout with outline $outline"
 PHYSICAL_LEFS="$lefs" PHYSICAL_DEF=$layout PHYSICAL_OUTLINE=$outline PHYSICAL_HOLD_PREFIX=$hold_prefix \
 PHYSICAL_HOLD_LIMIT=$hold_limit PHYSICAL_PLANNED_CELLS=$planned PHYSICAL_SIZE_TOLERANCE=$size_tolerance \
-PHYSICAL_TARGET_UTILIZATION=52 PHYSICAL_UTILIZATION_TOLERANCE=$utilization_tolerance PHYSICAL_TAPS=$taps \
+PHYSICAL_TARGET_UTILIZATION=$target_utilization PHYSICAL_UTILIZATION_TOLERANCE=$utilization_tolerance PHYSICAL_TAPS=$taps \
 PHYSICAL_MAX_CELLS=$max_cells PHYSICAL_MAX_CELL_AREA=$max_cell_area PHYSICAL_MAX_HOLD_CELLS=$max_hold_cells \
 PHYSICAL_SPARES=$spares PHYSICAL_SPARE_MIX=$spare_mix PHYSICAL_MAX_SPARE_DISTANCE=$max_spare_distance \
 PHYSICAL_MAX_SPARE_AREA_PCT=$max_spare_area_pct \
