@@ -23,7 +23,7 @@ CORNER_CAPACITANCE := slow 1.12 typ 1.0 fast 0.88
 
 .PHONY: handoff views clock-report clock-tree power-report signoff clean-flow
 
-clock-report: $(foreach revision,utr utr_eco utr_meco,$(foreach corner,slow fast,$(HANDOFF)/$(revision)_clocks_$(corner).txt))
+clock-report: $(foreach revision,utr utr_eco utr_meco utr_node,$(foreach corner,slow fast,$(HANDOFF)/$(revision)_clocks_$(corner).txt))
 
 # Tree cells by level and registers by gate, at the slow corner
 clock-tree: $(foreach revision,utr utr_eco utr_meco,$(HANDOFF)/$(revision)_tree_slow.tsv)
@@ -278,7 +278,9 @@ $(eval $(call revision_views,utr_meco,$(MECO_RESULTS),$(MECO_SDC),handoff-meco))
 handoff-meco: $(call REVISION_VIEWS,utr_meco)
 
 # Copy the views that the repository keeps, for every revision; sign-off holds them equal to the built ones
-COMMITTED_VIEWS := $(HANDOFF)/utr.lef $(PIN_ORDERS) $(foreach revision,utr utr_eco utr_meco,\
+COMMITTED_VIEWS := $(HANDOFF)/utr.lef $(PIN_ORDERS) $(HANDOFF)/utr_node.lef $(HANDOFF)/utr_node_downconverter.pins \
+  $(HANDOFF)/utr_node_demodulator.pins \
+  $(foreach revision,utr utr_eco utr_meco utr_node,\
   $(foreach view,_func.sdc _shift.sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib),$(HANDOFF)/$(revision)$(view)))
 
 views: $(COMMITTED_VIEWS)
@@ -312,7 +314,8 @@ meco-src: $(MECO_SRC)/applied
 NODE_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/utr/node
 NODE_SDC := constraints/utr_eco.sdc
 NODE_OUTLINE := flow/outline_node.mk
-NODE_SETTINGS := flow/config.mk flow/config_node.mk flow/kit.mk $(NODE_OUTLINE) constraints/utr.sdc $(NODE_SDC)
+NODE_SETTINGS := flow/config.mk flow/config_node.mk flow/kit.mk $(NODE_OUTLINE) constraints/utr.sdc $(NODE_SDC) \
+  flow/rc_node.tcl
 NODE_REPORTS := $(FLOW_WORK)/reports_node
 ORFS_NODE = $(subst DESIGN_CONFIG=$(CURDIR)/flow/config.mk,DESIGN_CONFIG=$(CURDIR)/flow/config_node.mk,$(subst \
   OUTLINE_FILE=$(abspath $(OUTLINE_FILE)),OUTLINE_FILE=$(abspath $(NODE_OUTLINE)),$(subst \
@@ -417,8 +420,52 @@ node-route-report: $(NODE_RESULTS)/6_final.def
 	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(COUNT_LEFS)" FLOW_DEF=$(NODE_RESULTS)/6_final.def \
 	  FLOW_PICTURE=$(abspath $(NODE_ROUTED_PICTURE)) FLOW_PICTURE_HEIGHT=400 $(OPENROAD) flow/route_picture.tcl 2>&1 | grep "^PICTURE"
 
+# Floorplan, pins, macros, chains and routing layers of the node, on its detailed placement or on
+# NODE_CHECK_LAYOUT_DEF=$(NODE_PLACED_DEF) in CI. Its outline gives 64.9% at synthesis.
+NODE_CHECK_ENV = CHECK_LEFS="$(COUNT_LEFS)" CHECK_LIBS="$(SLOW_LIBS)" CHECK_SDC=$(NODE_SDC) \
+  CHECK_OUTLINE=$(NODE_OUTLINE) CHECK_CONFIG=flow/config.mk CHECK_TABLE_SIDE=east CHECK_UTILIZATION="63 78"
+NODE_CHECK_LAYOUT_DEF ?= $(NODE_RESULTS)/3_5_place_dp.def
+NODE_PLACED_DEF := $(FLOW_WORK)/placed_node.def
+
+.PHONY: node-check-layout node-ci-layout
+
+$(NODE_RESULTS)/3_5_place_dp.def: $(NODE_RESULTS)/3_5_place_dp.odb ;
+
+node-check-layout: $(NODE_CHECK_LAYOUT_DEF)
+	@$(NODE_CHECK_ENV) CHECK_DEF=$< $(OPENROAD) flow/check_layout.tcl > $(FLOW_WORK)/check_layout_node.log 2>&1; \
+	  status=$$?; grep "^CHECK" $(FLOW_WORK)/check_layout_node.log; exit $$status
+
+$(NODE_PLACED_DEF): $(NODE_RESULTS)/3_3_place_gp.odb
+	cp $(NODE_RESULTS)/3_3_place_gp.def $@
+
+node-ci-layout: $(NODE_PLACED_DEF)
+
 # Hand-off views of the node, with its own abstract and pin orders
 $(eval $(call revision_views,utr_node,$(NODE_RESULTS),$(NODE_SDC),handoff-node))
+
+# Clock report on a database read back from the final DEF with the LEFs, as the sign-off reads it
+NODE_READBACK := $(HANDOFF)/utr_node_readback
+
+.PHONY: node-clock-readback
+
+$(NODE_READBACK)/utr_node.odb: $(NODE_RESULTS)/6_final.def flow/read_def.tcl
+	@mkdir -p $(NODE_READBACK)
+	@FLOW_LEFS="$(COUNT_LEFS)" FLOW_DEF=$< FLOW_DB=$@ $(PNR) flow/read_def.tcl > $(NODE_READBACK)/read.log 2>&1 \
+	  || { tail $(NODE_READBACK)/read.log; exit 1; }
+	@grep "^READBACK" $(NODE_READBACK)/read.log
+
+$(NODE_READBACK)/utr_slow.spef: $(NODE_READBACK)/utr_node.odb flow/extract.tcl
+	@FLOW_DB=$< FLOW_VIEWS=$(NODE_READBACK) FLOW_RULES=$(EXTRACTION_RULES) FLOW_CAPACITANCE="slow 1.12" \
+	  $(PNR) flow/extract.tcl > $(NODE_READBACK)/spef.log 2>&1 || { tail $(NODE_READBACK)/spef.log; exit 1; }
+
+$(NODE_READBACK)/clocks_slow.txt: $(NODE_READBACK)/utr_slow.spef $(NODE_SDC) flow/clock_insertion.tcl flow/clock_skew.tcl
+	@UTR_MODE=func FLOW_LIBS="$(VIEW_LIBS_slow)" FLOW_DB=$(NODE_READBACK)/utr_node.odb FLOW_SDC=$(NODE_SDC) FLOW_SPEF=$< \
+	  $(PNR) flow/clock_insertion.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+	@grep "^CLOCKS" $@.log > $@
+
+node-clock-readback: $(HANDOFF)/utr_node_clocks_slow.txt $(NODE_READBACK)/clocks_slow.txt
+	@echo "== database of the flow"; grep "registers" $(HANDOFF)/utr_node_clocks_slow.txt
+	@echo "== database read back from the DEF"; grep "registers" $(NODE_READBACK)/clocks_slow.txt
 
 NODE_PIN_ORDERS := $(HANDOFF)/utr_node_downconverter.pins $(HANDOFF)/utr_node_demodulator.pins
 

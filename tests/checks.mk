@@ -192,3 +192,33 @@ released:
 released-fault:
 	@mkdir -p build/checks/released
 	python3 tests/released/compare.py --fault-copy build/checks/released/utr_moved.def $(RELEASED_CHECKSUMS)
+
+# The outdoor node derivative on its own floorplan
+CHECK_NODE_RESULTS ?= build/flow/orfs/results/ihp-sg13g2/utr/node
+CHECK_NODE_PLACED_DEF ?= $(CHECK_NODE_RESULTS)/3_5_place_dp.def
+CHECK_NODE_DEF ?= $(CHECK_NODE_RESULTS)/6_final.def
+CHECK_NODE_NETLIST ?= $(CHECK_NODE_RESULTS)/6_final.v
+NODE_PHYSICAL := --hold-limit 8 --outline flow/outline_node.mk --target-utilization 64.9
+NODE_CLOCKS := --max-skew 0.15 --max-mean 1.70
+
+.PHONY: checks-node xprop-node scan-node physical-node physical-node-place physical-node-fault clocks-node
+
+checks-node: xprop-node scan-node physical-node clocks-node node-check-layout node-pin-order released
+
+xprop-node:
+	tests/xprop/run.sh $(CHECK_NODE_NETLIST) node
+
+scan-node:
+	tests/scan/run.sh $(CHECK_NODE_NETLIST) node
+
+physical-node:
+	tests/physical/run.sh $(NODE_PHYSICAL) --spares base $(SPARE_BOUNDS) $(CHECK_NODE_DEF)
+
+physical-node-place:
+	tests/physical/run.sh $(NODE_PHYSICAL) $(CHECK_NODE_PLACED_DEF)
+
+physical-node-fault:
+	tests/physical/run.sh $(NODE_PHYSICAL) --spares base $(SPARE_BOUNDS) --drop-cluster worst $(CHECK_NODE_DEF)
+
+clocks-node: $(CHECK_HANDOFF)/utr_node_clocks_slow.txt
+	python3 tests/clocks/check.py $(NODE_CLOCKS) $<
