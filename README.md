@@ -56,7 +56,7 @@ histories.
 ## What is open
 
 [runs/release.rst](runs/release.rst), section Release 1.2, gives each item in
-full. [signoff/pending](signoff/pending) holds no row.
+full. [tb/pending](tb/pending), the one list of open items, holds no row.
 
 - utr_node has no results until its own clean `make signoff`.
 - A COEF or TABLE write taken just before a core reset can still land in its
