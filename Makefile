@@ -313,13 +313,14 @@ meco-src: $(MECO_SRC)/applied
 
 NODE_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/utr/node
 NODE_SDC := constraints/utr_eco.sdc
+NODE_FLOW_SDC := constraints/utr_node_flow.sdc
 NODE_OUTLINE := flow/outline_node.mk
-NODE_SETTINGS := flow/config.mk flow/config_node.mk flow/kit.mk $(NODE_OUTLINE) constraints/utr.sdc $(NODE_SDC) \
+NODE_SETTINGS := flow/config.mk flow/config_node.mk flow/kit.mk $(NODE_OUTLINE) constraints/utr.sdc $(NODE_SDC) $(NODE_FLOW_SDC) \
   flow/rc_node.tcl
 NODE_REPORTS := $(FLOW_WORK)/reports_node
 ORFS_NODE = $(subst DESIGN_CONFIG=$(CURDIR)/flow/config.mk,DESIGN_CONFIG=$(CURDIR)/flow/config_node.mk,$(subst \
   OUTLINE_FILE=$(abspath $(OUTLINE_FILE)),OUTLINE_FILE=$(abspath $(NODE_OUTLINE)),$(subst \
-  SDC_FILE=$(abspath $(FLOW_SDC)),SDC_FILE=$(abspath $(NODE_SDC)),$(ORFS)))) FLOW_VARIANT=node
+  SDC_FILE=$(abspath $(FLOW_SDC)),SDC_FILE=$(abspath $(NODE_FLOW_SDC)),$(ORFS)))) FLOW_VARIANT=node
 
 .PHONY: outline-node node-floorplan node-place-gp node-place node-cts node-route-global node node-gds \
   node-place-report node-route-report handoff-node node-pin-order node-pin-order-fault
@@ -329,11 +330,13 @@ outline-node: $(MECO_SYNTH_NETLIST)
 	OUTLINE_LEFS="$(COUNT_LEFS)" OUTLINE_NETLIST=$(MECO_SYNTH_NETLIST) OUTLINE_FILE=$(NODE_OUTLINE) \
 	OUTLINE_MAX_DIE_AREA=2292232 $(OPENROAD) flow/outline.tcl
 
-# The flow reads one constraints file, so the stepping's additions follow the base constraints in it
-$(NODE_RESULTS)/1_2_yosys.v: $(MECO_SYNTH_NETLIST) constraints/utr.sdc $(NODE_SDC)
+# The flow reads one constraints file, so the stepping's and the flow's additions follow the base
+# constraints in it
+$(NODE_RESULTS)/1_2_yosys.v: $(MECO_SYNTH_NETLIST) constraints/utr.sdc $(NODE_SDC) $(NODE_FLOW_SDC)
 	@mkdir -p $(NODE_RESULTS)
 	cmp -s $< $@ || cp $< $@
-	{ cat constraints/utr.sdc; grep -v "^source" $(NODE_SDC); } > $(NODE_RESULTS)/1_2_yosys.sdc.new
+	{ cat constraints/utr.sdc; grep -v "^source" $(NODE_SDC); grep -v "^source" $(NODE_FLOW_SDC); } \
+	  > $(NODE_RESULTS)/1_2_yosys.sdc.new
 	cmp -s $(NODE_RESULTS)/1_2_yosys.sdc.new $(NODE_RESULTS)/1_2_yosys.sdc \
 	  && rm $(NODE_RESULTS)/1_2_yosys.sdc.new || mv $(NODE_RESULTS)/1_2_yosys.sdc.new $(NODE_RESULTS)/1_2_yosys.sdc
 
@@ -494,21 +497,27 @@ node-pin-order-fault: $(NODE_PIN_ORDERS)
 
 # Sign-off and the project's own checks
 
-# The three revisions are judged side by side at the release bars, on 6, 4 and 4 threads, because
-# the DRC deck's extra rules run on one core each for up to an hour
+# The four revisions are judged side by side at the release bars, on 4, 3, 3 and 4 threads,
+# because the DRC deck's extra rules run on one core each for up to an hour. utr_node's run
+# drops --release where its pending rows are open (NODE_RELEASE=).
+NODE_RELEASE ?= --release
+
 signoff: $(ORFS_RESULTS)/6_final.gds handoff $(ECO_RESULTS)/6_final.gds handoff-eco $(MECO_SYNTH_NETLIST) \
-  $(MECO_RESULTS)/6_final.gds handoff-meco
+  $(MECO_RESULTS)/6_final.gds handoff-meco $(NODE_RESULTS)/6_final.gds handoff-node
 	@mkdir -p build/signoff
 	@status=0; \
-	signoff run signoff/utr.toml --release -j 6 --out build/signoff/utr > build/signoff/utr.log 2>&1 & base=$$!; \
-	signoff run signoff/utr_eco.toml --release -j 4 --out build/signoff/utr_eco > build/signoff/utr_eco.log 2>&1 & \
+	signoff run signoff/utr.toml --release -j 4 --out build/signoff/utr > build/signoff/utr.log 2>&1 & base=$$!; \
+	signoff run signoff/utr_eco.toml --release -j 3 --out build/signoff/utr_eco > build/signoff/utr_eco.log 2>&1 & \
 	  eco=$$!; \
-	signoff run signoff/utr_meco.toml --release -j 4 --out build/signoff/utr_meco > build/signoff/utr_meco.log 2>&1 \
+	signoff run signoff/utr_meco.toml --release -j 3 --out build/signoff/utr_meco > build/signoff/utr_meco.log 2>&1 & \
+	  meco=$$!; \
+	signoff run signoff/utr_node.toml $(NODE_RELEASE) -j 4 --out build/signoff/utr_node > build/signoff/utr_node.log 2>&1 \
 	  || status=1; \
 	wait $$base || status=1; \
 	wait $$eco || status=1; \
-	cat build/signoff/utr.log build/signoff/utr_eco.log build/signoff/utr_meco.log; \
-	$(MAKE) --no-print-directory checks checks-eco equiv-eco checks-meco || status=1; \
+	wait $$meco || status=1; \
+	cat build/signoff/utr.log build/signoff/utr_eco.log build/signoff/utr_meco.log build/signoff/utr_node.log; \
+	$(MAKE) --no-print-directory checks checks-eco equiv-eco checks-meco checks-node || status=1; \
 	exit $$status
 
 # Remove the flow's results, so that the next make builds them again from the RTL

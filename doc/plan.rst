@@ -1030,6 +1030,191 @@ reset synchronizer pass its port straight through. In shift mode every port has
 16 ns of external delay each way, which leaves 22.8 ns of the 40 ns period after
 the shift uncertainty of 1.2 ns.
 
+Outdoor node derivative
+-----------------------
+
+The outdoor Remote PHY node gives this partition four fifths of the base die.
+The derivative, utr_node, has the function of utr_meco (the register lock, ID
+version 0x02) and meets the outdoor stepping's limits by its own layout: 60 ps
+of hold uncertainty on every clock and a maximum transition of 0.8 ns. Its RTL
+is the release RTL with the functional patch applied, synthesized as for
+utr_meco. Its flow settings are in flow/config_node.mk, which reads the base's
+and changes only what is named below.
+
+Outline
+~~~~~~~
+
+The die's bounding box may take at most 2,292,232 um2, 80% of the base's
+2,865,290 um2. With W = 1.6 H, H = sqrt(2,292,232 / 1.6) = 1,196.9 um, rounded
+down to whole rows, and W, the notch and its height are rounded down to whole
+sites and rows in turn (flow/outline.tcl with OUTLINE_MAX_DIE_AREA, written to
+flow/outline_node.mk):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - die
+     - 1,910.88 x 1,194.48 um (2,282,508 um2)
+   * - notch
+     - 764.16 x 536.76 um
+   * - south-west leg, under the notch
+     - 764.16 um wide, 657.72 um tall
+   * - north-east leg, beside the notch
+     - 1,146.72 um wide, 536.76 um tall
+   * - L-shaped core
+     - 1,805,375 um2
+   * - cells and macros at synthesis
+     - 1,171,500 um2 (592,275 of cells, scan flops counted, and 579,225 of
+       macros)
+   * - utilization at synthesis
+     - 64.9%
+
+The standard cells outside the macros and their halos get about 55% of their
+area at synthesis, against about 40% on the base, so the channels that the
+base leaves nearly empty must hold logic here.
+
+Macros
+~~~~~~
+
+The base's arrangement doesn't fit. In the north-east leg, B2, B3 and C0 with
+the base's channels need 548 um above the inner corner, and the leg has 537.
+In the south-west leg, T, B1 and B0 stacked as on the base reach y = 574 um,
+and C1 below the band then overlaps B0 in height. Every vertical route between
+the south edge and the inner corner then has to pass the 181 um between B0 and
+C1, and the first placement overflowed there by 2,354 tracks (runs/node.rst).
+The node therefore moves the timing table to the grant port and lowers the
+coefficient pair.
+
+::
+
+   y=1194 +-------------+--------------------------------+
+          |             |   delay line     B2  pins S    |
+          |    notch    |   fetch          B3  pins N    |
+          |             |      C0  pins S                |
+    y=658 +-------------+ *   multiplier band  output FIFO|
+          |   intake    |      C1  pins N                |
+          |  B0 pins S  |   estimator, dispatch          |
+          |  B1 pins N  | pins  T  pins N (by the grant port)
+      y=0 +-------------+--------------------------------+
+          x=0        x=764                          x=1911
+
+   * inner corner: NCO, delay line, fetch (not to scale)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 40
+
+   * - macro
+     - place (um)
+     - orientation
+     - why
+   * - B1
+     - (71.04, 11.34), bottom of the south-west leg, against the inner corner's x
+     - MX
+     - its pins face B0 across the pair's channel, which opens east onto the
+       inner corner
+   * - B0
+     - (71.04, 238.56), above B1
+     - R0
+     - leaves 271 um above it for the intake of channels 0 and 1 by their
+       sample pins on the notch edge
+   * - T
+     - (1116.00, 11.34), flush south and east
+     - MX
+     - by the grant port and the dispatch unit, pins north into the logic
+       between it and C1
+   * - B2
+     - (1197.60, 1045.80), flush north and east
+     - R0
+     - as on the base, by the sample pins of channels 2 and 3
+   * - B3
+     - (1197.60, 819.00), below B2
+     - MX
+     - as on the base
+   * - C0
+     - (912.00, 706.44), 137.76 um east of the inner corner
+     - R0
+     - above the multiplier band, 48 um below B3
+   * - C1
+     - (912.00, 481.74)
+     - MX
+     - below the band
+
+The band between C0 and C1 stays 160 um tall and drops 20 um below the inner
+corner (UTR_BAND_DROP), so that C0 keeps 48 um from B3. The pair stands 137.76
+um east of the inner corner (UTR_CORNER_GAP) rather than the base's 120, so that
+its west edge falls midway between two TopMetal1 straps as on the base; at 120
+a strap crossed the macro grid's halo and lost 15 of its vias to Metal5.
+
+Channels and tracks
+~~~~~~~~~~~~~~~~~~~
+
+The routing pitch is 0.48 um on Metal2 and Metal4 (vertical) and 0.42 um on
+Metal3 and Metal5 (horizontal). Metal5 also carries a pair of 1.2 um straps
+every 30.24 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - channel
+     - width (um)
+     - tracks
+   * - west of B0 and B1, along the die's west edge
+     - 60.96
+     - 127 on each of Metal2 and Metal4
+   * - B1 to T along the south edge, holding the 146 south pins
+     - 342.13
+     - 712 on each of Metal2 and Metal4
+   * - B0 to B1, B2 to B3
+     - 90.25, 89.83
+     - 214 on each of Metal3 and Metal5
+   * - multiplier band, C1 to C0
+     - 160.34
+     - 381 on each of Metal3 and Metal5
+   * - C0 to B3
+     - 48.20
+     - 114 on each of Metal3 and Metal5
+   * - T to C1
+     - 351.62
+     - 837 on each of Metal3 and Metal5
+
+The south pins (register port, clocks, resets, test and grants) are centred at
+x = 914.4 um between B1 and T (UTR_SOUTH_PINS_CENTRE), because T covers the east
+of the south edge. The sample pins, the demodulator pins and the pin order of
+every edge stay as on the base.
+
+Grid and drop
+~~~~~~~~~~~~~
+
+The grid is the base's: Metal1 rails, 1.2 um Metal5 straps every 8 rows,
+4 um TopMetal1 straps at a 75.6 um pitch for each rail, and a Metal5 macro grid
+over every SRAM. The node draws about the base's 10.4 mW from a grid of the same
+pitch over a smaller area, so its drop stays near the base's 0.04%, far inside
+the 3% per rail.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare lattice of the base (pitch 165 um, reach 195 um) gives 55 clusters on
+the node's core: 990 spares and 330 tie cells, about 14,000 um2 or 2.2% of the
+cell area.
+
+Parasitics, clock tree and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The platform's RC settings put a tenth of the technology LEF's cut resistance
+(2 ohm against 20 ohm on Via1 to Via4) into the database, and the sign-off
+reads the DEF with the LEFs. The node's flow therefore gives every cut the
+LEF's resistance (flow/rc_node.tcl), so that its trees are built and repaired
+on the resistance that the sign-off extracts, and its clock report agrees with
+the sign-off's reading of its DEF. The tree is bounded at 0.06 ns with leaf
+clusters of at most 80 um. No scan chain ends on a flop that loads SRAM read
+data, which is unknown after reset until the flop loads again.
+
 Targets and the ECO revision
 ----------------------------
 

@@ -22,6 +22,11 @@ export UTR_CORNER_GAP = 137.76
 # Placement
 export PLACE_DENSITY = 0.65
 
+# Scan
+# No chain ends on a flop that loads SRAM read data, which is unknown after reset; the timing
+# table's read register ended one
+export UTR_SCAN_END_KNOWN = 1
+
 # Clock tree
 # With the LEF's cut resistance, routing added about 50 ps to the tree's own skew. A tighter
 # bound and leaf clusters of at most 80 um keep the routed core_clk skew under 0.15 ns.

@@ -74,9 +74,46 @@ proc q_net { inst } {
   return $net
 }
 
-# End no chain on a synchronizer's first stage, nor on a flop that drives a port
+# Tell a flop that loads SRAM read data within a few gates, because an unwritten word reads
+# as unknown until the flop is loaded again
+proc loads_memory { inst } {
+  set nets [list [[$inst findITerm D] getNet]]
+  set seen [dict create]
+  for { set depth 0 } { $depth < 6 && [llength $nets] > 0 } { incr depth } {
+    set next {}
+    foreach net $nets {
+      if { $net eq "NULL" || [dict exists $seen $net] } {
+        continue
+      }
+      dict set seen $net 1
+      set driver [net_driver $net]
+      if { $driver eq "NULL" || [string match *dbBTerm* $driver] } {
+        continue
+      }
+      set source [$driver getInst]
+      if { [[$source getMaster] isBlock] } {
+        return 1
+      }
+      if { [[$source getMaster] findMTerm CLK] ne "NULL" } {
+        continue
+      }
+      foreach pin [input_pins $source] {
+        lappend next [$pin getNet]
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
+# End no chain on a synchronizer's first stage, nor on a flop that drives a port. A derivative
+# may also keep chain ends off flops that load SRAM read data (UTR_SCAN_END_KNOWN), so that
+# every scan output is known after reset.
 proc can_end { inst } {
   set net [[$inst findITerm Q] getNet]
+  if { [info exists ::env(UTR_SCAN_END_KNOWN)] && $::env(UTR_SCAN_END_KNOWN) && [loads_memory $inst] } {
+    return 0
+  }
   return [expr { ![is_first_stage $inst] && ($net eq "NULL" || [llength [$net getBTerms]] == 0) }]
 }
 

@@ -220,5 +220,5 @@ physical-node-place:
 physical-node-fault:
 	tests/physical/run.sh $(NODE_PHYSICAL) --spares base $(SPARE_BOUNDS) --drop-cluster worst $(CHECK_NODE_DEF)
 
-clocks-node: $(CHECK_HANDOFF)/utr_node_clocks_slow.txt
-	python3 tests/clocks/check.py $(NODE_CLOCKS) $<
+clocks-node: $(CHECK_HANDOFF)/utr_node_clocks_slow.txt $(CHECK_HANDOFF)/utr_node_readback/clocks_slow.txt
+	python3 tests/clocks/check.py $(NODE_CLOCKS) --same-as $(CHECK_HANDOFF)/utr_node_readback/clocks_slow.txt $<

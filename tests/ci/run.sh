@@ -9,14 +9,17 @@ cores=8
 logs=build/ci
 results=build/flow/orfs/results/ihp-sg13g2/utr/base
 placed=build/flow/placed.def
+node_results=build/flow/orfs/results/ihp-sg13g2/utr/node
+node_placed=build/flow/placed_node.def
 rm -rf "$logs"
 mkdir -p "$logs" || exit 1
 
 passed=0
 failed=0
 number=0
-total=13
+total=17
 layout=pass
+node_layout=pass
 summary=()
 
 # Run one step, showing its output as it comes, and count it
@@ -79,12 +82,13 @@ signoff_partial() {
 step function-signoff signoff_partial function signoff/utr.toml \
   --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
-# Function sign-off of the metal-only revision, on its patched copy of the RTL and testbench
-meco_function() {
+# Function sign-off of the node derivative, with coverage and mutants on the patched copy of the
+# RTL and testbench that utr_meco shares
+node_function() {
   make --no-print-directory meco-src || return 1
-  signoff_partial meco signoff/utr_meco.toml --only lock,design,bench --out build/signoff/ci-meco
+  signoff_partial node signoff/utr_node.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-node
 }
-step meco-function meco_function
+step node-function node_function
 step model python3 model/utr_model.py
 step model-cases python3 model/gen_cases.py --check
 step taps tests/taps/run.sh
@@ -108,6 +112,28 @@ step xprop-rtl make --no-print-directory xprop-rtl
 after_layout xprop-synth make --no-print-directory xprop-synth
 after_layout scan-place make --no-print-directory scan-place CHECK_PLACED_DEF="$results/3_3_place_gp.def"
 after_layout physical-place make --no-print-directory physical-place CHECK_PLACED_DEF="$results/3_3_place_gp.def"
+
+# The node derivative through global placement, its early sign-off and its floorplan checks
+step node-layout make --no-print-directory node-ci-layout || node_layout=fail
+if [ "$node_layout" = pass ] && [ ! -f "$node_placed" ]; then
+  echo "ci: $node_placed was not written"
+  node_layout=fail
+fi
+after_node_layout() {
+  if [ "$node_layout" = pass ]; then
+    step "$@"
+  else
+    number=$((number + 1))
+    echo "ci: [$number/$total] $1"
+    echo "ci: $1 can't run without the node's placed layout"
+    record "$1" 1 0
+  fi
+}
+after_node_layout node-early-signoff signoff_partial node-early signoff/utr_node.toml --early "$node_placed" \
+  --out build/signoff/ci-node-early
+after_node_layout node-layout-check make --no-print-directory node-check-layout NODE_CHECK_LAYOUT_DEF="$node_placed"
+after_node_layout node-physical-place make --no-print-directory physical-node-place \
+  CHECK_NODE_PLACED_DEF="$node_results/3_3_place_gp.def"
 
 # Summarize
 echo "ci: steps"
