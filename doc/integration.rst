@@ -334,3 +334,63 @@ each names the script that wrote it. Every whole sign-off run holds them equal
 to the views just built. The netlists, SPEF and GDS are not kept in the
 repository, so build them with ``make handoff handoff-eco handoff-meco``. Whether a revision has
 signed off is stated in the README.
+
+Outdoor node derivative
+-----------------------
+
+utr_node is the partition of the outdoor Remote PHY node chip. It has the
+function of utr_meco (ID version 0x02) on an L of 1,910.88 x 1,194.48 um with a
+notch of 764.16 x 536.76 um, and its own layout (*utr plan*, section Outdoor node
+derivative). Its pins lie on the same edges as the base's and in the same order
+along each edge, at new positions: utr_node_downconverter.pins and
+utr_node_demodulator.pins give them in the format above. Its supply pins are
+TopMetal1 straps at the base's pitch.
+
+``make handoff-node`` writes its views to build/handoff as utr_node.*:
+utr_node.lef, utr_node_func.sdc, utr_node_shift.sdc and utr_node_slow.lib,
+utr_node_typ.lib and utr_node_fast.lib, which the repository keeps, and its GDS,
+netlist and SPEF, which it does not. Its SDC carries the stepping's 60 ps of
+hold uncertainty and 0.8 ns transition limit.
+
+Its views are extracted with the technology LEF's resistance for each via cut,
+as the sign-off extracts the DEF. The views of utr, utr_eco and utr_meco take a
+tenth of it from the flow's database, so their SPEF and Liberty files read each
+via 18 ohm lighter than the sign-off does. On utr that is the difference between
+a core_clk skew of 0.129 ns in the clock report and 0.196 ns in the sign-off.
+Their views are kept as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - clock
+     - corner
+     - insertion (ns)
+     - mean and skew (ns)
+   * - core_clk
+     - slow
+     - 1.400 to 1.562
+     - 1.465, 0.162
+   * - core_clk
+     - fast
+     - 0.588 to 0.712
+     - 0.634, 0.124
+   * - sample_clk
+     - slow
+     - 1.361 to 1.467
+     - 1.423, 0.106
+   * - sample_clk
+     - fast
+     - 0.588 to 0.657
+     - 0.620, 0.069
+   * - reg_clk
+     - slow
+     - 0.507 to 0.510
+     - 0.508, 0.003
+   * - reg_clk
+     - fast
+     - 0.212 to 0.220
+     - 0.216, 0.008
+
+The figures come from ``make clock-report`` on the layout of this release's
+clean run. The core_clk skew misses the node's target of 0.15 ns (README).

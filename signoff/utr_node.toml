@@ -127,6 +127,11 @@ reason = "the scan flops are swapped in and stitched into eight chains after the
 figure = "power_mw"
 max = 10.9
 
+# core_clk skew at the slow corner, read from the DEF as the clock report reads the database
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.15
+
 # The workload run keeps release 1.0's length, so that power is measured on the same activity
 [[goal]]
 figure = "workload_ns"

@@ -1,0 +1,210 @@
+Outdoor node derivative
+=======================
+
+utr_node is the partition of the outdoor Remote PHY node chip. It has the
+function of utr_meco (the register lock, ID version 0x02) on four fifths of the
+base die, and meets the outdoor stepping's limits by its own layout: 60 ps of
+hold uncertainty on every clock and a maximum transition of 0.8 ns. The plan
+gives its outline, macros, channels and grid (*utr plan*, section Outdoor node
+derivative). This record gives each attempt that decided something, with the
+lines of the reports that decided it.
+
+You rebuild it with ``make node-gds handoff-node``, which takes about three
+minutes on eight threads once utr_meco's synthesis is there. ``make
+node-place-report`` and ``make node-route-report`` give the figures below, and
+``make checks-node`` runs the project's own checks on it.
+
+Placement
+---------
+
+Every attempt below was judged by the timing of the detailed placement (slow
+corner, ideal clocks, wires estimated from placement) and a global route of the
+placed design (``flow/congestion.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - attempt
+     - overflow (tracks)
+     - WNS placed (ns)
+     - cause found
+   * - 1: base arrangement, coefficient pair 20 um lower
+     - 2,354
+     - +0.078
+     - C1 overlaps B0 in height, so every vertical route from the south to the
+       inner corner passes the 181 um between them (608 and 512 tracks of
+       overflow in the two 100 um tiles there)
+   * - 2: table by the grant port, B1 and B0 flush west at the bottom of the
+       leg
+     - 433
+     - -0.106
+     - the read data of B1 and B0 run to fetch registers placed above B0, and
+       the router takes them up the 10 um between B0 and the die's west edge
+       (255 tracks of overflow there)
+   * - 3: B1 and B0 against the inner corner, a 61 um channel along the west edge
+     - 121
+     - -0.391
+     - none left in routing; the miss is the fetch unit's address logic of B3,
+       which the tree and repair close
+
+The first global route of attempt 1 read:
+
+.. code-block:: text
+
+   Metal2          109102         40852           37.44%             0 / 10 / 1541
+   Metal3          198215        106351           53.65%             6 /  0 / 250
+   Total           965447        313949           32.52%             8 / 13 / 2354
+   [INFO GRT-9011] Tightest area (0.0, 532.8) (28.8, 561.6) um: 134% of what detailed routing can fill
+
+and that of attempt 3:
+
+.. code-block:: text
+
+   Metal2          108970         43286           39.72%             0 /  3 / 47
+   Metal3          198291        102857           51.87%             2 /  0 / 45
+   Total           916522        298245           32.54%             3 /  4 / 121
+   [INFO GRT-9011] Tightest area (820.8, 475.2) (849.6, 504.0) um: 104% of what detailed routing can fill
+
+After the tree and repair, attempt 3's layout met setup by 0.644 ns on placement
+estimates. Its global route ended with 40 tracks over the adjusted capacity on
+40 gcell edges, all within the raw capacity, with setup at +0.350 ns and hold at
++0.096 ns, so it went on to detailed routing.
+
+Cut resistance and the sign-off's skew
+--------------------------------------
+
+The sign-off read core_clk skew as 0.196 ns on release 1.2's base, against
+0.129 ns by ``make clock-report``. The written DEF loses nothing: all 1,488
+clock nets of the base decode to the same segments, widths, vias and patches in
+the routed database and in the database read back from the DEF with the LEFs.
+The difference is the resistance of each via cut. The platform's RC settings,
+which every stage reads, set 2.0 ohm per cut on Via1 to Via4 (0.4 on TopVia1,
+0.22 on TopVia2) into the database, a tenth of the technology LEF's 20, 4.0 and
+2.2 ohm. A DEF carries no layer resistance, so a database read from the LEFs and
+the DEF has the LEF's values, and the sign-off extracts with them. Each clock
+pin's path from its driver crosses six to eight cuts, so it gains about
+108 to 144 ohm. ``flow/clock_rc.tcl`` splits one net's resistance by layer and
+by via in either database, and ``flow/clock_rc.py`` compares its extraction
+per pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - clknet_leaf_14_core_clk of the base (7 loads)
+     - routed database
+     - LEFs and DEF
+     - sign-off
+   * - Via1 to Via4, 30 cuts
+     - 60 ohm
+     - 600 ohm
+     -
+   * - Metal2 to Metal5, 293.55 um
+     - 129.16 ohm
+     - 129.16 ohm
+     -
+   * - total of the SPEF
+     - 188.55 ohm
+     - 728.55 ohm
+     - 731.36 ohm
+
+Every hand-off SPEF, and through it the Liberty views, the constraints and the
+clock report, is extracted from the routed database (``flow/extract.tcl``). The
+GDS is streamed from the DEF, and the sign-off reads the DEF. With the LEF's cut
+resistance the base's SPEF gives 0.198 ns of core_clk skew, within 2 ps of the
+sign-off's 0.196 ns. The released revisions keep their views, since changing
+them would change what they hand off (README, section What is open).
+
+utr_node reads the LEF's cut resistance in every stage (``flow/rc_node.tcl``,
+through LAYER_PARASITICS_FILE), so its tree is built and repaired on the
+resistance that the sign-off extracts. Its clock report on the routed database
+and the one on the database read back from its final DEF
+(``make node-clock-readback``) gave the same figures to the picosecond on every
+layout below, and ``make clocks-node`` holds them within 10 ps of each other.
+Given the base's report against the node's read-back report as a bad input, the
+comparison fails:
+
+.. code-block:: text
+
+   clocks: FAIL utr_clocks_slow.txt: skew 0.129 ns differs from 0.205 ns in clocks_slow.txt by more than 0.01 ns, mean insertion 1.563 ns differs from 1.345 ns in clocks_slow.txt by more than 0.01 ns
+
+Clock tree
+----------
+
+The node's own target is a core_clk skew of at most 0.15 ns and a mean insertion
+of at most 1.70 ns at the slow corner, by the clock report. Each row is a whole
+run from the placement of attempt 3 to detailed routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 12 12 38
+
+   * - run
+     - skew (ns)
+     - mean (ns)
+     - note
+   * - base tree settings (bound 0.1 ns), platform's cut resistance
+     - 0.174
+     - 1.540
+     - the flow's own reading; the sign-off would read more
+   * - bound 0.08 ns, platform's cut resistance
+     - 0.169
+     - 1.364
+     -
+   * - bound 0.08 ns, LEF's cut resistance
+     - 0.182
+     - 1.415
+     - routed database and DEF read back agree
+   * - bound 0.06 ns and leaf clusters of at most 80 um
+     - 0.123
+     - 1.641
+     - the tree kept 64 ps of its own; routing added about 50
+   * - the same, scan ends kept off SRAM read data
+     - 0.205
+     - 1.345
+     - placement moved by the new chain ends
+   * - the same, flow transitions held at 0.64 ns
+     - 0.162
+     - 1.465
+     - the layout that was carried on
+
+The same settings give 0.123 to 0.205 ns on layouts that differ only by small
+changes upstream, so the tree's routed skew is not under the flow's control.
+The cause shows in the routed clock nets: those that span a coefficient macro
+must go round one of its ends, because over a macro only Metal5 is free and it
+runs east to west. The late branch of the 0.205 ns run, behind the FIR's
+alignment gate, has its net ``clknet_4_5__f__00466_`` routed over 577 um
+against 179 um of pin span; sixteen clock nets detour by 260 to 680 um. The tree
+builder's wire estimate does not see these detours. Three attempts at the cause
+missed the target:
+
+* Evening out the trees on the global routes, which do see the detours,
+  before detailed routing (``repair_clock_tree`` in the global route's hook):
+  0.236 ns.
+* Moving the coefficient pair 102 um or 204 um east, so that less logic lies
+  above C0: 0.206 ns, and at 204 um a clock net ran round B3 and took the skew to
+  1.695 ns.
+* Resizing, on the routed layout, the leaf drivers of the registers outside a
+  0.12 ns window (150 drivers): 0.198 ns, up from 0.162, because each resized
+  driver moves its siblings by changing the load on their common parent.
+
+The router's own tree repair after detailed routing, which the base uses, undid
+each of its rounds on the node, with the slew at the registers rising from 76 to
+268 to 308 ps.
+
+Transition
+----------
+
+The first whole sign-off of the node failed only the transition limit:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 2 pins over; worst _41222_/D 0.8509 ns (at most 0.8), _23708_/Y 0.8503 ns (at most 0.8)
+
+The net is a sg13g2_nand2_1 that drives 344 um round the west end of C1. The
+flow's own extraction read the worst transition of that layout as 0.681 ns, so
+the sign-off reads such a net 1.25 times slower. The node's flow therefore holds
+transitions at 0.64 ns (``constraints/utr_node_flow.sdc``), while the hand-off
+constraints and the sign-off keep the specification's 0.8 ns.
