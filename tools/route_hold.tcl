@@ -6,6 +6,13 @@
 set rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
 repair_clock_tree -max_skew 0.08 -no_timing -rounds 6 -more_rounds -extract_args [list -ext_model_file $rules]
 
+# A derivative may hold the routed transitions below its constraints' limit
+# (UTR_ROUTED_MAX_TRANSITION), for the repair of slew on extracted wires below
+if { [info exists ::env(UTR_ROUTED_MAX_TRANSITION)] } {
+  set_max_transition $::env(UTR_ROUTED_MAX_TRANSITION) [current_design]
+  puts "ROUTE: transitions held at $::env(UTR_ROUTED_MAX_TRANSITION) ns on extracted wires"
+}
+
 # Repair hold once more on extracted wires. At the fast corner the estimate of the global
 # routes read SRAM write data 0.13 ns later than extraction, which left 9 ps of hold there.
 # The sign-off's fast hold came within 5 ps of this repair's own, so 0.05 ns is kept in hand;
