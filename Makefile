@@ -313,14 +313,13 @@ meco-src: $(MECO_SRC)/applied
 
 NODE_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/utr/node
 NODE_SDC := constraints/utr_eco.sdc
-NODE_FLOW_SDC := constraints/utr_node_flow.sdc
 NODE_OUTLINE := flow/outline_node.mk
-NODE_SETTINGS := flow/config.mk flow/config_node.mk flow/kit.mk $(NODE_OUTLINE) constraints/utr.sdc $(NODE_SDC) $(NODE_FLOW_SDC) \
+NODE_SETTINGS := flow/config.mk flow/config_node.mk flow/kit.mk $(NODE_OUTLINE) constraints/utr.sdc $(NODE_SDC) \
   flow/rc_node.tcl
 NODE_REPORTS := $(FLOW_WORK)/reports_node
 ORFS_NODE = $(subst DESIGN_CONFIG=$(CURDIR)/flow/config.mk,DESIGN_CONFIG=$(CURDIR)/flow/config_node.mk,$(subst \
   OUTLINE_FILE=$(abspath $(OUTLINE_FILE)),OUTLINE_FILE=$(abspath $(NODE_OUTLINE)),$(subst \
-  SDC_FILE=$(abspath $(FLOW_SDC)),SDC_FILE=$(abspath $(NODE_FLOW_SDC)),$(ORFS)))) FLOW_VARIANT=node
+  SDC_FILE=$(abspath $(FLOW_SDC)),SDC_FILE=$(abspath $(NODE_SDC)),$(ORFS)))) FLOW_VARIANT=node
 
 .PHONY: outline-node node-floorplan node-place-gp node-place node-cts node-route-global node node-gds \
   node-place-report node-route-report handoff-node node-pin-order node-pin-order-fault
@@ -330,13 +329,11 @@ outline-node: $(MECO_SYNTH_NETLIST)
 	OUTLINE_LEFS="$(COUNT_LEFS)" OUTLINE_NETLIST=$(MECO_SYNTH_NETLIST) OUTLINE_FILE=$(NODE_OUTLINE) \
 	OUTLINE_MAX_DIE_AREA=2292232 $(OPENROAD) flow/outline.tcl
 
-# The flow reads one constraints file, so the stepping's and the flow's additions follow the base
-# constraints in it
-$(NODE_RESULTS)/1_2_yosys.v: $(MECO_SYNTH_NETLIST) constraints/utr.sdc $(NODE_SDC) $(NODE_FLOW_SDC)
+# The flow reads one constraints file, so the stepping's additions follow the base constraints in it
+$(NODE_RESULTS)/1_2_yosys.v: $(MECO_SYNTH_NETLIST) constraints/utr.sdc $(NODE_SDC)
 	@mkdir -p $(NODE_RESULTS)
 	cmp -s $< $@ || cp $< $@
-	{ cat constraints/utr.sdc; grep -v "^source" $(NODE_SDC); grep -v "^source" $(NODE_FLOW_SDC); } \
-	  > $(NODE_RESULTS)/1_2_yosys.sdc.new
+	{ cat constraints/utr.sdc; grep -v "^source" $(NODE_SDC); } > $(NODE_RESULTS)/1_2_yosys.sdc.new
 	cmp -s $(NODE_RESULTS)/1_2_yosys.sdc.new $(NODE_RESULTS)/1_2_yosys.sdc \
 	  && rm $(NODE_RESULTS)/1_2_yosys.sdc.new || mv $(NODE_RESULTS)/1_2_yosys.sdc.new $(NODE_RESULTS)/1_2_yosys.sdc
 

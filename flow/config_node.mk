@@ -22,6 +22,11 @@ export UTR_CORNER_GAP = 137.76
 # Placement
 export PLACE_DENSITY = 0.65
 
+# Routing
+# The sign-off read a routed net at 0.851 ns where the router's own extraction gave 0.681 ns,
+# so the repair on extracted wires holds transitions at 0.64 ns
+export UTR_ROUTED_MAX_TRANSITION = 0.64
+
 # Scan
 # No chain ends on a flop that loads SRAM read data, which is unknown after reset; the timing
 # table's read register ended one
