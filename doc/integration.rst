@@ -369,28 +369,28 @@ Their views are kept as released.
      - mean and skew (ns)
    * - core_clk
      - slow
-     - 1.400 to 1.562
-     - 1.465, 0.162
+     - 1.273 to 1.477
+     - 1.345, 0.205
    * - core_clk
      - fast
-     - 0.588 to 0.712
-     - 0.634, 0.124
+     - 0.563 to 0.677
+     - 0.608, 0.114
    * - sample_clk
      - slow
-     - 1.361 to 1.467
-     - 1.423, 0.106
+     - 1.156 to 1.226
+     - 1.175, 0.071
    * - sample_clk
      - fast
-     - 0.588 to 0.657
-     - 0.620, 0.069
+     - 0.483 to 0.534
+     - 0.503, 0.051
    * - reg_clk
      - slow
-     - 0.507 to 0.510
-     - 0.508, 0.003
+     - 0.495 to 0.506
+     - 0.501, 0.011
    * - reg_clk
      - fast
-     - 0.212 to 0.220
-     - 0.216, 0.008
+     - 0.206 to 0.217
+     - 0.211, 0.011
 
 The figures come from ``make clock-report`` on the layout of this release's
 clean run. The core_clk skew misses the node's target of 0.15 ns (README).

@@ -45,4 +45,11 @@ metal-only lock, 14 spares       signed  0.461     0         0.044  --        0 
 release 1.2                      signed  0.443     0         0.066  --        0    677,818     `release <release.rst>`_
 release 1.2, ECO                 signed  0.461     0         0.044  --        0    680,538     `release <release.rst>`_
 release 1.2, metal-only          signed  0.461     0         0.044  --        0    680,538     `release <release.rst>`_
+node 1: base macros, band -20    placed  0.078     0         --     2,354     --   --          `node <node.rst>`_
+node 2: table by grant port      placed  -0.106    -0.193    --     433       --   --          `node <node.rst>`_
+node 3: pair at inner corner     placed  -0.391    -3.083    --     121       --   --          `node <node.rst>`_
+node 3, tree and repair          global  0.350     0         0.096  40        --   --          `node <node.rst>`_
+node, first whole sign-off       signed  0.423     0         0.093  --        0    692,582     `node <node.rst>`_
+node, 0.64 ns in every stage     signed  0.588     0         0.072  --        0    705,647     `node <node.rst>`_
+node, 0.64 ns after routing      signed  0.456     0         0.093  --        0    692,602     `node <node.rst>`_
 ===============================  ======  ========  ========  =====  ========  ===  ==========  =================================

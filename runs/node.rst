@@ -164,10 +164,14 @@ run from the placement of attempt 3 to detailed routing.
      - 0.205
      - 1.345
      - placement moved by the new chain ends
-   * - the same, flow transitions held at 0.64 ns
+   * - the same, flow transitions held at 0.64 ns in every stage
      - 0.162
      - 1.465
-     - the layout that was carried on
+     - power 10.99 mW against 10.9 (section Transition)
+   * - the same, transitions held at 0.64 ns only on extracted wires
+     - 0.205
+     - 1.345
+     - the tree of the 0.205 ns run; the layout that was carried on
 
 The same settings give 0.123 to 0.205 ns on layouts that differ only by small
 changes upstream, so the tree's routed skew is not under the flow's control.
@@ -205,6 +209,21 @@ The first whole sign-off of the node failed only the transition limit:
 
 The net is a sg13g2_nand2_1 that drives 344 um round the west end of C1. The
 flow's own extraction read the worst transition of that layout as 0.681 ns, so
-the sign-off reads such a net 1.25 times slower. The node's flow therefore holds
-transitions at 0.64 ns (``constraints/utr_node_flow.sdc``), while the hand-off
-constraints and the sign-off keep the specification's 0.8 ns.
+the sign-off reads such a net 1.25 times slower. Holding every stage of the
+flow at 0.64 ns cleared the transitions, but the repairs before routing then
+aimed at 0.42 ns on every net (with the tree's 35% margin), which added
+13,000 um2 of cells and took power at the workload to 10.99 mW against the
+goal of 10.9 mW. The 0.64 ns target now applies only in the repair on extracted
+wires after detailed routing (UTR_ROUTED_MAX_TRANSITION), which mends the few
+long nets, and the stages before it keep 0.8 ns. The hand-off constraints and
+the sign-off keep the specification's 0.8 ns. That run read:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  power        5 of 5 items passed
+   figures: power_mw=10.285 period_ns=7.512 setup_slack_ns=0.45556 hold_slack_ns=0.093457
+
+Its layout is the one before the transition changes, since they act only after
+routing, and so is its tree: core_clk skew 0.205 ns.
