@@ -1200,7 +1200,7 @@ Spare cells
 ~~~~~~~~~~~
 
 The spare lattice of the base (pitch 165 um, reach 195 um) gives 55 clusters on
-the node's core: 990 spares and 330 tie cells, about 14,000 um2 or 2.2% of the
+the node's core: 990 spares and 330 tie cells, 13,971 um2 or 2.0% of the
 cell area.
 
 Parasitics, clock tree and scan

@@ -227,3 +227,73 @@ the sign-off keep the specification's 0.8 ns. That run read:
 
 Its layout is the one before the transition changes, since they act only after
 routing, and so is its tree: core_clk skew 0.205 ns.
+
+Final figures
+-------------
+
+The release 1.3 layout, from the sign-off of ``make signoff`` (``signoff run
+signoff/utr_node.toml`` without ``--release``, which ends ``SIGNOFF OPEN`` with
+only the skew goal open), the project's checks and ``make clock-report``.
+Slacks are in ns, with 60 ps of hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - slack
+     - func, setup
+     - func, hold
+     - shift, setup
+     - shift, hold
+   * - slow (1.08 V, 125 C)
+     - +0.456
+     - +0.240
+     - +1.730
+     - +0.240
+   * - typical (1.2 V, 25 C)
+     - +1.968
+     - +0.152
+     - +3.963
+     - +0.152
+   * - fast (1.32 V, -40 C)
+     - +2.513
+     - +0.093
+     - +5.242
+     - +0.093
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - utr_node
+   * - die, bounding box
+     - 2,282,508 um2 (goal at most 2,292,232)
+   * - L-shaped core
+     - 1,805,375 um2
+   * - utilization of the L, at the floorplan and routed
+     - 64.9% and 70.4%
+   * - cell area, with spares
+     - 692,602 um2
+   * - placed cells, without spares
+     - 38,822 (37,502)
+   * - hold buffers
+     - 1,634, 2.94% of the cell area (under 8%)
+   * - wire length
+     - 2,288,970 um (Metal2 438,607, Metal3 789,232, Metal4 455,773, Metal5
+       605,358)
+   * - power at the workload, typical
+     - 10.28 mW (at most 10.9), of which clock 3.89 mW
+   * - worst transition, slow
+     - 0.696 ns (at most 0.8)
+   * - core_clk skew and mean insertion, slow
+     - 0.205 ns (target 0.15, missed) and 1.345 ns (at most 1.70)
+   * - core_clk skew as the sign-off reads the DEF
+     - 0.204 ns
+   * - static IR drop, VDD and VSS
+     - 0.033% and 0.028% (at most 3%)
+   * - spares
+     - 55 clusters, 990 spares and 330 ties, 2.02% of the cell area, farthest
+       logic 192.7 um from a whole cluster
+   * - DRC and LVS
+     - no marker
