@@ -506,7 +506,8 @@ node-pin-order-fault: $(NODE_PIN_ORDERS)
 # The four revisions are judged side by side at the release bars, on 4, 3, 3 and 4 threads,
 # because the DRC deck's extra rules run on one core each for up to an hour. utr_node's run
 # goes without --release while its skew goal stands open in tb/pending; give
-# NODE_RELEASE=--release once that row is gone.
+# NODE_RELEASE=--release once that row is gone. The own checks all run (-k), and the node's
+# clock check fails while its skew target is missed, so the target exits 1 until then.
 NODE_RELEASE ?=
 
 signoff: $(ORFS_RESULTS)/6_final.gds handoff $(ECO_RESULTS)/6_final.gds handoff-eco $(MECO_SYNTH_NETLIST) \
@@ -524,7 +525,7 @@ signoff: $(ORFS_RESULTS)/6_final.gds handoff $(ECO_RESULTS)/6_final.gds handoff-
 	wait $$eco || status=1; \
 	wait $$meco || status=1; \
 	cat build/signoff/utr.log build/signoff/utr_eco.log build/signoff/utr_meco.log build/signoff/utr_node.log; \
-	$(MAKE) --no-print-directory checks checks-eco equiv-eco checks-meco checks-node || status=1; \
+	$(MAKE) -k --no-print-directory checks checks-eco equiv-eco checks-meco checks-node || status=1; \
 	exit $$status
 
 # Remove the flow's results, so that the next make builds them again from the RTL

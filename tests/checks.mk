@@ -203,7 +203,7 @@ NODE_CLOCKS := --max-skew 0.15 --max-mean 1.70
 
 .PHONY: checks-node xprop-node scan-node physical-node physical-node-place physical-node-fault clocks-node
 
-checks-node: xprop-node scan-node physical-node clocks-node node-check-layout node-pin-order released
+checks-node: xprop-node scan-node physical-node node-check-layout node-pin-order released clocks-node
 
 xprop-node:
 	tests/xprop/run.sh $(CHECK_NODE_NETLIST) node
