@@ -1,6 +1,62 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 adds utr_node, the outdoor node derivative on four fifths of the
+base die with the function of utr_meco (*Outdoor node derivative*, the run
+record of that work), and rebuilds utr, utr_eco and utr_meco unchanged. It was
+judged by ``make signoff`` in a clean clone of commit adb2e5c with an empty
+build folder, which rebuilt the four revisions from the RTL and the patched
+copy, wrote their hand-off views, ran the four whole sign-offs side by side and
+then the project's own checks. It took 44 minutes 37 seconds:
+
+.. code-block:: text
+
+    SIGNOFF PASS utr: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS utr_eco: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS utr_meco: 32 passed; not applicable: levels, faults
+    OPEN  goals        6 of 7 items passed, 0 s
+            fail clock_skew_ns: 0.20394 (at most 0.15) [open: 0.205 ns against 0.15 by the clock report ...]
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF OPEN utr_node (not signed off): 30 passed; open: goals; not applicable: frozen, levels, faults
+    equiv: exit 0 after 7 s
+    compare: PASS 34 nets differ, all of them listed as changed, no shape on Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1
+    masks: PASS 5 layers changed, none of the 53 fixed layers
+    xprop: PASS node
+    scan: PASS node, 8 chains
+    physical: PASS 6_final.def
+    clocks: FAIL utr_node_clocks_slow.txt: skew 0.205 ns over 0.15 ns
+
+utr, utr_eco and utr_meco ran with ``--release``; utr_node ran without it,
+because its skew goal stands open in tb/pending. Every own check of the three
+released revisions passed, as in release 1.2. Of utr_node's, the reset, scan and
+physical checks passed, and its clock check failed on the skew; the
+make target then stopped with exit 2 before the node's layout check, its pin
+order check and the comparison with release 1.2's checksums. Those three were
+run at once in the same clone with its build folder, and passed:
+
+.. code-block:: text
+
+    CHECK: 0 failures
+    pin order: PASS same pins, layers and order on notch_north, notch_west
+    pin order: PASS same pins, layers and order on east
+    released: PASS every released layout is unchanged
+
+Commit 99379c0 makes ``make signoff`` run every own check after a failure and
+the node's clock check last; it was not run whole after that change. The
+node's figures of this run equal those of the ``--record`` run on the same
+layout in every recorded figure. CI (``make ci``) passed on a clean clone of
+f02d640, 17 of 17 steps in 10 minutes 33 seconds.
+
+utr_node is not at the release bars: its core_clk skew is 0.205 ns against its
+target of 0.15 ns (README, section What is open). Its other targets are met:
+die 2,282,508 um2 against 2,292,232, power 10.28 mW against 10.9, setup
++0.456 ns, hold +0.093 ns at the fast corner with 60 ps of uncertainty, worst
+transition 0.696 ns against 0.8, mean core_clk insertion 1.345 ns against 1.70,
+hold buffers 2.94% of the cell area, 55 spare clusters at 2.02% within 192.7 um.
+
 Release 1.2
 -----------
 
