@@ -55,7 +55,6 @@ The first global route of attempt 1 read:
    Metal2          109102         40852           37.44%             0 / 10 / 1541
    Metal3          198215        106351           53.65%             6 /  0 / 250
    Total           965447        313949           32.52%             8 / 13 / 2354
-   [INFO GRT-9011] Tightest area (0.0, 532.8) (28.8, 561.6) um: 134% of what detailed routing can fill
 
 and that of attempt 3:
 
@@ -64,7 +63,6 @@ and that of attempt 3:
    Metal2          108970         43286           39.72%             0 /  3 / 47
    Metal3          198291        102857           51.87%             2 /  0 / 45
    Total           916522        298245           32.54%             3 /  4 / 121
-   [INFO GRT-9011] Tightest area (820.8, 475.2) (849.6, 504.0) um: 104% of what detailed routing can fill
 
 After the tree and repair, attempt 3's layout met setup by 0.644 ns on placement
 estimates. Its global route ended with 40 tracks over the adjusted capacity on
@@ -184,7 +182,7 @@ builder's wire estimate does not see these detours. Three attempts at the cause
 missed the target:
 
 * Evening out the trees on the global routes, which do see the detours,
-  before detailed routing (``repair_clock_tree`` in the global route's hook):
+  before detailed routing, with the router's tree repair in the global route's hook:
   0.236 ns.
 * Moving the coefficient pair 102 um or 204 um east, so that less logic lies
   above C0: 0.206 ns, and at 204 um a clock net ran round B3 and took the skew to
