@@ -6,11 +6,15 @@
 set rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
 repair_clock_tree -max_skew 0.08 -no_timing -rounds 6 -more_rounds -extract_args [list -ext_model_file $rules]
 
-# A derivative may hold the routed transitions below its constraints' limit
-# (UTR_ROUTED_MAX_TRANSITION), for the repair of slew on extracted wires below
-if { [info exists ::env(UTR_ROUTED_MAX_TRANSITION)] } {
-  set_max_transition $::env(UTR_ROUTED_MAX_TRANSITION) [current_design]
-  puts "ROUTE: transitions held at $::env(UTR_ROUTED_MAX_TRANSITION) ns on extracted wires"
+# A derivative may repair slew and setup first on the slow corner's capacitance, which the
+# sign-off takes as a multiple of the kit's nominal rules (UTR_ROUTED_SLOW_CAPACITANCE); hold
+# is then repaired on the nominal rules as before
+if { [info exists ::env(UTR_ROUTED_SLOW_CAPACITANCE)] } {
+  source $::env(UTR_SCALE_RULES)
+  set slow_rules [file join $::env(RESULTS_DIR) slow.rules]
+  set rows [scale_rules $rules $slow_rules $::env(UTR_ROUTED_SLOW_CAPACITANCE)]
+  puts "ROUTE: $rows rows of capacitance times $::env(UTR_ROUTED_SLOW_CAPACITANCE) for the slow corner"
+  repair_routed_timing -skip_hold -extract_args [list -ext_model_file $slow_rules]
 }
 
 # Repair hold once more on extracted wires. At the fast corner the estimate of the global
