@@ -62,11 +62,13 @@ $(HANDOFF)/$(1).v: $(2)/6_final.def
 	@mkdir -p $(HANDOFF)
 	cp $(2)/6_final.v $$@
 
+# Extract from the final DEF with the LEFs, as the sign-off does. The router's own extraction
+# read a long signal net of utr 2.4% below the sign-off's capacitance.
 $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)_$(corner).spef) &: $(2)/6_final.def flow/extract.tcl
 	@mkdir -p $(HANDOFF)/$(1)_extract
-	@FLOW_DB=$(2)/6_final.odb FLOW_VIEWS=$(HANDOFF)/$(1)_extract FLOW_RULES=$(EXTRACTION_RULES) \
-	  FLOW_CAPACITANCE="$(CORNER_CAPACITANCE)" \
-	  $(PNR) flow/extract.tcl > $(HANDOFF)/$(1)_spef.log 2>&1 || { tail $(HANDOFF)/$(1)_spef.log; exit 1; }
+	@FLOW_LEFS="$(COUNT_LEFS)" FLOW_DEF=$(2)/6_final.def FLOW_VIEWS=$(HANDOFF)/$(1)_extract \
+	  FLOW_RULES=$(EXTRACTION_RULES) FLOW_CAPACITANCE="$(CORNER_CAPACITANCE)" \
+	  $(OPENROAD) flow/extract.tcl > $(HANDOFF)/$(1)_spef.log 2>&1 || { tail $(HANDOFF)/$(1)_spef.log; exit 1; }
 	@for corner in $(VIEW_CORNERS); do mv $(HANDOFF)/$(1)_extract/utr_$$$$corner.spef $(HANDOFF)/$(1)_$$$$corner.spef; done
 	@grep "^VIEWS" $(HANDOFF)/$(1)_spef.log
 
@@ -122,7 +124,22 @@ $(PIN_ORDERS) &: $(ORFS_RESULTS)/6_final.def flow/pin_order.tcl $(OUTLINE_FILE)
 
 ECO_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/utr/eco
 ECO_SDC := constraints/utr_eco.sdc
-ECO_INPUTS := $(ORFS_RESULTS)/6_final.def $(HANDOFF)/utr_slow.spef $(HANDOFF)/utr_fast.spef eco/eco.tcl \
+
+# The ECO repairs the base against parasitics extracted with the database's own cut resistance,
+# as in release 1.2, so that utr_eco and utr_meco keep their layouts. The hand-off SPEF takes
+# the technology LEF's.
+ECO_SPEF := $(HANDOFF)/eco_input
+ECO_SLOW_SPEF := $(ECO_SPEF)/utr_slow.spef
+ECO_FAST_SPEF := $(ECO_SPEF)/utr_fast.spef
+
+$(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) &: $(ORFS_RESULTS)/6_final.def flow/extract.tcl
+	@mkdir -p $(ECO_SPEF)
+	@FLOW_DB=$(ORFS_RESULTS)/6_final.odb FLOW_VIEWS=$(ECO_SPEF) FLOW_RULES=$(EXTRACTION_RULES) \
+	  FLOW_CAPACITANCE="slow 1.12 fast 0.88" \
+	  $(PNR) flow/extract.tcl > $(ECO_SPEF)/spef.log 2>&1 || { tail $(ECO_SPEF)/spef.log; exit 1; }
+	@grep "^VIEWS" $(ECO_SPEF)/spef.log
+
+ECO_INPUTS := $(ORFS_RESULTS)/6_final.def $(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) eco/eco.tcl \
   constraints/utr.sdc $(ECO_SDC) flow/route_layers.tcl flow/grt_pre.tcl flow/grt_post.tcl
 ORFS_ECO = $(subst SDC_FILE=$(abspath $(FLOW_SDC)),SDC_FILE=$(abspath $(ECO_SDC)),$(ORFS)) FLOW_VARIANT=eco
 
@@ -137,7 +154,7 @@ $(STAMPS)/eco.sum: $(ECO_INPUTS) FORCE
 $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco.sum
 	@mkdir -p $(ECO_RESULTS)
 	ECO_SLOW_LIBS="$(SLOW_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS)" ECO_BASE_DB=$(ORFS_RESULTS)/6_final.odb \
-	ECO_SDC=$(ECO_SDC) ECO_SLOW_SPEF=$(HANDOFF)/utr_slow.spef ECO_FAST_SPEF=$(HANDOFF)/utr_fast.spef \
+	ECO_SDC=$(ECO_SDC) ECO_SLOW_SPEF=$(ECO_SLOW_SPEF) ECO_FAST_SPEF=$(ECO_FAST_SPEF) \
 	ECO_FLOW=flow ECO_OUT=$(ECO_RESULTS) ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=0.05 \
 	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	  $(PNR) eco/eco.tcl > $(ECO_RESULTS)/eco.log 2>&1 || { tail -20 $(ECO_RESULTS)/eco.log; exit 1; }

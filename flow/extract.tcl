@@ -1,6 +1,16 @@
 # Parasitics of each corner
 
-read_db $::env(FLOW_DB)
+# Read the routed database, or the LEFs and the DEF as the sign-off reads the layout, which
+# gives each via cut the technology LEF's resistance. The flow's RC settings leave a tenth
+# of it in the database.
+if { [info exists ::env(FLOW_DEF)] } {
+  foreach lef $::env(FLOW_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(FLOW_DEF)
+} else {
+  read_db $::env(FLOW_DB)
+}
 
 # Scale every capacitance of a SPEF file: each net's total and each value under *CAP
 proc scale_capacitance { from to factor } {

@@ -31,9 +31,9 @@ SPARE_BOUNDS := --spare-mix $(SPARE_MIX) --max-spare-distance 200 --max-spare-ar
   reroute-drop-fault reroute-route-fault extract-meco extract-fault
 .PHONY: checks checks-eco xprop xprop-rtl xprop-synth xprop-final xprop-eco scan scan-place scan-eco physical \
   physical-place physical-eco physical-meco physical-fault spares-eco spares-eco-fault grid-eco grid-eco-fault \
-  clocks clocks-eco abstract abstract-fault
+  clocks clocks-eco abstract abstract-fault extract-utr extract-utr-fault views-compare
 
-checks: xprop xprop-final scan physical clocks abstract
+checks: xprop xprop-final scan physical clocks abstract extract-utr
 
 checks-eco: xprop-eco scan-eco physical-eco spares-eco grid-eco clocks-eco
 
@@ -222,3 +222,31 @@ physical-node-fault:
 
 clocks-node: $(CHECK_HANDOFF)/utr_node_clocks_slow.txt $(CHECK_HANDOFF)/utr_node_readback/clocks_slow.txt
 	python3 tests/clocks/check.py $(NODE_CLOCKS) --same-as $(CHECK_HANDOFF)/utr_node_readback/clocks_slow.txt $<
+
+# Hand-off parasitics of utr against the sign-off's own extraction of the same layout, on a
+# clock net and a long signal net. The bad input is the ECO's copy of the base's parasitics,
+# whose cuts have a tenth of the technology LEF's resistance.
+EXTRACT_NETS := clknet_leaf_14_core_clk net875
+SIGNOFF_SPEF ?= build/signoff/utr/parasitics/slow_1p08V_125C.spef
+
+extract-utr: $(CHECK_HANDOFF)/utr_slow.spef
+	python3 tests/extract/compare.py $< $(SIGNOFF_SPEF) $(EXTRACT_NETS)
+
+extract-utr-fault: $(CHECK_HANDOFF)/eco_input/utr_slow.spef
+	@python3 tests/extract/compare.py $< $(SIGNOFF_SPEF) $(EXTRACT_NETS) > $(CHECK_HANDOFF)/extract_fault.log 2>&1; \
+	  status=$$?; cat $(CHECK_HANDOFF)/extract_fault.log; \
+	  if [ $$status -ne 0 ] && tail -1 $(CHECK_HANDOFF)/extract_fault.log | grep -q "^extract: FAIL within"; then \
+	    echo "extract: PASS fault caught, the database's cut resistance fails"; \
+	  else echo "extract: FAIL fault missed"; exit 1; fi
+
+# Largest change of a Liberty arc of each released revision against release 1.3's views
+RELEASE_1_3 := adb2e5c
+VIEWS_DIR := build/checks/views
+
+views-compare: $(foreach revision,utr utr_eco utr_meco,$(foreach corner,slow fast,$(CHECK_HANDOFF)/$(revision)_$(corner).lib))
+	@mkdir -p $(VIEWS_DIR)
+	@for revision in utr utr_eco utr_meco; do for corner in slow fast; do \
+	  git show $(RELEASE_1_3):handoff/$${revision}_$$corner.lib > $(VIEWS_DIR)/$${revision}_$$corner.lib || exit 1; \
+	  echo "== $$revision $$corner"; \
+	  python3 tests/views/compare.py $(VIEWS_DIR)/$${revision}_$$corner.lib $(CHECK_HANDOFF)/$${revision}_$$corner.lib \
+	    || exit 1; done; done
