@@ -375,11 +375,13 @@ $(eval $(call variant_stage,3_4_place_resized,$(NODE_RESULTS)/3_3_place_gp.odb $
   $(NODE_RESULTS),$(ORFS_NODE),node_))
 $(eval $(call variant_stage,3_5_place_dp,$(NODE_RESULTS)/3_4_place_resized.odb $(NODE_SETTINGS),do-3_place do-3_place.sdc,\
   $(NODE_RESULTS),$(ORFS_NODE),node_))
-$(eval $(call variant_stage,4_1_cts,$(NODE_RESULTS)/3_5_place_dp.odb $(NODE_SETTINGS) flow/cts_post.tcl flow/clock_skew.tcl,\
+$(eval $(call variant_stage,4_1_cts,$(NODE_RESULTS)/3_5_place_dp.odb $(NODE_SETTINGS) flow/cts_pre.tcl \
+  flow/clock_sides.tcl flow/cts_post.tcl flow/clock_skew.tcl,\
   do-4_cts,$(NODE_RESULTS),$(ORFS_NODE),node_))
 $(eval $(call variant_stage,5_1_grt,$(NODE_RESULTS)/4_1_cts.odb $(NODE_SETTINGS) flow/grt_pre.tcl flow/grt_post.tcl,,\
   $(NODE_RESULTS),$(ORFS_NODE),node_))
-$(eval $(call variant_stage,5_2_route,$(NODE_RESULTS)/5_1_grt.odb $(NODE_SETTINGS) tools/route_hold.tcl,,\
+$(eval $(call variant_stage,5_2_route,$(NODE_RESULTS)/5_1_grt.odb $(NODE_SETTINGS) tools/route_hold.tcl \
+  flow/scale_rules.tcl,,\
   $(NODE_RESULTS),$(ORFS_NODE),node_))
 $(eval $(call variant_stage,5_3_fillcell,$(NODE_RESULTS)/5_2_route.odb $(NODE_SETTINGS),do-5_route do-5_route.sdc,\
   $(NODE_RESULTS),$(ORFS_NODE),node_))
@@ -492,6 +494,23 @@ $(NODE_READBACK)/clocks_slow.txt: $(NODE_READBACK)/utr_slow.spef $(NODE_SDC) flo
 node-clock-readback: $(HANDOFF)/utr_node_clocks_slow.txt $(NODE_READBACK)/clocks_slow.txt
 	@echo "== database of the flow"; grep "registers" $(HANDOFF)/utr_node_clocks_slow.txt
 	@echo "== database read back from the DEF"; grep "registers" $(NODE_READBACK)/clocks_slow.txt
+
+# Transitions of the routed node at the slow corner on the hand-off SPEF, which equals the
+# sign-off's extraction, against the router's own extraction as its repair after routing reads it
+NODE_SLEWS := $(HANDOFF)/utr_node_slews
+NODE_SLEWS_ENV = UTR_MODE=func FLOW_LIBS="$(VIEW_LIBS_slow)" FLOW_DB=$(NODE_RESULTS)/6_final.odb FLOW_SDC=$(NODE_SDC) \
+  FLOW_SLEW_FLOOR=0.4 FLOW_RULES=$(EXTRACTION_RULES)
+
+.PHONY: node-slews
+
+node-slews: $(HANDOFF)/utr_node_slow.spef flow/slews.tcl flow/slews_compare.py
+	@mkdir -p $(NODE_SLEWS)
+	@$(NODE_SLEWS_ENV) FLOW_SPEF=$< FLOW_OUT=$(NODE_SLEWS)/handoff.tsv $(PNR) flow/slews.tcl \
+	  > $(NODE_SLEWS)/handoff.log 2>&1 || { tail $(NODE_SLEWS)/handoff.log; exit 1; }
+	@$(NODE_SLEWS_ENV) FLOW_EXTRACT_ARGS=-selective FLOW_OUT=$(NODE_SLEWS)/router.tsv $(PNR) flow/slews.tcl \
+	  > $(NODE_SLEWS)/router.log 2>&1 || { tail $(NODE_SLEWS)/router.log; exit 1; }
+	@grep -h "^SLEWS" $(NODE_SLEWS)/handoff.log $(NODE_SLEWS)/router.log
+	python3 flow/slews_compare.py $(NODE_SLEWS)/handoff.tsv $(NODE_SLEWS)/router.tsv 0.5
 
 NODE_PIN_ORDERS := $(HANDOFF)/utr_node_downconverter.pins $(HANDOFF)/utr_node_demodulator.pins
 

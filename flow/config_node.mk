@@ -23,9 +23,10 @@ export UTR_CORNER_GAP = 137.76
 export PLACE_DENSITY = 0.65
 
 # Routing
-# The sign-off read a routed net at 0.851 ns where the router's own extraction gave 0.681 ns,
-# so the repair on extracted wires holds transitions at 0.64 ns
-export UTR_ROUTED_MAX_TRANSITION = 0.64
+# The sign-off takes the slow corner's capacitance as 1.12 times the kit's nominal rules, so the
+# repair on extracted wires takes it so too
+export UTR_ROUTED_SLOW_CAPACITANCE = 1.12
+export UTR_SCALE_RULES = $(UTR_FLOW)scale_rules.tcl
 
 # Scan
 # No chain ends on a flop that loads SRAM read data, which is unknown after reset; the timing
@@ -33,6 +34,9 @@ export UTR_ROUTED_MAX_TRANSITION = 0.64
 export UTR_SCAN_END_KNOWN = 1
 
 # Clock tree
+# Clock loads on both sides of a macro are grouped by side before the tree is built (plan,
+# section Outdoor node derivative)
+export UTR_CLOCK_SIDE_PORTS = core_clk sample_clk reg_clk
 # With the LEF's cut resistance, routing added about 50 ps to the tree's own skew. A tighter
 # bound and leaf clusters of at most 80 um keep the routed core_clk skew under 0.15 ns.
 export CTS_MAX_SKEW = 0.06

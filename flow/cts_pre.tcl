@@ -31,5 +31,18 @@ foreach inst [$block getInsts] {
   incr moved
 }
 puts "CTS: $moved clock gates moved to their registers"
+
+# Group clock loads by macro side where the layout asks for it
+if { [info exists ::env(UTR_CLOCK_SIDE_PORTS)] } {
+  source [file join [file dirname [info script]] clock_sides.tcl]
+}
 detailed_placement
 check_placement
+
+# Hold the side buffers and gates where they were placed, so that the tree builder drives them
+# there and makes no copies of them inside the macros' width
+if { [info exists ::side_held] } {
+  foreach inst $::side_held {
+    $inst setPlacementStatus FIRM
+  }
+}

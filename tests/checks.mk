@@ -201,9 +201,10 @@ CHECK_NODE_NETLIST ?= $(CHECK_NODE_RESULTS)/6_final.v
 NODE_PHYSICAL := --hold-limit 8 --outline flow/outline_node.mk --target-utilization 64.9
 NODE_CLOCKS := --max-skew 0.15 --max-mean 1.70
 
-.PHONY: checks-node xprop-node scan-node physical-node physical-node-place physical-node-fault clocks-node
+.PHONY: checks-node xprop-node scan-node physical-node physical-node-place physical-node-fault clocks-node \
+  node-clock-spans node-clock-spans-global node-clock-spans-detailed node-clock-spans-fault
 
-checks-node: xprop-node scan-node physical-node node-check-layout node-pin-order released clocks-node
+checks-node: xprop-node scan-node physical-node node-check-layout node-pin-order released node-clock-spans clocks-node
 
 xprop-node:
 	tests/xprop/run.sh $(CHECK_NODE_NETLIST) node
@@ -222,6 +223,36 @@ physical-node-fault:
 
 clocks-node: $(CHECK_HANDOFF)/utr_node_clocks_slow.txt $(CHECK_HANDOFF)/utr_node_readback/clocks_slow.txt
 	python3 tests/clocks/check.py $(NODE_CLOCKS) --same-as $(CHECK_HANDOFF)/utr_node_readback/clocks_slow.txt $<
+
+# Routed length of every clock net against its pin span, on the global and the detailed routes.
+# No net may go round a macro over twice its span; the base layout, whose loads are not grouped
+# by macro side, is the bad input.
+SPANS_ENV = FLOW_CLOCK_PORTS="core_clk sample_clk reg_clk"
+SPANS_DIR := build/checks/spans
+
+SPANS_DB_global = $(CHECK_NODE_RESULTS)/5_1_grt.odb
+SPANS_DB_detailed = $(CHECK_NODE_RESULTS)/6_final.odb
+
+node-clock-spans: node-clock-spans-global node-clock-spans-detailed
+
+define clock_spans
+node-clock-spans-$(1): $(2)
+	@mkdir -p $(SPANS_DIR)
+	@$(SPANS_ENV) FLOW_DB=$(SPANS_DB_$(1)) FLOW_ROUTES=$(1) FLOW_OUT=$(SPANS_DIR)/node_$(1).tsv \
+	  $(PNR) flow/clock_spans.tcl > $(SPANS_DIR)/node_$(1).log 2>&1; status=$$$$?; \
+	  grep "^SPANS" $(SPANS_DIR)/node_$(1).log; exit $$$$status
+endef
+$(eval $(call clock_spans,global,$(CHECK_NODE_RESULTS)/5_1_grt.odb))
+$(eval $(call clock_spans,detailed,$(CHECK_NODE_DEF)))
+
+node-clock-spans-fault: $(CHECK_FINAL_DEF)
+	@mkdir -p $(SPANS_DIR)
+	@$(SPANS_ENV) FLOW_DB=$(CHECK_RESULTS)/6_final.odb FLOW_ROUTES=detailed FLOW_OUT=$(SPANS_DIR)/base_detailed.tsv \
+	  $(PNR) flow/clock_spans.tcl > $(SPANS_DIR)/base_detailed.log 2>&1; status=$$?; \
+	  grep "^SPANS" $(SPANS_DIR)/base_detailed.log; \
+	  if [ $$status -ne 0 ] && grep -q "^SPANS: FAIL" $(SPANS_DIR)/base_detailed.log; then \
+	    echo "spans: PASS fault caught, the ungrouped base layout fails"; \
+	  else echo "spans: FAIL fault missed"; exit 1; fi
 
 # Hand-off parasitics of utr against the sign-off's own extraction of the same layout, on a
 # clock net and a long signal net. The bad input is the ECO's copy of the base's parasitics,

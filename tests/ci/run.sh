@@ -17,7 +17,7 @@ mkdir -p "$logs" || exit 1
 passed=0
 failed=0
 number=0
-total=17
+total=18
 layout=pass
 node_layout=pass
 summary=()
@@ -134,6 +134,9 @@ after_node_layout node-early-signoff signoff_partial node-early signoff/utr_node
 after_node_layout node-layout-check make --no-print-directory node-check-layout NODE_CHECK_LAYOUT_DEF="$node_placed"
 after_node_layout node-physical-place make --no-print-directory physical-node-place \
   CHECK_NODE_PLACED_DEF="$node_results/3_3_place_gp.def"
+
+# The node's clock tree and global route, with no clock net round a macro over twice its span
+after_node_layout node-clock-spans make --no-print-directory node-clock-spans-global
 
 # Summarize
 echo "ci: steps"
