@@ -540,11 +540,11 @@ node-pin-order-fault: $(NODE_PIN_ORDERS)
 # Sign-off and the project's own checks
 
 # The four revisions are judged side by side at the release bars, on 4, 3, 3 and 4 threads,
-# because the DRC deck's extra rules run on one core each for up to an hour. utr_node's run
-# goes without --release while its skew goal stands open in tb/pending; give
-# NODE_RELEASE=--release once that row is gone. The own checks all run (-k), and the node's
-# clock check fails while its skew target is missed, so the target exits 1 until then.
-NODE_RELEASE ?=
+# because the DRC deck's extra rules run on one core each for up to an hour. The own checks all
+# run (-k). The clock checks of utr, utr_eco and utr_meco fail on the project's skew bound,
+# which their released layouts miss on the LEF's cut resistance (tb/pending), so the target
+# exits 1 until a stepping of the base meets it. NODE_RELEASE= runs utr_node without --release.
+NODE_RELEASE ?= --release
 
 signoff: $(ORFS_RESULTS)/6_final.gds handoff $(ECO_RESULTS)/6_final.gds handoff-eco $(MECO_SYNTH_NETLIST) \
   $(MECO_RESULTS)/6_final.gds handoff-meco $(NODE_RESULTS)/6_final.gds handoff-node

@@ -58,16 +58,16 @@ utr_node,bench_full_burst_cycles_per_1000_outputs,12974
 utr_node,bench_full_burst_switch_cycles,10
 utr_node,bench_full_burst_tail_cycles_per_1000_outputs,1000
 utr_node,bench_grant_switch_cycles,10
-utr_node,cell_area_um2,692602
+utr_node,cell_area_um2,687293
 utr_node,core_area_um2,2.21555e+06
 utr_node,die_area_um2,2.28251e+06
 utr_node,excepted_endpoints,12190
 utr_node,exceptions,18
-utr_node,hold_slack_ns,0.093457
+utr_node,hold_slack_ns,0.073594
 utr_node,max_delays_ns,7.5
 utr_node,period_ns,7.512
-utr_node,power_mw,10.285
-utr_node,setup_slack_ns,0.45556
+utr_node,power_mw,10.5928
+utr_node,setup_slack_ns,0.595135
 utr_node,synth_cells,28754
-utr_node,timed_endpoints,36005
-utr_node,wire_length_um,2.28897e+06
+utr_node,timed_endpoints,36039
+utr_node,wire_length_um,2.29221e+06
