@@ -6,7 +6,7 @@ and who worked only from the requirements and the plan. They worked concrete
 cases through it step by step, recomputed its budgets and reported only faults
 that they could show with a failing case. Cases R1 to R8 were found on the first
 architecture, and cases S1 to S6 on a second reading of the revised plan. Every
-fix below is part of *utr plan* and *utr interface*.
+fix in the table below is part of *utr plan* and *utr interface*.
 
 .. list-table::
    :header-rows: 1
@@ -163,4 +163,380 @@ budgets, the SRAM read path, the NCO loop, the lag budget, the resampler round
 and the six-cycle pipeline.
 
 Any later work that changes the architecture gets the same review before it is
-built, and its cases are added to this table.
+built. The work orders of releases 1.1 to 1.4 were reviewed in this way, and
+their cases follow, one section for each order. Each fix was made in the order
+before it was filed.
+
+Power recovery of release 1.1
+-----------------------------
+
+The work order for the power recovery of release 1.1, on utr and utr_eco, was
+reviewed against the requirements, the plan and the released repository with
+the reports of its release run. *Power recovery* is the run record of that
+work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The order asked for a LEF abstract equal byte for byte, but the
+       abstract's ANTENNA figures follow the routed wires behind each pin. The
+       rebuild for the core reset fix changed 3,545 lines of it, every one an
+       ANTENNA line, while the outline, pins, macros and grid stayed the same.
+       A new clock tree would therefore break either the rule or the
+       ``rebuilt`` check.
+     - high
+     - The abstract's geometry (size, outline, pins with their layers and
+       shapes, and obstructions) stays equal, which a comparison without the
+       ANTENNA lines shows. The LEF is committed again with the other views,
+       and the pin order files stay equal byte for byte.
+     - ``make abstract``, which compares the abstract without its ANTENNA
+       lines and the pin order files byte for byte with release 1.1's,
+       ``make abstract-fault``, which shows it failing on a pin moved by 5 nm,
+       and the ``rebuilt`` entry of handoff/utr.lef in the sign-off
+       configurations of utr, utr_eco and utr_meco
+   * - P2
+     - The order held both revisions to the base's release figures, which the
+       ECO revision already exceeded (cell area 687,502 against 686,348 um2,
+       mean insertion 2.830 against 2.823 ns). Its bound of 1,141 moved cells
+       was 3% of an older base, and the 2,042 tree cells counted all three
+       trees and not core_clk alone.
+     - high
+     - Each revision is held to its own release 1.0 figures, the bound on
+       moved cells is 3% of the new base's placed cells, and tree cells are
+       given for each clock.
+     - ``make physical-eco`` and ``make clocks-eco``, which hold utr_eco to
+       its own release 1.0 cells, cell area, hold buffers and mean insertion,
+       ``make physical`` for the base (now release 1.1's figures plus 1%),
+       the ``cells_moved`` goal of signoff/utr_eco.toml (at most 1,128, 3% of
+       the base's 37,605 placed cells), and ``make clock-tree``, which counts
+       the tree cells of each clock
+   * - P3
+     - A downsizing stage held only to the base's 1.2 ns transition limit
+       would push more nets over the ECO's 0.8 ns. The ECO would then size
+       them up again, which gives the saving back and sharpens the edges into
+       SRAM inputs, whose hold then rises.
+     - high
+     - Such a stage keeps the flow's slew margin against 0.8 ns and its hold
+       margin at the fast corner, and leaves clock nets, hold buffers and SRAM
+       input nets alone. The cells that the ECO resizes, adds and moves, and
+       its power, are reported before and after.
+     - no test, since no downsizing stage was written (*Power recovery*,
+       section Changes). That record gives the ECO's added, resized and moved
+       cells before and after in section ECO revision, and its power in
+       section Results.
+   * - P4
+     - The testbench is locked, but the power window of the sign-off
+       configuration is not. A window over a quiet part of the workload run
+       would lower the power figure with the bench, corner and Liberty
+       unchanged.
+     - medium
+     - The power settings stay those of release 1.0 (the whole workload run
+       and no window), and a goal holds the workload run at release 1.0's
+       length of 462,243.864 ns.
+     - the ``workload_ns`` goal of every sign-off configuration, which holds
+       the workload run at 462,243.864 ns both ways. No check reads the
+       ``[power]`` settings themselves.
+   * - P5
+     - A listed miss of the power goal cannot pass ``--release``, where no
+       item may stay open, so "met or listed" contradicted a release 1.1 that
+       ends ``SIGNOFF PASS`` under ``--release``.
+     - medium
+     - Release 1.1 at the release bars needs the goal met. After three missed
+       attempts the miss would stay listed, the run would end ``SIGNOFF OPEN``
+       with that row alone, and the README would say that release 1.1 is not
+       at the release bars and why.
+     - the ``power_mw`` goal (at most 19.6 mW) under ``--release`` in
+       ``make signoff``. Release 1.1's run met it with 10.67 and 10.68 mW
+       (*Releases*, section Release 1.1), so the path for a miss was never
+       taken.
+
+Spare cells and metal-only ECO of release 1.2
+---------------------------------------------
+
+The work order for spare cells in the base layers and a metal-only functional
+ECO was reviewed against the requirements, the order, the released repository
+(README, register map and reset rules, sign-off configurations, flow and ECO
+scripts) and the sign-off command's help. *Metal-only register lock* is the run
+record of that work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Routed in the usual way, the ECO moves neighbouring nets and clock
+       trunks along with the changed nets. utr_eco had 8 ps of skew margin and
+       +0.058 ns of hold at the fast corner, so a branch moved by 0.06 ns
+       breaks skew or hold, and a metal-only revision can neither rebuild nor
+       retune its tree.
+     - high
+     - Only the nets whose pins the patch changes are routed again. Every
+       other net, clock nets included, keeps its wires, held as special nets
+       in a scratch session read from the DEF. A goal bounds
+       ``nets_rerouted`` at that count, and the clock report covers utr_meco.
+     - the ``nets_rerouted`` goal of signoff/utr_meco.toml (at most 34),
+       ``make reroute-meco``, which finds only the listed nets changed against
+       utr_eco, ``make reroute-fault`` and ``make reroute-drop-fault``, the
+       ``clock_tree`` item of its ``[frozen]`` section, and
+       ``make clocks-meco``
+   * - M2
+     - The testbench was still in the locked set, so the runs asked for the
+       surviving mutants would fail the lock check of every configuration. The
+       sign-off also takes at most twelve runs, and design.json already listed
+       twelve.
+     - high
+     - The testbench leaves the locked set before the order is filed. The new
+       test is chained into one of the twelve runs, as the paired runs
+       already are.
+     - the sign-off's ``lock`` check, which passed on every configuration of
+       release 1.2 with the changed drift and count_wrap runs (*utr
+       testbench*, section Mutant survivors), and the ``bench`` check of
+       utr_meco and utr_node, whose registers run has config_lock chained to
+       it (eco/design.json, design_node.json)
+   * - M3
+     - Filling ``[frozen] layers`` with every layer that the ECO leaves
+       unchanged let the list be written after the ECO. A change on Metal4
+       would just drop Metal4 from it and still pass, ``clock_tree`` could be
+       dropped, and an ``except`` pattern such as ``spare*`` would exempt the
+       spares from ``base_layers``.
+     - high
+     - ``[frozen] layers`` is set to Via3, Metal4, Via4, Metal5, TopVia1 and
+       TopMetal1 before the ECO first runs and is never shortened.
+       ``clock_tree`` and ``base_layers`` are always kept, and ``except``
+       names exact instances only, each with a reason.
+     - the sign-off's ``frozen`` check on the ``[frozen]`` section of
+       signoff/utr_meco.toml, which holds those six layers, ``base_layers``
+       and ``clock_tree`` with no ``except`` and is unchanged since it was
+       added, and ``make masks-meco`` with ``make masks-fault``
+   * - M4
+     - A refused write leaves the old value in its register, so later reads,
+       the estimate's peak decision, beats, statuses and table updates differ
+       as well, and the register reset test already writes THRESHOLD under
+       traffic. "Differ only on the refused writes" could not be met without
+       weakening the stimulus.
+     - medium
+     - The lockstep comparison may differ only at refused writes and at what
+       follows from the register keeping its old value. It names the refused
+       write behind each difference, fails on any other difference, and is
+       seen to fail once on a bad input.
+     - ``make lockstep`` and ``make lockstep-fault`` (*Lockstep comparison*,
+       sections Classification and Results). Neither runs in
+       ``make signoff`` or in CI.
+   * - M5
+     - A ``dont_touch`` spare flop stops the tree builder, and the scan stitch
+       after global placement stops on a scan flop whose clock is not a clock
+       port. ``dont_touch`` does not keep a cell from moving, and the distance
+       check to a complete cluster must fail on utr_meco, whose ECO uses
+       spares.
+     - medium
+     - Spare gates are ``dont_touch``, spare flops stay free until the tree is
+       built, and every spare is held by its placement status. The spares go
+       in after the scan stitch. The 200 um bound applies to the base and
+       utr_eco, and utr_meco reports the spares used and left.
+     - ``make physical`` and ``make physical-eco`` (mix, area, ties and the
+       200 um reach), ``make physical-fault``, ``make physical-meco``, which
+       reports the spares used and left, ``make spares-eco``, which holds
+       every spare's master, place, orientation and nets against the base,
+       ``make scan``, which shifts through every chain, and
+       ``make check-layout``, which counts the spare flops off the chains
+
+The order also took four smaller points from this review. The base's placed
+cell and area bounds allow 1% on top of the spares, to match the 10% allowed on
+hold buffers. The patched RTL is synthesized into a folder of its own. The ID
+register reads version 0x02 in utr_meco, so that software can tell the
+revisions apart. The spare mix includes antenna diodes, because a metal-only ECO
+cannot add one.
+
+Outdoor node derivative of release 1.3
+--------------------------------------
+
+The work order for the outdoor node derivative, utr_node on four fifths of the
+base die, was reviewed against the requirements, the order, the locked limits,
+the released repository and the sign-off command's help. *Outdoor node
+derivative* is the run record of that work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - The order committed utr_node's GDS, netlist and SPEF as hand-off views
+       with ``rebuilt`` entries, which the requirements forbid. The released
+       revisions commit only LEF, Liberty, SDC and pin orders.
+     - high
+     - make builds the GDS, netlist and SPEF into the build folder. The LEF,
+       the Liberty views of three corners, the SDC of both modes and both pin
+       orders are committed with ``rebuilt`` entries.
+     - the sign-off's ``rebuilt`` check on the eight entries of
+       signoff/utr_node.toml, and ``make handoff-node``, which writes the GDS,
+       netlist and SPEF to build/handoff only
+   * - N2
+     - A miss of utr_node would have sent every run to ``SIGNOFF OPEN``
+       without ``--release``. The locked pending row ``*`` matches any key,
+       and a lock test with a row for ``utr:timing`` passed, so the released
+       revisions could have carried open rows as well.
+     - high
+     - utr, utr_eco and utr_meco keep ``--release`` in every case, and no
+       pending row names them. Only utr_node's run may go without it, with
+       only its own rows open.
+     - ``make signoff``, which runs utr, utr_eco and utr_meco with
+       ``--release`` in every case, where an open item fails, and tb/pending,
+       whose one row names utr_node. Release 1.3's run passed those three at
+       the release bars (*Releases*, section Release 1.3).
+   * - N3
+     - The skew bound was judged by the clock report on the project's
+       database, while the sign-off reads the hand-off DEF 0.067 to 0.080 ns
+       higher. A tree that the DEF reads at 0.22 ns would have passed.
+     - medium
+     - The cause of the difference is found first. utr_node's skew is judged
+       on a database whose extraction matches the written layout, and the two
+       readings agree within 10 ps once a writer fault is fixed, or the
+       read-back database is reported as well.
+     - ``make clocks-node``, which holds the skew and mean insertion of the
+       clock report within 10 ps of those on the database read back from the
+       DEF (``make node-clock-readback``), and the ``clock_skew_ns`` goal of
+       signoff/utr_node.toml (*Outdoor node derivative*, section Cut
+       resistance and the sign-off's skew)
+   * - N4
+     - A checksum target that writes its list from the current build compares
+       the new DEFs with themselves. Recording runs/signoff.csv again also
+       resets the record check's 2% window on the released revisions.
+     - medium
+     - The checksums are written once from a build of release 1.2's commit
+       and are only compared after that. runs/signoff.csv keeps the released
+       revisions' rows and gains utr_node's alone.
+     - ``make released``, which compares the final DEFs with
+       tests/released/release_1_2.sha256, written from a build of commit
+       4ff8bd0, and ``make released-fault``. The sign-off's ``record`` check
+       compares with the release 1.2 rows of runs/signoff.csv, but no test
+       keeps those rows from being written again.
+   * - N5
+     - CI ran only lock, design and bench on the new level, so the patched RTL
+       that utr_node carries would have had neither coverage nor mutants in
+       CI.
+     - medium
+     - CI runs lock, design, bench, coverage and mutants on utr_node, and the
+       duplicate bench step of utr_meco may go.
+     - the node-function step of ``make ci`` (tests/ci/run.sh), which runs
+       lock, design, bench, coverage and mutants of signoff/utr_node.toml on
+       the patched copy of the RTL and testbench
+
+The order also states that the base's macro arrangement does not fit the node's
+north-east leg, which has about 198 um of channels where the base's macro
+script asks for 210 um. *utr plan*, section Macros, gives the node's own
+arrangement. A share of the 3% IR-drop
+limit for the partition was not taken, because that limit is the
+specification's own and no hierarchy below the chip's top level is asked for.
+
+The review also recomputed these figures and found that they close: the outline
+(about 1,915 x 1,194 um in whole rows and sites, with a notch of about
+766 x 537 um), 65.5 to 65.7% of the L-shaped core for cells and macros, the
+standard-cell density outside the macros, the macro stack of the south-west
+leg, the pins on the notch edges, the power against the 10.9 mW goal, and a CI
+run of about 12 minutes.
+
+Timing views and node clock tree of release 1.4
+-----------------------------------------------
+
+The work order for corrected timing views of the released layouts, for
+utr_node's clock tree and for this table was reviewed against the
+requirements, the order, the locked files, the released repository and the
+sign-off command's help. The last column gives what covers each case in
+release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The ECO reads the base's hand-off SPEF (``ECO_INPUTS``, eco/eco.tcl)
+       before its slew and hold repairs, and utr_meco names nets that those
+       repairs made. Extracting that SPEF again with ten times the cut
+       resistance would change the ECO's buffers, and with them the DEFs of
+       utr_eco and utr_meco and their release checksums.
+     - high
+     - The ECO keeps reading the base's parasitics as release 1.2 extracted
+       them, from a file of its own. Only the hand-off SPEF, the Liberty views
+       and the clock reports take the corrected extraction.
+     - ``make released``, which compares the final DEFs of utr, utr_eco and
+       utr_meco with release 1.2's checksums. The ECO reads
+       build/handoff/eco_input/utr_slow.spef and utr_fast.spef.
+   * - V2
+     - The same node settings gave 0.123 to 0.205 ns of skew on slightly
+       different layouts, and spans judged on the tree's own estimate show no
+       detour, whatever is done. One lucky run under 0.15 ns would have sent
+       utr_node to ``--release`` with its detours untouched.
+     - medium
+     - Spans are judged on the global and detailed routes only. The skew
+       counts as met only when no routed clock net that goes round a macro is
+       longer than twice its span.
+     - ``make node-clock-spans`` in ``make signoff``, which fails on any
+       clock net round a macro over twice its span on the global or the
+       detailed routes, ``make node-clock-spans-fault``, and the global-route
+       half in CI (*Outdoor node derivative*, section Clock tree)
+   * - V3
+     - On the corrected extraction the released layouts read about 0.198 ns
+       against the 0.15 ns bound. The order's pending rows for them conflicted
+       with N2, which lets no pending row name a released revision, and the
+       README was to say that their verdicts do not depend on it.
+     - medium
+     - The rows are the project's own, with a key without a colon that names
+       no sign-off check, or they stand in the README and the release record
+       alone if ``--release`` refuses them. The README gives the sign-off
+       verdict, the requirements' own scripts and this missed project bound,
+       each as it is.
+     - no test, since the case is a listed miss. It stands as a project row in
+       tb/pending, whose key has no colon, and in the README, section What is
+       open.
+   * - V4
+     - The order said that the views of releases 1.0 to 1.3 were extracted
+       with a tenth of the cut resistance, but utr_node's views in release 1.3
+       already take the LEF's values.
+     - low
+     - The statement names utr, utr_eco and utr_meco only.
+     - no test. The statement in *utr integration notes* names utr, utr_eco
+       and utr_meco only.
+   * - V5
+     - The order offered the tree builder's clustering and obstruction-aware
+       options as a way at the cause. The 80 um sink clustering is already in
+       use (the 577 um net spans 179 um), and the obstruction-aware option only
+       keeps buffers off the macros, so a fourth attempt with them would repeat
+       earlier runs.
+     - low
+     - Those options no longer count as the attempt. A gate clone, a placement
+       region or a scripted grouping of the sinks by macro side does.
+     - the fourth attempt in *Outdoor node derivative*, section Clock tree,
+       which groups the clock sinks by macro side in a script and copies
+       clock gates for the groups. No test checks the choice of attempt.
+
+The review also recomputed these figures and found that they close: the
+routed transition target of 0.64 ns (0.8 ns divided by the ratio of 1.25,
+which is 0.8509 over 0.681 ns, a target that release 1.4 drops with its cause
+found), 2 against 20 ohm per cut, 728.55 against
+731.36 ohm on one leaf net (within 0.4%, so an agreement within 1% is
+feasible), the 30 passed checks of utr_node, the sign-off's 0.196 ns of skew on
+utr, the 0.15 ns bound dating from release 1.1, Metal5 running horizontally in
+the technology LEF, and the SDC being written before the SPEF is read, so that
+it does not change.
