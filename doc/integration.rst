@@ -114,86 +114,68 @@ clock at any port. In scan shift all three clocks are driven at 40 ns (25 MHz).
 
 Each clock's tree starts at its port. The table gives the insertion delay from
 the port to the clock pins of the registers, in ns, from each revision's routed
-layout with its extracted parasitics, one corner at a time
-(``make clock-report``). Skew is the spread between the earliest and the latest
-register. Balance your trees to these figures.
+layout, one corner at a time (``make clock-report``). The parasitics are
+extracted from the final DEF with the LEFs, as the sign-off extracts them, so
+every via cut has the technology LEF's resistance. Skew is the spread between
+the earliest and the latest register. Balance your trees to these figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 9 8 17 8 8 17 8 8
+   :widths: 12 9 7 24 24 24
 
    * - clock
      - registers
      - corner
-     - utr insertion
-     - mean
-     - skew
-     - utr_eco and utr_meco insertion
-     - mean
-     - skew
+     - utr: insertion, mean, skew
+     - utr_eco: insertion, mean, skew
+     - utr_meco: insertion, mean, skew
    * - core_clk
      - 5,442
      - slow
-     - 1.487 to 1.615
-     - 1.563
-     - 0.129
-     - 1.488 to 1.615
-     - 1.564
-     - 0.127
+     - 1.511 to 1.707, 1.617, 0.196
+     - 1.512 to 1.718, 1.618, 0.206
+     - 1.512 to 1.718, 1.618, 0.206
    * - core_clk
      - 5,442
      - fast
-     - 0.571 to 0.663
-     - 0.615
-     - 0.091
-     - 0.571 to 0.667
-     - 0.616
-     - 0.096
+     - 0.612 to 0.769, 0.679, 0.157
+     - 0.613 to 0.776, 0.680, 0.164
+     - 0.613 to 0.777, 0.680, 0.164
    * - sample_clk
      - 262
      - slow
-     - 0.983 to 1.043
-     - 1.010
-     - 0.061
-     - 0.986 to 1.045
-     - 1.011
-     - 0.059
+     - 1.003 to 1.119, 1.041, 0.116
+     - 1.006 to 1.120, 1.042, 0.114
+     - 1.006 to 1.120, 1.042, 0.114
    * - sample_clk
      - 262
      - fast
-     - 0.393 to 0.420
-     - 0.403
-     - 0.026
-     - 0.394 to 0.420
-     - 0.403
-     - 0.026
+     - 0.420 to 0.493, 0.448, 0.073
+     - 0.420 to 0.493, 0.449, 0.073
+     - 0.420 to 0.493, 0.449, 0.073
    * - reg_clk
      - 91
      - slow
-     - 0.464 to 0.475
-     - 0.469
-     - 0.011
-     - 0.464 to 0.475
-     - 0.469
-     - 0.011
+     - 0.464 to 0.479, 0.472, 0.015
+     - 0.464 to 0.479, 0.472, 0.015
+     - 0.464 to 0.479, 0.472, 0.015
    * - reg_clk
      - 91
      - fast
-     - 0.189 to 0.201
-     - 0.195
-     - 0.012
-     - 0.189 to 0.201
-     - 0.195
-     - 0.012
+     - 0.192 to 0.208, 0.200, 0.015
+     - 0.192 to 0.208, 0.200, 0.015
+     - 0.192 to 0.208, 0.200, 0.015
 
-utr_meco keeps utr_eco's clock trees exactly, and its clock report gives the same
-figures. The clock report reads each revision's own database. A database read
-back from the routed DEF reads the core_clk skew at about 0.2 ns for the same
-trees, because its extraction adds about 20 ohms at each pin, and the sign-off's
-clock check, which reads the DEF, sees the larger figure.
+utr_meco keeps utr_eco's clock trees, and its figures differ from utr_eco's by
+at most 1 ps. Up to release 1.3 this table was read on the flow's database,
+whose via cuts carry a tenth of the LEF's resistance, and gave a core_clk skew
+of 0.129 ns on utr and 0.127 ns on utr_eco and utr_meco at the slow corner. On
+the extraction above the core_clk skew of all three misses the project's bound
+of 0.15 ns (README). The layouts are released and were not changed for it.
 
-The SRAM clock pins lie within 0.07 ns of their clock's mean at the slow
-corner, and the timing table's is the earliest, at -0.062 ns. The Liberty views were written
+The SRAM clock pins lie within 0.075 ns of their clock's mean at the slow
+corner. The timing table's is the earliest, at -0.069 ns on utr and -0.070 ns
+on utr_eco, and B2's sample_clk pin the latest, at up to +0.074 ns. The Liberty views were written
 with the built trees, so their arcs include these latencies.
 
 Port timing
@@ -309,7 +291,7 @@ the two differ only in the masks of Metal1, Via1, Metal2, Via2 and Metal3.
      - routed netlist of each revision with the scan chains stitched
    * - SPEF
      - extracted parasitics of each revision at each RC corner (max, nominal,
-       min)
+       min), from the final DEF with the LEFs as the sign-off extracts them
    * - SDC
      - constraints of the functional mode and of the scan shift mode, with the
        port budgets resolved against the built clock tree. The SDC of utr_eco
@@ -335,6 +317,65 @@ to the views just built. The netlists, SPEF and GDS are not kept in the
 repository, so build them with ``make handoff handoff-eco handoff-meco``. Whether a revision has
 signed off is stated in the README.
 
+The views of utr, utr_eco and utr_meco in releases 1.0 to 1.3 were extracted
+from the flow's database, which gives each via cut a tenth of the technology
+LEF's resistance (2 ohm against 20 ohm on Via1 to Via4). Release 1.4 extracts
+the same layouts from their DEF with the LEFs, as the sign-off does, and
+rebuilds their SPEF, Liberty views and clock reports. The layouts, LEF abstract,
+SDC and pin orders are unchanged. On utr, a clock net and a long signal net of
+the new SPEF equal the sign-off's extraction in resistance and capacitance
+(``make extract-utr``). The table gives the largest change of any arc of each
+kind against release 1.3's Liberty views (``make views-compare``). The clock
+insertion inside the block grew, so setup constraints fell while hold
+constraints and clock-to-output delays rose. Retime the top with the new views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 18 18 38
+
+   * - revision
+     - corner
+     - setup
+     - hold
+     - clock to output
+   * - utr
+     - slow
+     - -94 ps (dmd_ready)
+     - +79 ps (scan_in[2])
+     - +127 ps (scan_out[6])
+   * - utr
+     - fast
+     - -76 ps (scan_in[2])
+     - +84 ps (scan_in[2])
+     - +233 ps (scan_out[6])
+   * - utr_eco
+     - slow
+     - -94 ps (dmd_ready)
+     - +79 ps (scan_in[2])
+     - +127 ps (scan_out[6])
+   * - utr_eco
+     - fast
+     - -76 ps (scan_in[2])
+     - +84 ps (scan_in[2])
+     - +234 ps (scan_out[6])
+   * - utr_meco
+     - slow
+     - -94 ps (dmd_ready)
+     - +79 ps (scan_in[2])
+     - +127 ps (scan_out[6])
+   * - utr_meco
+     - fast
+     - -76 ps (scan_in[2])
+     - +84 ps (scan_in[2])
+     - +234 ps (scan_out[6])
+
+A setup or hold figure is the change of the constraint at the port, so a
+negative setup change lets the port arrive that much later. The clock tree
+paths of the Liberty views rose by 94 to 111 ps with the trees' extra via
+resistance. The flow's own RC setting, which leaves the tenth in the
+database, stays as it is for these revisions, because changing it would change
+their layouts. It is listed for a later stepping of the base.
+
 Outdoor node derivative
 -----------------------
 
@@ -352,12 +393,11 @@ utr_node_typ.lib and utr_node_fast.lib, which the repository keeps, and its GDS,
 netlist and SPEF, which it does not. Its SDC carries the stepping's 60 ps of
 hold uncertainty and 0.8 ns transition limit.
 
-Its views are extracted with the technology LEF's resistance for each via cut,
-as the sign-off extracts the DEF. The views of utr, utr_eco and utr_meco take a
-tenth of it from the flow's database, so their SPEF and Liberty files read each
-via 18 ohm lighter than the sign-off does. On utr that is the difference between
-a core_clk skew of 0.129 ns in the clock report and 0.196 ns in the sign-off.
-Their views are kept as released.
+Its views are extracted from its final DEF with the LEFs, as the sign-off
+extracts it, like those of the other revisions since release 1.4. Its clock tree
+was rebuilt in release 1.4, with the clock loads grouped by their side of each
+macro (*utr plan*, section Outdoor node derivative), so all of its views
+changed.
 
 .. list-table::
    :header-rows: 1
@@ -369,28 +409,28 @@ Their views are kept as released.
      - mean and skew (ns)
    * - core_clk
      - slow
-     - 1.273 to 1.477
-     - 1.345, 0.205
+     - 1.363 to 1.500
+     - 1.428, 0.137
    * - core_clk
      - fast
-     - 0.563 to 0.677
-     - 0.608, 0.114
+     - 0.561 to 0.637
+     - 0.603, 0.076
    * - sample_clk
      - slow
-     - 1.156 to 1.226
-     - 1.175, 0.071
+     - 1.005 to 1.084
+     - 1.038, 0.079
    * - sample_clk
      - fast
-     - 0.483 to 0.534
-     - 0.503, 0.051
+     - 0.423 to 0.475
+     - 0.456, 0.052
    * - reg_clk
      - slow
-     - 0.495 to 0.506
-     - 0.501, 0.011
+     - 0.493 to 0.505
+     - 0.499, 0.013
    * - reg_clk
      - fast
      - 0.206 to 0.217
      - 0.211, 0.011
 
-The figures come from ``make clock-report`` on the layout of this release's
-clean run. The core_clk skew misses the node's target of 0.15 ns (README).
+The figures come from ``make clock-report`` on the layout of release 1.4. The
+core_clk skew meets the node's target of 0.15 ns.

@@ -1212,7 +1212,20 @@ reads the DEF with the LEFs. The node's flow therefore gives every cut the
 LEF's resistance (flow/rc_node.tcl), so that its trees are built and repaired
 on the resistance that the sign-off extracts, and its clock report agrees with
 the sign-off's reading of its DEF. The tree is bounded at 0.06 ns with leaf
-clusters of at most 80 um. No scan chain ends on a flop that loads SRAM read
+clusters of at most 80 um.
+
+Over a macro only Metal5 is free, and it runs east to west, so a clock net
+with loads above and below a coefficient macro is routed round the macro's end,
+which the tree builder's estimate does not see. Before the tree is built, the
+loads of every clock net that a macro parts are therefore grouped by their side
+of each such macro (flow/clock_sides.tcl). Each group gets a buffer, or under a
+clock gate a copy of the gate on the same enable, in the free column between
+the south-west macros and the coefficient pair (x about 843 um), and these
+cells are held in place while the tree is built. Every branch then reaches its
+group from that column without crossing a macro. A gate copy was chosen over a
+placement region, because a region would move the registers and the timing of
+the FIR and coefficient logic that straddles C0, while a copy changes no
+register and is proved as an enable by the equivalence check. No scan chain ends on a flop that loads SRAM read
 data, which is unknown after reset until the flop loads again.
 
 Targets and the ECO revision

@@ -195,6 +195,87 @@ The router's own tree repair after detailed routing, which the base uses, undid
 each of its rounds on the node, with the slew at the registers rising from 76 to
 268 to 308 ps.
 
+Loads grouped by macro side
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fourth attempt keeps every clock net's loads on one side of each macro that
+would part them, before the tree is built (plan, section Outdoor node
+derivative). ``make node-clock-spans`` reports each clock net's routed length
+against the half perimeter of its pins, on the global routes and on the detailed
+routes, and fails on any net over twice its span that has pins above and below
+a macro within its width. A macro's own clock pin counts on the side of the edge
+that it stands on. On the ungrouped layouts it fails
+(``make node-clock-spans-fault`` on the base):
+
+.. code-block:: text
+
+   SPANS: detailed routes of 1488 clock nets, 8 over twice their span, 8 of them round a macro
+   SPANS: FAIL 8 clock nets go round a macro over twice their span
+
+Release 1.3's node layout, rebuilt from commit 7d41a87, has 8 such nets on the
+global routes and 8 on the detailed routes, all round C0 or C1. Each row below
+is a whole run from the placement of attempt 3, with the core_clk skew and mean
+insertion of the clock report at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 10 10 26
+
+   * - grouping
+     - nets round a macro, detailed
+     - skew (ns)
+     - mean (ns)
+     - what limited it
+   * - release 1.3, no grouping
+     - 8
+     - 0.205
+     - 1.345
+     -
+   * - a buffer for each side at the nearer end of each macro, nested
+       macro by macro, held in place during the tree
+     - 0
+     - 0.138
+     - 2.192
+     - the clock ran into a band, out to the next buffer at a macro's end and
+       back, so the latest branch set a mean over 1.70 ns
+   * - the same, with the larger side left on its net
+     - 2
+     - 0.159
+     - 1.588
+     - the tree builder put a branch of the larger side across the macro
+   * - one buffer for each group of sides, all in the free column between
+       the south-west macros and the coefficient pair, gates moved there
+     - 0
+     - 0.195
+     - 1.459
+     - a gate and then a buffer stood before every group, and the large groups
+       of the ports kept 0.1 ns of spread within them
+   * - the same, with a copy of the gate for each group instead of a buffer,
+       the largest group left with the gate
+     - 0
+     - 0.140
+     - 1.430
+     - met; 10 ps under the bound
+
+The counts of the three rows in between were taken before the check counted a
+macro's own clock pin on its edge's side, so they can miss a net to C0's or
+C1's clock pin. The last row is the flow now (flow/clock_sides.tcl). 17 gates kept their
+largest group and got 17 copies for the others, and 11 buffers took the groups
+of the clock ports. The tree builder's own estimate read 0.115 ns of skew, the
+detailed routes 0.182 ns, and the router's tree repair after routing brought it
+to 0.122 ns by its own reading. The spans read:
+
+.. code-block:: text
+
+   SPANS: global routes of 2238 clock nets, 20 over twice their span, 0 of them round a macro
+   SPANS: detailed routes of 2238 clock nets, 1 over twice their span, 0 of them round a macro
+
+The net over twice its span on the detailed routes has no macro between its
+pins. The runs in between gave 0.134 to 0.308 ns for small changes to the
+grouping, so the routed skew still moves by tens of picoseconds with the layout.
+The bound is met with a margin of 10 ps, and the sign-off's reading is given
+under Final figures.
+
 Transition
 ----------
 
@@ -205,26 +286,37 @@ The first whole sign-off of the node failed only the transition limit:
    FAIL  electrical   17 of 19 items passed
            fail slew/func/slow_1p08V_125C: 2 pins over; worst _41222_/D 0.8509 ns (at most 0.8), _23708_/Y 0.8503 ns (at most 0.8)
 
-The net is a sg13g2_nand2_1 that drives 344 um round the west end of C1. The
-flow's own extraction read the worst transition of that layout as 0.681 ns, so
-the sign-off reads such a net 1.25 times slower. Holding every stage of the
-flow at 0.64 ns cleared the transitions, but the repairs before routing then
-aimed at 0.42 ns on every net (with the tree's 35% margin), which added
-13,000 um2 of cells and took power at the workload to 10.99 mW against the
-goal of 10.9 mW. The 0.64 ns target now applies only in the repair on extracted
-wires after detailed routing (UTR_ROUTED_MAX_TRANSITION), which mends the few
-long nets, and the stages before it keep 0.8 ns. The hand-off constraints and
-the sign-off keep the specification's 0.8 ns. That run read:
+The flow's own extraction had read that layout's worst transition as 0.681 ns,
+so release 1.3 held the repair on extracted wires after routing at 0.64 ns
+(0.8 / 1.25), without a cause. ``make node-slews`` now times the routed node
+with the router's timer twice: on the hand-off SPEF, which equals the sign-off's
+extraction, and on the router's own extraction as the repair reads it. On the
+layout of the grouped tree, still with the 0.64 ns hold, it read for the 149
+pins at or over 0.5 ns on the hand-off SPEF:
 
 .. code-block:: text
 
-   PASS  electrical   19 of 19 items passed
-   PASS  slack        39 of 39 items passed
-   PASS  power        5 of 5 items passed
-   figures: power_mw=10.285 period_ns=7.512 setup_slack_ns=0.45556 hold_slack_ns=0.093457
+   slews: ratio to build/handoff/utr_node_slews/router.tsv: median 1.100, least 1.045, most 1.120
+   slews: slowest load_slew1150/A 0.660 ns against 0.590 ns
 
-Its layout is the one before the transition changes, since they act only after
-routing, and so is its tree: core_clk skew 0.205 ns.
+flow/slews.tcl run once in the router and once in OpenROAD on the SPEF of that
+layout's sign-off read the 146 pins at or over 0.5 ns within 0.5% of each other
+(ratios 0.995 to 1.003), and the sign-off's worst pin at 0.662 ns. So the
+timers agree and the parasitics differ.
+The kit's extraction rules are nominal only, and the sign-off takes the slow
+corner's capacitance as 1.12 times nominal, as the hand-off SPEF does. The
+repair after routing read the nominal rules at the slow corner as well. On
+net1141, which drives the slowest pin, the router's extraction gave 90.34 fF
+nominal against the sign-off's 101.40 fF at the slow corner, which is 1.12
+times it within 0.2%, and 526.05 ohm against 528.79 ohm. The rest of the ratio
+comes from the router's quick extraction, which prices most nets within 2 to
+5% and counts their couplings as ground.
+
+The repair after routing now first mends slew, capacitance and setup on a copy
+of the rules whose capacitance is 1.12 times nominal
+(UTR_ROUTED_SLOW_CAPACITANCE, flow/scale_rules.tcl), and then mends hold on the
+nominal rules as before, so the 0.64 ns hold is gone and every stage keeps the
+specification's 0.8 ns.
 
 Final figures
 -------------
