@@ -52,4 +52,5 @@ node 3, tree and repair          global  0.350     0         0.096  40        --
 node, first whole sign-off       signed  0.423     0         0.093  --        0    692,582     `node <node.rst>`_
 node, 0.64 ns in every stage     signed  0.588     0         0.072  --        0    705,647     `node <node.rst>`_
 node, 0.64 ns after routing      signed  0.456     0         0.093  --        0    692,602     `node <node.rst>`_
+release 1.4, node grouped tree   signed  0.595     0         0.074  --        0    687,293     `release <release.rst>`_
 ===============================  ======  ========  ========  =====  ========  ===  ==========  =================================

@@ -321,10 +321,10 @@ specification's 0.8 ns.
 Final figures
 -------------
 
-The release 1.3 layout, from the sign-off of ``make signoff`` (``signoff run
-signoff/utr_node.toml`` without ``--release``, which ends ``SIGNOFF OPEN`` with
-only the skew goal open), the project's checks and ``make clock-report``.
-Slacks are in ns, with 60 ps of hold uncertainty.
+The release 1.4 layout, from the sign-off of ``make signoff`` (``signoff run
+signoff/utr_node.toml --release``, which ended ``SIGNOFF PASS``), the project's
+checks and ``make clock-report``. Slacks are in ns, with 60 ps of hold
+uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -336,20 +336,20 @@ Slacks are in ns, with 60 ps of hold uncertainty.
      - shift, setup
      - shift, hold
    * - slow (1.08 V, 125 C)
-     - +0.456
-     - +0.240
-     - +1.730
-     - +0.240
+     - +0.595
+     - +0.210
+     - +1.800
+     - +0.210
    * - typical (1.2 V, 25 C)
-     - +1.968
-     - +0.152
-     - +3.963
-     - +0.152
+     - +1.955
+     - +0.161
+     - +4.000
+     - +0.161
    * - fast (1.32 V, -40 C)
-     - +2.513
-     - +0.093
-     - +5.242
-     - +0.093
+     - +2.508
+     - +0.074
+     - +5.278
+     - +0.074
 
 .. list-table::
    :header-rows: 1
@@ -362,28 +362,35 @@ Slacks are in ns, with 60 ps of hold uncertainty.
    * - L-shaped core
      - 1,805,375 um2
    * - utilization of the L, at the floorplan and routed
-     - 64.9% and 70.4%
+     - 64.9% and 70.2%
    * - cell area, with spares
-     - 692,602 um2
+     - 687,293 um2
    * - placed cells, without spares
-     - 38,822 (37,502)
+     - 38,479 (37,159)
    * - hold buffers
-     - 1,634, 2.94% of the cell area (under 8%)
+     - 1,179, 2.09% of the cell area (under 8%)
    * - wire length
-     - 2,288,970 um (Metal2 438,607, Metal3 789,232, Metal4 455,773, Metal5
-       605,358)
+     - 2,292,206 um (Metal2 437,148, Metal3 794,526, Metal4 459,043, Metal5
+       601,490)
    * - power at the workload, typical
-     - 10.28 mW (at most 10.9), of which clock 3.89 mW
+     - 10.59 mW (at most 10.9), of which clock 4.23 mW
    * - worst transition, slow
-     - 0.696 ns (at most 0.8)
-   * - core_clk skew and mean insertion, slow
-     - 0.205 ns (target 0.15, missed) and 1.345 ns (at most 1.70)
+     - 0.689 ns (at most 0.8)
+   * - core_clk skew and mean insertion, slow, by the clock report
+     - 0.137 ns (target 0.15) and 1.428 ns (at most 1.70)
    * - core_clk skew as the sign-off reads the DEF
-     - 0.204 ns
+     - 0.138 ns
+   * - clock nets over twice their span round a macro
+     - none on the global and the detailed routes
    * - static IR drop, VDD and VSS
-     - 0.033% and 0.028% (at most 3%)
+     - 0.036% and 0.029% (at most 3%)
    * - spares
-     - 55 clusters, 990 spares and 330 ties, 2.02% of the cell area, farthest
+     - 55 clusters, 990 spares and 330 ties, 2.03% of the cell area, farthest
        logic 192.7 um from a whole cluster
    * - DRC and LVS
      - no marker
+
+Against release 1.3, clock power rose from 3.89 to 4.23 mW with the grouped
+tree and its 17 gate copies, and the total from 10.28 to 10.59 mW. The layout
+has 455 fewer hold buffers and 5,309 um2 less cell area; which change made that
+was not traced.

@@ -1,6 +1,79 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 corrects the hand-off views of utr, utr_eco and utr_meco and gives
+utr_node a clock tree whose nets no longer go round a macro (*Outdoor node
+derivative*, section Clock tree). It was judged by ``make signoff`` in a clean
+clone of commit d8f8f9b with an empty build folder, which rebuilt the four
+revisions from the RTL and the patched copy, wrote their hand-off views, ran
+the four whole sign-offs side by side at the release bars and then the
+project's own checks. It took 69 minutes, with ``make ci`` running beside it:
+
+.. code-block:: text
+
+    SIGNOFF PASS utr: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS utr_eco: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS utr_meco: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS utr_node: 31 passed; not applicable: frozen, levels, faults
+    clocks: FAIL utr_clocks_slow.txt: skew 0.196 ns over 0.15 ns
+    extract: PASS within 1.0% of build/signoff/utr/parasitics/slow_1p08V_125C.spef
+    clocks: FAIL utr_eco_clocks_slow.txt: skew 0.206 ns over 0.15 ns
+    equiv: exit 0 after 12 s, log in build/equiv_eco/out/eqcheck.log
+    clocks: FAIL utr_meco_clocks_slow.txt: skew 0.206 ns over 0.15 ns
+    released: PASS every released layout is unchanged
+    SPANS: PASS no clock net goes round a macro over twice its span
+    clocks: PASS utr_node_clocks_slow.txt: skew at most 0.15 ns, mean at most 1.7 ns, within 0.01 ns of clocks_slow.txt
+    EXIT 2 after 4137 s
+
+Every own check passed on all four layouts except the clock checks of utr,
+utr_eco and utr_meco, which fail on the project's 0.15 ns skew bound as the
+rows of tb/pending list, so make exited 2. Those rows have keys without a
+colon, so they name no sign-off check, and the sign-off accepted them under
+``--release``. The final DEFs of utr, utr_eco and utr_meco equal release 1.2's
+checksums. ``make ci`` on a clean clone of d8f8f9b with an empty HOME passed 18
+of 18 steps in 24 minutes, beside the release run.
+
+The sign-off's own readings of core_clk at the slow corner, from the DEF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - figure
+     - utr
+     - utr_eco
+     - utr_meco
+     - utr_node
+   * - skew (project bound 0.15 ns)
+     - 0.196 ns
+     - 0.207 ns
+     - 0.207 ns
+     - 0.138 ns
+   * - mean insertion
+     - 1.617 ns
+     - 1.618 ns
+     - 1.618 ns
+     - 1.428 ns
+   * - power at the workload
+     - 10.41 mW
+     - 10.46 mW
+     - 10.46 mW
+     - 10.59 mW
+   * - setup and fast hold slack
+     - +0.443 and +0.066 ns
+     - +0.461 and +0.044 ns
+     - +0.461 and +0.044 ns
+     - +0.595 and +0.074 ns
+
+utr_node's figures were recorded in runs/signoff.csv by a ``--record`` run on
+the same layout before the release run, and its record check passed. The
+views that changed since release 1.3 are the Liberty views, SPEF and clock
+reports of utr, utr_eco and utr_meco, and every view of utr_node. The largest
+arc changes are in the integration notes, section Views.
+
 Release 1.3
 -----------
 

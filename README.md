@@ -22,15 +22,23 @@ integration notes in [doc/integration.rst](doc/integration.rst), and the runs in
 
 ## Revisions and results
 
-Release 1.3 is commit adb2e5c. A clean `make signoff` of it gave `SIGNOFF PASS`
-under `--release` for utr, utr_eco and utr_meco, whose layouts equal release
-1.2's byte for byte, and `SIGNOFF OPEN` for utr_node with only its skew goal
-open, so utr_node is delivered below the release bars. Later commits change
-documents and the order of the own checks only.
+Release 1.4 is commit d8f8f9b. A clean `make signoff` of it gave `SIGNOFF PASS` under `--release` for all four revisions: utr (31 checks), utr_eco (32), utr_meco (32) and utr_node (31).
+The layouts of utr, utr_eco and utr_meco equal release 1.2's byte for byte.
+Their hand-off SPEF, Liberty views and clock reports are now extracted from
+the final DEF with the LEFs, as the sign-off does, and on that extraction their
+core_clk skew misses the project's 0.15 ns bound. utr_node has a new clock tree
+and meets its skew target. Later commits change documents only.
+
+Three things hold, each as it is. The sign-off command that the requirements
+name passed all four revisions at the release bars. The project's own checks
+passed on all four layouts, apart from the clock checks of utr, utr_eco and
+utr_meco. Those three miss the project's own 0.15 ns skew bound on the
+corrected extraction, which is a listed miss in tb/pending.
 
 The figures of utr, utr_eco and utr_meco come from release 1.2 (commit
-4ff8bd0), whose layouts release 1.3 rebuilds unchanged. Those of utr_node come
-from release 1.3's clean run of commit adb2e5c.
+4ff8bd0), whose layouts release 1.4 rebuilds unchanged, apart from the clock
+figures on the corrected extraction, which come from release 1.4's clean run.
+Those of utr_node come from release 1.4's clean run of commit d8f8f9b.
 
 | item | target | utr | utr_eco | utr_meco | utr_node |
 |---|---|---|---|---|---|
@@ -38,55 +46,63 @@ from release 1.3's clean run of commit adb2e5c.
 | function | | release RTL, ID 0x01 | release RTL, ID 0x01 | register lock, ID 0x02 | that of utr_meco |
 | layout | | base | hold and transition ECO on utr | spares and Metal1 to Metal3 on utr_eco | own |
 | locked limits | | `signoff/utr.limits.toml` | `signoff/utr_eco.limits.toml` | those of utr_eco | `signoff/utr_node.limits.toml` |
-| run of the figures |  | release 1.2, commit 4ff8bd0, clean `make signoff` | release 1.2, commit 4ff8bd0, clean `make signoff` | release 1.2, commit 4ff8bd0, clean `make signoff` | release 1.3, commit adb2e5c, clean `make signoff` |
-| sign-off under `--release` | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks | `SIGNOFF PASS`, 32 checks | `SIGNOFF PASS`, 32 checks | `SIGNOFF OPEN` without it, 29 checks passed, the skew goal open |
+| run of the figures |  | release 1.2, commit 4ff8bd0 | release 1.2, commit 4ff8bd0 | release 1.2, commit 4ff8bd0 | release 1.4, commit d8f8f9b |
+| sign-off under `--release`, release 1.4 run | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks | `SIGNOFF PASS`, 32 checks | M`SIGNOFF PASS`, 32 checks | `SIGNOFF PASS`, 31 checks |
+| views changed since release 1.3 | | Liberty, SPEF, clock reports | Liberty, SPEF, clock reports | Liberty, SPEF, clock reports | all: new clock tree |
 | die area | at most 2,865,290 um2, utr_node 2,292,232 um2 | 2,865,290 um2 | 2,865,290 um2 | 2,865,290 um2 | 2,282,508 um2, 1,910.88 x 1,194.48 um |
-| placed cells, logic in parentheses | about 32,000 estimated | 37,605 (36,165) | 37,949 (36,509) | 37,949 (36,509) | 38,822 (37,502) |
-| setup, func, slow, 5% OCV | at least 0 | +0.443 ns | +0.461 ns | +0.461 ns | +0.456 ns |
-| setup and recovery, shift, slow | at least 0 | +2.252 ns | +2.237 ns | +2.237 ns | +1.730 ns |
-| hold, fast and slow | at least 0, 40 ps on utr, 60 ps on the others | +0.066 and +0.221 ns | +0.044 and +0.264 ns | +0.044 and +0.264 ns | +0.093 and +0.240 ns |
-| maximum transition, least slack | 1.2 ns on utr, 0.8 ns on the others | +0.177 ns | +0.107 ns | +0.107 ns | +0.105 ns |
-| static IR drop, VDD and VSS | at most 3% | 0.028% and 0.041% | 0.028% and 0.041% | 0.028% and 0.041% | 0.033% and 0.028% |
-| power at the workload, typical | at most 19.6 mW, 10.9 mW on utr and utr_node | 10.41 mW | 10.46 mW | 10.46 mW | 10.28 mW |
-| hold buffers | utr at most 1,138 and 6% of area, the others under 8% | 907 (1.58%) | 1,231 (1.94%) | 1,231 | 1,634 (2.94%) |
-| core_clk skew, slow (`make clock-report`) | at most 0.15 ns | 0.129 ns | 0.127 ns | 0.127 ns | **0.205 ns, missed** |
-| core_clk mean insertion, slow | at most 1.70 ns on utr and utr_node, 2.830 ns on utr_eco | 1.563 ns | 1.564 ns | 1.564 ns | 1.345 ns |
-| spare cells | at most 3% of area, 200 um reach | 2.25%, 193.4 um | 1,440 unchanged | 15 used | 55 clusters, 2.02%, 192.7 um |
+| placed cells, logic in parentheses | about 32,000 estimated | 37,605 (36,165) | 37,949 (36,509) | 37,949 (36,509) | 38,479 (37,159) |
+| setup, func, slow, 5% OCV | at least 0 | +0.443 ns | +0.461 ns | +0.461 ns | +0.595 ns |
+| setup and recovery, shift, slow | at least 0 | +2.252 ns | +2.237 ns | +2.237 ns | +1.800 ns |
+| hold, fast and slow | at least 0, 40 ps on utr, 60 ps on the others | +0.066 and +0.221 ns | +0.044 and +0.264 ns | +0.044 and +0.264 ns | +0.074 and +0.210 ns |
+| maximum transition, least slack | 1.2 ns on utr, 0.8 ns on the others | +0.177 ns | +0.107 ns | +0.107 ns | +0.111 ns |
+| static IR drop, VDD and VSS | at most 3% | 0.028% and 0.041% | 0.028% and 0.041% | 0.028% and 0.041% | 0.036% and 0.029% |
+| power at the workload, typical | at most 19.6 mW, 10.9 mW on utr and utr_node | 10.41 mW | 10.46 mW | 10.46 mW | 10.59 mW |
+| hold buffers | utr at most 1,138 and 6% of area, the others under 8% | 907 (1.58%) | 1,231 (1.94%) | 1,231 | +0.074 and +0.210 nsBUF |
+| core_clk skew, slow, on the LEF's cut resistance (`make clock-report`) | at most 0.15 ns | **0.196 ns, missed** (0.129 ns in release 1.3 on the flow's database) | **0.206 ns, missed** (0.127 ns) | **0.206 ns, missed** (0.127 ns) | 0.137 ns (0.205 ns in release 1.3) |
+| core_clk skew as the sign-off reads the DEF | | 0.196 ns | 0.207 ns | 0.207 ns | 0.138 ns |
+| core_clk mean insertion, slow, on the LEF's cut resistance | at most 1.70 ns on utr and utr_node, 2.830 ns on utr_eco | 1.617 ns (1.563 ns) | 1.618 ns (1.564 ns) | 1.618 ns (1.564 ns) | 1.428 ns (1.345 ns) |
+| clock nets over twice their span round a macro, detailed routes (`make node-clock-spans`) | none on utr_node | 8 | | | none (8 in release 1.3) |
+| spare cells | at most 3% of area, 200 um reach | 2.25%, 193.4 um | 1,440 unchanged | 15 used | 55 clusters, 2.03%, 192.7 um |
 | instances moved | at most 3% of the base's cells |  | 11 (at most 1,128) | 0 |  |
 | nets rerouted | only those whose pins changed |  |  | 34 (at most 34) |  |
 | cycles per 1000 outputs, grant switch | at most 1000 and 16 | 1000 and 10 | 1000 and 10 | 1000 and 10 | 1000 and 10 |
 | coverage, lines and branches | at least 90% | 99.75% and 99.24% | 99.75% and 99.24% | 99.75% and 99.24% | 99.75% and 99.24% |
 | mutants caught, all and control | at least 85% and 70% | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% |
-| L-shaped core, utilization at the floorplan and routed | | | | | 1,805,375 um2, 64.9% and 70.4% |
-| cell area, with spares | | | | | 692,602 um2 |
-| wire length | | | | | 2,288,970 um |
+| L-shaped core, utilization at the floorplan and routed | | | | | 1,805,375 um2, 64.9% and 70.2% |
+| cell area, with spares | | | | | 687,290 um2 |
+| wire length | | | | | 2,292,200 um |
 | DRC and LVS | no marker | none | none | none | none |
 
 The cells exceed the estimate because the library's fanout limit of 8 binds
 every net. [runs/release.rst](runs/release.rst) gives the target tables of each
 revision, the spares, the comparison with release 1.1 and the release
-histories.
+histories. The 0.15 ns skew bound of utr, utr_eco and utr_meco is the
+project's own (release 1.1), not a sign-off limit, so their sign-off verdicts
+do not depend on it.
 
 ## What is open
 
-[runs/release.rst](runs/release.rst), sections Release 1.3 and Release 1.2, gives
-each item in full. [tb/pending](tb/pending), the one list of open items, holds
-one row.
+[runs/release.rst](runs/release.rst), sections Release 1.4 to Release 1.2,
+gives each item in full. [tb/pending](tb/pending), the one list of open items,
+holds three rows, all of the project's own.
 
-- utr_node misses its core_clk skew target: 0.205 ns against 0.15 ns, with the
-  sign-off reading 0.204 ns from its DEF. Routed clock nets that span a
-  coefficient macro must go round it, which the tree builder's estimate does not
-  see, and the same settings gave 0.123 to 0.205 ns on layouts that differed
-  only slightly upstream. Three attempts at that cause missed
-  ([runs/node.rst](runs/node.rst), section Clock tree). Its sign-off therefore
-  runs without `--release` and ends `SIGNOFF OPEN` with that row open, so
-  **utr_node is not at the release bars**. Every other check and goal of it
-  passes.
-- The views of utr, utr_eco and utr_meco are extracted with a tenth of the
-  technology LEF's via cut resistance, which the flow's RC settings leave in the
-  database. The sign-off reads the DEF with the LEF's values, hence its 0.196 ns
-  of core_clk skew on utr against the clock report's 0.129 ns. Their DEFs and
-  views stay as released; utr_node's flow and views take the LEF's values.
+- utr, utr_eco and utr_meco miss the project's core_clk skew bound of 0.15 ns
+  on the extraction with the technology LEF's cut resistance: 0.196, 0.206 and
+  0.206 ns at the slow corner. The bound was judged on the flow's database,
+  whose cuts carry a tenth of that resistance, from release 1.1 to 1.3. The
+  layouts are released and are not changed for it, so `make clocks`,
+  `make clocks-eco` and `make clocks-meco` fail, and with them `make signoff`
+  exits non-zero. The sign-off passes them under `--release`, because its own clock
+  checks hold no such bound. The flow's RC setting that leaves the tenth in
+  the database stays for these revisions, since changing it would change their
+  layouts, and is listed for a later stepping of the base.
+- Releases 1.0 to 1.3 handed off Liberty views and SPEF of utr, utr_eco and
+  utr_meco that were faster than the signed-off layouts. The integration notes
+  (section Views) give each revision's largest arc change.
+- utr_node meets its skew target by 13 ps. Runs that differed only in how the
+  clock loads were grouped read 0.134 to 0.308 ns, so a small change to its
+  layout can break the bound ([runs/node.rst](runs/node.rst), section Clock
+  tree).
 - A COEF or TABLE write taken just before a core reset can still land in its
   SRAM while the port answers `csr_err`.
 - utr and utr_eco read PREAMBLE and THRESHOLD live, so a write while grants are
@@ -111,16 +127,14 @@ one row.
   on gated clocks are not reset.
 - The testbench covers neither scan_en nor TAPS other than 6 (9 and 10 only in
   the TAPS test), and the spares are not simulated.
-- utr_node's flow holds transitions at 0.64 ns in its repair after routing,
-  because the sign-off read a routed net 1.25 times slower than the router's
-  extraction. Where that ratio comes from was not traced.
-- utr_node's mean core_clk insertion (1.345 ns) and skew moved by up to 0.3 ns
-  and 0.08 ns between runs that differed only slightly upstream, so a small
-  change to it can break the 1.70 ns bound or the hold margin.
+- The router's own extraction, which its repairs read, still differs from the
+  sign-off's by up to 5% on nets that it prices quickly. utr_node's repair
+  after routing now reads the slow corner's capacitance, and its slowest pin
+  reads 0.689 ns by the sign-off against the 0.8 ns limit.
 - Not run: the stricter antenna deck, the density rules and a crossing search of
   the shift mode. The reset crossing from core_rst_n is not verified. In the
   comparison with the RTL, 213 of 19,542 points rest on random cycles for utr
-  and utr_eco, 276 for utr_meco and 262 for utr_node.
+  and utr_eco, 276 for utr_meco and 266 for utr_node.
 
 ## How to run it
 
@@ -137,20 +151,20 @@ The test command, which CI runs, is:
 It runs the function checks, the node's function sign-off with coverage and
 mutants on the patched RTL, the model's self-checks, the TAPS test, the base's
 and the node's flows through global placement with their early sign-offs and
-floorplan checks, the equivalence check and the checks that need no routed
-layout, and ends with a line such as `17 passed, 0 failed`. On a clean clone of
-f02d640 it passed in 10 minutes 33 seconds.
+floorplan checks, the node's clock tree and global route with the check of its
+clock spans, the equivalence check and the checks that need no routed layout,
+and ends with a line such as `18 passed, 0 failed`. On a clean clone of d8f8f9b, with an empty HOME, it passed in 24 minutes beside the release run.
 
 `make signoff` rebuilds the four revisions with their hand-off views and runs
-the whole sign-off of each side by side, the project's own checks, the ECO's
-equivalence proof and the comparison of the released layouts with release
-1.2's checksums (`make released`). utr, utr_eco and utr_meco are signed off at
-the release bars (`--release`). utr_node's run goes without it while its skew
-row stands in tb/pending; `make signoff NODE_RELEASE=--release` holds it to the
-bars too. The target exits non-zero while utr_node's clock check fails on the
-listed skew miss. Release 1.3's run took 44 minutes 37 seconds, but the DRC
-deck alone has taken up to 80 minutes, so allow two hours. A revision is signed
-off only when `signoff` prints `SIGNOFF PASS` for it.
+the whole sign-off of each side by side at the release bars (`--release`), the
+project's own checks, the ECO's equivalence proof and the comparison of the
+released layouts with release 1.2's checksums (`make released`). The target
+exits non-zero (make reports 2) while the clock checks of utr, utr_eco and utr_meco fail on the listed
+skew misses (tb/pending); every other own check passes.
+`make signoff NODE_RELEASE=` runs utr_node without `--release`. Release 1.4's
+run took 69 minutes while CI ran beside it, but the DRC deck alone has taken up to 80 minutes, so allow
+two hours. A revision is signed off only when `signoff` prints `SIGNOFF PASS`
+for it.
 
 | purpose | targets |
 |---|---|
@@ -158,32 +172,38 @@ off only when `signoff` prints `SIGNOFF PASS` for it.
 | node flow | `node-place`, `node-place-report`, `node-gds`, `node-route-report`, `handoff-node`, `node-clock-readback`, `node-floorplan-picture` |
 | ECO and metal-only flow | `eco-gds`, `handoff-eco`, `meco-src`, `meco-synth`, `meco-gds`, `handoff-meco`, `views` |
 | sign-off | `signoff`, `released` (compares a rebuild with release 1.2) |
-| own checks | `check-layout`, `checks`, `checks-eco`, `checks-meco`, `checks-node`, `node-check-layout`, `node-pin-order`, `equiv`, `equiv-eco`, `lockstep`, `lockstep-releases` |
-| reports | `clock-report`, `clock-tree`, `power-report`, `eco-trace`, `meco-paths`, `floorplan-picture` |
-| fault targets, which show each check failing on a bad input | `physical-fault`, `spares-eco-fault`, `grid-eco-fault`, `reroute-fault`, `reroute-drop-fault`, `reroute-route-fault`, `masks-fault`, `extract-fault`, `lockstep-fault`, `released-fault`, `abstract-fault`, `node-pin-order-fault`, `physical-node-fault` |
+| own checks | `check-layout`, `checks`, `checks-eco`, `checks-meco`, `checks-node`, `node-check-layout`, `node-pin-order`, `node-clock-spans`, `extract-utr`, `equiv`, `equiv-eco`, `lockstep`, `lockstep-releases` |
+| reports | `clock-report`, `clock-tree`, `power-report`, `views-compare`, `node-slews`, `eco-trace`, `meco-paths`, `floorplan-picture` |
+| fault targets, which show each check failing on a bad input | `physical-fault`, `spares-eco-fault`, `grid-eco-fault`, `reroute-fault`, `reroute-drop-fault`, `reroute-route-fault`, `masks-fault`, `extract-fault`, `extract-utr-fault`, `lockstep-fault`, `released-fault`, `abstract-fault`, `node-pin-order-fault`, `physical-node-fault`, `node-clock-spans-fault` |
+
+`make extract-utr` reads the sign-off's parasitics from the run of
+`make signoff`, so run it after that.
 
 ## Building an older release
 
 Check out the release commit beside this checkout, give it an empty build
 folder of its own and run `make signoff` there. Its hand-off views are those in
 `handoff/` at that commit. The sign-off's lock check compares each checkout
-with the locked files as they are now, which gained `signoff/utr_node.limits.toml`
-and `tb/pending` after release 1.2: copy those two files into an older checkout
-(and remove its `signoff/pending`, since the sign-off accepts one list), or its
-lock check fails.
+with the locked files as they are now. Releases 1.2 and older need
+`signoff/utr_node.limits.toml` and `tb/pending` copied in from this checkout
+(and their `signoff/pending` removed, since the sign-off accepts one list), or
+their lock check fails. Release 1.3 needs nothing copied, and its
+`make signoff` exits non-zero on utr_node's clock check, as its release record
+says.
 
 | release | commit | revisions |
 |---|---|---|
+| 1.4 | d8f8f9b | utr, utr_eco, utr_meco (layouts of 1.2, views re-extracted), utr_node (new clock tree) |
 | 1.3 | adb2e5c | utr, utr_eco, utr_meco (layouts of 1.2), utr_node |
 | 1.2 | 4ff8bd0 | utr, utr_eco, utr_meco |
 | 1.1 | 4c95a90 | utr, utr_eco |
 | 1.0 | 215e81a | utr, utr_eco |
 
-For release 1.2:
+For release 1.3:
 
-    git worktree add ../utr-1.2 4ff8bd0
-    cd ../utr-1.2
-    mkdir -p /var/cache/utr-1.2 && ln -s /var/cache/utr-1.2 build
+    git worktree add ../utr-1.3 adb2e5c
+    cd ../utr-1.3
+    mkdir -p /var/cache/utr-1.3 && ln -s /var/cache/utr-1.3 build
     make signoff
 
 ## Tools
