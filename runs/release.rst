@@ -21,7 +21,7 @@ project's own checks. It took 69 minutes, with ``make ci`` running beside it:
     clocks: FAIL utr_clocks_slow.txt: skew 0.196 ns over 0.15 ns
     extract: PASS within 1.0% of build/signoff/utr/parasitics/slow_1p08V_125C.spef
     clocks: FAIL utr_eco_clocks_slow.txt: skew 0.206 ns over 0.15 ns
-    equiv: exit 0 after 12 s, log in build/equiv_eco/out/eqcheck.log
+    equiv: exit 0 after 12 s
     clocks: FAIL utr_meco_clocks_slow.txt: skew 0.206 ns over 0.15 ns
     released: PASS every released layout is unchanged
     SPANS: PASS no clock net goes round a macro over twice its span
