@@ -271,7 +271,11 @@ to 0.122 ns by its own reading. The spans read:
    SPANS: detailed routes of 2238 clock nets, 1 over twice their span, 0 of them round a macro
 
 The net over twice its span on the detailed routes has no macro between its
-pins. The runs in between gave 0.134 to 0.308 ns for small changes to the
+pins. The rows were read on the router's extraction of each run's database.
+The released layout, whose repair after routing reads the slow corner's
+capacitance (section Transition), has the same tree, and its clock report on
+the extraction from the DEF reads 0.137 ns of skew and 1.428 ns of mean
+insertion. The runs in between gave 0.134 to 0.308 ns for small changes to the
 grouping, so the routed skew still moves by tens of picoseconds with the layout.
 The bound is met with a margin of 10 ps, and the sign-off's reading is given
 under Final figures.
