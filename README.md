@@ -99,7 +99,7 @@ holds three rows, all of the project's own.
 - Releases 1.0 to 1.3 handed off Liberty views and SPEF of utr, utr_eco and
   utr_meco that were faster than the signed-off layouts. The integration notes
   (section Views) give each revision's largest arc change.
-- utr_node meets its skew target by 13 ps. Runs that differed only in how the
+- utr_node meets its skew target by 12 ps (0.138 ns by the sign-off). Runs that differed only in how the
   clock loads were grouped read 0.134 to 0.308 ns, so a small change to its
   layout can break the bound ([runs/node.rst](runs/node.rst), section Clock
   tree).
