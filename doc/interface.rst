@@ -270,15 +270,77 @@ An access is answered with csr_err, and writes nothing, in these cases:
 * any COEF access while CTRL.enable is 1,
 * any access while the core is in reset, as the port sees it through its
   synchronizer. This answer comes 1 to 3 reg_clk cycles after the request.
-* in utr_meco only, a THRESHOLD or PREAMBLE0 to PREAMBLE3 write while the
-  register lock is set (see Preamble and threshold).
+* in utr_meco, utr_node and utr_b, a THRESHOLD or PREAMBLE0 to PREAMBLE3 write
+  while the register lock is set (see Preamble and threshold).
 
-A request that is pending when the core reset is asserted is answered with
-csr_err and is never carried out after the reset, because the core takes a new
-request only once it has seen csr_req low. One exception breaks the rule that
-csr_err writes nothing. A COEF or TABLE write that the core took just before the
-core reset can still land in the SRAM while you get csr_err. After a csr_err
-around a core reset, you must write the word again before you rely on it.
+A request that is pending when the core reset is asserted is never carried out
+after the reset, because the core takes a new request only once it has seen
+csr_req low. What its answer tells depends on the revision, as the next section
+gives.
+
+Answers around a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+core_rst_n is sampled by a two-stage synchronizer on core_clk. Call R1 the first
+core_clk edge at which core_rst_n is seen low and R2 the next one. The core's
+registers are in reset from R3 on, so no access is carried out at R3 or later
+until the reset is released.
+
+Every access has one commit edge, the core_clk edge at which it takes effect:
+
+* a register read or write, and any access that is refused (an address outside
+  the register map, a write to a read-only register, a CTRL write with a bad
+  minislot_shift, a COEF access while CTRL.enable is 1, a locked THRESHOLD or
+  PREAMBLE write): the edge that ends its execute cycle. A write lands in its
+  register there, a read takes its value there, and a refusal is decided there.
+  A write to the even word of a COEF or TABLE entry is a write of the staging
+  register, and commits so too;
+* a COEF or TABLE read: the edge at which the core takes the word read from the
+  SRAM;
+* a write to the odd word of a COEF or TABLE entry: the edge at which the SRAM
+  stores the entry. A COEF write waits for a cycle without a resampler read, and
+  a TABLE write for the table's other users, so this edge moves with traffic.
+
+An access whose commit edge is R2 or earlier has been carried out. The reset that
+follows then clears registers as for any other reset, and leaves SRAM entries as
+they are. An access that had not reached its commit edge by R2 is dropped and
+writes nothing.
+
+utr_b answers every access by what the core did. The core raises its acknowledge
+at the commit edge, together with the answer's error flag and read data, and a
+core reset does not clear the three: they stay until the core has seen csr_req
+low through a synchronizer of its own, which the core reset does not clear
+either. The core shows the port that it is in reset from R3, one core_clk cycle
+after any acknowledge that it raised at R2 or earlier, so the port always sees
+such an acknowledge no later than the reset, and takes the acknowledge first. So
+in utr_b, for any position of the request against a core reset and for the
+first cycles after its release:
+
+* an answer without csr_err means the access was carried out: a write has
+  written its register or SRAM entry, and a read returns the value that it read,
+  even when the answer comes while the core is in reset;
+* an answer with csr_err means that nothing was written: the access was refused
+  at its commit edge, or it was dropped by the reset, or the port refused it
+  because it saw the core in reset before the core took it;
+* every request still gets exactly one answer.
+
+utr, utr_eco, utr_meco and utr_node clear the acknowledge, the error flag and the
+read data at R3, while the port may already have the acknowledge in its
+synchronizer, and they raise the acknowledge of an SRAM write two core_clk
+cycles after the SRAM stores it. Their answers break the rule above in two
+cases, which you must allow for:
+
+* A COEF or TABLE write whose SRAM write lands at or before R2, but whose
+  acknowledge would come after it, lands in the SRAM while you get csr_err.
+* An access whose acknowledge is on its way through the port's synchronizer when
+  the core reset lands, which is a window of about two reg_clk cycles, is
+  answered from the cleared error flag and read data. A refused access (a COEF
+  write while CTRL.enable is 1, an unmapped address, a write to a read-only
+  register) is then answered without csr_err although it wrote nothing, and a
+  read returns 0 without csr_err.
+
+On those revisions, after an answer around a core reset, write the word again
+before you rely on it, and repeat any read.
 
 Register map
 ------------
@@ -301,8 +363,8 @@ table entry in use before you enable the block.
      - ID
      - RO
      -
-     - [31:16] 0x5554, [15:8] version (0x01 in utr and utr_eco, 0x02 in utr_meco),
-       [7:0] TAPS
+     - [31:16] 0x5554, [15:8] version (0x01 in utr and utr_eco, 0x02 in utr_meco
+       and utr_node, 0x03 in utr_b), [7:0] TAPS
    * - 0x001
      - CTRL
      - RW
@@ -792,12 +854,16 @@ differ in what a write to them does while grants are in flight.
      - 0x01
      - always taken. A write during an estimate changes that estimate's result,
        so you must not change them while grants are in flight.
-   * - utr_meco
+   * - utr_meco, utr_node
      - 0x02
+     - refused while the register lock is set, as below
+   * - utr_b
+     - 0x03
      - refused while the register lock is set, as below
 
 The core carries out a register write in one core cycle, the execute cycle of
-the access. In utr_meco the register lock is set in a core cycle when STATUS.busy
+the access. In utr_meco, utr_node and utr_b the register lock is set in a core
+cycle when STATUS.busy
 is 1 or when any estimate or resample slot is occupied or any output beat is in
 flight. The second condition is the value that STATUS.busy takes one cycle later.
 A THRESHOLD or PREAMBLE write whose execute cycle falls while the lock is set
@@ -839,7 +905,11 @@ reset is used alone, during traffic and in the first cycles after it ends.
        cycles. From the third core_clk edge after core_rst_n falls, gnt_ready and
        dmd_valid are low and every core register has its reset value. Every
        accepted grant is dropped without markers, including one taken on the
-       first two edges. Register requests are answered with csr_err. SRAM
+       first two edges. A register request that the core has not committed
+       by R2 is answered with csr_err and writes nothing. In utr_b one that it
+       committed by R2 is answered by its outcome, even while the reset is
+       asserted; the other revisions may answer it wrongly (Register port
+       protocol, section Answers around a core reset). SRAM
        contents are kept, and the sample domain goes on counting.
      - Registers read their reset values. Channels that are running set
        origin_valid at their first count change, with origins taken against the
