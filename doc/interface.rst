@@ -863,9 +863,8 @@ differ in what a write to them does while grants are in flight.
 
 The core carries out a register write in one core cycle, the execute cycle of
 the access. In utr_meco, utr_node and utr_b the register lock is set in a core
-cycle when STATUS.busy
-is 1 or when any estimate or resample slot is occupied or any output beat is in
-flight. The second condition is the value that STATUS.busy takes one cycle later.
+cycle when STATUS.busy is 1 or when any estimate or resample slot is occupied or
+any output beat is in flight. The second condition is the value that STATUS.busy takes one cycle later.
 A THRESHOLD or PREAMBLE write whose execute cycle falls while the lock is set
 writes nothing and is answered with csr_err. Any other write is taken as before.
 
