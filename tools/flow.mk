@@ -28,7 +28,7 @@ OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 # bridges alone, because a diode would be a new cell.
 ROUTE_ECO_ARGS := -bridge_antennas
 
-.PHONY: meco-synth synth outline floorplan place place-gp cts route-global route final gds place-report route-report \
+.PHONY: meco-synth b-synth synth outline floorplan place place-gp cts route-global route final gds place-report route-report \
   check-layout ci-layout FORCE
 
 # Synthesis
@@ -73,6 +73,29 @@ $(MECO_SYNTH_NETLIST): $(STAMPS)/meco_synth.sum
 	@grep "^SYNTH\|^Note: \[FLOW-04[0-2]\]\|^Warning" build/meco/synth.log
 
 meco-synth: $(MECO_SYNTH_NETLIST)
+
+# Synthesis of utr_b's RTL, in a folder of its own
+B_SYNTH_NETLIST := build/b/synth/utr.v
+B_RTL_FILES = $(addprefix build/b/src/,$(RTL_FILES))
+
+$(STAMPS)/b_synth.sum: build/b/src/applied $(FLOW_SDC) tools/synth.tcl flow/kit.mk FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(B_RTL_FILES) $(FLOW_SDC) tools/synth.tcl flow/kit.mk > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(B_SYNTH_NETLIST): $(STAMPS)/b_synth.sum
+	@mkdir -p build/b/synth
+	SYNTH_TOP=utr SYNTH_RTL="$(B_RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_NETLIST=$@ \
+	SYNTH_REPORTS=build/b/synth/reports PLATFORM_DIR=$(KIT_DIR) NUM_CORES=$(NUM_CORES) \
+	SYNTH_LIBS="$(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF_FILE) $(CELL_LEF_FILE) $(MACRO_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE_CELLS)" $(SYNTH_EXE) tools/synth.tcl > build/b/synth.log 2>&1 \
+	  || { tail -20 build/b/synth.log; exit 1; }
+	@grep "^SYNTH\|^Note: \[FLOW-04[0-2]\]\|^Warning" build/b/synth.log
+	FLOW_LEFS="$(COUNT_LEFS)" FLOW_LIBS="$(CELL_SLOW_LIB)" FLOW_NETLIST=$@ \
+	  $(OPENROAD) flow/counts.tcl > build/b/synth/reports/counts.log 2>&1
+	@grep "^COUNTS" build/b/synth/reports/counts.log | tee build/b/synth/reports/counts.rpt
+
+b-synth: $(B_SYNTH_NETLIST)
 
 # Regenerate the frozen outline from the netlist, by hand only
 outline: $(SYNTH_NETLIST)
