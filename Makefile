@@ -6,6 +6,8 @@ include tools/flow.mk
 include tools/equiv.mk
 include tests/checks.mk
 include tests/lockstep/lockstep.mk
+include flow/utr_b.mk
+include tests/checks_b.mk
 
 # Hand-off views of the routed partition
 
@@ -324,6 +326,27 @@ $(MECO_SRC)/applied: $(STAMPS)/meco_src.sum
 	@touch $@
 
 meco-src: $(MECO_SRC)/applied
+
+# All-layer stepping utr_b: the register answer change applied on top of the patched copy
+
+B_SRC := build/b/src
+
+.PHONY: b-src
+
+$(STAMPS)/b_src.sum: $(MECO_SRC)/applied eco/utr_b.patch FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(MECO_SRC)/applied $(sort $(wildcard $(MECO_SRC)/rtl/*.sv $(MECO_SRC)/tb/* $(MECO_SRC)/model/*.py)) \
+	  eco/utr_b.patch > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(B_SRC)/applied: $(STAMPS)/b_src.sum
+	@rm -rf $(B_SRC)
+	@mkdir -p $(B_SRC)
+	cp -r $(MECO_SRC)/rtl $(MECO_SRC)/tb $(MECO_SRC)/model $(B_SRC)/
+	patch -d $(B_SRC) -p1 -F0 --no-backup-if-mismatch < eco/utr_b.patch
+	@touch $@
+
+b-src: $(B_SRC)/applied
 
 # Outdoor node derivative: the patched RTL of utr_meco, synthesized as for that revision, laid
 # out on four fifths of the base die under the outdoor stepping's constraints

@@ -1,0 +1,1 @@
+# utr_b, the all-layer stepping of the base
