@@ -8,6 +8,7 @@ include tests/checks.mk
 include tests/lockstep/lockstep.mk
 include flow/utr_b.mk
 include tests/checks_b.mk
+include tests/sweep/sweep.mk
 
 # Hand-off views of the routed partition
 

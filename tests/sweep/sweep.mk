@@ -1,0 +1,1 @@
+# Register answers swept across a core reset
