@@ -48,13 +48,14 @@ def move_one_wire(source, copy):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("checksums")
+    parser.add_argument("checksums", nargs="+", help="lists of checksums, one for each release")
     parser.add_argument("--root", default=".", help="folder the listed paths count from")
     parser.add_argument("--fault-copy", help="compare a copy of the first DEF with one wire moved")
     args = parser.parse_args()
 
+    entries = [entry for checksums in args.checksums for entry in read_list(checksums)]
     failures = 0
-    for revision, expected, relative in read_list(args.checksums):
+    for revision, expected, relative in entries:
         path = pathlib.Path(args.root) / relative
         if args.fault_copy and failures == 0 and revision == "utr":
             move_one_wire(path, args.fault_copy)
