@@ -540,3 +540,95 @@ feasible), the 30 passed checks of utr_node, the sign-off's 0.196 ns of skew on
 utr, the 0.15 ns bound dating from release 1.1, Metal5 running horizontally in
 the technology LEF, and the SDC being written before the SPEF is read, so that
 it does not change.
+
+All-layer stepping utr_b of release 1.5
+---------------------------------------
+
+The work order for utr_b, an all-layer stepping of the base on its outline and
+pins with the register lock and a truthful register answer, was reviewed
+against the requirements, the order, the locked limits, the released repository
+and the sign-off command's help. The last column gives what covers each case in
+release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The order asked for a sweep in the testbench while the testbench files
+       were still locked, so the first edit would fail the lock check of every
+       configuration. The locked functional patch also patches the testbench
+       (its ``reg_access`` task) and its README, so an edit near those hunks
+       stops ``make meco-src``, and utr_meco and utr_node with it.
+     - high
+     - The testbench files left the locked set before the order was filed. The
+       sweep goes where the functional patch still applies without fuzz.
+     - ``signoff lock`` in every sign-off run, and ``make meco-src``, which
+       applies the functional patch with no fuzz allowed (``-F0``)
+   * - B2
+     - The order had utr_b's GDS, netlist and SPEF committed with the other
+       views, which the requirements forbid (N1 again).
+     - high
+     - make builds them into build/handoff. LEF, Liberty at three corners,
+       SDC for both modes and both pin orders are committed with ``rebuilt``
+       entries.
+     - the ``rebuilt`` check of utr_b's sign-off, which holds the committed
+       views equal to the built ones. No test looks for a committed GDS,
+       netlist or SPEF.
+   * - B3
+     - The order tested the rule only as "a write answered with csr_err lands
+       nothing". The core reset clears the answer's error flag and read data
+       at once, while the port still sees the acknowledge through its
+       synchronizer, so a COEF write refused because CTRL.enable is 1 can be
+       answered without csr_err, and a read in flight returns 0 without it. A
+       utr_b that only tied the answer to the SRAM write would pass the
+       ordered sweep. The second defect is in every released revision.
+     - high
+     - The rule covers every access both ways: no csr_err means carried out,
+       csr_err means nothing written. The sweep adds a refused COEF write and a
+       TABLE read. The specification states how the answer's error and read
+       data survive a core reset, and the released revisions' documents list
+       the second defect.
+     - the testbench's register answer sweep across core_rst_n in every
+       revision's bench runs, ``make sweep-fault`` (utr_meco's RTL held to
+       utr_b's rule fails), and *utr interface*, section Answers around a
+       core reset
+   * - B4
+     - CI was allowed 30 minutes and any step could move out of it to ``make
+       signoff``, which would let utr_b's coverage or mutants leave CI (N5
+       again), and the order named no equivalence proof of utr_b's placed
+       netlist.
+     - medium
+     - CI keeps the 20 minute aim with 30 as its ceiling. It runs the function
+       sign-off with coverage and mutants on every RTL, and utr_b's flow
+       through global placement with early sign-off, floorplan checks and
+       equivalence. Only the placement flows of utr and utr_node and the
+       node's span step may move.
+     - ``make ci`` (tests/ci/run.sh), whose steps and times the release record
+       gives
+   * - B5
+     - utr_b was to run under ``--release`` only if its own checks passed. A
+       miss of a sign-off goal such as power, with the own checks passing,
+       would put an open row under ``--release`` and fail the run (P5 again),
+       while a miss of a project check alone would drop ``--release``,
+       although ``--release`` accepts rows whose keys have no colon.
+     - medium
+     - utr_b runs under ``--release`` unless one of its sign-off items, goals
+       included, is pending. A miss of a project check alone is a row whose
+       key has no colon, and ``--release`` stays.
+     - ``make signoff``, which picks utr_b's bar from tb/pending. No test
+       checks the choice.
+
+The review also checked these figures and found that they hold: utr_b's locked
+limits differ from utr's only in the 60 ps hold uncertainty, the 0.8 ns
+transition and comments, and equal utr_eco's apart from comments. The pins are
+placed from the die area alone, so the drop-in pins hold on the base's outline.
+The side grouping finds a full-height free column about 192 um wide at x of
+about 890 um on the base's macro arrangement. The window in which a write lands
+while the answer is csr_err runs four to five core cycles, so a sweep in single
+core cycles reaches it.
