@@ -2,13 +2,15 @@
 
 EQUIV_WORK := build/equiv
 EQUIV_DB ?= $(ORFS_RESULTS)/3_3_place_gp.odb
-EQUIV_STAGES := $(FLOW_WORK)/synth/stages
+EQUIV_STAGES ?= $(FLOW_WORK)/synth/stages
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_RTL ?= $(RTL_FILES)
 
 .PHONY: equiv
 
 # eqcheck refuses a path through a link and inputs in the folder it runs in, so it runs in the
 # real path of the work folder with every input copied into in/ below it
-equiv: $(EQUIV_DB) $(SYNTH_NETLIST)
+equiv: $(EQUIV_DB) $(EQUIV_NETLIST)
 	@rm -rf $(EQUIV_WORK)
 	@mkdir -p $(EQUIV_WORK)/in/lib $(EQUIV_WORK)/out
 	@test -f $(EQUIV_STAGES)/hints.lec || { echo "equiv: no synthesis stages in $(EQUIV_STAGES)"; exit 1; }
@@ -28,7 +30,7 @@ equiv: $(EQUIV_DB) $(SYNTH_NETLIST)
 
 	@echo "equiv: writing the reference from the RTL"
 	@$(SYNTH_EXE) ref --top utr $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-	  --findings $(EQUIV_WORK)/in/ref.findings -o $(EQUIV_WORK)/in/ref.v $(RTL_FILES) \
+	  --findings $(EQUIV_WORK)/in/ref.findings -o $(EQUIV_WORK)/in/ref.v $(EQUIV_RTL) \
 	  > $(EQUIV_WORK)/ref.log 2>&1 || { tail $(EQUIV_WORK)/ref.log; exit 1; }
 
 	@echo "equiv: proving the netlist equal to the RTL"
@@ -43,3 +45,10 @@ equiv: $(EQUIV_DB) $(SYNTH_NETLIST)
 
 equiv-eco:
 	@$(MAKE) --no-print-directory equiv EQUIV_DB=$(ECO_RESULTS)/6_final.odb EQUIV_WORK=build/equiv_eco
+
+# Prove utr_b's placed netlist against utr_b's RTL, with its own synthesis stages
+.PHONY: equiv-b
+
+equiv-b:
+	@$(MAKE) --no-print-directory equiv EQUIV_DB=$(B_RESULTS)/3_3_place_gp.odb EQUIV_WORK=build/equiv_b \
+	  EQUIV_STAGES=build/b/synth/stages EQUIV_NETLIST=$(B_SYNTH_NETLIST) EQUIV_RTL="$(B_RTL_FILES)"
