@@ -45,6 +45,9 @@ xprop: xprop-rtl xprop-synth
 xprop-rtl:
 	tests/xprop/run.sh rtl
 
+xprop-b-rtl: build/b/src/applied
+	XPROP_DESIGN=design_b.json tests/xprop/run.sh rtl b-rtl
+
 xprop-synth:
 	tests/xprop/run.sh $(CHECK_SYNTH_NETLIST) synth
 

@@ -29,8 +29,8 @@ simulator_found || fail "simulator not found"
 rm -rf "$work"
 mkdir -p "$work"
 if [ "$design" = rtl ]; then
-  sources=($(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')) \
-    || fail "cannot read design.json"
+  sources=($(cd "$root" && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${XPROP_DESIGN:-design.json}")) \
+    || fail "cannot read ${XPROP_DESIGN:-design.json}"
   sources=("${sources[@]/#/$root/}")
 else
   [[ "$design" = /* ]] || design=$root/$design
