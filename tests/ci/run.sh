@@ -7,10 +7,8 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 cores=8
 logs=build/ci
-results=build/flow/orfs/results/ihp-sg13g2/utr/base
-placed=build/flow/placed.def
-node_results=build/flow/orfs/results/ihp-sg13g2/utr/node
-node_placed=build/flow/placed_node.def
+results=build/flow/orfs/results/ihp-sg13g2/utr/b
+placed=build/flow/placed_b.def
 rm -rf "$logs"
 mkdir -p "$logs" || exit 1
 
@@ -19,7 +17,6 @@ failed=0
 number=0
 total=18
 layout=pass
-node_layout=pass
 summary=()
 
 # Run one step, showing its output as it comes, and count it
@@ -78,65 +75,48 @@ signoff_partial() {
   echo "ci: sign-off PARTIAL with $(grep -c '^OPEN ' "$log") checks open on the pending list"
 }
 
-# Function sign-off and the model
+# Function sign-off with coverage and mutants on every RTL that a revision is built from: the
+# release RTL, the patched copy that utr_meco and utr_node share, and utr_b's
 step function-signoff signoff_partial function signoff/utr.toml \
   --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-
-# Function sign-off of the node derivative, with coverage and mutants on the patched copy of the
-# RTL and testbench that utr_meco shares
 node_function() {
   make --no-print-directory meco-src || return 1
   signoff_partial node signoff/utr_node.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-node
 }
 step node-function node_function
+b_function() {
+  make --no-print-directory b-src || return 1
+  signoff_partial b signoff/utr_b.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-b
+}
+step b-function b_function
 step model python3 model/utr_model.py
 step model-cases python3 model/gen_cases.py --check
 step taps tests/taps/run.sh
 
-# Synthesis and the flow through global placement
-step layout make --no-print-directory ci-layout || layout=fail
+# The register answer sweep fails on utr_meco's RTL held to utr_b's rule
+step sweep-fault make --no-print-directory sweep-fault
+
+# Known control outputs after each reset, on the release RTL and on utr_b's
+step xprop-rtl make --no-print-directory xprop-rtl
+step xprop-b-rtl make --no-print-directory xprop-b-rtl
+
+# utr_b's synthesis and flow through global placement. The placement flows of utr and utr_node
+# run in make signoff, and make released holds their layouts.
+step layout make --no-print-directory b-ci-layout || layout=fail
 if [ "$layout" = pass ] && [ ! -f "$placed" ]; then
   echo "ci: $placed was not written"
   layout=fail
 fi
 
 # Equivalence and the early sign-off of the placed design
-after_layout equivalence make --no-print-directory equiv
-after_layout early-signoff signoff_partial early signoff/utr.toml --early "$placed" --out build/signoff/ci-early
+after_layout equivalence make --no-print-directory equiv-b
+after_layout early-signoff signoff_partial early signoff/utr_b.toml --early "$placed" --out build/signoff/ci-early
 
-# Floorplan and scan targets
-after_layout layout-check make --no-print-directory check-layout CHECK_LAYOUT_DEF="$placed"
-
-# Own checks that need no routed layout
-step xprop-rtl make --no-print-directory xprop-rtl
-after_layout xprop-synth make --no-print-directory xprop-synth
-after_layout scan-place make --no-print-directory scan-place CHECK_PLACED_DEF="$results/3_3_place_gp.def"
-after_layout physical-place make --no-print-directory physical-place CHECK_PLACED_DEF="$results/3_3_place_gp.def"
-
-# The node derivative through global placement, its early sign-off and its floorplan checks
-step node-layout make --no-print-directory node-ci-layout || node_layout=fail
-if [ "$node_layout" = pass ] && [ ! -f "$node_placed" ]; then
-  echo "ci: $node_placed was not written"
-  node_layout=fail
-fi
-after_node_layout() {
-  if [ "$node_layout" = pass ]; then
-    step "$@"
-  else
-    number=$((number + 1))
-    echo "ci: [$number/$total] $1"
-    echo "ci: $1 can't run without the node's placed layout"
-    record "$1" 1 0
-  fi
-}
-after_node_layout node-early-signoff signoff_partial node-early signoff/utr_node.toml --early "$node_placed" \
-  --out build/signoff/ci-node-early
-after_node_layout node-layout-check make --no-print-directory node-check-layout NODE_CHECK_LAYOUT_DEF="$node_placed"
-after_node_layout node-physical-place make --no-print-directory physical-node-place \
-  CHECK_NODE_PLACED_DEF="$node_results/3_3_place_gp.def"
-
-# The node's clock tree and global route, with no clock net round a macro over twice its span
-after_node_layout node-clock-spans make --no-print-directory node-clock-spans-global
+# Floorplan, scan and physical targets of the placed design
+after_layout layout-check make --no-print-directory b-check-layout B_CHECK_LAYOUT_DEF="$placed"
+after_layout xprop-synth make --no-print-directory xprop-b-synth
+after_layout scan-place make --no-print-directory scan-b-place CHECK_B_PLACED_DEF="$results/3_3_place_gp.def"
+after_layout physical-place make --no-print-directory physical-b-place CHECK_B_PLACED_DEF="$results/3_3_place_gp.def"
 
 # Summarize
 echo "ci: steps"

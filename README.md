@@ -47,7 +47,7 @@ Those of utr_node come from release 1.4's clean run of commit d8f8f9b.
 | layout | | base | hold and transition ECO on utr | spares and Metal1 to Metal3 on utr_eco | own |
 | locked limits | | `signoff/utr.limits.toml` | `signoff/utr_eco.limits.toml` | those of utr_eco | `signoff/utr_node.limits.toml` |
 | run of the figures |  | release 1.2, commit 4ff8bd0 | release 1.2, commit 4ff8bd0 | release 1.2, commit 4ff8bd0 | release 1.4, commit d8f8f9b |
-| sign-off under `--release`, release 1.4 run | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks | `SIGNOFF PASS`, 32 checks | M`SIGNOFF PASS`, 32 checks | `SIGNOFF PASS`, 31 checks |
+| sign-off under `--release`, release 1.4 run | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks | `SIGNOFF PASS`, 32 checks | `SIGNOFF PASS`, 32 checks | `SIGNOFF PASS`, 31 checks |
 | views changed since release 1.3 | | Liberty, SPEF, clock reports | Liberty, SPEF, clock reports | Liberty, SPEF, clock reports | all: new clock tree |
 | die area | at most 2,865,290 um2, utr_node 2,292,232 um2 | 2,865,290 um2 | 2,865,290 um2 | 2,865,290 um2 | 2,282,508 um2, 1,910.88 x 1,194.48 um |
 | placed cells, logic in parentheses | about 32,000 estimated | 37,605 (36,165) | 37,949 (36,509) | 37,949 (36,509) | 38,479 (37,159) |
@@ -57,7 +57,7 @@ Those of utr_node come from release 1.4's clean run of commit d8f8f9b.
 | maximum transition, least slack | 1.2 ns on utr, 0.8 ns on the others | +0.177 ns | +0.107 ns | +0.107 ns | +0.111 ns |
 | static IR drop, VDD and VSS | at most 3% | 0.028% and 0.041% | 0.028% and 0.041% | 0.028% and 0.041% | 0.036% and 0.029% |
 | power at the workload, typical | at most 19.6 mW, 10.9 mW on utr and utr_node | 10.41 mW | 10.46 mW | 10.46 mW | 10.59 mW |
-| hold buffers | utr at most 1,138 and 6% of area, the others under 8% | 907 (1.58%) | 1,231 (1.94%) | 1,231 | +0.074 and +0.210 nsBUF |
+| hold buffers | utr at most 1,138 and 6% of area, the others under 8% | 907 (1.58%) | 1,231 (1.94%) | 1,231 | 1,179 (2.09%) |
 | core_clk skew, slow, on the LEF's cut resistance (`make clock-report`) | at most 0.15 ns | **0.196 ns, missed** (0.129 ns in release 1.3 on the flow's database) | **0.206 ns, missed** (0.127 ns) | **0.206 ns, missed** (0.127 ns) | 0.137 ns (0.205 ns in release 1.3) |
 | core_clk skew as the sign-off reads the DEF | | 0.196 ns | 0.207 ns | 0.207 ns | 0.138 ns |
 | core_clk mean insertion, slow, on the LEF's cut resistance | at most 1.70 ns on utr and utr_node, 2.830 ns on utr_eco | 1.617 ns (1.563 ns) | 1.618 ns (1.564 ns) | 1.618 ns (1.564 ns) | 1.428 ns (1.345 ns) |
