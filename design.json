@@ -43,7 +43,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload", "+test=sample_reset", "+test=bonded", "+test=reject", "+test=stress",
-      "+test=registers", "+test=timebase", "+test=drift", "+test=reg_reset,core_reset",
+      "+test=registers", "+test=timebase", "+test=drift", "+test=reg_reset,core_reset,reset_sweep",
       "+test=stress,core_reset +seed=2", "+test=count_wrap,full_burst", "+test=lag"
     ]
   },

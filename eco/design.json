@@ -79,7 +79,7 @@
       "+test=registers,config_lock",
       "+test=timebase",
       "+test=drift",
-      "+test=reg_reset,core_reset",
+      "+test=reg_reset,core_reset,reset_sweep",
       "+test=stress,core_reset +seed=2",
       "+test=count_wrap,full_burst",
       "+test=lag"
