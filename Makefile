@@ -323,7 +323,7 @@ $(MECO_SRC)/applied: $(STAMPS)/meco_src.sum
 	@rm -rf $(MECO_SRC)
 	@mkdir -p $(MECO_SRC)
 	cp -r rtl tb model $(MECO_SRC)/
-	patch -d $(MECO_SRC) -p1 --no-backup-if-mismatch < eco/functional.patch
+	patch -d $(MECO_SRC) -p1 -F0 --no-backup-if-mismatch < eco/functional.patch
 	@touch $@
 
 meco-src: $(MECO_SRC)/applied

@@ -259,8 +259,8 @@ csr_rdata is 0 for a write and for an error. You must drop csr_req in the cycle
 after csr_ack. The port takes a new access only after it has seen csr_req low. A
 reset of the port counts as having seen it low.
 
-An access takes about 10 reg_clk cycles, because the request and the answer each
-pass a two-stage synchronizer. No other bound on the latency is specified.
+An access takes about 6 reg_clk cycles from csr_req to csr_ack, because the
+request and the answer each pass a two-stage synchronizer. No other bound on the latency is specified.
 
 An access is answered with csr_err, and writes nothing, in these cases:
 
@@ -302,8 +302,9 @@ Every access has one commit edge, the core_clk edge at which it takes effect:
   a TABLE write for the table's other users, so this edge moves with traffic.
 
 An access whose commit edge is R2 or earlier has been carried out. The reset that
-follows then clears registers as for any other reset, and leaves SRAM entries as
-they are. An access that had not reached its commit edge by R2 is dropped and
+follows then clears registers as for any other reset, the staging register
+included, and leaves SRAM entries as they are. After a core reset, write the
+even word of an entry again before its odd word. An access that had not reached its commit edge by R2 is dropped and
 writes nothing.
 
 utr_b answers every access by what the core did. The core raises its acknowledge
@@ -334,10 +335,11 @@ cases, which you must allow for:
   acknowledge would come after it, lands in the SRAM while you get csr_err.
 * An access whose acknowledge is on its way through the port's synchronizer when
   the core reset lands, which is a window of about two reg_clk cycles, is
-  answered from the cleared error flag and read data. A refused access (a COEF
-  write while CTRL.enable is 1, an unmapped address, a write to a read-only
-  register) is then answered without csr_err although it wrote nothing, and a
-  read returns 0 without csr_err.
+  answered from the cleared error flag and read data. An access refused at its
+  commit edge (any case of the list above, such as a COEF write while
+  CTRL.enable is 1, an unmapped address or a write to a read-only register) is
+  then answered without csr_err although it wrote nothing, and a read returns 0
+  without csr_err.
 
 On those revisions, after an answer around a core reset, write the word again
 before you rely on it, and repeat any read.
