@@ -247,6 +247,70 @@ def unity_coefficients(taps):
     return [list(row) for _ in range(PHASES)]
 
 
+# Register answers around a core reset
+
+# A memory access is a COEF or TABLE read, or a write of the odd word of an entry. A write of the
+# even word goes to the staging register, so it counts as a register write.
+ACCESS_KINDS = ("register read", "register write", "memory read", "memory write")
+READ_KINDS = ("register read", "memory read")
+
+# What the core did with the access by R2, the second core_clk edge that sees core_rst_n low
+CORE_OUTCOMES = ("carried out", "refused", "dropped", "not taken")
+
+# Where the acknowledge stood at R3, for an access that reached its commit edge
+ACKNOWLEDGE_PLACES = ("taken", "in flight", "late")
+
+
+def register_answer(kind, outcome, acknowledge="taken", released=False):
+    """Return (csr_err, data) of an access around a core reset, where data tells that csr_rdata
+    carries the value read rather than 0."""
+    if released and outcome in ("carried out", "refused"):
+        # The released revisions clear the answer at R3, and acknowledge an SRAM write late
+        if acknowledge == "in flight":
+            return False, False
+        if acknowledge == "late":
+            return True, False
+    carried_out = outcome == "carried out"
+    return not carried_out, carried_out and kind in READ_KINDS
+
+
+def answer_cases(released):
+    """Yield every (kind, outcome, acknowledge) that can occur in utr_b or a released revision."""
+    for kind in ACCESS_KINDS:
+        for outcome in CORE_OUTCOMES:
+            for acknowledge in ACKNOWLEDGE_PLACES:
+                # Only a released revision's SRAM write raises its acknowledge after the commit edge
+                late = released and kind == "memory write" and outcome == "carried out"
+                if acknowledge == "late" and not late:
+                    continue
+                if outcome in ("dropped", "not taken") and acknowledge != "taken":
+                    continue
+                yield kind, outcome, acknowledge
+
+
+# The two cases of the utr interface, section Answers around a core reset, in which the released
+# revisions break utr_b's rule
+RELEASED_EXCEPTIONS = ({("memory write", "carried out", "late")}
+                       | {(kind, "refused", "in flight") for kind in ACCESS_KINDS}
+                       | {(kind, "carried out", "in flight") for kind in READ_KINDS})
+
+# Answers named in that section: (released, kind, outcome, acknowledge) to (csr_err, data)
+ANSWER_TABLE = {
+    (False, "register read", "carried out", "taken"): (False, True),
+    (False, "memory read", "carried out", "in flight"): (False, True),
+    (False, "memory write", "carried out", "in flight"): (False, False),
+    (False, "register read", "refused", "in flight"): (True, False),
+    (False, "memory write", "dropped", "taken"): (True, False),
+    (False, "register write", "not taken", "taken"): (True, False),
+    (True, "register read", "carried out", "taken"): (False, True),
+    (True, "memory write", "carried out", "late"): (True, False),
+    (True, "register write", "refused", "in flight"): (False, False),
+    (True, "memory read", "carried out", "in flight"): (False, False),
+    (True, "memory write", "dropped", "taken"): (True, False),
+    (True, "register read", "not taken", "taken"): (True, False),
+}
+
+
 # Self-checks
 
 def elliptic_preamble(pattern, length, s, delay, amplitude=900, span=2048):
@@ -398,8 +462,27 @@ def check_tracker():
     return "tracker: update, wrap, shift and entry fields"
 
 
+def check_answers(table=None):
+    for (released, kind, outcome, acknowledge), expected in (table or ANSWER_TABLE).items():
+        result = register_answer(kind, outcome, acknowledge, released)
+        assert result == expected, "%s %s %s with the acknowledge %s gave %s, expected %s" % (
+            "released" if released else "utr_b", kind, outcome, acknowledge, result, expected)
+
+    # Hold each rule set against utr_b's rule: csr_err exactly when nothing was carried out
+    for released in (False, True):
+        breaks = set()
+        for kind, outcome, acknowledge in answer_cases(released):
+            err, data = register_answer(kind, outcome, acknowledge, released)
+            if err != (outcome != "carried out") or data != (not err and kind in READ_KINDS):
+                breaks.add((kind, outcome, acknowledge))
+        expected = RELEASED_EXCEPTIONS if released else set()
+        assert breaks == expected, "%s breaks the rule in %s, expected %s" % (
+            "released" if released else "utr_b", sorted(breaks), sorted(expected))
+    return "register answers: utr_b answers by outcome, the released revisions break it in two cases"
+
+
 CHECKS = [check_estimator, check_threshold, check_unity, check_table,
-          check_delay, check_saturation, check_nco, check_tracker]
+          check_delay, check_saturation, check_nco, check_tracker, check_answers]
 
 
 def main():
