@@ -563,29 +563,35 @@ node-pin-order-fault: $(NODE_PIN_ORDERS)
 
 # Sign-off and the project's own checks
 
-# The four revisions are judged side by side at the release bars, on 4, 3, 3 and 4 threads,
-# because the DRC deck's extra rules run on one core each for up to an hour. The own checks all
-# run (-k). The clock checks of utr, utr_eco and utr_meco fail on the project's skew bound,
-# which their released layouts miss on the LEF's cut resistance (tb/pending), so the target
-# exits 1 until a stepping of the base meets it. NODE_RELEASE= runs utr_node without --release.
+# The five revisions are judged side by side on three threads each, because the DRC deck's extra
+# rules run on one core each for up to an hour. The own checks all run (-k). The clock checks of
+# utr, utr_eco and utr_meco fail on the project's skew bound, which their released layouts miss on
+# the LEF's cut resistance (tb/pending), so the target exits non-zero while those rows stand.
+# utr_b runs at the release bars unless a sign-off item of its own (a key "utr_b:...") is pending.
+# NODE_RELEASE= runs utr_node without --release.
 NODE_RELEASE ?= --release
+B_RELEASE ?= $(if $(shell grep -s "^utr_b:" tb/pending),,--release)
 
 signoff: $(ORFS_RESULTS)/6_final.gds handoff $(ECO_RESULTS)/6_final.gds handoff-eco $(MECO_SYNTH_NETLIST) \
-  $(MECO_RESULTS)/6_final.gds handoff-meco $(NODE_RESULTS)/6_final.gds handoff-node
+  $(MECO_RESULTS)/6_final.gds handoff-meco $(NODE_RESULTS)/6_final.gds handoff-node $(B_RESULTS)/6_final.gds handoff-b
 	@mkdir -p build/signoff
 	@status=0; \
-	signoff run signoff/utr.toml --release -j 4 --out build/signoff/utr > build/signoff/utr.log 2>&1 & base=$$!; \
+	signoff run signoff/utr.toml --release -j 3 --out build/signoff/utr > build/signoff/utr.log 2>&1 & base=$$!; \
 	signoff run signoff/utr_eco.toml --release -j 3 --out build/signoff/utr_eco > build/signoff/utr_eco.log 2>&1 & \
 	  eco=$$!; \
 	signoff run signoff/utr_meco.toml --release -j 3 --out build/signoff/utr_meco > build/signoff/utr_meco.log 2>&1 & \
 	  meco=$$!; \
-	signoff run signoff/utr_node.toml $(NODE_RELEASE) -j 4 --out build/signoff/utr_node > build/signoff/utr_node.log 2>&1 \
+	signoff run signoff/utr_node.toml $(NODE_RELEASE) -j 3 --out build/signoff/utr_node > build/signoff/utr_node.log 2>&1 & \
+	  node=$$!; \
+	signoff run signoff/utr_b.toml $(B_RELEASE) -j 3 --out build/signoff/utr_b > build/signoff/utr_b.log 2>&1 \
 	  || status=1; \
 	wait $$base || status=1; \
 	wait $$eco || status=1; \
 	wait $$meco || status=1; \
-	cat build/signoff/utr.log build/signoff/utr_eco.log build/signoff/utr_meco.log build/signoff/utr_node.log; \
-	$(MAKE) -k --no-print-directory checks checks-eco equiv-eco checks-meco checks-node || status=1; \
+	wait $$node || status=1; \
+	cat build/signoff/utr.log build/signoff/utr_eco.log build/signoff/utr_meco.log build/signoff/utr_node.log \
+	  build/signoff/utr_b.log; \
+	$(MAKE) -k --no-print-directory checks checks-eco equiv-eco checks-meco checks-node checks-b || status=1; \
 	exit $$status
 
 # Remove the flow's results, so that the next make builds them again from the RTL
