@@ -186,5 +186,8 @@ close $report
 source [file join [file dirname [info script]] ties.tcl]
 
 # Place the spare clusters at global level, because the flow sources this hook inside a
-# procedure and the placement's procedures share its variables
-uplevel #0 [list source [file join [file dirname [info script]] spares.tcl]]
+# procedure and the placement's procedures share its variables. A layout may place them once
+# placement repair has run instead (UTR_SPARES_AFTER_PLACE).
+if { ![info exists ::env(UTR_SPARES_AFTER_PLACE)] } {
+  uplevel #0 [list source [file join [file dirname [info script]] spares.tcl]]
+}

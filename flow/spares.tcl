@@ -18,6 +18,18 @@ set reach [expr { 195 * $dbu }]
 set pitch [expr { 165 * $dbu }]
 set sample_step [expr { 8 * $dbu }]
 
+# A layout may keep its clusters among logic (UTR_SPARES_AMONG_LOGIC): a cluster then stands only
+# where the placement fills at least UTR_SPARES_DENSITY of the rows within 30 um, or beside at
+# least UTR_SPARES_CELLS cells where no place is so full, and only rows within 40 um of logic
+# need to be in reach
+set among_logic [expr { [info exists ::env(UTR_SPARES_AMONG_LOGIC)] && $::env(UTR_SPARES_AMONG_LOGIC) }]
+if { $among_logic } {
+  set least_density $::env(UTR_SPARES_DENSITY)
+  set least_cells 0
+  set bin [expr { 10 * $dbu }]
+  set window [expr { 30 * $dbu }]
+}
+
 # Row intervals by row origin
 set row_height 0
 set site_width 0
@@ -42,6 +54,69 @@ foreach cells $spare_rows {
   lappend row_widths $width
 }
 set cluster_width [tcl::mathfunc::max {*}$row_widths]
+
+# Sum the logic and the row area in bins
+if { $among_logic } {
+  array set logic_area {}
+  array set logic_count {}
+  array set row_area {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master getType] ne "CORE" || ![$inst isPlaced] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set cx [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set cy [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set key "[expr { $cx / $bin }],[expr { $cy / $bin }]"
+    if { ![info exists logic_area($key)] } {
+      set logic_area($key) 0.0
+      set logic_count($key) 0
+    }
+    set logic_area($key) [expr { $logic_area($key) + double([$master getWidth]) * [$master getHeight] }]
+    incr logic_count($key)
+  }
+  foreach y $row_ys {
+    set by [expr { ($y + $row_height / 2) / $bin }]
+    foreach span $rows($y) {
+      lassign $span x0 x1
+      for { set bx [expr { $x0 / $bin }] } { $bx * $bin < $x1 } { incr bx } {
+        set overlap [expr { min($x1, ($bx + 1) * $bin) - max($x0, $bx * $bin) }]
+        set key "$bx,$by"
+        if { ![info exists row_area($key)] } {
+          set row_area($key) 0.0
+        }
+        set row_area($key) [expr { $row_area($key) + double($overlap) * $row_height }]
+      }
+    }
+  }
+}
+
+# Share of the rows within the window round a cluster at x y that logic fills, or the number of
+# logic cells there
+proc logic_density { x y { count 0 } } {
+  global logic_area logic_count row_area bin window cluster_width row_height
+  set cx [expr { $x + $cluster_width / 2 }]
+  set cy [expr { $y + $row_height }]
+  set logic 0.0
+  set room 0.0
+  set cells 0
+  for { set bx [expr { ($cx - $window) / $bin }] } { $bx <= ($cx + $window) / $bin } { incr bx } {
+    for { set by [expr { ($cy - $window) / $bin }] } { $by <= ($cy + $window) / $bin } { incr by } {
+      if { [info exists row_area($bx,$by)] } {
+        set room [expr { $room + $row_area($bx,$by) }]
+      }
+      if { [info exists logic_area($bx,$by)] } {
+        set logic [expr { $logic + $logic_area($bx,$by) }]
+        incr cells $logic_count($bx,$by)
+      }
+    }
+  }
+  if { $count } {
+    return $cells
+  }
+  return [expr { $room > 0 ? $logic / $room : 0.0 }]
+}
 
 proc inside_row { y x0 x1 } {
   global rows
@@ -68,20 +143,21 @@ proc clear_of_clusters { x y } {
 }
 
 # Find the legal two-row place nearest to a target, with its lower left corner on a site
-proc nearest_place { tx ty } {
-  global row_ys row_height cluster_width site_width
+proc nearest_place { tx ty { limit -1 } } {
+  global row_ys row_height cluster_width site_width among_logic least_density least_cells
   set best {}
   set best_distance -1
+  set steps [expr { $limit < 0 ? 5000 : $limit / $site_width + 1 }]
   foreach y $row_ys {
     set dy [expr { abs($y + $row_height - $ty) }]
-    if { $best_distance >= 0 && $dy >= $best_distance } {
+    if { $best_distance >= 0 && $dy >= $best_distance || $limit >= 0 && $dy > $limit } {
       continue
     }
     set upper [expr { $y + $row_height }]
     set x0 [expr { $tx - $cluster_width / 2 }]
 
     # Try sites outwards from the target until one fits in both rows
-    for { set step 0 } { $step < 5000 } { incr step } {
+    for { set step 0 } { $step < $steps } { incr step } {
       foreach sign {1 -1} {
         set x [expr { (($x0 + $sign * $step * $site_width) / $site_width) * $site_width }]
         set distance [expr { abs($x + $cluster_width / 2 - $tx) + $dy }]
@@ -90,7 +166,9 @@ proc nearest_place { tx ty } {
         }
         if { [inside_row $y $x [expr { $x + $cluster_width }]]
              && [inside_row $upper $x [expr { $x + $cluster_width }]]
-             && [clear_of_clusters $x $y] } {
+             && [clear_of_clusters $x $y]
+             && (!$among_logic || [logic_density $x $y] >= $least_density
+                 && [logic_density $x $y 1] >= $least_cells) } {
           set best [list $x $y]
           set best_distance $distance
         }
@@ -142,16 +220,34 @@ proc reach_of { px py extremes } {
             [expr { $difference - $min_difference }] [expr { $max_difference - $difference }]]
 }
 
-# Sample every row at a fixed step; a cell's centre can lie anywhere along a row
+# Rows within 40 um of logic, where repair and the tree may still add cells
+if { $among_logic } {
+  array set near_logic {}
+  foreach key [array names logic_area] {
+    lassign [split $key ,] bx by
+    for { set dx -4 } { $dx <= 4 } { incr dx } {
+      for { set dy -4 } { $dy <= 4 } { incr dy } {
+        set near_logic([expr { $bx + $dx }],[expr { $by + $dy }]) 1
+      }
+    }
+  }
+}
+
+# Sample every row at a fixed step; a cell's centre can lie anywhere along a row. Among logic, only
+# the rows near logic are sampled.
 set samples {}
 foreach y $row_ys {
   set cy [expr { $y + $row_height / 2 }]
   foreach span $rows($y) {
     lassign $span x0 x1
     for { set x $x0 } { $x <= $x1 } { incr x $sample_step } {
-      lappend samples [list $x $cy]
+      if { !$among_logic || [info exists near_logic([expr { $x / $bin }],[expr { $cy / $bin }])] } {
+        lappend samples [list $x $cy]
+      }
     }
-    lappend samples [list $x1 $cy]
+    if { !$among_logic || [info exists near_logic([expr { $x1 / $bin }],[expr { $cy / $bin }])] } {
+      lappend samples [list $x1 $cy]
+    }
   }
 }
 
@@ -173,9 +269,9 @@ for { set x [expr { [$core xMin] + $pitch / 2 }] } { $x < [$core xMax] } { incr 
   for { set y [expr { [$core yMin] + $pitch / 2 }] } { $y < [$core yMax] + $pitch / 2 } { incr y $pitch } {
     # Leave out lattice points over a macro or the notch, and let the reach pass fill in
     if { ($column + $line) % 2 == 0 } {
-      set place [nearest_place $x $y]
+      set place [nearest_place $x $y [expr { $among_logic ? $pitch / 2 : -1 }]]
       if { [llength $place] > 0 && abs([lindex $place 0] + $cluster_width / 2 - $x)
-                                    + abs([lindex $place 1] + $row_height - $y) <= $pitch / 3 } {
+                                    + abs([lindex $place 1] + $row_height - $y) <= $pitch / ($among_logic ? 2 : 3) } {
         add_cluster $place
       }
     }
@@ -204,17 +300,123 @@ proc uncovered { samples } {
   }
   return $left
 }
+
+# Halfway from a sample to the middle of the uncovered samples within twice the reach
+proc toward_uncovered { sample left } {
+  global reach
+  lassign $sample sx sy
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach point $left {
+    lassign $point px py
+    if { abs($px - $sx) + abs($py - $sy) <= 2 * $reach } {
+      set sum_x [expr { $sum_x + $px }]
+      set sum_y [expr { $sum_y + $py }]
+      incr count
+    }
+  }
+  return [list [expr { round(($sx + $sum_x / $count) / 2) }] [expr { round(($sy + $sum_y / $count) / 2) }]]
+}
+
 # Add a cluster at the first sample still out of reach until every sample is covered
 set left [uncovered $samples]
+set stranded 0
 while { [llength $left] > 0 } {
-  set place [nearest_place {*}[lindex $left 0]]
+  set sample [lindex $left 0]
+  if { $among_logic } {
+    # Among logic, aim halfway to the middle of the uncovered logic round the sample, then at the
+    # sample, first where logic is dense and then where it is sparse, as in the channels between
+    # macros, beside at least UTR_SPARES_CELLS cells
+    set place {}
+    set toward [toward_uncovered $sample $left]
+    set dense $::env(UTR_SPARES_DENSITY)
+    set sparse $::env(UTR_SPARES_CELLS)
+    foreach { target least_density least_cells } [list $toward $dense 0 $sample $dense 0 \
+                                                    $toward 0.0 $sparse $sample 0.0 $sparse] {
+      set place [nearest_place {*}$target $reach]
+      if { [llength $place] > 0 && [reach_of {*}$sample [cluster_extremes {*}$place]] <= $reach } {
+        break
+      }
+      set place {}
+    }
+    set least_density $dense
+    set least_cells 0
+    if { [llength $place] == 0 } {
+      set left [lrange $left 1 end]
+      incr stranded
+      continue
+    }
+  } else {
+    set place [nearest_place {*}$sample]
+  }
   if { [llength $place] == 0 } {
-    utl::error FLW 931 "No place for a spare cluster near [lindex $left 0]."
+    utl::error FLW 931 "No place for a spare cluster near $sample."
   }
   add_cluster $place
+
+  # Among logic the nearest place can lie beyond reach of an empty row: leave it to the check
   set left [uncovered $left]
+  if { $among_logic && [lindex $left 0] eq $sample } {
+    set left [lrange $left 1 end]
+    incr stranded
+  }
 }
 puts "SPARES: [llength $places] clusters, $lattice from the lattice, [expr { [llength $places] - $lattice }] added for reach"
+
+# Among logic the reach pass can stack clusters beside a few cells: drop, latest first, each
+# cluster whose samples all lie in reach of another
+if { $among_logic } {
+  set covering [lrepeat [llength $samples] 0]
+  set covered_by [lrepeat [llength $places] {}]
+  set index 0
+  foreach sample $samples {
+    lassign $sample px py
+    set number 0
+    foreach cluster $extremes {
+      if { [reach_of $px $py $cluster] <= $reach } {
+        lset covering $index [expr { [lindex $covering $index] + 1 }]
+        lset covered_by $number [concat [lindex $covered_by $number] $index]
+      }
+      incr number
+    }
+    incr index
+  }
+  set kept {}
+  for { set number [expr { [llength $places] - 1 }] } { $number >= 0 } { incr number -1 } {
+    set needed 0
+    foreach index [lindex $covered_by $number] {
+      if { [lindex $covering $index] < 2 } {
+        set needed 1
+        break
+      }
+    }
+    if { $needed } {
+      set kept [linsert $kept 0 $number]
+      continue
+    }
+    foreach index [lindex $covered_by $number] {
+      lset covering $index [expr { [lindex $covering $index] - 1 }]
+    }
+  }
+  set dropped [expr { [llength $places] - [llength $kept] }]
+  set places [lmap number $kept { lindex $places $number }]
+  set extremes [lmap number $kept { lindex $extremes $number }]
+  puts "SPARES: $dropped clusters dropped whose samples others reach, [llength $places] left"
+}
+if { $among_logic } {
+  set densities [lmap place $places { logic_density {*}$place }]
+  set sparse [llength [lmap density $densities { expr { $density < $least_density ? 1 : [continue] } }]]
+  puts [format "SPARES: among logic, %d clusters by logic under a density of %.2f, least %.3f; %d row samples out of reach" \
+    $sparse $least_density [tcl::mathfunc::min {*}$densities] $stranded]
+  foreach place $places density $densities {
+    if { $density < $least_density } {
+      puts [format "SPARES: cluster at (%.1f %.1f) where logic fills %.3f, %d cells" \
+        [expr { [lindex $place 0] / double($dbu) }] [expr { [lindex $place 1] / double($dbu) }] $density \
+        [logic_density {*}$place 1]]
+    }
+  }
+}
 
 # Create the cells, tie their inputs and hold them in place
 set spare_count 0

@@ -1,0 +1,42 @@
+# Flow settings of utr_b
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Parasitics
+# Every stage reads the technology LEF's cut resistance, which the sign-off extracts from the DEF
+export LAYER_PARASITICS_FILE = $(UTR_FLOW)rc_node.tcl
+
+# Scan
+# No chain ends on a flop that loads SRAM read data, which is unknown after reset
+export UTR_SCAN_END_KNOWN = 1
+
+# Spares
+# Clusters are placed once placement repair has buffered the long nets, and stand only among the
+# logic: where it fills a quarter of the rows within 30 um, or, in a channel between macros or
+# along the die's edge, beside its cells
+export UTR_SPARES_AFTER_PLACE = 1
+export POST_RESIZE_TCL = $(UTR_FLOW)place_post_b.tcl
+export UTR_SPARES_AMONG_LOGIC = 1
+export UTR_SPARES_DENSITY = 0.25
+export UTR_SPARES_CELLS = 1
+
+# Clock tree
+# Clock loads on both sides of a macro are grouped by side in the free column before the tree is
+# built; the tighter bound and leaf clusters of at most 80 um are the node's
+export UTR_CLOCK_SIDE_PORTS = core_clk sample_clk reg_clk
+export POST_CTS_TCL = $(UTR_FLOW)cts_post_b.tcl
+export CTS_MAX_SKEW = 0.06
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter 80 -max_skew $(CTS_MAX_SKEW) -buf_list "$(CTS_BUF_LIST)"
+
+# Routing
+# The spare outputs are kept clear on Metal2 and Metal3 while the router and its repairs run,
+# so that a metal-only change can reach each of them; the keep-outs go before the fill
+export PRE_GLOBAL_ROUTE_TCL = $(UTR_FLOW)grt_pre_b.tcl
+export PRE_FILLCELL_TCL = $(UTR_FLOW)spare_access.tcl
+export UTR_SPARE_ACCESS = 1
+
+# The sign-off takes the slow corner's capacitance as 1.12 times the kit's nominal rules, so the
+# repair on extracted wires takes it so too
+export UTR_ROUTED_SLOW_CAPACITANCE = 1.12
+export UTR_SCALE_RULES = $(UTR_FLOW)scale_rules.tcl

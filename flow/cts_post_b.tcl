@@ -1,0 +1,109 @@
+# Clock tree of utr_b across the macros
+
+# The tree builder can put a buffer of a branch on the far side of a macro from the rest of its
+# nets, in the multiplier band say, and the router then takes the net round the macro's end. Move
+# each tree cell that stands alone on one side of a macro into the free column at its height, until
+# no clock net has pins above and below a macro within its width.
+set block [ord::get_db_block]
+set macros [lsearch -all -inline -not [lmap inst [$block getInsts] { expr { [[$inst getMaster] isBlock] ? $inst : "" } }] ""]
+
+proc tree_point { term } {
+  set inst [$term getInst]
+  if { [[$inst getMaster] isBlock] } {
+    lassign [$term getAvgXY] ok x y
+    if { $ok } {
+      return [list $x $y]
+    }
+  }
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc tree_side { macro term } {
+  set box [$macro getBBox]
+  lassign [tree_point $term] x y
+  if { $x <= [$box xMin] || $x >= [$box xMax] } {
+    return none
+  }
+  return [expr { 2 * $y >= [$box yMin] + [$box yMax] ? "above" : "below" }]
+}
+
+proc tree_cell { inst } {
+  return [regexp {^(clkbuf_|clkinv_|clock_side_)} [$inst getName]]
+}
+
+# Clock nets from the ports through buffers, inverters and gates
+proc tree_nets { block } {
+  set nets {}
+  set queue [lmap name $::env(UTR_CLOCK_SIDE_PORTS) { [$block findBTerm $name] getNet }]
+  set seen [dict create]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue net]
+    if { $net eq "NULL" || [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    lappend nets $net
+    foreach term [$net getITerms] {
+      set master [[[$term getInst] getMaster] getName]
+      if { [$term isInputSignal] && [regexp {buf|inv|lgcp} $master] } {
+        foreach output [[$term getInst] getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+set column $::side_column
+set moved 0
+set left 0
+for { set pass 0 } { $pass < 4 } { incr pass } {
+  set changed 0
+  set left 0
+  foreach net [tree_nets $block] {
+    set terms [lsearch -all -inline -not [lmap term [$net getITerms] {
+      expr { [$term isInputSignal] || [$term isOutputSignal] ? $term : "" } }] ""]
+    foreach macro $macros {
+      set above {}
+      set below {}
+      foreach term $terms {
+        set side [tree_side $macro $term]
+        if { $side ne "none" } {
+          lappend $side $term
+        }
+      }
+      if { [llength $above] == 0 || [llength $below] == 0 } {
+        continue
+      }
+      set lone [expr { [llength $above] < [llength $below] ? $above : $below }]
+      set insts [lsort -unique [lmap term $lone { $term getInst }]]
+      if { [llength [lsearch -all -inline -not [lmap inst $insts { tree_cell $inst }] 1]] > 0 } {
+        incr left
+        continue
+      }
+      foreach inst $insts {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr { $column - [[$inst getMaster] getWidth] / 2 }] $y
+        $inst setPlacementStatus PLACED
+        puts [format "CTS: %s moved from (%.1f, %.1f) um to the free column, alone on its side of %s on %s" \
+          [$inst getName] [expr { $x / 1000.0 }] [expr { $y / 1000.0 }] [$macro getName] [$net getName]]
+        incr moved
+        incr changed
+      }
+    }
+  }
+  if { $changed == 0 } {
+    break
+  }
+}
+puts "CTS: $moved tree cells moved to the free column, $left clock nets parted by a macro at registers or gates"
+if { $moved > 0 } {
+  detailed_placement
+  check_placement
+}
+
+source [file join [file dirname [info script]] cts_post.tcl]
