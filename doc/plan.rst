@@ -1228,6 +1228,108 @@ the FIR and coefficient logic that straddles C0, while a copy changes no
 register and is proved as an enable by the equivalence check. No scan chain ends on a flop that loads SRAM read
 data, which is unknown after reset until the flop loads again.
 
+All-layer stepping utr_b
+------------------------
+
+utr_b is the base re-laid out from all layers, with the register answer rule of
+*utr interface* and ID version 0x03. It must drop in where utr stands, so it keeps
+the base's outline, pins, pin orders and power grid, and it meets the outdoor
+stepping's bars of 60 ps hold uncertainty on every clock and 0.8 ns maximum
+transition (constraints/utr_eco.sdc, read after the base constraints as on
+utr_node). Its flow settings are in flow/config_b.mk, which reads the base's.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die, the notch and the core are those of section Area and outline
+(flow/outline.mk, 2,865,290 um2). The pins keep their names, layers and places,
+and the pin orders of the down-converter and demodulator edges equal the base's
+committed files. The TopMetal1 straps, which are the supply pins, and the Metal5
+straps stand where the base has them. ``make pins-b`` compares utr_b's abstract
+and pin orders with handoff/utr.lef, handoff/utr_downconverter.pins and
+handoff/utr_demodulator.pins, shape by shape.
+
+Macros and the free column
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The seven macros stand as on the base, because neither the clock nor the data
+flow asks for a move. T, B1 and B0 are flush west in the south-west leg, and T,
+the widest, ends at x = 794.56 um. The coefficient pair stands 120 um east of the
+inner corner, from x = 986.40 um, and B2 and B3 are flush east from
+x = 1,428.37 um. No macro therefore covers the band from 794.56 to 986.40 um at
+any height, a free column 191.84 um wide centred at x = 890.48 um. Above the
+inner corner the notch takes its part west of x = 866.40 um.
+
+Clock grouping
+~~~~~~~~~~~~~~
+
+The loads of every clock port and clock gate are grouped by macro side before
+the tree is built, as on utr_node (section Parasitics, clock tree and scan of the
+node), with each gate, gate copy and port buffer held in the free column. The tree
+builder can still put a buffer of a branch alone on the far side of a macro, in
+the multiplier band say, and the router then takes that net round the macro's
+end. Once the tree is built, every such tree cell is moved into the free column
+at its height (flow/cts_post_b.tcl), before timing repair. The rule for the
+routes is that no clock net with pins above and below a macro within its width
+is routed over twice its pin span, on the global and on the detailed routes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - grouping step
+     - cells
+   * - gates kept with their largest group and moved into the column
+     - 22
+   * - gate copies for the other groups, in the column
+     - 25
+   * - buffers for the groups of the clock ports, in the column
+     - 12
+   * - tree cells moved into the column after the tree is built
+     - 1
+
+Parasitics
+~~~~~~~~~~
+
+Every stage reads the technology LEF's cut resistance (flow/rc_node.tcl), so the
+tree is built and repaired on the resistance that the sign-off extracts from the
+DEF. The repair after routing mends slew, capacitance and setup on 1.12 times the
+kit's nominal capacitance, as the sign-off takes the slow corner, and mends hold
+on the nominal rules.
+
+Spare cells among logic
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The clusters have the base's mix and layout (section Spare cells), but are placed
+once placement repair has buffered the long nets, rather than on the rough
+placement before the chains are stitched, and only among the logic. A lattice
+point of the base's 165 um pitch gets a cluster only at a place within 82 um of
+it where logic fills at least a quarter of the rows within 30 um. Every row
+position within 40 um of logic must then lie within 195 um of a whole cluster.
+Where that takes another cluster, it goes to such a place halfway towards the
+uncovered rows if one is in reach, and otherwise beside the cells of a channel
+between two macros or along the die's edge (the slew buffers and ties along the
+SRAM pins). Clusters whose rows all lie within reach of another are dropped. This
+gives 54 clusters, 1.98% of the cell area, 12 of them in such channels.
+
+Every spare input is tied low by the cluster's own tie cells, as on the base.
+From global routing until the fill, each open spare output is kept clear on
+Metal2 and Metal3 over the largest rectangle of its pin (0.32 um wide on Metal2,
+0.40 um on Metal3), so no wire of the router or of its repairs, tie wires
+included, can shut the output in. The keep-outs are taken out before the layout
+is written. ``make spares-b`` checks on the final DEF and GDS that every cluster
+has logic within 30 um, and that every open spare output has a place for a Via1
+and a stacked Via2 whose pads keep 0.21 um from all other Metal2 and Metal3.
+
+Hold margin and scan
+~~~~~~~~~~~~~~~~~~~~
+
+Hold is repaired with the base's margins: 0.1 ns after the tree and 0.05 ns on the
+routed layout, on top of the 60 ps hold uncertainty of the constraints. The scan
+is the base's: eight chains stitched by location, six on core_clk, one on
+sample_clk and one on reg_clk, full scan with the clock gates opened by scan_en,
+shifted at 25 MHz. No chain ends on a flop that loads SRAM read data.
+
 Targets and the ECO revision
 ----------------------------
 
