@@ -15,7 +15,7 @@ mkdir -p "$logs" || exit 1
 passed=0
 failed=0
 number=0
-total=18
+total=19
 layout=pass
 summary=()
 
@@ -62,7 +62,7 @@ signoff_partial() {
   local log=$logs/$1.signoff
   local config=$2
   shift 2
-  signoff run "$config" -j "$cores" "$@" 2>&1 | tee "$log"
+  signoff run "$config" -j "${jobs:-$cores}" "$@" 2>&1 | tee "$log"
   local status=${PIPESTATUS[0]}
   local verdict
   verdict=$(tail -n 1 "$log")
@@ -76,19 +76,40 @@ signoff_partial() {
 }
 
 # Function sign-off with coverage and mutants on every RTL that a revision is built from: the
-# release RTL, the patched copy that utr_meco and utr_node share, and utr_b's
-step function-signoff signoff_partial function signoff/utr.toml \
+# release RTL, the patched copy that utr_meco and utr_node share, and utr_b's. The three run side
+# by side on five threads each, and each step waits for its own.
+start_function() {
+  local name=$1
+  shift
+  rm -f "$logs/$name.status"
+  ( jobs=5 "$@" > "$logs/$name.out" 2>&1; echo $? > "$logs/$name.status" ) &
+}
+wait_function() {
+  local waited=0
+  while [ ! -s "$logs/$1.status" ]; do
+    if [ "$waited" -ge 3600 ]; then
+      echo "ci: $1 gave no status within an hour"
+      return 1
+    fi
+    sleep 5
+    waited=$((waited + 5))
+  done
+  cat "$logs/$1.out"
+  return "$(cat "$logs/$1.status")"
+}
+sources() {
+  make --no-print-directory meco-src b-src
+}
+step sources sources
+start_function function-signoff signoff_partial function signoff/utr.toml \
   --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-node_function() {
-  make --no-print-directory meco-src || return 1
-  signoff_partial node signoff/utr_node.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-node
-}
-step node-function node_function
-b_function() {
-  make --no-print-directory b-src || return 1
-  signoff_partial b signoff/utr_b.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-b
-}
-step b-function b_function
+start_function node-function signoff_partial node signoff/utr_node.toml \
+  --only lock,design,bench,coverage,mutants --out build/signoff/ci-node
+start_function b-function signoff_partial b signoff/utr_b.toml \
+  --only lock,design,bench,coverage,mutants --out build/signoff/ci-b
+step function-signoff wait_function function-signoff
+step node-function wait_function node-function
+step b-function wait_function b-function
 step model python3 model/utr_model.py
 step model-cases python3 model/gen_cases.py --check
 step taps tests/taps/run.sh
