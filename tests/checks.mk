@@ -33,7 +33,7 @@ SPARE_BOUNDS := --spare-mix $(SPARE_MIX) --max-spare-distance 200 --max-spare-ar
   physical-place physical-eco physical-meco physical-fault spares-eco spares-eco-fault grid-eco grid-eco-fault \
   clocks clocks-eco abstract abstract-fault extract-utr extract-utr-fault views-compare
 
-checks: xprop xprop-final scan physical clocks abstract extract-utr
+checks: xprop xprop-final scan physical clocks abstract extract-utr check-layout equiv
 
 checks-eco: xprop-eco scan-eco physical-eco spares-eco grid-eco clocks-eco
 
