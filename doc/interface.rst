@@ -309,9 +309,10 @@ writes nothing.
 
 utr_b answers every access by what the core did. The core raises its acknowledge
 at the commit edge, together with the answer's error flag and read data, and a
-core reset does not clear the three: they stay until the core has seen csr_req
-low through a synchronizer of its own, which the core reset does not clear
-either. The core shows the port that it is in reset from R3, one core_clk cycle
+core reset does not clear the three. The acknowledge stays up until the core has
+seen csr_req low through a synchronizer of its own, which the core reset does not
+clear either, and the error flag and read data keep their values until the next
+access commits. The core shows the port that it is in reset from R3, one core_clk cycle
 after any acknowledge that it raised at R2 or earlier, so the port always sees
 such an acknowledge no later than the reset, and takes the acknowledge first. So
 in utr_b, for any position of the request against a core reset and for the
@@ -326,8 +327,8 @@ first cycles after its release:
 * every request still gets exactly one answer.
 
 utr, utr_eco, utr_meco and utr_node clear the acknowledge, the error flag and the
-read data at R3, while the port may already have the acknowledge in its
-synchronizer, and they raise the acknowledge of an SRAM write two core_clk
+read data as their reset takes effect after R2, while the port may already have
+the acknowledge in its synchronizer, and they raise the acknowledge of an SRAM write two core_clk
 cycles after the SRAM stores it. Their answers break the rule above in two
 cases, which you must allow for:
 
@@ -904,7 +905,8 @@ reset is used alone, during traffic and in the first cycles after it ends.
    * - core_rst_n
      - core_clk must run, and core_rst_n must stay low for at least 4 core_clk
        cycles. From the third core_clk edge after core_rst_n falls, gnt_ready and
-       dmd_valid are low and every core register has its reset value. Every
+       dmd_valid are low and every core register has its reset value, apart
+       from utr_b's register answer, which is kept until the port has taken it. Every
        accepted grant is dropped without markers, including one taken on the
        first two edges. A register request that the core has not committed
        by R2 is answered with csr_err and writes nothing. In utr_b one that it
