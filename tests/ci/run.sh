@@ -15,7 +15,7 @@ mkdir -p "$logs" || exit 1
 passed=0
 failed=0
 number=0
-total=19
+total=17
 layout=pass
 summary=()
 
