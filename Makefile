@@ -6,8 +6,6 @@ include tools/flow.mk
 include tools/equiv.mk
 include tests/checks.mk
 include tests/lockstep/lockstep.mk
-include flow/utr_b.mk
-include tests/checks_b.mk
 include tests/sweep/sweep.mk
 
 # Hand-off views of the routed partition
@@ -560,6 +558,10 @@ node-pin-order: $(NODE_PIN_ORDERS)
 
 node-pin-order-fault: $(NODE_PIN_ORDERS)
 	python3 tests/abstract/pin_order.py --swap-first handoff/utr_downconverter.pins $(HANDOFF)/utr_node_downconverter.pins
+
+# utr_b's flow, views and own checks, which use the views' rules above
+include flow/utr_b.mk
+include tests/checks_b.mk
 
 # Sign-off and the project's own checks
 
