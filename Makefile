@@ -24,7 +24,7 @@ CORNER_CAPACITANCE := slow 1.12 typ 1.0 fast 0.88
 
 .PHONY: handoff views clock-report clock-tree power-report signoff clean-flow
 
-clock-report: $(foreach revision,utr utr_eco utr_meco utr_node,$(foreach corner,slow fast,$(HANDOFF)/$(revision)_clocks_$(corner).txt))
+clock-report: $(foreach revision,utr utr_eco utr_meco utr_node utr_b,$(foreach corner,slow fast,$(HANDOFF)/$(revision)_clocks_$(corner).txt))
 
 # Tree cells by level and registers by gate, at the slow corner
 clock-tree: $(foreach revision,utr utr_eco utr_meco,$(HANDOFF)/$(revision)_tree_slow.tsv)

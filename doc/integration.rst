@@ -434,3 +434,62 @@ changed.
 
 The figures come from ``make clock-report`` on the layout of release 1.4. The
 core_clk skew meets the node's target of 0.15 ns.
+
+All-layer stepping utr_b
+------------------------
+
+utr_b drops in where utr stands: the same outline and notch, the same pins by
+name, layer and place, the same pin orders along the down-converter and
+demodulator edges, and the same TopMetal1 supply straps. ``make pins-b``
+compares its abstract and pin orders with the base's shape by shape. Its
+function is utr_meco's with the register answer of *utr interface*, section
+Answers around a core reset, and its ID version is 0x03, so software can tell
+it from the other revisions. Its SDC carries the outdoor stepping's 60 ps of
+hold uncertainty and 0.8 ns transition limit, so one part serves the headend and
+the outdoor node.
+
+``make handoff-b`` writes its views to build/handoff as utr_b.*: utr_b.lef,
+utr_b_downconverter.pins, utr_b_demodulator.pins, utr_b_func.sdc,
+utr_b_shift.sdc and utr_b_slow.lib, utr_b_typ.lib and utr_b_fast.lib, which the
+repository keeps, and its GDS, netlist and SPEF, which it does not. Every view is
+extracted from the final DEF with the LEFs, and every stage of its flow read the
+technology LEF's cut resistance. Its Liberty arcs differ from utr's, since its
+layout is new, so a top level that takes utr_b in place of utr must be timed on
+utr_b's views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - clock
+     - corner
+     - insertion (ns)
+     - mean and skew (ns)
+   * - core_clk
+     - slow
+     - 1.567 to 1.707
+     - 1.634, 0.140
+   * - core_clk
+     - fast
+     - 0.626 to 0.687
+     - 0.660, 0.061
+   * - sample_clk
+     - slow
+     - 0.909 to 0.966
+     - 0.940, 0.057
+   * - sample_clk
+     - fast
+     - 0.423 to 0.459
+     - 0.448, 0.036
+   * - reg_clk
+     - slow
+     - 0.473 to 0.478
+     - 0.476, 0.005
+   * - reg_clk
+     - fast
+     - 0.199 to 0.212
+     - 0.207, 0.013
+
+The figures come from ``make clock-report`` on the layout of release 1.5. The
+core_clk skew meets the project's target of 0.15 ns with 10 ps to spare.
+
