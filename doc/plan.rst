@@ -1280,13 +1280,13 @@ is routed over twice its pin span, on the global and on the detailed routes.
    * - grouping step
      - cells
    * - gates kept with their largest group and moved into the column
-     - 22
+     - 19
    * - gate copies for the other groups, in the column
-     - 25
+     - 21
    * - buffers for the groups of the clock ports, in the column
-     - 12
+     - 16
    * - tree cells moved into the column after the tree is built
-     - 1
+     - none (one on two earlier layouts)
 
 Parasitics
 ~~~~~~~~~~
