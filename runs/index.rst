@@ -53,4 +53,9 @@ node, first whole sign-off       signed  0.423     0         0.093  --        0 
 node, 0.64 ns in every stage     signed  0.588     0         0.072  --        0    705,647     `node <node.rst>`_
 node, 0.64 ns after routing      signed  0.456     0         0.093  --        0    692,602     `node <node.rst>`_
 release 1.4, node grouped tree   signed  0.595     0         0.074  --        0    687,293     `release <release.rst>`_
+utr_b 2: node's grouping         routed  --        --        --     --        --   --          `utr_b <b.rst>`_
+utr_b 3: gates among registers   routed  --        --        --     --        --   --          `utr_b <b.rst>`_
+utr_b 5: spares after repair     signed  0.603     0         0.082  --        0    692,883     `utr_b <b.rst>`_
+utr_b 6: channel clusters        routed  --        --        --     --        --   --          `utr_b <b.rst>`_
+release 1.5, utr_b               signed  0.603     0         0.082  --        0    692,883     `release <release.rst>`_
 ===============================  ======  ========  ========  =====  ========  ===  ==========  =================================

@@ -1,6 +1,152 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 adds utr_b, an all-layer stepping of the base on its outline, pins
+and grid, with utr_meco's register lock and a register answer that tells what
+the core did around a core reset (*utr interface*, section Answers around a core
+reset). It is signed off at the outdoor stepping's bars, so that one part serves
+the headend and the outdoor node. utr, utr_eco, utr_meco and utr_node stay as
+released, and ``make released`` now holds all four of their layouts, utr_node's
+by its release 1.4 checksum.
+
+The clean ``make signoff`` of release 1.5 was still running when this record
+was last written. utr_b's figures below come from its whole sign-off on the
+same layout, byte for byte, run beside the flow.
+
+utr_b's layout
+~~~~~~~~~~~~~~
+
+utr_b keeps the base's outline, pins, pin orders and grid (``make pins-b``
+compares them shape by shape), reads the technology LEF's cut resistance in
+every stage, groups the clock loads by macro side in the free column that the
+base's macro arrangement leaves between x = 794.56 and 986.40 um, and places its
+spare clusters among the repaired placement's logic with their outputs kept
+clear on Metal2 and Metal3 (*utr plan*, section All-layer stepping utr_b). Its
+run record is runs/b.rst. The figures of its final layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - target
+     - utr_b
+   * - setup, func, slow, 5% OCV
+     - at least 0
+     - +0.603 ns
+   * - hold, fast and slow, 60 ps uncertainty
+     - at least 0
+     - +0.082 and +0.283 ns
+   * - worst transition, slow
+     - at most 0.8 ns
+     - 0.726 ns
+   * - power at the workload, typical
+     - at most 10.9 mW
+     - **10.956 mW, missed**
+   * - core_clk skew, clock report, DEF read back, sign-off
+     - at most 0.15 ns
+     - 0.140, 0.135 and 0.139 ns
+   * - core_clk mean insertion, clock report and DEF read back
+     - at most 1.70 ns
+     - 1.634 and 1.637 ns
+   * - clock nets over twice their span round a macro
+     - none
+     - none on the global and on the detailed routes
+   * - hold buffers
+     - at most 6% of cell area
+     - 951, 1.76%
+   * - spare clusters
+     - at most 3%, every cell within 200 um, only among logic
+     - 54, 1.98%, 195.2 um; **c33 has no logic within 30 um**
+   * - spare outputs reachable from Metal2
+     - all
+     - 918 of 918
+   * - placed cells, without spares
+     - about 32,000 estimated
+     - 38,857 (37,561)
+   * - die
+     - at most 2,865,290 um2
+     - 2,865,290 um2
+   * - static IR drop, VDD and VSS
+     - at most 3%
+     - 0.028% and 0.063%
+   * - DRC and LVS
+     - no marker
+     - none
+
+What changed in the function
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+utr_b's RTL is utr_meco's patched copy with a second patch, eco/utr_b.patch,
+which ``make b-src`` applies with no fuzz allowed. It gives the core's
+acknowledge of an SRAM write at the edge that stores the entry, two core cycles
+earlier than before, and keeps the acknowledge, the error flag and the read data
+through a core reset, with the request synchronizer that drops the acknowledge.
+The ID register reads 0x03. The reference model gained the answer rule of both
+rule sets and a self-check of each.
+
+The testbench gained the register answer sweep (tb/README.rst, section Register
+answers around a core reset), chained into the reset run of every revision's
+bench, so each of the twelve runs is still one run. Nothing in the testbench was
+removed or weakened. One line was added to the drift test, which now reads back
+the table entries that its drift bursts left uncertain before it plans the held
+bursts. The test stopped on such an entry with utr_b's earlier write
+acknowledge, and on utr_meco's RTL at six of eight other seeds in a separate
+run, so the read-back makes it check more, not less. The functional patch still
+applies with no fuzz (``make meco-src``).
+
+.. list-table:: The sweep at seed 1, outcomes per access kind (carried out, refused, dropped, exception)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - access kind
+     - utr and utr_meco RTL, their own rule
+     - utr_meco RTL, utr_b's rule
+     - utr_b RTL, utr_b's rule
+   * - COEF write
+     - 10, 12, 5, 5
+     - fails on 5
+     - 15, 12, 5, 0
+   * - TABLE write
+     - 11, 12, 6, 3
+     - fails on 3
+     - 11, 12, 6, 0
+   * - COEF write while enabled
+     - 0, 17, 7, 5
+     - fails on 5
+     - 0, 17, 12, 0
+   * - TABLE read
+     - 6, 12, 8, 6
+     - fails on 6
+     - 13, 12, 7, 0
+
+``make sweep-fault`` runs the sweep on utr_meco's RTL held to utr_b's rule and
+passes only when the bench reports the rule's failures, 19 of them at seed 1.
+utr_b's function sign-off with coverage and mutants passed: lines 99.75%,
+branches 99.24%, all mutants 96.7% (29 of 30, one proved equivalent), control
+mutants 100%. The one survivor is the released revisions' own (the timing
+table's macro enable stuck at 1, tb/README.rst).
+
+CI
+~~
+
+``make ci`` now runs the function sign-off with coverage and mutants on the
+release RTL, the patched copy and utr_b's RTL side by side, the model's
+self-checks, the TAPS test, the sweep's fault target, the four-state reset check
+of the release RTL and of utr_b's RTL, and utr_b's synthesis and flow through
+global placement with the equivalence proof of its placed netlist, its early
+sign-off and its floorplan, scan, four-state and physical checks: 17 steps. The
+placement flows of utr and utr_node, with their early sign-offs, floorplan,
+scan and physical checks and the base's equivalence proof, and the node's clock
+span step left CI. ``make signoff`` builds those layouts in full and runs their
+whole sign-offs, the base's floorplan check and equivalence proof, the node's
+floorplan check and both span steps, and ``make released`` holds their final
+DEFs. On a clean clone of commit f5c3c39 with an empty HOME, ``make ci`` passed
+17 of 17 steps in 986 s (16 minutes), with the release run's flows beside it.
+
 Release 1.4
 -----------
 

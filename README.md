@@ -6,72 +6,78 @@ four channels of 12-bit I/Q samples at two samples per symbol, finds each
 granted burst's preamble, measures its timing to 1/64 sample, resamples the
 burst with an NCO-driven polyphase FIR and hands one corrected sample per core
 cycle to the demodulator. core_clk runs at 133.12 MHz, and seven SRAM macros sit
-inside the partition. Four revisions are handed off: utr for the headend, utr_eco
-and utr_meco for the outdoor Remote PHY node on the same die, and utr_node, the
-outdoor node derivative on four fifths of the die.
+inside the partition. Five revisions are handed off: utr for the headend, utr_eco
+and utr_meco for the outdoor Remote PHY node on the same die, utr_node, the
+outdoor node derivative on four fifths of the die, and utr_b, an all-layer
+stepping of the base that drops in where utr stands and is signed off at the
+outdoor bars, so that one part serves both the headend and the outdoor node.
+
+A new design takes utr_b, or utr_node where the die must be the smaller one.
+utr_b has utr_meco's register lock and answers every register access by what
+the core did, also around a core reset (*utr interface*, section Answers around
+a core reset). utr, utr_eco, utr_meco and utr_node stay as released.
 
 ![utr floorplan](runs/utr_floorplan.png)
 
 The picture shows the routed base layout without its wires
 ([runs/utr_routed.png](runs/utr_routed.png) shows them).
 [runs/utr_node_floorplan.png](runs/utr_node_floorplan.png) and
-[runs/utr_node_routed.png](runs/utr_node_routed.png) show utr_node. The specification is in
+[runs/utr_node_routed.png](runs/utr_node_routed.png) show utr_node, and
+[runs/utr_b_floorplan.png](runs/utr_b_floorplan.png) and
+[runs/utr_b_routed.png](runs/utr_b_routed.png) show utr_b. The specification is in
 [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst), the
 integration notes in [doc/integration.rst](doc/integration.rst), and the runs in
 [runs/index.rst](runs/index.rst).
 
 ## Revisions and results
 
-Release 1.4 is commit d8f8f9b. A clean `make signoff` of it gave `SIGNOFF PASS` under `--release` for all four revisions: utr (31 checks), utr_eco (32), utr_meco (32) and utr_node (31).
-The layouts of utr, utr_eco and utr_meco equal release 1.2's byte for byte.
-Their hand-off SPEF, Liberty views and clock reports are now extracted from
-the final DEF with the LEFs, as the sign-off does, and on that extraction their
-core_clk skew misses the project's 0.15 ns bound. utr_node has a new clock tree
-and meets its skew target. Later commits change documents only.
+Release 1.5 adds utr_b. Its clean `make signoff` was still running when this
+README was last written, so the verdicts below for release 1.5 are those of
+the runs named in each cell.
 
-Three things hold, each as it is. The sign-off command that the requirements
-name passed all four revisions at the release bars. The project's own checks
-passed on all four layouts, apart from the clock checks of utr, utr_eco and
-utr_meco. Those three miss the project's own 0.15 ns skew bound on the
-corrected extraction, which is a listed miss in tb/pending.
+utr_b's own whole sign-off on its final layout passed 29 checks and failed only
+its goals, on power and on the workload run's length, which tb/pending lists;
+with those rows, its sign-off runs without `--release`. The released revisions'
+verdicts are those of release 1.4's clean run, whose layouts release 1.5 keeps.
 
 The figures of utr, utr_eco and utr_meco come from release 1.2 (commit
-4ff8bd0), whose layouts release 1.4 rebuilds unchanged, apart from the clock
-figures on the corrected extraction, which come from release 1.4's clean run.
-Those of utr_node come from release 1.4's clean run of commit d8f8f9b.
+4ff8bd0), whose layouts releases 1.4 and 1.5 rebuild unchanged, apart from the
+clock figures on the corrected extraction, which come from release 1.4's clean
+run. Those of utr_node come from release 1.4's clean run of commit d8f8f9b, and
+those of utr_b from the sign-off of its layout in release 1.5's build.
 
-| item | target | utr | utr_eco | utr_meco | utr_node |
-|---|---|---|---|---|---|
-| use | | headend | outdoor Remote PHY node | outdoor node | outdoor node, four fifths of the die |
-| function | | release RTL, ID 0x01 | release RTL, ID 0x01 | register lock, ID 0x02 | that of utr_meco |
-| layout | | base | hold and transition ECO on utr | spares and Metal1 to Metal3 on utr_eco | own |
-| locked limits | | `signoff/utr.limits.toml` | `signoff/utr_eco.limits.toml` | those of utr_eco | `signoff/utr_node.limits.toml` |
-| run of the figures |  | release 1.2, commit 4ff8bd0 | release 1.2, commit 4ff8bd0 | release 1.2, commit 4ff8bd0 | release 1.4, commit d8f8f9b |
-| sign-off under `--release`, release 1.4 run | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks | `SIGNOFF PASS`, 32 checks | `SIGNOFF PASS`, 32 checks | `SIGNOFF PASS`, 31 checks |
-| views changed since release 1.3 | | Liberty, SPEF, clock reports | Liberty, SPEF, clock reports | Liberty, SPEF, clock reports | all: new clock tree |
-| die area | at most 2,865,290 um2, utr_node 2,292,232 um2 | 2,865,290 um2 | 2,865,290 um2 | 2,865,290 um2 | 2,282,508 um2, 1,910.88 x 1,194.48 um |
-| placed cells, logic in parentheses | about 32,000 estimated | 37,605 (36,165) | 37,949 (36,509) | 37,949 (36,509) | 38,479 (37,159) |
-| setup, func, slow, 5% OCV | at least 0 | +0.443 ns | +0.461 ns | +0.461 ns | +0.595 ns |
-| setup and recovery, shift, slow | at least 0 | +2.252 ns | +2.237 ns | +2.237 ns | +1.800 ns |
-| hold, fast and slow | at least 0, 40 ps on utr, 60 ps on the others | +0.066 and +0.221 ns | +0.044 and +0.264 ns | +0.044 and +0.264 ns | +0.074 and +0.210 ns |
-| maximum transition, least slack | 1.2 ns on utr, 0.8 ns on the others | +0.177 ns | +0.107 ns | +0.107 ns | +0.111 ns |
-| static IR drop, VDD and VSS | at most 3% | 0.028% and 0.041% | 0.028% and 0.041% | 0.028% and 0.041% | 0.036% and 0.029% |
-| power at the workload, typical | at most 19.6 mW, 10.9 mW on utr and utr_node | 10.41 mW | 10.46 mW | 10.46 mW | 10.59 mW |
-| hold buffers | utr at most 1,138 and 6% of area, the others under 8% | 907 (1.58%) | 1,231 (1.94%) | 1,231 | 1,179 (2.09%) |
-| core_clk skew, slow, on the LEF's cut resistance (`make clock-report`) | at most 0.15 ns | **0.196 ns, missed** (0.129 ns in release 1.3 on the flow's database) | **0.206 ns, missed** (0.127 ns) | **0.206 ns, missed** (0.127 ns) | 0.137 ns (0.205 ns in release 1.3) |
-| core_clk skew as the sign-off reads the DEF | | 0.196 ns | 0.207 ns | 0.207 ns | 0.138 ns |
-| core_clk mean insertion, slow, on the LEF's cut resistance | at most 1.70 ns on utr and utr_node, 2.830 ns on utr_eco | 1.617 ns (1.563 ns) | 1.618 ns (1.564 ns) | 1.618 ns (1.564 ns) | 1.428 ns (1.345 ns) |
-| clock nets over twice their span round a macro, detailed routes (`make node-clock-spans`) | none on utr_node | 8 | | | none (8 in release 1.3) |
-| spare cells | at most 3% of area, 200 um reach | 2.25%, 193.4 um | 1,440 unchanged | 15 used | 55 clusters, 2.03%, 192.7 um |
-| instances moved | at most 3% of the base's cells |  | 11 (at most 1,128) | 0 |  |
-| nets rerouted | only those whose pins changed |  |  | 34 (at most 34) |  |
-| cycles per 1000 outputs, grant switch | at most 1000 and 16 | 1000 and 10 | 1000 and 10 | 1000 and 10 | 1000 and 10 |
-| coverage, lines and branches | at least 90% | 99.75% and 99.24% | 99.75% and 99.24% | 99.75% and 99.24% | 99.75% and 99.24% |
-| mutants caught, all and control | at least 85% and 70% | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% |
-| L-shaped core, utilization at the floorplan and routed | | | | | 1,805,375 um2, 64.9% and 70.2% |
-| cell area, with spares | | | | | 687,290 um2 |
-| wire length | | | | | 2,292,200 um |
-| DRC and LVS | no marker | none | none | none | none |
+| item | target | utr | utr_eco | utr_meco | utr_node | utr_b |
+|---|---|---|---|---|---|---|
+| use | | headend | outdoor Remote PHY node | outdoor node | outdoor node, four fifths of the die | headend and outdoor node, drop-in for utr |
+| function | | release RTL, ID 0x01 | release RTL, ID 0x01 | register lock, ID 0x02 | that of utr_meco | register lock and truthful answers, ID 0x03 |
+| layout | | base | hold and transition ECO on utr | spares and Metal1 to Metal3 on utr_eco | own | own, all layers, on the base's outline and pins |
+| locked limits | | `signoff/utr.limits.toml` | `signoff/utr_eco.limits.toml` | those of utr_eco | `signoff/utr_node.limits.toml` | `signoff/utr_b.limits.toml` |
+| run of the figures |  | release 1.2, commit 4ff8bd0 | release 1.2, commit 4ff8bd0 | release 1.2, commit 4ff8bd0 | release 1.4, commit d8f8f9b | release 1.5 |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks | `SIGNOFF PASS`, 32 checks | `SIGNOFF PASS`, 32 checks | `SIGNOFF PASS`, 31 checks | 29 checks passed, goals failed (listed) |
+| views changed since release 1.3 | | Liberty, SPEF, clock reports | Liberty, SPEF, clock reports | Liberty, SPEF, clock reports | all: new clock tree | all: new |
+| die area | at most 2,865,290 um2, utr_node 2,292,232 um2 | 2,865,290 um2 | 2,865,290 um2 | 2,865,290 um2 | 2,282,508 um2, 1,910.88 x 1,194.48 um | 2,865,290 um2, the base's |
+| placed cells, logic in parentheses | about 32,000 estimated | 37,605 (36,165) | 37,949 (36,509) | 37,949 (36,509) | 38,479 (37,159) | 38,857 (37,561) |
+| setup, func, slow, 5% OCV | at least 0 | +0.443 ns | +0.461 ns | +0.461 ns | +0.595 ns | +0.603 ns |
+| setup and recovery, shift, slow | at least 0 | +2.252 ns | +2.237 ns | +2.237 ns | +1.800 ns | +4.969 ns (setup, by the flow's report) |
+| hold, fast and slow | at least 0, 40 ps on utr, 60 ps on the others | +0.066 and +0.221 ns | +0.044 and +0.264 ns | +0.044 and +0.264 ns | +0.074 and +0.210 ns | +0.082 and +0.283 ns |
+| maximum transition, least slack | 1.2 ns on utr, 0.8 ns on the others | +0.177 ns | +0.107 ns | +0.107 ns | +0.111 ns | +0.074 ns |
+| static IR drop, VDD and VSS | at most 3% | 0.028% and 0.041% | 0.028% and 0.041% | 0.028% and 0.041% | 0.036% and 0.029% | 0.028% and 0.063% |
+| power at the workload, typical | at most 19.6 mW, 10.9 mW on utr, utr_node and utr_b | 10.41 mW | 10.46 mW | 10.46 mW | 10.59 mW | **10.956 mW, missed** (listed) |
+| hold buffers | utr at most 1,138 and 6% of area, utr_b 6%, the others under 8% | 907 (1.58%) | 1,231 (1.94%) | 1,231 | 1,179 (2.09%) | 951 (1.76%) |
+| core_clk skew, slow, on the LEF's cut resistance (`make clock-report`) | at most 0.15 ns | **0.196 ns, missed** (0.129 ns in release 1.3 on the flow's database) | **0.206 ns, missed** (0.127 ns) | **0.206 ns, missed** (0.127 ns) | 0.137 ns (0.205 ns in release 1.3) | 0.140 ns |
+| core_clk skew as the sign-off reads the DEF | | 0.196 ns | 0.207 ns | 0.207 ns | 0.138 ns | 0.139 ns |
+| core_clk mean insertion, slow, on the LEF's cut resistance | at most 1.70 ns on utr, utr_node and utr_b, 2.830 ns on utr_eco | 1.617 ns (1.563 ns) | 1.618 ns (1.564 ns) | 1.618 ns (1.564 ns) | 1.428 ns (1.345 ns) | 1.634 ns |
+| clock nets over twice their span round a macro, detailed routes (`make node-clock-spans`, `make b-clock-spans`) | none on utr_node and utr_b | 8 | | | none (8 in release 1.3) | none, on the global routes too |
+| spare cells | at most 3% of area, 200 um reach, utr_b only among logic | 2.25%, 193.4 um | 1,440 unchanged | 15 used | 55 clusters, 2.03%, 192.7 um | 54 clusters, 1.98%, 195.2 um; **one cluster without logic near it** (listed) |
+| instances moved | at most 3% of the base's cells |  | 11 (at most 1,128) | 0 |  |  |
+| nets rerouted | only those whose pins changed |  |  | 34 (at most 34) |  |  |
+| cycles per 1000 outputs, grant switch | at most 1000 and 16 | 1000 and 10 | 1000 and 10 | 1000 and 10 | 1000 and 10 | 1000 and 10 |
+| coverage, lines and branches | at least 90% | 99.75% and 99.24% | 99.75% and 99.24% | 99.75% and 99.24% | 99.75% and 99.24% | 99.75% and 99.24% |
+| mutants caught, all and control | at least 85% and 70% | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% |
+| L-shaped core, utilization at the floorplan and routed | | | | | 1,805,375 um2, 64.9% and 70.2% | 2,790,210 um2, 55.9% routed |
+| cell area, with spares | | | | | 687,290 um2 | 692,883 um2 |
+| wire length | | | | | 2,292,200 um | 2,483,890 um |
+| DRC and LVS | no marker | none | none | none | none | none |
 
 The cells exceed the estimate because the library's fanout limit of 8 binds
 every net. [runs/release.rst](runs/release.rst) gives the target tables of each
@@ -82,10 +88,27 @@ do not depend on it.
 
 ## What is open
 
-[runs/release.rst](runs/release.rst), sections Release 1.4 to Release 1.2,
+[runs/release.rst](runs/release.rst), sections Release 1.5 to Release 1.2,
 gives each item in full. [tb/pending](tb/pending), the one list of open items,
-holds three rows, all of the project's own.
+holds six rows: two sign-off items of utr_b and four rows of the project's own.
 
+- utr_b misses its power goal: 10.956 mW against 10.9 mW at the workload, with
+  4.58 mW of it in the clock network (utr_node: 4.23 mW). No layout attempt at
+  power was made, because its routed skew moved by up to 0.16 ns between runs
+  that differed only in a few spare clusters' places.
+- utr_b's workload run is 466,123.864 ns long against release 1.0's
+  462,243.864 ns, which a goal holds so that power is measured on the same
+  activity. utr_b acknowledges SRAM writes two core cycles sooner, so its
+  bring-up ends 1.24 us earlier, and the workload test's traffic, which follows
+  simulated time, then draws 119 grants for 120. Both goal misses stand in
+  tb/pending, so utr_b's sign-off runs without `--release`.
+- utr_b meets its core_clk skew target by 10 ps (0.140 ns by the clock report,
+  0.139 ns by the sign-off). A layout that differed only in where a few spare
+  clusters stood read 0.298 ns, so the routed skew is still not under the
+  flow's control ([runs/b.rst](runs/b.rst), section Clock skew).
+- One spare cluster of utr_b (c33, in the channel between T and B1) has no logic
+  within 30 um; the nearest cell is 48 um away. It is a project row in
+  tb/pending.
 - utr, utr_eco and utr_meco miss the project's core_clk skew bound of 0.15 ns
   on the extraction with the technology LEF's cut resistance: 0.196, 0.206 and
   0.206 ns at the slow corner. The bound was judged on the flow's database,
@@ -95,7 +118,8 @@ holds three rows, all of the project's own.
   exits non-zero. The sign-off passes them under `--release`, because its own clock
   checks hold no such bound. The flow's RC setting that leaves the tenth in
   the database stays for these revisions, since changing it would change their
-  layouts, and is listed for a later stepping of the base.
+  layouts. utr_b, the stepping of the base, takes the LEF's cut resistance in
+  every stage and meets the bound.
 - Releases 1.0 to 1.3 handed off Liberty views and SPEF of utr, utr_eco and
   utr_meco that were faster than the signed-off layouts. The integration notes
   (section Views) give each revision's largest arc change.
@@ -103,10 +127,21 @@ holds three rows, all of the project's own.
   clock loads were grouped read 0.134 to 0.308 ns, so a small change to its
   layout can break the bound ([runs/node.rst](runs/node.rst), section Clock
   tree).
-- A COEF or TABLE write taken just before a core reset can still land in its
-  SRAM while the port answers `csr_err`.
+- On utr, utr_eco, utr_meco and utr_node, two answers around a core reset break
+  the rule that `csr_err` means nothing was written and its absence means the
+  access was carried out. A COEF or TABLE write whose SRAM write lands just
+  before the reset takes effect is answered with `csr_err`. An access whose
+  acknowledge is in the port's synchronizer when the reset takes effect, a
+  window of about two reg_clk cycles, is answered from the cleared answer: a
+  refused access comes without `csr_err`, and a read returns 0 without it
+  (*utr interface*, section Answers around a core reset). utr_b mends both,
+  and the register answer sweep holds each revision to its own rule.
+- The sweep moves accesses across the assertion of core_rst_n only. Accesses
+  moved across its release are covered only by the core reset test's access in
+  the first cycle after it.
 - utr and utr_eco read PREAMBLE and THRESHOLD live, so a write while grants are
-  in flight changes the estimate under way.
+  in flight changes the estimate under way. utr_meco, utr_node and utr_b have
+  the register lock.
 - The lock's boundary cycles are checked only through the ports, so a lock one
   cycle off would pass. The lockstep comparison checks neither the window
   against the specification nor bursts estimated while a register differed.
@@ -119,8 +154,8 @@ holds three rows, all of the project's own.
   argued, not proved, to reach no port.
 - The base's hold repair keeps 0.05 ns, not 0.08 ns, so hold buffers moved
   into the ECO.
-- Held tie wires can shut in a spare's output, and some clusters stand where no
-  logic is.
+- On the base's layout, which utr, utr_eco and utr_meco share, held tie wires
+  can shut in a spare's output, and some clusters stand where no logic is.
 - Nets of utr_meco that lost a pin keep dead-end wires on Metal4 and above.
 - Power leaves out glitch power, and no power recovery after routing exists.
 - In a two-state simulator, assert the resets after time 0, or the registers
@@ -148,33 +183,38 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the function checks, the node's function sign-off with coverage and
-mutants on the patched RTL, the model's self-checks, the TAPS test, the base's
-and the node's flows through global placement with their early sign-offs and
-floorplan checks, the node's clock tree and global route with the check of its
-clock spans, the equivalence check and the checks that need no routed layout,
-and ends with a line such as `18 passed, 0 failed`. On a clean clone of d8f8f9b, with an empty HOME, it passed in 24 minutes beside the release run.
+It runs the function sign-off with coverage and mutants on the release RTL, the
+patched copy that utr_meco and utr_node share and utr_b's RTL side by side, the
+model's self-checks, the TAPS test, the register answer sweep's fault target,
+the four-state reset check of both RTLs, and utr_b's synthesis and flow through
+global placement with the equivalence proof of its placed netlist, its early
+sign-off and its floorplan, scan, four-state and physical checks. It ends with a
+line such as `17 passed, 0 failed`. On a clean clone with an empty HOME it passed all 17 steps in 16 minutes beside the release run's flows. The
+placement flows of utr and utr_node and the node's clock span step moved from
+CI to `make signoff` in release 1.5, since `make released` holds those layouts.
 
-`make signoff` rebuilds the four revisions with their hand-off views and runs
-the whole sign-off of each side by side at the release bars (`--release`), the
-project's own checks, the ECO's equivalence proof and the comparison of the
-released layouts with release 1.2's checksums (`make released`). The target
-exits non-zero (make reports 2) while the clock checks of utr, utr_eco and utr_meco fail on the listed
-skew misses (tb/pending); every other own check passes.
-`make signoff NODE_RELEASE=` runs utr_node without `--release`. Release 1.4's
-run took 69 minutes while CI ran beside it, but the DRC deck alone has taken up to 80 minutes, so allow
-two hours. A revision is signed off only when `signoff` prints `SIGNOFF PASS`
-for it.
+`make signoff` rebuilds the five revisions with their hand-off views and runs
+the whole sign-off of each side by side, three threads each, the project's own
+checks, the ECO's equivalence proof and the comparison of the four released
+layouts with their releases' checksums (`make released`). utr, utr_eco,
+utr_meco and utr_node run at the release bars (`--release`). utr_b runs at them
+unless a sign-off item of its own stands in tb/pending, as its two goal misses
+do now. The target exits non-zero (make reports 2) while the project's own
+checks fail on the listed misses: the clock checks of utr, utr_eco and utr_meco
+and utr_b's spare check. `make signoff NODE_RELEASE=` runs utr_node without
+`--release`. Allow two hours. A revision is signed off only when `signoff` prints
+`SIGNOFF PASS` for it.
 
 | purpose | targets |
-|---|---|
+|---|---|---|
 | base flow | `synth`, `place`, `place-report`, `gds`, `route-report`, `handoff` |
 | node flow | `node-place`, `node-place-report`, `node-gds`, `node-route-report`, `handoff-node`, `node-clock-readback`, `node-floorplan-picture` |
+| utr_b flow | `b-src`, `b-synth`, `b-place`, `b-place-report`, `b-gds`, `b-route-report`, `handoff-b`, `views-b`, `b-clock-readback`, `b-floorplan-picture` |
 | ECO and metal-only flow | `eco-gds`, `handoff-eco`, `meco-src`, `meco-synth`, `meco-gds`, `handoff-meco`, `views` |
-| sign-off | `signoff`, `released` (compares a rebuild with release 1.2) |
-| own checks | `check-layout`, `checks`, `checks-eco`, `checks-meco`, `checks-node`, `node-check-layout`, `node-pin-order`, `node-clock-spans`, `extract-utr`, `equiv`, `equiv-eco`, `lockstep`, `lockstep-releases` |
+| sign-off | `signoff`, `released` (compares a rebuild with releases 1.2 and 1.4) |
+| own checks | `check-layout`, `checks`, `checks-eco`, `checks-meco`, `checks-node`, `node-check-layout`, `node-pin-order`, `node-clock-spans`, `extract-utr`, `equiv`, `equiv-eco`, `lockstep`, `lockstep-releases`, `checks-b`, `b-check-layout`, `pins-b`, `spares-b`, `b-clock-spans`, `equiv-b`, `xprop-b-rtl`, `sweep` |
 | reports | `clock-report`, `clock-tree`, `power-report`, `views-compare`, `node-slews`, `eco-trace`, `meco-paths`, `floorplan-picture` |
-| fault targets, which show each check failing on a bad input | `physical-fault`, `spares-eco-fault`, `grid-eco-fault`, `reroute-fault`, `reroute-drop-fault`, `reroute-route-fault`, `masks-fault`, `extract-fault`, `extract-utr-fault`, `lockstep-fault`, `released-fault`, `abstract-fault`, `node-pin-order-fault`, `physical-node-fault`, `node-clock-spans-fault` |
+| fault targets, which show each check failing on a bad input | `physical-fault`, `spares-eco-fault`, `grid-eco-fault`, `reroute-fault`, `reroute-drop-fault`, `reroute-route-fault`, `masks-fault`, `extract-fault`, `extract-utr-fault`, `lockstep-fault`, `released-fault`, `abstract-fault`, `node-pin-order-fault`, `physical-node-fault`, `node-clock-spans-fault`, `sweep-fault`, `pins-b-fault`, `spares-b-fault`, `physical-b-fault`, `b-clock-spans-fault` |
 
 `make extract-utr` reads the sign-off's parasitics from the run of
 `make signoff`, so run it after that.
@@ -184,26 +224,29 @@ for it.
 Check out the release commit beside this checkout, give it an empty build
 folder of its own and run `make signoff` there. Its hand-off views are those in
 `handoff/` at that commit. The sign-off's lock check compares each checkout
-with the locked files as they are now. Releases 1.2 and older need
-`signoff/utr_node.limits.toml` and `tb/pending` copied in from this checkout
-(and their `signoff/pending` removed, since the sign-off accepts one list), or
-their lock check fails. Release 1.3 needs nothing copied, and its
+with the locked files as they are now, and looks for a copy of every locked
+limits file, so releases 1.4 and 1.3 need `signoff/utr_b.limits.toml` copied in
+from this checkout. Releases 1.2 and older also need
+`signoff/utr_node.limits.toml` and `tb/pending` copied in (and their
+`signoff/pending` removed, since the sign-off accepts one list). Release 1.3's
 `make signoff` exits non-zero on utr_node's clock check, as its release record
 says.
 
 | release | commit | revisions |
-|---|---|---|
+|---|---|---|---|
+| 1.5 | in progress | utr, utr_eco, utr_meco (layouts of 1.2), utr_node (layout of 1.4), utr_b |
 | 1.4 | d8f8f9b | utr, utr_eco, utr_meco (layouts of 1.2, views re-extracted), utr_node (new clock tree) |
 | 1.3 | adb2e5c | utr, utr_eco, utr_meco (layouts of 1.2), utr_node |
 | 1.2 | 4ff8bd0 | utr, utr_eco, utr_meco |
 | 1.1 | 4c95a90 | utr, utr_eco |
 | 1.0 | 215e81a | utr, utr_eco |
 
-For release 1.3:
+For release 1.4:
 
-    git worktree add ../utr-1.3 adb2e5c
-    cd ../utr-1.3
-    mkdir -p /var/cache/utr-1.3 && ln -s /var/cache/utr-1.3 build
+    git worktree add ../utr-1.4 d8f8f9b
+    cp signoff/utr_b.limits.toml ../utr-1.4/signoff/
+    cd ../utr-1.4
+    mkdir -p /var/cache/utr-1.4 && ln -s /var/cache/utr-1.4 build
     make signoff
 
 ## Tools
