@@ -563,6 +563,8 @@ node-pin-order-fault: $(NODE_PIN_ORDERS)
 include flow/utr_b.mk
 include tests/checks_b.mk
 
+views: views-b
+
 # Sign-off and the project's own checks
 
 # The five revisions are judged side by side on three threads each, because the DRC deck's extra
