@@ -144,8 +144,12 @@ scan and physical checks and the base's equivalence proof, and the node's clock
 span step left CI. ``make signoff`` builds those layouts in full and runs their
 whole sign-offs, the base's floorplan check and equivalence proof, the node's
 floorplan check and both span steps, and ``make released`` holds their final
-DEFs. On a clean clone of commit f5c3c39 with an empty HOME, ``make ci`` passed
-17 of 17 steps in 986 s (16 minutes), with the release run's flows beside it.
+DEFs. On a clean clone of commit f7e48f8 with an empty HOME, ``make ci`` passed
+17 of 17 steps in 540 s (9 minutes), beside the release run's own checks and
+utr_b's sign-off. The function sign-offs took 280 s of it side by side. An
+earlier run on commit ff7917a, beside the release run's flows, passed every step
+in 986 s but counted them against a total of 19 and so failed; the count was
+mended. A run at the lowest priority beside all five sign-offs took 3,737 s.
 
 Release 1.4
 -----------

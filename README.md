@@ -189,7 +189,7 @@ model's self-checks, the TAPS test, the register answer sweep's fault target,
 the four-state reset check of both RTLs, and utr_b's synthesis and flow through
 global placement with the equivalence proof of its placed netlist, its early
 sign-off and its floorplan, scan, four-state and physical checks. It ends with a
-line such as `17 passed, 0 failed`. On a clean clone with an empty HOME it passed all 17 steps in 16 minutes beside the release run's flows. The
+line such as `17 passed, 0 failed`. On a clean clone of commit f7e48f8 with an empty HOME it passed 17 of 17 steps in 9 minutes (540 s), beside the release run's own checks and utr_b's sign-off. The
 placement flows of utr and utr_node and the node's clock span step moved from
 CI to `make signoff` in release 1.5, since `make released` holds those layouts.
 
