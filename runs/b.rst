@@ -294,7 +294,9 @@ The released revisions keep their layouts. The changes to flow/spares.tcl and
 flow/scan_stitch.tcl act only under utr_b's settings, and the base's stage
 that places the chains and spares, run again in a scratch folder from its
 floorplan, wrote a DEF equal to the released base's. The other stages of utr,
-utr_eco, utr_meco and utr_node were not run again.
+utr_eco, utr_meco and utr_node were not run again here. Release 1.5's clean run
+then rebuilt all four from the RTL, and their final DEFs equal their releases'
+checksums (runs/release.rst, section Release 1.5).
 
 Not run: the stricter antenna deck, and a flow with the spare clusters placed
 after the clock tree, which would also reach the cells that timing repair adds

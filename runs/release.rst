@@ -12,9 +12,53 @@ the headend and the outdoor node. utr, utr_eco, utr_meco and utr_node stay as
 released, and ``make released`` now holds all four of their layouts, utr_node's
 by its release 1.4 checksum.
 
-The clean ``make signoff`` of release 1.5 was still running when this record
-was last written. utr_b's figures below come from its whole sign-off on the
-same layout, byte for byte, run beside the flow.
+It was judged by ``make signoff`` in a clean clone with an empty build folder.
+The first run, of commit ff7917a, showed that utr_b's views had no rules, since
+the Makefile read utr_b's flow before the views' rules (its abstract went to the
+root folder), and it was stopped. The second clean run, of commit 60bdd5d, with
+the fault mended, rebuilt the five revisions from the RTL, the patched copy and
+utr_b's sources in 24 minutes and wrote all their views. Its utr_b sign-off was
+stopped because no figures of utr_b were recorded yet, and the other four with
+it by a process match meant for that run alone. They were started again by ``make signoff`` in the same clone at
+commit d2baba7, which adds utr_b's recorded figures and its two listed goal
+misses to the documents and lists; the flows and views were up to date and
+were not built again. That run took 73 minutes (4,367 s). Its utr_b sign-off
+ran the kit's extra DRC rules, which a run without ``--release`` includes and
+which took 2.5 hours on this layout before, so it was stopped, and utr_b was
+judged again in the same clone at commit 66f11b7, which gives utr_b the
+release's deck (``[decks] extra_rules = false``, 1,480 s):
+
+.. code-block:: text
+
+    SIGNOFF PASS utr: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS utr_eco: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS utr_meco: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS utr_node: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF OPEN utr_b (not signed off): 30 passed; open: goals; not applicable: frozen, levels, faults
+    clocks: FAIL utr_clocks_slow.txt: skew 0.196 ns over 0.15 ns
+    clocks: FAIL utr_eco_clocks_slow.txt: skew 0.206 ns over 0.15 ns
+    clocks: FAIL utr_meco_clocks_slow.txt: skew 0.206 ns over 0.15 ns
+    released: PASS every released layout is unchanged
+    clocks: PASS utr_node_clocks_slow.txt: skew at most 0.15 ns, mean at most 1.7 ns, within 0.01 ns of clocks_slow.txt
+    clocks: PASS utr_b_clocks_slow.txt: skew at most 0.15 ns, mean at most 1.7 ns, within 0.01 ns of clocks_slow.txt
+    SPANS: PASS no clock net goes round a macro over twice its span
+    spares: FAIL 1 clusters stand with under 1 logic cells within 30 um: c33 0 cells
+    drop-in: PASS same outline, pins, layers, shapes and pin orders as the base
+    EXIT 2 after 4367 s
+
+utr, utr_eco, utr_meco and utr_node passed at the release bars, and the final
+DEFs of all four equal their releases' checksums, utr_node's now included. The
+own checks passed on all five layouts except the listed misses: the clock checks
+of utr, utr_eco and utr_meco, and utr_b's spare check on cluster c33. The base's
+floorplan check and its placed netlist's equivalence proof, which left CI, passed
+(``CHECK: 0 failures``, ``equiv: exit 0``), as did the ECO's proof and the span
+checks of utr_node and utr_b on both routes. utr_b's own whole sign-off with the
+extra rules, on the same layout byte for byte before the release run, passed 29
+checks and failed only its goals, as listed; its DRC took 9,244 s. In the
+release clone utr_b ended ``SIGNOFF OPEN`` with 30 checks passed, its record
+check included, and only the two listed goal items open. utr_b is therefore not
+signed off: power misses its goal by 56 uW, and its workload run is not release
+1.0's.
 
 utr_b's layout
 ~~~~~~~~~~~~~~

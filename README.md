@@ -31,14 +31,19 @@ integration notes in [doc/integration.rst](doc/integration.rst), and the runs in
 
 ## Revisions and results
 
-Release 1.5 adds utr_b. Its clean `make signoff` was still running when this
-README was last written, so the verdicts below for release 1.5 are those of
-the runs named in each cell.
+Release 1.5 is commit 66f11b7 and adds utr_b. In a clean clone, `make signoff`
+rebuilt the five revisions with their views and gave `SIGNOFF PASS` under
+`--release` for utr (31 checks), utr_eco (32), utr_meco (32) and utr_node (31),
+whose final DEFs equal their releases' checksums. utr_b ended `SIGNOFF OPEN`
+without `--release`: 30 checks passed, and only its goals are open, power at
+10.956 mW against 10.9 and the length of its workload run, both listed in
+tb/pending. utr_b is therefore not signed off. Later commits change documents
+only. [runs/release.rst](runs/release.rst), section Release 1.5, tells how the
+run went, including the runs that were stopped.
 
-utr_b's own whole sign-off on its final layout passed 29 checks and failed only
-its goals, on power and on the workload run's length, which tb/pending lists;
-with those rows, its sign-off runs without `--release`. The released revisions'
-verdicts are those of release 1.4's clean run, whose layouts release 1.5 keeps.
+The project's own checks passed on all five layouts apart from the listed
+misses: the clock checks of utr, utr_eco and utr_meco on the 0.15 ns skew bound,
+and utr_b's spare check on one cluster.
 
 The figures of utr, utr_eco and utr_meco come from release 1.2 (commit
 4ff8bd0), whose layouts releases 1.4 and 1.5 rebuild unchanged, apart from the
@@ -52,8 +57,8 @@ those of utr_b from the sign-off of its layout in release 1.5's build.
 | function | | release RTL, ID 0x01 | release RTL, ID 0x01 | register lock, ID 0x02 | that of utr_meco | register lock and truthful answers, ID 0x03 |
 | layout | | base | hold and transition ECO on utr | spares and Metal1 to Metal3 on utr_eco | own | own, all layers, on the base's outline and pins |
 | locked limits | | `signoff/utr.limits.toml` | `signoff/utr_eco.limits.toml` | those of utr_eco | `signoff/utr_node.limits.toml` | `signoff/utr_b.limits.toml` |
-| run of the figures |  | release 1.2, commit 4ff8bd0 | release 1.2, commit 4ff8bd0 | release 1.2, commit 4ff8bd0 | release 1.4, commit d8f8f9b | release 1.5 |
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks | `SIGNOFF PASS`, 32 checks | `SIGNOFF PASS`, 32 checks | `SIGNOFF PASS`, 31 checks | 29 checks passed, goals failed (listed) |
+| run of the figures |  | release 1.2, commit 4ff8bd0 | release 1.2, commit 4ff8bd0 | release 1.2, commit 4ff8bd0 | release 1.4, commit d8f8f9b | release 1.5, commit 66f11b7 |
+| sign-off, release 1.5 run | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks | `SIGNOFF PASS`, 32 checks | `SIGNOFF PASS`, 32 checks | `SIGNOFF PASS`, 31 checks | `SIGNOFF OPEN` without `--release`, 30 checks, goals open (listed) |
 | views changed since release 1.3 | | Liberty, SPEF, clock reports | Liberty, SPEF, clock reports | Liberty, SPEF, clock reports | all: new clock tree | all: new |
 | die area | at most 2,865,290 um2, utr_node 2,292,232 um2 | 2,865,290 um2 | 2,865,290 um2 | 2,865,290 um2 | 2,282,508 um2, 1,910.88 x 1,194.48 um | 2,865,290 um2, the base's |
 | placed cells, logic in parentheses | about 32,000 estimated | 37,605 (36,165) | 37,949 (36,509) | 37,949 (36,509) | 38,479 (37,159) | 38,857 (37,561) |
@@ -202,7 +207,9 @@ unless a sign-off item of its own stands in tb/pending, as its two goal misses
 do now. The target exits non-zero (make reports 2) while the project's own
 checks fail on the listed misses: the clock checks of utr, utr_eco and utr_meco
 and utr_b's spare check. `make signoff NODE_RELEASE=` runs utr_node without
-`--release`. Allow two hours. A revision is signed off only when `signoff` prints
+`--release`. Release 1.5's run took 24 minutes for the flows and 73 minutes for
+the sign-offs and checks, but the DRC deck alone has taken up to 80 minutes, so
+allow two hours. A revision is signed off only when `signoff` prints
 `SIGNOFF PASS` for it.
 
 | purpose | targets |
@@ -234,7 +241,7 @@ says.
 
 | release | commit | revisions |
 |---|---|---|---|
-| 1.5 | in progress | utr, utr_eco, utr_meco (layouts of 1.2), utr_node (layout of 1.4), utr_b |
+| 1.5 | 66f11b7 | utr, utr_eco, utr_meco (layouts of 1.2), utr_node (layout of 1.4), utr_b |
 | 1.4 | d8f8f9b | utr, utr_eco, utr_meco (layouts of 1.2, views re-extracted), utr_node (new clock tree) |
 | 1.3 | adb2e5c | utr, utr_eco, utr_meco (layouts of 1.2), utr_node |
 | 1.2 | 4ff8bd0 | utr, utr_eco, utr_meco |
