@@ -23,7 +23,7 @@ PIN_ORDERS := $(HANDOFF)/utr_downconverter.pins $(HANDOFF)/utr_demodulator.pins
 EXTRACTION_RULES := $(KIT_DIR)/rcx_patterns.rules
 CORNER_CAPACITANCE := slow 1.12 typ 1.0 fast 0.88
 
-.PHONY: handoff views clock-report clock-tree power-report clock-power signoff clean-flow
+.PHONY: handoff views clock-report clock-tree power-report power-report-b clock-power signoff clean-flow
 
 clock-report: $(foreach revision,utr utr_eco utr_meco utr_node utr_b,$(foreach corner,slow fast,$(HANDOFF)/$(revision)_clocks_$(corner).txt))
 
@@ -46,6 +46,14 @@ power-report:
 	@for revision in utr utr_eco utr_meco; do echo "== $$revision"; netlist=$(SYNTH_NETLIST); \
 	  [ $$revision = utr_meco ] && netlist=$(MECO_SYNTH_NETLIST); \
 	  python3 flow/power_report.py build/signoff/$$revision $$netlist || exit 1; done
+
+# utr_b's power by group, unit, clock gate, free register and SRAM, and its core_clk tree by level with
+# each level's wire and power, from a whole sign-off run, which may be one with --only bench,power
+POWER_B_RUN ?= build/signoff/utr_b
+
+power-report-b: $(HANDOFF)/utr_b_tree_slow.tsv
+	@python3 flow/power_report.py $(POWER_B_RUN) $(B_SYNTH_NETLIST)
+	@python3 flow/clock_tree.py $(HANDOFF)/utr_b_tree_slow.tsv $(POWER_B_RUN)/power/instances.tsv
 
 # Clock network power of utr_b and utr_node by gate, gate copy, port buffer, tree cell and leaf net, from
 # a sign-off run of each, which may be one with --only power in a folder of its own

@@ -717,3 +717,189 @@ release 1.5 read 0.140 and 0.298 ns, and run 5's mean insertion is 1.634 ns.
 utr_b read 10.956 mW with 4.58 mW in its clock network against utr_node's
 4.23 mW. The project's limits files and the functional patch equal the locked
 copies, and the testbench is not locked.
+
+Power recovery of utr_b, release 1.7
+------------------------------------
+
+The work order that takes utr_b's power at the workload from 10.553 to 9.5 mW
+with the testbench locked was reviewed against the requirements, the order,
+the locked files, the repository at release 1.6 with a clean release run of it,
+and the sign-off command's help. The last column gives what covers each case
+in release 1.7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The order asked for a testbench assertion to hold a higher gate's enable
+       rule and for a better test for each surviving mutant, while the
+       testbench is locked, utr_b's patch keeps its testbench hunks, and the
+       bench may not reach inside the design. Gate and SRAM enables are the
+       kind of mutant that no port test sees.
+     - high
+     - The enable rule is held by an assertion in utr_b's RTL or by a formal
+       proof. A survivor is listed in the testbench description with whether
+       it can reach a port and why. A missed mutant bar is listed in
+       tb/pending.
+     - the gating assertions in utr_b's RTL (doc/plan.rst, section Clock
+       gating of utr_b from release 1.7), the mutant run on utr_b's RTL and
+       the survivors in tb/README.rst
+   * - D2
+     - The new lock (testbench, workload plan, pending row ``*``) had not been
+       tried, and it was not shown that the bare row admits a sign-off row such
+       as ``utr_b:goals:power_mw``, on which the order's fallback depends.
+     - medium
+     - Tried on a clean checkout of cb65c38: ``signoff lock`` passed with 8
+       locked files, and with that row added the lock check of utr_b passed.
+     - the lock check of every sign-off run of release 1.7
+   * - D3
+     - The order said the demodulator port carries a beat on about one core
+       cycle in twenty. Over the whole workload run it is 5,984 beats in
+       61,534 cycles, one in ten. Its busiest run was named "at load", but
+       timebase carries 0.169 beats a cycle, not a full load of four channels.
+     - medium
+     - The figure is one in ten with its counts, the busiest run is named with
+       its rate, and the record says that neither run is the full load.
+     - runs/b.rst, section Power on the busiest run
+   * - D4
+     - Both perturbed layouts of release 1.6 start at or after the tree stage
+       and share one tree. A new tree from a new netlist is the case that was
+       not shown, and in release 1.5 changes before the tree moved the skew
+       from 0.140 to 0.298 ns.
+     - medium
+     - A third perturbed layout with a change before the tree, which makes the
+       builder build another tree, reads skew at most 0.15 ns and mean at most
+       1.70 ns by both readings, or the miss is found at its cause or listed.
+     - runs/b.rst, section Clock skew of release 1.7
+   * - D5
+     - At the commits of releases 1.0 to 1.5 the testbench differs from the
+       locked copy and the workload plan is missing, so the lock check fails
+       for those checkouts, and the README's directions for earlier releases
+       would no longer lead to SIGNOFF PASS.
+     - medium
+     - The README's section on earlier releases says which testbench and
+       limits each was judged with.
+     - README, section Earlier releases
+
+The change of utr_b's clock gating (doc/plan.rst, section Clock gating of utr_b
+from release 1.7) was reviewed before its RTL was written, against the plan
+text, the analysis of the free registers behind it, the order, utr_b's RTL of
+release 1.6 and the power reports. No register was found that would change on
+an edge on which its proposed gate is closed, including reset release, register
+writes, abort paths and write-back clears. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The proposed assertion skipped the reset period, in which core_in_reset
+       (no reset of its own) must load 1. In the four-state check the core
+       reset is unknown for two edges, so an assertion in the reset's else
+       branch would fail on X. For a shared gate, a written-out next value
+       would be a second copy of the logic, not what the registers load.
+     - high
+     - Each gated group forms its next value in an always_comb block that its
+       always_ff block loads, and the assertion reads those signals, with
+       unknown values excluded. The reset sequence is checked on every edge,
+       and its enable is asserted high during a core reset.
+     - the assertions in utr_b's RTL, the four-state check, the testbench on
+       the RTL
+   * - E2
+     - The plan gave no expected saving. At 4.5 uW a flop the analysis's
+       1.05 mW equals what 9.5 mW needs, but several new gates open far more
+       often than that assumes, so gating saves 0.85 to 1.0 mW.
+     - high
+     - The plan gives each gate's expected open share and the saving as a
+       range, says that gating alone may not reach 9.5 mW, and names the
+       levers that close the rest. Open shares are read again on the new RTL.
+     - runs/b.rst, sections Changes of release 1.7 and Power before and after
+   * - E3
+     - The rule is held only on the traces that the locked testbench and the
+       lockstep runs reach, although each enable's rule holds for any state
+       and a one-step proof would be cheap. The plan had no comparison of
+       release 1.6's RTL with the new one.
+     - medium
+     - The lockstep comparison of release 1.6's utr_b RTL with the new one is
+       added. No formal proof is made, and the record says so.
+     - ``make lockstep-b`` and ``make lockstep-b-fault``
+   * - E4
+     - The order caps placed cells and cell area at release 1.6's figures, and
+       the new gates, their enables, copies and leaf buffers add to both. The
+       plan gave no budget.
+     - medium
+     - The plan gives the budget and what pays for it, and the counts are read
+       after synthesis and after the tree.
+     - runs/b.rst, section Final figures of release 1.7
+   * - E5
+     - The fetch queue's enable used queue_pop, which hangs on the NCO's
+       accumulator carry, the design's worst setup path, and the gate's check
+       comes earlier than its registers'.
+     - medium
+     - The enable takes the NCO's act register, which covers the same edges.
+     - utr_b's RTL, the setup slack of the sign-off
+   * - E6
+     - It was not said which runs act on the assertions. The sign-off's
+       netlist runs do not, and an ``if ... $error`` form adds branches that
+       are never taken and lowers the branch coverage.
+     - medium
+     - Assertions are written as ``assert`` under ``ifndef SYNTHESIS``, and
+       the plan names the runs that enforce them.
+     - the planted fault of runs/b.rst, section Proof that the function holds
+   * - E7
+     - The SRAM paragraph said both pins were qualified "as on the coefficient
+       macros", which drive their pins without a gate. The change adds AND
+       gates, new for these pins.
+     - low
+     - The plan describes the AND gates, gives the reason a registered form is
+       not used, and the pins are timed through the gates.
+     - doc/plan.rst, the sign-off's timing of utr_b
+   * - E8
+     - The reset sequence gate opened after a reset only through the
+       asynchronous clear of release_count, whose arc to Q is not timed.
+     - low
+     - The enable also takes the core reset level.
+     - utr_b's RTL, the reset sweep of the testbench
+   * - E9
+     - Figures in the plan could not be traced to the reports.
+     - low
+     - Each figure cites the report in runs/b.rst that gives it.
+     - runs/b.rst, section Where the power goes at release 1.6
+   * - E10
+     - Most gated registers share an always block with registers that stay
+       free, and the plan did not say so.
+     - low
+     - The plan lists the splits, and every register keeps its name and index.
+     - the equivalence proofs and the power report of release 1.7
+   * - E11
+     - Enable terms that no reachable state needs, such as head at 7, give
+       mutants that no test can kill.
+     - low
+     - Such survivors are listed in the testbench description with the reason
+       they cannot reach a port.
+     - the mutant run on utr_b's RTL, tb/README.rst
+   * - E12
+     - The plan said the grouping follows section Clock grouping unchanged,
+       though its counts change if a new gate's registers straddle a macro,
+       and claimed that a density raised by 0.01 builds another tree before
+       any run showed it.
+     - low
+     - The counts are read again from the new layout, and the record shows
+       that the perturbed tree differs.
+     - runs/b.rst, section Clock skew of release 1.7
+   * - E13
+     - u_estimator.dividing and u_nco.active stay free but were not named.
+     - low
+     - The plan names them with the reason.
+     - doc/plan.rst

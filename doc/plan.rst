@@ -1359,6 +1359,203 @@ is the base's: eight chains stitched by location, six on core_clk, one on
 sample_clk and one on reg_clk, full scan with the clock gates opened by scan_en,
 shifted at 25 MHz. No chain ends on a flop that loads SRAM read data.
 
+Clock gating of utr_b from release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the workload, release 1.6's utr_b draws 10.553 mW, and the registers that see
+every core_clk edge cost the most for what they do (runs/b.rst, section Where
+the power goes at release 1.6). 459 core_clk registers have no gate. They take
+2.40 mW themselves, 5.2 uW each, against 0.1 to 0.9 uW for a register behind a
+gate that is seldom open. Of the core_clk tree above the gates, 140 cells clock
+only such registers and the macros, and take 1.44 mW. Of the 459, 245 load only
+under a condition, or keep their value outside one, so they are gated in utr_b's
+RTL through utr_clock_gate, one gate for each enable, as in release 1.1. Scan
+opens every new gate in shift, as it opens the others. The open shares below
+are estimates from the release 1.6 activity, to be read again on the new RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 32 8 24 12
+
+   * - gate
+     - registers
+     - flops
+     - enable
+     - open share
+   * - u_scheduler, slot of each channel (4)
+     - e_valid, e_state, e_status, e_update, e_abort, e_have_start, r_valid,
+       r_active, r_abort, r_marker, r_status, p_valid
+     - 4 x 18
+     - load_here, take_here, end_here, e_valid, r_valid or p_valid
+     - while a slot is busy
+   * - u_scheduler, check of each channel (4)
+     - e_checked, e_time_late, e_window_ready, e_window_late, e_eligible,
+       r_checked, r_eligible, r_overrun, r_written_all
+     - 4 x 9
+     - checked_here, estimate_change or resample_change
+     - at least 0.25
+   * - u_csr, channel state
+     - quiet of each channel, origin_valid
+     - 32
+     - time_tick, count_change, sample_reset or an origin write
+     - 0.25 to 0.3
+   * - u_output, store control
+     - dmd_valid, store_head, store_tail, store_count, credit
+     - 14
+     - store_write, port_load, pop or issue
+     - about 0.1
+   * - u_grant_queue, pointers
+     - write_ptr, read_ptr, count
+     - 13
+     - push or head_pop
+     - under 0.01
+   * - u_coef, macro addresses
+     - mem_addr of both macros, access_select
+     - 13
+     - phase_read or access_take
+     - about 0.1
+   * - u_fetch, stream queue
+     - stream_active, stream_source, head, tail, queue_count
+     - 12
+     - stream_start, queue_push, the NCO's act, or head at 7
+     - about 0.1
+   * - u_csr, reset sequence
+     - release_count, settle, core_in_reset
+     - 9
+     - the core reset, release_count below 16, core_in_reset, or settle below 7
+     - after resets only
+   * - u_estimator, pick
+     - finished, pick_lag, pick_q
+     - 9
+     - start, the final sample, or pick_active
+     - under 0.05
+   * - u_csr, configuration
+     - cfg_enable, shift_code, cfg_track_k, time_loaded
+     - 7
+     - a CTRL or TIME write
+     - under 0.001
+   * - u_scheduler, context
+     - active_valid, active_channel, active_marker, previous_channel
+     - 6
+     - ctx_take or slice_end
+     - under 0.01
+   * - u_csr, sequencer
+     - state, busy_level, coef_req, table_req
+     - 5
+     - take, or state not IDLE
+     - under 0.05
+   * - u_timing_table, sequencer
+     - step, operation, mem_write
+     - 5
+     - start_any, or not idle
+     - under 0.05
+   * - u_scheduler, write-back select
+     - wb_select
+     - 3
+     - a free or taken write-back slot with one found
+     - under 0.01
+   * - u_scheduler, estimator launch
+     - est_running, est_pointer
+     - 3
+     - est_start_now, est_late_now or est_done
+     - under 0.01
+   * - u_dispatch, state
+     - state
+     - 3
+     - head_valid, or state not IDLE
+     - while a grant waits
+   * - u_estimator, busy
+     - est_busy, est_overrun
+     - 2
+     - start, est_done or est_rd_grant
+     - under 0.05
+   * - u_estimator, existing previous gate
+     - take_right
+     - 1
+     - power_done, as before
+     - 0.018
+
+At 4.5 uW for a flop behind a gate that is seldom open, less 2.2 uW for each new
+gate, the change would save 1.05 mW. With the open shares above it saves 0.85 to
+1.0 mW, so gating alone may not reach 9.5 mW. The table macro's pins below
+(0.06 mW), the tree cells that leave the free tree with the registers, and the
+power recovery stage close the rest.
+
+Each gated group is written as an always_comb block that forms its next value
+and an always_ff block that loads it on every gated edge, so register names and
+indices stay as they were (u_coef.mem_addr[0], for example). Blocks that held
+gated and free registers together are split: time_loaded from the prescaler,
+take_right from peak_last, the pick group from magnitude_valid, the context
+group from sample_reset_seen, the table sequencer from rd_grant, rd_valid,
+table_ack and mem_enable, the grant queue's pointers from gnt_ready and
+head_valid, mem_addr from mem_enable, mem_write and read_done, and est_running
+and est_pointer from est_start. Where one gate serves registers with different
+conditions, its enable is the union of them, and each register keeps its own
+condition in its next value. Eight groups (settle, core_in_reset, u_fetch head
+and queue_count, the grant queue's count, and u_output's dmd_valid,
+store_count and credit) are written as loading on every edge, but their next
+value equals their present value whenever the enable is low.
+
+The rule that the function rests on is that on every core_clk edge on which a
+gate is closed (enable and scan_en low), each of its registers' next value
+equals its present value. An assertion in utr_b's RTL, under ``ifndef
+SYNTHESIS``, states it on those same next-value signals, with unknown values
+excluded, so the four-state check runs from an unknown reset. The reset
+sequence gate's rule is checked on every edge with known values, reset
+included, and a second assertion holds its enable high while the core reset is
+asserted. The simulator's RTL runs fail on a broken rule: the testbench on
+utr_b's RTL, the lockstep comparison, and the coverage and mutant runs. The
+sign-off's netlist runs see no assertion. No formal proof of the rule is made.
+
+The latch of sg13g2_slgcp_1 lets an enable read the registers behind its own
+gate. The fetch queue's enable takes the NCO's act register rather than
+queue_pop, which hangs on the accumulator's carry, the design's worst setup
+path. The reset sequence's enable takes the core reset level, so that a timed
+path opens the gate when a reset asserts. busy_level and core_in_reset stay
+plain register outputs into the reg_clk synchronizers.
+
+The 134 synchronizer and reset synchronizer stages keep every edge, and so do
+the 76 registers that load on every edge (pulses, valid pipelines and the time
+prescaler). ack_level and armed also stay free, because their conditions are
+true on most idle edges, and ack_level has no reset and must fall after a core
+reset. u_estimator.dividing and u_nco.active are single flops, where a gate
+would cost more than it saves.
+
+Where the new gates stand follows section Clock grouping: a gate whose registers
+lie on both sides of a macro is held in the free column with copies for its
+other groups, and every other gate is placed among its registers. The counts in
+that section's table are read again from the new layout. The coefficient
+address and the table's write registers drive macro pins, as the gated write
+data do already, so the tree balances them in the same way.
+
+Placed cells and cell area may not exceed release 1.6's (37,858 and
+683,192 um2). The 23 new gates take 709 um2 with their enables, and the
+registers with exact enables lose their hold multiplexers, which pays for them.
+The counts are read after synthesis and after the tree, before routing.
+
+The timing table's macro has A_WEN and A_REN tied to the write flag and its
+inverse, so on the 98.9% of edges where A_MEN is low one of them is high, and
+the macro's clock pin then draws 0.31 or 0.53 pJ an edge by its Liberty tables,
+0.06 mW in all. In utr_b's copy of the macro's wrapper both pins are ANDed with
+the enable, which leaves every access as it was. A registered form is not used,
+because the write flag is behind the table sequencer's gate, and a pulse would
+have to fall on an edge on which that gate is closed. Setup and hold at both pins
+are timed through the new gates.
+
+A power recovery stage on the routed layout downsizes logic cells off the
+critical paths within the setup margin, and leaves clock nets, hold buffers and
+the nets into the SRAMs alone.
+
+The function is held by the locked testbench on utr_b's RTL and netlist, by the
+lockstep comparison of release 1.6's utr_b RTL with the new one on the twelve
+testbench runs and the random register traffic (``make lockstep-b``), and by the
+equivalence proofs of the placed and final netlists against the new RTL. Terms
+that no reachable state needs, such as head at 7, leave mutants that no test can
+kill, and such survivors are listed in the testbench description. The skew proof
+is repeated on the new layout and on three perturbed ones: the spare clusters
+moved, a late hold fix, and a placement density raised by 0.01 before the tree.
+The record shows that the last one's tree differs in its cells and places.
+
 Targets and the ECO revision
 ----------------------------
 

@@ -6,11 +6,87 @@ import csv
 import sys
 
 
+def read_power(path):
+    power = {}
+    for row in csv.DictReader(open(path), delimiter="\t"):
+        power[row["instance"]] = float(row["total_w"])
+    if not power:
+        print(f"TREE: error: no instance in {path}")
+        sys.exit(1)
+    return power
+
+
+def print_power_levels(tree, power):
+    # Cells, repeaters, wire and power at each level, with the nets' switching on their drivers
+    print("TREE:   level, above the gates | below the gates: cells, one-load cells, wire um, mW")
+    levels = collections.defaultdict(lambda: {"free": [0, 0, 0.0, 0.0], "gated": [0, 0, 0.0, 0.0]})
+    gates = [0, 0.0, 0.0]
+    for row in tree:
+        if row["kind"] not in ("buffer", "gate"):
+            continue
+        name = row["instance"].replace("\\", "")
+        if row["kind"] == "gate":
+            gates[0] += 1
+            gates[1] += float(row["wire_um"])
+            gates[2] += power.get(name, 0.0) * 1e3
+            continue
+        if name not in power:
+            print(f"TREE: error: clock cell {name} has no power in the run")
+            sys.exit(1)
+        side = "free" if row["gate"] == "-" else "gated"
+        entry = levels[int(row["level"])][side]
+        entry[0] += 1
+        entry[1] += row["fanout"] == "1"
+        entry[2] += float(row["wire_um"])
+        entry[3] += power[name] * 1e3
+    totals = {"free": [0, 0, 0.0, 0.0], "gated": [0, 0, 0.0, 0.0]}
+    for level in sorted(levels):
+        text = []
+        for side in ("free", "gated"):
+            cells, single, wire, watts = levels[level][side]
+            text.append(f"{cells:5d} {single:4d} {wire:8.0f} {watts:6.3f}")
+            totals[side] = [total + value for total, value in zip(totals[side], levels[level][side])]
+        print(f"TREE:   {level:5d}  {text[0]} | {text[1]}")
+    text = [f"{int(c):5d} {int(s):4d} {w:8.0f} {p:6.3f}" for c, s, w, p in (totals["free"], totals["gated"])]
+    print(f"TREE:   {'all':>5s}  {text[0]} | {text[1]}")
+    print(f"TREE:   clock gates {gates[0]}, wire {gates[1]:.0f} um, {gates[2]:.3f} mW")
+
+    # Cells above the gates by what they clock further down: free registers and macros, gates, or both
+    children = collections.defaultdict(list)
+    for row in tree:
+        children[row["parent"]].append(row)
+    reach = {}
+
+    def loads(name):
+        if name not in reach:
+            found = set()
+            for child in children[name]:
+                if child["kind"] == "gate":
+                    found.add("gates")
+                elif child["kind"] in ("sink", "macro"):
+                    found.add("registers")
+                elif child["gate"] == "-":
+                    found |= loads(child["instance"])
+            reach[name] = found
+        return reach[name]
+
+    kinds = collections.OrderedDict((kind, [0, 0.0]) for kind in ("registers", "gates", "both"))
+    for row in tree:
+        if row["kind"] == "buffer" and row["gate"] == "-":
+            found = loads(row["instance"])
+            kind = "both" if len(found) == 2 else (found.pop() if found else "registers")
+            kinds[kind][0] += 1
+            kinds[kind][1] += power[row["instance"].replace("\\", "")] * 1e3
+    print("TREE:   cells above the gates that clock free registers and macros only, gates only, or both: "
+          + ", ".join(f"{kind} {count} cells {watts:.3f} mW" for kind, (count, watts) in kinds.items()))
+
+
 def main():
-    if len(sys.argv) != 2:
-        print("TREE: error: usage: clock_tree.py TREE_TSV")
+    if len(sys.argv) not in (2, 3):
+        print("TREE: error: usage: clock_tree.py TREE_TSV [POWER_TSV]")
         sys.exit(1)
     rows = list(csv.DictReader(open(sys.argv[1]), delimiter="\t"))
+    power = read_power(sys.argv[2]) if len(sys.argv) == 3 else None
     if not rows:
         print("TREE: error: empty tree table")
         sys.exit(1)
@@ -34,6 +110,8 @@ def main():
             counts = levels[level]
             print(f"TREE:   {level:5d} {counts['buffer']:8d} {counts['repeater']:9d} {counts['gate']:5d} "
                   f"{counts['sink']:5d} {counts['macro']:6d}")
+        if power is not None:
+            print_power_levels(tree, power)
 
         # Sink arrivals behind each gate and on the free tree
         sinks = [row for row in tree if row["kind"] == "sink" and row["arrival_ns"]]

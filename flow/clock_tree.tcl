@@ -18,7 +18,7 @@ source [file join [file dirname [info script]] clock_skew.tcl]
 
 # Walk each clock from its port, one line per tree cell and per sink
 set out [open $::env(FLOW_OUT) w]
-puts $out "clock\tlevel\tkind\tinstance\tmaster\tgate\tparent\tfanout\tx_um\ty_um\tarrival_ns"
+puts $out "clock\tlevel\tkind\tinstance\tmaster\tgate\tparent\tfanout\tx_um\ty_um\tarrival_ns\twire_um"
 set block [ord::get_db_block]
 set scene [lindex [sta::scenes] 0]
 foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
@@ -60,12 +60,15 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
         set kind sink
       }
       set fanout 0
+      set wire_um ""
       if { $kind eq "gate" || $kind eq "buffer" } {
+        set wire [[$output getNet] getWire]
+        set wire_um [expr { $wire eq "NULL" ? 0.0 : [$wire getLength] / 1000.0 }]
         set fanout [llength [lsearch -all -inline -not [lmap t [[$output getNet] getITerms] { expr { [$t isInputSignal] ? $t : "" } }] ""]]
         set next_gate [expr { $kind eq "gate" ? $name : $gate }]
         lappend queue [list [$output getNet] [expr { $level + 1 }] $next_gate $name]
       }
-      puts $out [join [list $clock $level $kind $name $cell $gate $parent $fanout $x $y $arrival] \t]
+      puts $out [join [list $clock $level $kind $name $cell $gate $parent $fanout $x $y $arrival $wire_um] \t]
     }
   }
 }

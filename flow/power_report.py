@@ -16,7 +16,7 @@ def fail(message):
     sys.exit(1)
 
 
-def read_activity(path):
+def read_activity(path, duty=False):
     activity = {}
     for line in path.read_text().splitlines():
         if not line.startswith('set "::so::activity('):
@@ -24,7 +24,7 @@ def read_activity(path):
         match = re.match(r'set "::so::activity\((.*)\)" \{(\S+) (\S+)\}', line)
         if not match:
             fail(f"unparsed activity line: {line[:80]}")
-        activity[match.group(1).replace("\\", "")] = float(match.group(2))
+        activity[match.group(1).replace("\\", "")] = float(match.group(3 if duty else 2))
     return activity
 
 
@@ -124,8 +124,8 @@ def main():
     for watts, gate, clock, count, share, toggles in rows:
         print(f"POWER:   {gate:52s} {clock:10s} {count:5d} {share:6.3f} {toggles:6.3f} {watts * 1e3:7.3f} {watts * 1e6 / count:6.2f}")
 
-    print("POWER: registers on a free clock, by name: flops, Q toggles per clock edge, mW")
-    groups = collections.defaultdict(lambda: [0, 0.0, 0.0])
+    print("POWER: registers on a free clock, by name: flops, D and Q toggles per clock edge, mW")
+    groups = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
     for clock in CLOCKS:
         for name in flops.get(clock, []):
             register = re.sub(r"(\[\d+\])?\$.*$", "", name)
@@ -133,8 +133,31 @@ def main():
             entry[0] += 1
             entry[1] += float(power[name]["total_w"])
             entry[2] += activity.get(name + ".Q", 0.0) / rates[clock]
-    for (clock, register), (count, watts, toggles) in sorted(groups.items(), key=lambda item: -item[1][1]):
-        print(f"POWER:   {register:52s} {clock:10s} {count:5d} {toggles / count:6.3f} {watts * 1e3:7.3f}")
+            entry[3] += activity.get(name + ".D", 0.0) / rates[clock]
+    for (clock, register), (count, watts, toggles, inputs) in sorted(groups.items(), key=lambda item: -item[1][1]):
+        print(f"POWER:   {register:52s} {clock:10s} {count:5d} {inputs / count:6.3f} {toggles / count:6.3f} "
+              f"{watts * 1e3:7.3f}")
+
+    # SRAMs: power, and how often each port is enabled, or idle with a mode pin high
+    duty = read_activity(run / "activity/activity.tcl", duty=True)
+    print("POWER: SRAMs: mW, and per port the share of time that MEN, WEN and REN are high, and that MEN is "
+          "low with WEN or REN high, at least (the activity gives each pin alone)")
+    for instance, row in sorted(power.items()):
+        if not row["cell"].startswith("RM_IHPSG13"):
+            continue
+        ports = []
+        for port in ("A", "B"):
+            pins = [duty.get(f"{instance}.{port}_{pin}") for pin in ("MEN", "WEN", "REN")]
+            if pins[0] is None:
+                continue
+            if None in pins:
+                fail(f"no activity on the {port} port of {instance}")
+            enabled, write, read = pins
+            idle_mode = max(0.0, write - enabled, read - enabled)
+            ports.append(f"{port} {enabled:.3f} {write:.3f} {read:.3f} idle {idle_mode:.3f}")
+        if not ports:
+            fail(f"no activity on the ports of {instance}")
+        print(f"POWER:   {instance:32s} {float(row['total_w']) * 1e3:6.3f}  " + "  ".join(ports))
 
 
 if __name__ == "__main__":

@@ -718,3 +718,126 @@ section Release 1.6).
 Not run: the stricter antenna deck, the kit's extra DRC rules on the released
 layout (``[decks] extra_rules = false``), and a tree built again after a change
 before the tree stage.
+
+Power recovery, release 1.7
+---------------------------
+
+Release 1.7 brings utr_b from 10.553 mW at the workload to at most 9.5 mW with the
+testbench locked, the constraints and the workload unchanged, and every limit and
+goal of release 1.6 held. The reports below come from ``make power-report-b`` on
+a whole sign-off run of release 1.6's layout, rebuilt from commit cb65c38 (its
+final DEF equal to the release's), with ``make clock-power`` for the clock
+network's parts.
+
+Where the power goes at release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+By group and by the kind of cell, the registers and the clock tree take three
+quarters of the power. Logic that synthesis left without a unit's name counts as
+logic, and cells that repairs added count by kind:
+
+.. code-block:: text
+
+    POWER:   power                    10.553
+    POWER:   clock_power               4.099
+    POWER:   sequential_power          4.409
+    POWER:   combinational_power       1.544
+    POWER:   macro_power               0.502
+    POWER:   leakage_power             0.010
+    POWER: cells by kind: cells, mW
+    POWER:   registers                 5848    4.409
+    POWER:   clock tree                2140    3.379
+    POWER:   logic                    22837    1.364
+    POWER:   SRAM                         7    0.502
+    POWER:   repair buffers            5294    0.444
+    POWER:   clock gates                164    0.366
+    POWER:   hold buffers               886    0.089
+    POWER: cells by unit: cells, mW
+    POWER:   u_csr                      653    1.167
+    POWER:   u_scheduler               1118    0.805
+    POWER:   u_fir                      761    0.686
+    POWER:   u_estimator                744    0.406
+    POWER:   u_fetch                    377    0.386
+    POWER:   u_coef                     284    0.301
+    POWER:   u_timing_table             176    0.240
+
+The report lists every clock gate with its registers, its open share of the
+clock's edges and the D toggles of its registers per edge. The 459 core_clk
+registers without a gate take 2.40 mW, more than half of the sequential group,
+although their D inputs toggle on 0.7% of the edges. The FIR's five gates are
+open on 9.7% of the edges, once per output beat, and their 751 registers take
+0.65 mW. Most other gates are open on under 5% of the edges:
+
+.. code-block:: text
+
+    POWER: registers by clock gate: flops, open share of clock edges, D toggles per clock edge, register mW, uW per flop
+    POWER:   (none)                                   core_clk     459  1.000  0.007   2.399   5.23
+    POWER:   u_fir.g_gate[3].u_gate.u_cell            core_clk     279  0.097  0.016   0.231   0.83
+    POWER:   u_csr.u_count_gate.u_cell                core_clk      64  0.220  0.004   0.074   1.15
+    POWER:   u_estimator.g_pair[2].u_even_gate.u_cell core_clk      40  0.038  0.021   0.019   0.46
+    POWER:   u_scheduler.g_channel[1].u_state_gate.u_cell core_clk  56  0.000  0.010   0.007   0.13
+    POWER:   u_grant_queue.g_entry[8].u_gate.u_cell   core_clk      41  0.000  0.000   0.001   0.01
+
+Of the free registers, the 128 stages of the channel count synchronizer take
+0.61 mW. The rest are small groups of control state, most of which load only
+under a condition:
+
+.. code-block:: text
+
+    POWER: registers on a free clock, by name: flops, D and Q toggles per clock edge, mW
+    POWER:   u_csr.u_count_sync.q                     core_clk      64  0.002  0.002   0.303
+    POWER:   u_csr.u_count_sync.meta                  core_clk      64  0.002  0.002   0.302
+    POWER:   u_csr.g_channel[3].quiet                 core_clk       7  0.010  0.010   0.042
+    POWER:   u_csr.prescaler                          core_clk       4  0.231  0.231   0.033
+    POWER:   u_scheduler.g_channel[0].r_status        core_clk       3  0.000  0.000   0.017
+    POWER:   u_output.store_count                     core_clk       3  0.000  0.000   0.017
+
+The core_clk tree by level from the root, with the wire and the power of the
+nets that each level's cells drive, splits at the gates. Above them, 218 cells
+and 34 mm of wire see every edge and take 2.87 mW. Below them, 1,811 cells and
+184 mm of wire take 0.44 mW:
+
+.. code-block:: text
+
+    TREE: core_clk: 2029 tree cells, 222 of them with one load, 153 clock gates, depth 15
+    TREE:   level, above the gates | below the gates: cells, one-load cells, wire um, mW
+    TREE:       0      1    1      585  0.017 |     0    0        0  0.000
+    TREE:       4      7    6     1050  0.151 |     0    0        0  0.000
+    TREE:       6     15    1     5681  0.407 |     3    3     1145  0.006
+    TREE:       8     44   17     5217  0.422 |    79   58    20117  0.069
+    TREE:      10     32    2     3148  0.310 |   476   36    45487  0.131
+    TREE:      11     44    4     3037  0.438 |   518   16    43656  0.052
+    TREE:      13      0    0        0  0.000 |   288   12    16224  0.026
+    TREE:     all    218   47    33875  2.869 |  1811  175   184002  0.441
+    TREE:   clock gates 153, wire 1639 um, 0.342 mW
+    TREE:   cells above the gates that clock free registers and macros only, gates only, or both:
+            registers 140 cells 1.442 mW, gates 29 cells 0.392 mW, both 49 cells 1.035 mW
+
+The free registers thus cost twice: 2.40 mW in their own clock pins, and most of
+the 1.44 mW of the 140 tree cells that clock nothing else. A free tree cell is
+dear because it switches on every edge, and the 123 buf_4 above the gates take
+4.9 uW each in internal power against 0.04 uW for an inv_4 below a gate.
+
+The trees hold 2,137 cells, 2,029 of them on core_clk, for 5,442 registers, seven
+macro pins and 153 gates and gate copies. The leaves drive at most eight pins
+(the Liberty fanout limit) and clusters at most 80 um across, and each gate's
+registers form clusters of their own, a median of 30 registers a gate. The
+builder's leaves aim at a slew of 94 ps, so 1,386 leaf cells drive 3.9 pins each
+on average, most of them inv_4 (1,284). The 643 cells above the leaves have a
+fanout of 3.2, and 179 single-load inverters pad the branches to one insertion.
+Below the gates these cells are cheap, so the count is not what costs.
+
+The SRAMs draw 0.50 mW. Each macro's A_MEN (and B_MEN) is high exactly on the
+edges of a read or a write, so no macro is enabled without an access. The timing
+table's macro, however, has A_WEN and A_REN tied to the write flag and its
+inverse, so on at least 76.5% of the edges (98.9% by its wrapper) A_MEN is low
+with one of them high, which its Liberty tables charge at 0.31 or 0.53 pJ an
+edge, about 0.06 mW:
+
+.. code-block:: text
+
+    POWER: SRAMs: mW, and per port the share of time that MEN, WEN and REN are high, and that MEN is
+           low with WEN or REN high, at least (the activity gives each pin alone)
+    POWER:   u_buffer0.u_macro                 0.055  A 0.095 0.095 0.000 idle 0.000  B 0.051 0.000 0.051 idle 0.000
+    POWER:   u_coef.u_c0.u_macro               0.055  A 0.098 0.001 0.098 idle 0.000
+    POWER:   u_timing_table.u_table.u_macro    0.171  A 0.011 0.776 0.224 idle 0.765

@@ -3,7 +3,7 @@
 
 set -u
 
-usage="usage: tests/lockstep/run.sh [--fault read|beat] lock|releases"
+usage="usage: tests/lockstep/run.sh [--fault read|beat] lock|releases|b"
 root=$(cd "$(dirname "$0")/../.." && pwd)
 fault=""
 if [ "${1:-}" = --fault ]; then
@@ -16,6 +16,7 @@ work=${BUILD_DIR:-$root/build/lockstep}/$name
 seconds=${LOCKSTEP_SECONDS:-600}
 seeds=${LOCKSTEP_SEEDS:-1 2 3 4}
 release=${RELEASE_1_0:-215e81a}
+b_release=${RELEASE_1_6:-6a0256e}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 cells=$kit/sg13g2_stdcell/verilog
 sram=$kit/sg13g2_sram/verilog
@@ -28,7 +29,7 @@ fail() {
 }
 
 case "$pair/$fault" in
-  lock/ | releases/ | lock/read | lock/beat) ;;
+  lock/ | releases/ | lock/read | lock/beat | b/ | b/read | b/beat) ;;
   *) fail "$usage" ;;
 esac
 
@@ -39,10 +40,16 @@ source "$hooks"
 simulator_found || fail "simulator not found"
 
 # Read the design's files and the testbench runs
-files=($(cd "$root" && python3 -c 'import json; print(" ".join(f.split("/")[-1] for f in json.load(open("design.json"))["files"]))')) \
-  || fail "cannot read design.json"
-mapfile -t bench_runs < <(cd "$root" && python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))') \
-  || fail "cannot read design.json"
+design=design.json
+bench_dir=$root/tb
+if [ "$pair" = b ]; then
+  design=design_b.json
+  bench_dir=$root/build/b/src/tb
+fi
+files=($(cd "$root" && python3 -c "import json; print(' '.join(f.split('/')[-1] for f in json.load(open('$design'))['files']))")) \
+  || fail "cannot read $design"
+mapfile -t bench_runs < <(cd "$root" && python3 -c "import json; print('\n'.join(json.load(open('$design'))['bench']['plusargs']))") \
+  || fail "cannot read $design"
 [ "${#files[@]}" -gt 0 ] && [ "${#bench_runs[@]}" -gt 0 ] || fail "no files or runs in design.json"
 
 # Collect version A and version B
@@ -67,6 +74,24 @@ case "$pair" in
       git -C "$root" show "$release:rtl/$file" > "$work/a/$file" || fail "missing $release:rtl/$file"
       cp "$root/rtl/$file" "$work/b/$file" || fail "missing rtl/$file"
     done
+    ;;
+  b)
+    # Release 1.6's utr_b RTL is its own patch applied to the patched copy of the metal-only revision,
+    # whose sources have not changed since
+    rule=none
+    a_source="utr_b of release 1.6 ($b_release)"
+    b_source="build/b/src/rtl (utr_b)"
+    [ -f "$root/build/meco/src/applied" ] || fail "missing the patched RTL, run make meco-src"
+    [ -f "$root/build/b/src/applied" ] || fail "missing utr_b's RTL, run make b-src"
+    cp -r "$root/build/meco/src/rtl" "$work/a/rtl" && cp -r "$root/build/meco/src/tb" "$work/a/tb" \
+      || fail "cannot copy the patched RTL"
+    git -C "$root" show "$b_release:eco/utr_b.patch" > "$work/a/utr_b.patch" || fail "missing $b_release:eco/utr_b.patch"
+    (cd "$work/a" && patch -s -p1 -F0 < utr_b.patch) || fail "release 1.6's utr_b patch does not apply"
+    for file in "${files[@]}"; do
+      cp "$work/a/rtl/$file" "$work/a/$file" || fail "missing $file in release 1.6's utr_b"
+      cp "$root/build/b/src/rtl/$file" "$work/b/$file" || fail "missing build/b/src/rtl/$file"
+    done
+    rm -rf "$work/a/rtl" "$work/a/tb" "$work/a/utr_b.patch"
     ;;
 esac
 
@@ -106,7 +131,7 @@ models=("$sram"/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
         "$sram"/RM_IHPSG13_1P_256x64_c2_bm_bist.v
         "$sram"/RM_IHPSG13_1P_64x64_c2_bm_bist.v)
 libraries=("$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v")
-for file in "${models[@]}" "${libraries[@]}" "$wrapper" "$own_bench" "$root/tb/utr_tb_pkg.sv" "$root/tb/utr_tb.sv"; do
+for file in "${models[@]}" "${libraries[@]}" "$wrapper" "$own_bench" "$bench_dir/utr_tb_pkg.sv" "$bench_dir/utr_tb.sv"; do
   [ -f "$file" ] || fail "missing $file"
 done
 {
@@ -116,7 +141,7 @@ done
   for side in a b; do printf "$work/$side/%s\n" "${files[@]}"; done
   echo "$wrapper"
 } > "$work/design.f"
-{ echo "-f $work/design.f"; echo "$root/tb/utr_tb_pkg.sv"; echo "$root/tb/utr_tb.sv"; } > "$work/utr_tb.f"
+{ echo "-f $work/design.f"; echo "$bench_dir/utr_tb_pkg.sv"; echo "$bench_dir/utr_tb.sv"; } > "$work/utr_tb.f"
 { echo "-f $work/design.f"; echo "$own_bench"; } > "$work/lockstep_tb.f"
 
 # The testbench's runs and the random register traffic, or two short runs for a fault
