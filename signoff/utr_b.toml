@@ -3,6 +3,8 @@ design = "design_b.json"
 
 [vars]
 sram = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram"
+# The run that gives the activity for power; -D workload=test=timebase measures the busiest run
+workload = "test=workload"
 
 # utr_b's RTL, its own synthesis and its own layout
 [files]
@@ -156,4 +158,4 @@ extra_rules = false
 
 # Power
 [power]
-workload = "test=workload"
+workload = "$workload"
