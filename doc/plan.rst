@@ -1503,9 +1503,16 @@ SYNTHESIS``, states it on those same next-value signals, with unknown values
 excluded, so the four-state check runs from an unknown reset. The reset
 sequence gate's rule is checked on every edge with known values, reset
 included, and a second assertion holds its enable high while the core reset is
-asserted. The simulator's RTL runs fail on a broken rule: the testbench on
-utr_b's RTL, the lockstep comparison, and the coverage and mutant runs. The
-sign-off's netlist runs see no assertion. No formal proof of the rule is made.
+asserted. The simulator's RTL runs fail on a broken rule: the lockstep
+comparison, whose twelve testbench runs and four traffic runs drive utr_b's RTL
+as version B, and the four-state reset check. The sign-off builds its testbench,
+coverage and mutant runs without assertions, and its netlist runs have none, so
+those runs do not enforce the rule. No formal proof of the rule is made.
+
+Every new gate also opens while the core reset is asserted. A two-state
+simulation that starts with the reset already low sees no falling edge, so a
+register behind a closed gate would never clear. The term costs one input of
+each enable and changes nothing in silicon.
 
 The latch of sg13g2_slgcp_1 lets an enable read the registers behind its own
 gate. The fetch queue's enable takes the NCO's act register rather than

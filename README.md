@@ -232,10 +232,21 @@ minutes, so allow two hours. A revision is signed off only when `signoff` prints
 Check out the release commit beside this checkout, give it an empty build
 folder of its own and run `make signoff` there. Its hand-off views are those in
 `handoff/` at that commit. The sign-off's lock check compares each checkout
-with the locked files as they are now, and looks for a copy of every locked
-limits file, so releases 1.4 and 1.3 need `signoff/utr_b.limits.toml` copied in
-from this checkout. Releases 1.2 and older also need
-`signoff/utr_node.limits.toml` and `tb/pending` copied in (and their
+with the locked files as they are now. Since release 1.7 these hold the
+testbench (`tb/utr_tb.sv`, `tb/utr_tb_pkg.sv`, `tb/utr_tb.f`) and the workload
+plan (`tests/cases/workload_plan.txt`) as release 1.6 has them, besides the
+limits files and the functional patch.
+
+Each release was signed off with the testbench of its own commit and the limits
+files that were locked then: releases 1.0 to 1.2 with those of utr and utr_eco,
+1.3 and 1.4 with utr_node's too, and 1.5 and 1.6 with utr_b's too. Release 1.6
+holds the locked testbench and plan, so it rebuilds to `SIGNOFF PASS` as its
+record says. The testbench of releases 1.0 to 1.5 differs from the locked copy
+and they hold no workload plan, so their lock check now fails, and such a run
+gives no `SIGNOFF PASS`. Their other checks still run, and their records give
+the verdicts with which they were released. For those runs, releases 1.4 and 1.3
+also need `signoff/utr_b.limits.toml` copied in from this checkout, and releases
+1.2 and older also `signoff/utr_node.limits.toml` and `tb/pending` (with their
 `signoff/pending` removed, since the sign-off accepts one list). Release 1.3's
 `make signoff` exits non-zero on utr_node's clock check, as its release record
 says.
