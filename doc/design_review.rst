@@ -903,3 +903,89 @@ writes, abort paths and write-back clears. The findings:
      - low
      - The plan names them with the reason.
      - doc/plan.rst
+
+On the first layout with the new gating, core_clk missed its skew bound
+(0.227 ns), and one cause was a tree cell that the post-tree step had moved into
+the free column, 860 um from its loads. A change of that step's rule in section
+Clock grouping was reviewed before its script was written. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The step moved every tree cell alone on its side of a macro, although
+       the routing rule binds only past twice a net's pin span. By estimates
+       from the pins, none of the four nets whose cells were moved would have
+       broken it where the builder put the cell, and only one came near
+       (1.52 times).
+     - high
+     - Move a cell only when the estimated way round the macro's nearer end
+       exceeds 1.5 times the net's pin span, with margin under the check's
+       factor of 2.
+     - flow/cts_post_b.tcl, ``make b-clock-spans`` on both routes
+   * - F2
+     - The proposal named the moved cell's branch as the cause of the whole
+       skew, but without it the skew was still 0.186 ns: another moved cell's
+       leaves and a branch that no move touched were late too.
+     - high
+     - Take the skew fix from a run with F1 applied, and report the skew with
+       the late and early branches named.
+     - runs/b.rst, section Clock skew of release 1.7
+   * - F3
+     - A "nearer end" judged by the cell's own x pointed east for a cell whose
+       driver and other loads stood west.
+     - high
+     - Judge a move by the estimated lengths of the nets, not by the cell's
+       place. Made moot by F1, since no cell is moved east.
+     - flow/cts_post_b.tcl
+   * - F4
+     - An east landing at the cell's height can fall in a halo or on B3 or B2,
+       and the legalizer then moves it without the side test.
+     - high
+     - Take landings from the rows and halos. Made moot by F1, since the
+       column stays the only landing.
+     - flow/cts_post_b.tcl
+   * - F5
+     - "Nearer end" suits only the coefficient pair. T, B1 and B0 have no room
+       at their west ends, and B2 and B3 none at their east ends.
+     - medium
+     - Define landings per macro end. Made moot by F1.
+     - doc/plan.rst, section Clock grouping
+   * - F6
+     - The loop stops after four passes without saying whether moves were still
+       due, and east landings could cycle.
+     - medium
+     - Count and print the nets still parted after the last pass.
+     - the step's log line of nets left across a macro
+   * - F7
+     - A large change of delay from a move is seen only at the end, and the
+       span check passes a long net that no macro parts.
+     - high
+     - Print each moved cell's net length against its span, and each net left
+       across a macro. The skew before and after the moves is not printed.
+     - the tree step's log
+   * - F8
+     - On a tie the lone side is "below", which can move a leaf away from its
+       registers.
+     - low
+     - Never move a leaf away from its registers. Left open: ties remain, and
+       the step prints every move.
+     - the tree step's log
+   * - F9
+     - The proposed text kept "every such tree cell is moved", miscounted the
+       cell's registers (20, not 15) and overstated the delay.
+     - medium
+     - State the rule as in F1, and keep the account of the run in the run
+       record.
+     - doc/plan.rst, runs/b.rst
+   * - F10
+     - The counts in section Clock grouping were release 1.6's.
+     - medium
+     - Read them again from the release 1.7 layout.
+     - doc/plan.rst, section Clock grouping

@@ -1268,8 +1268,11 @@ the tree is built, as on utr_node (section Parasitics, clock tree and scan of th
 node), with each gate, gate copy and port buffer held in the free column. The tree
 builder can still put a buffer of a branch alone on the far side of a macro, in
 the multiplier band say, and the router then takes that net round the macro's
-end. Once the tree is built, every such tree cell is moved into the free column
-at its height (flow/cts_post_b.tcl), before timing repair. The rule for the
+end. Once the tree is built, such a tree cell is moved into the free column at
+its height (flow/cts_post_b.tcl), before timing repair, when the way round the
+macro's nearer end, estimated from the net's pins, would be over 1.5 times the
+net's pin span. A cell whose net stays within that is left where the builder put
+it, since a move lengthens a branch that the builder has balanced. The rule for the
 routes is that no clock net with pins above and below a macro within its width
 is routed over twice its pin span, on the global and on the detailed routes.
 

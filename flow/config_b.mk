@@ -8,6 +8,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export LAYER_PARASITICS_FILE = $(UTR_FLOW)rc_b.tcl
 export UTR_ESTIMATE_RULES = 1
 
+# Floorplan
+# The channel count synchronizers stand together below the coefficient pair, east of the free column
+export POST_FLOORPLAN_TCL = $(UTR_FLOW)floorplan_b.tcl
+export UTR_SYNC_FENCE = 1000 400 1130 500
+
 # Scan
 # No chain ends on a flop that loads SRAM read data, which is unknown after reset
 export UTR_SCAN_END_KNOWN = 1

@@ -1,9 +1,10 @@
 # Clock tree of utr_b across the macros
 
 # The tree builder can put a buffer of a branch on the far side of a macro from the rest of its
-# nets, in the multiplier band say, and the router then takes the net round the macro's end. Move
-# each tree cell that stands alone on one side of a macro into the free column at its height, until
-# no clock net has pins above and below a macro within its width.
+# nets, in the multiplier band say, and the router then takes the net round the macro's end. A tree
+# cell that stands alone on one side of a macro is moved into the free column at its height when the
+# way round the macro's nearer end would make its net longer than 1.5 times its pin span. A move
+# that is not needed lengthens a balanced branch, as one into the column 860 um away did.
 set block [ord::get_db_block]
 set macros [lsearch -all -inline -not [lmap inst [$block getInsts] { expr { [[$inst getMaster] isBlock] ? $inst : "" } }] ""]
 
@@ -26,6 +27,24 @@ proc tree_side { macro term } {
     return none
   }
   return [expr { 2 * $y >= [$box yMin] + [$box yMax] ? "above" : "below" }]
+}
+
+# Half perimeter of the pins, and of the pins with the box stretched past the nearer end of the macro
+proc tree_span { terms } {
+  set xs [lmap term $terms { lindex [tree_point $term] 0 }]
+  set ys [lmap term $terms { lindex [tree_point $term] 1 }]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] \
+    [tcl::mathfunc::max {*}$ys]]
+}
+
+proc tree_detour { macro terms } {
+  lassign [tree_span $terms] x0 y0 x1 y1
+  set box [$macro getBBox]
+  set halo 10000
+  set west [expr { max(0, $x0 - ([$box xMin] - $halo)) }]
+  set east [expr { max(0, ([$box xMax] + $halo) - $x1) }]
+  set span [expr { ($x1 - $x0) + ($y1 - $y0) }]
+  return [list $span [expr { $span + 2 * min($west, $east) }]]
 }
 
 proc tree_cell { inst } {
@@ -60,6 +79,7 @@ proc tree_nets { block } {
 
 set column $::side_column
 set moved 0
+set kept 0
 set left 0
 for { set pass 0 } { $pass < 4 } { incr pass } {
   set changed 0
@@ -79,6 +99,15 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
       if { [llength $above] == 0 || [llength $below] == 0 } {
         continue
       }
+      lassign [tree_detour $macro $terms] span detour
+      if { $detour <= 1.5 * $span } {
+        if { $pass == 0 } {
+          puts [format "CTS: %s left across %s, %.0f um round its nearer end against a span of %.0f um" \
+            [$net getName] [$macro getName] [expr { $detour / 1000.0 }] [expr { $span / 1000.0 }]]
+          incr kept
+        }
+        continue
+      }
       set lone [expr { [llength $above] < [llength $below] ? $above : $below }]
       set insts [lsort -unique [lmap term $lone { $term getInst }]]
       if { [llength [lsearch -all -inline -not [lmap inst $insts { tree_cell $inst }] 1]] > 0 } {
@@ -89,8 +118,9 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
         lassign [$inst getLocation] x y
         $inst setLocation [expr { $column - [[$inst getMaster] getWidth] / 2 }] $y
         $inst setPlacementStatus PLACED
-        puts [format "CTS: %s moved from (%.1f, %.1f) um to the free column, alone on its side of %s on %s" \
-          [$inst getName] [expr { $x / 1000.0 }] [expr { $y / 1000.0 }] [$macro getName] [$net getName]]
+        puts [format "CTS: %s moved from (%.1f, %.1f) um to the free column, alone on its side of %s on %s, %.0f um round against a span of %.0f um" \
+          [$inst getName] [expr { $x / 1000.0 }] [expr { $y / 1000.0 }] [$macro getName] [$net getName] \
+          [expr { $detour / 1000.0 }] [expr { $span / 1000.0 }]]
         incr moved
         incr changed
       }
@@ -100,7 +130,7 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
     break
   }
 }
-puts "CTS: $moved tree cells moved to the free column, $left clock nets parted by a macro at registers or gates"
+puts "CTS: $moved tree cells moved to the free column, $kept clock nets left across a macro within 1.5 times their span, $left clock nets parted by a macro at registers or gates"
 if { $moved > 0 } {
   detailed_placement
   check_placement

@@ -26,7 +26,8 @@ $(B_RESULTS)/1_2_yosys.sdc: $(B_RESULTS)/1_2_yosys.v ;
 $(eval $(call variant_stage,1_synth,$(B_RESULTS)/1_2_yosys.v $(B_RESULTS)/1_2_yosys.sdc $(B_SETTINGS),,\
   $(B_RESULTS),$(ORFS_B),b_))
 $(eval $(call variant_stage,2_1_floorplan,$(B_RESULTS)/1_synth.odb $(B_SETTINGS) \
-  flow/tracks.tcl flow/route_layers.tcl flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl,,$(B_RESULTS),$(ORFS_B),b_))
+  flow/tracks.tcl flow/route_layers.tcl flow/pins.tcl flow/floorplan.tcl flow/floorplan_b.tcl flow/scan_swap.tcl,,\
+  $(B_RESULTS),$(ORFS_B),b_))
 $(eval $(call variant_stage,2_2_floorplan_macro,$(B_RESULTS)/2_1_floorplan.odb $(B_SETTINGS) flow/macros.tcl,,\
   $(B_RESULTS),$(ORFS_B),b_))
 $(eval $(call variant_stage,2_3_floorplan_tapcell,$(B_RESULTS)/2_2_floorplan_macro.odb $(B_SETTINGS) flow/rows.tcl,,\
