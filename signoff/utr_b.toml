@@ -124,10 +124,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched into eight chains after the floorplan"
 
-# Power at the workload, typical corner
+# Power at the workload, typical corner, about 10% below release 1.6's 10.553 mW
 [[goal]]
 figure = "power_mw"
-max = 10.9
+max = 9.5
 
 # core_clk skew at the slow corner, read from the DEF as the clock report reads the database
 [[goal]]
@@ -152,7 +152,7 @@ min = 2912
 max = 2912
 
 # The deck of a release, without the kit's extra rules, also in a run without --release. The
-# extra rules take over two hours here, and were not run on release 1.6's layout.
+# extra rules take over two hours here, so they run in a sign-off of their own outside the release run.
 [decks]
 extra_rules = false
 
