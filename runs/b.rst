@@ -841,3 +841,222 @@ edge, about 0.06 mW:
     POWER:   u_buffer0.u_macro                 0.055  A 0.095 0.095 0.000 idle 0.000  B 0.051 0.000 0.051 idle 0.000
     POWER:   u_coef.u_c0.u_macro               0.055  A 0.098 0.001 0.098 idle 0.000
     POWER:   u_timing_table.u_table.u_macro    0.171  A 0.011 0.776 0.224 idle 0.765
+
+Changes of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~
+
+Five layouts were measured on the workload, each by ``signoff run
+signoff/utr_b.toml --only bench,power`` in a folder of its own. The first three
+tried the tree above the gates and a power recovery stage on release 1.6's RTL,
+the last two the new gating.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 11 11 11 31
+
+   * - layout
+     - power (mW)
+     - clock (mW)
+     - core_clk skew (ns)
+     - verdict
+   * - release 1.6
+     - 10.553
+     - 4.099
+     - 0.128
+     - the layout to improve
+   * - tree of inverters alone (``CTS_BUF_LIST`` inv_4, inv_8, inv_16, a
+       buf_16 at the root, which the builder needs)
+     - 11.784
+     - 5.369
+     - --
+     - rejected: 2,424 core_clk tree cells for 2,018, and the inverters' input
+       capacitance took the clock nets' switching from 1.54 to 2.92 mW
+   * - tree without buf_4
+     - 11.426
+     - 4.973
+     - --
+     - rejected: the builder put buf_8 where buf_4 stood, at twice the
+       internal power
+   * - power recovery stage on the routed layout (656 cells one size down,
+       off paths with under 0.3 ns of slack and nets over 250 um)
+     - 10.530
+     - 4.103
+     - --
+     - rejected: 0.023 mW for 0.25 ns of setup (+0.356 ns), since logic takes
+       only 1.5 mW; the stage was not committed
+   * - new gating, first layout
+     - 9.707
+     - 4.343
+     - 0.227
+     - rejected: a tree cell moved into the free column 860 um from its
+       loads put 20 FIR registers 0.13 ns after the mean
+   * - new gating, synchronizers fenced, moves only past 1.5 times a span
+       (released)
+     - 9.406
+     - 4.153
+     - 0.143
+     - released
+
+The gating of 245 registers (doc/plan.rst, section Clock gating of utr_b from
+release 1.7) took the sequential group from 4.409 to 3.48 mW, and the timing
+table's pins took the SRAMs from 0.502 to 0.333 mW. On the first layout,
+however, the clock network rose from 4.099 to 4.343 mW: the free-running tree
+now had to reach 23 more gates among their registers, and it still reached the
+channel count synchronizers, whose 128 stages the placer spread over 850 by
+435 um behind 34 leaf cells (0.68 mW of the free tree by the tree table of that
+layout). The synchronizers now stand in a fence of 130 by 100 um below the
+coefficient pair (flow/floorplan_b.tcl), which took the clock network to
+4.153 mW and the logic, whose Gray count wires are shorter, from 1.548 to
+1.457 mW.
+
+The same first layout missed the skew bound. The step that moves a tree cell
+standing alone across a macro into the free column had moved four cells, and
+one of them, an inverter that fed 20 FIR registers beside C1's east end, ended
+with a 1.6 mm net. A reviewed change moves a cell only where the way round the
+macro would exceed 1.5 times its net's span (doc/design_review.rst, F1 to F10).
+On the released layout no cell moved, four nets were left across a macro
+within 1.5 times their span, and ``make b-clock-spans`` passed on both routes.
+
+Proof that the function holds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make lockstep-b`` runs release 1.6's utr_b RTL (its patch from 6a0256e
+applied to the patched copy) beside the new one on the sign-off's twelve
+testbench runs and four runs of random register traffic, and compares every
+output port on every edge:
+
+.. code-block:: text
+
+    lockstep: summary of b: 16 runs, 9996587 edges, 2383890 core cycles compared
+    lockstep:   unexplained           0 episodes          0 edges
+    lockstep:   refused writes 2035, bursts matched 3030, tainted bursts 0
+    16 passed, 0 failed
+
+``make lockstep-b-fault`` plants a CTRL read fault and a demodulator beat fault
+in copies of the new RTL, and each was caught in 2 of 2 runs at its own port
+and nowhere else. Version B of the lockstep runs the gating assertions in the
+simulator, so its sixteen runs also show that no gate was closed on an edge on
+which its registers would change. Each assertion form was seen to fail once on a
+bad input in a scratch copy, with ``+test=registers``: the output gate without
+``pop`` (``a_control_hold`` at 102,997 ns), the reset sequence without
+core_in_reset (``a_release_hold`` at 203 ns), and the reset sequence gate closed
+during a reset (``a_release_open`` at 15.2 ns), where the testbench alone still
+passed. The four-state reset check (``make xprop-b-rtl``) passed on the new RTL.
+
+The sign-off's testbench passes on utr_b's RTL and netlist, with lines at
+99.78% and branches at 99.27%, and 29 of 30 mutants (96.7%) and 19 of 20
+control mutants (95%) caught. Its Verilator build has no assertions, so its
+mutant runs do not see them. The two survivors are listed in tb/README.rst,
+section Mutant survivors: the table macro's enable stuck at 1, as before, and
+``u_csr.origin_valid`` never reset, which a STATUS read after a core reset alone
+would show and no run makes. The equivalence of the placed and final netlists
+with the new RTL is proved by ``make equiv-b`` and the sign-off's equiv check.
+
+utr_b's patch keeps its testbench hunks. Its hunks on tb/utr_tb.sv, the only
+testbench file that it changes, are byte for byte those of release 1.6, line
+offsets included, as this comparison of the two patches' testbench parts shows:
+
+.. code-block:: text
+
+    $ diff <(git show 6a0256e:eco/utr_b.patch | sed -n '/^--- a\/tb/,$p') \
+           <(sed -n '/^--- a\/tb/,$p' eco/utr_b.patch) && echo equal
+    equal
+
+Power before and after
+~~~~~~~~~~~~~~~~~~~~~~
+
+At the workload, by group, from whole sign-off runs of both releases' layouts
+(release 1.7's from the release run, whose figures equal those of the
+``--only bench,power`` run of the same DEF):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - group, mW
+     - release 1.6
+     - release 1.7
+     - change
+   * - power
+     - 10.553
+     - 9.406
+     - -1.147
+   * - clock network
+     - 4.099
+     - 4.153
+     - +0.054
+   * - sequential
+     - 4.409
+     - 3.463
+     - -0.946
+   * - combinational
+     - 1.544
+     - 1.457
+     - -0.087
+   * - SRAMs
+     - 0.502
+     - 0.333
+     - -0.169
+   * - leakage, within the groups above
+     - 0.010
+     - 0.010
+     -
+
+The clock network by part (``make clock-power``), cells with their internal
+power and nets with their switching on the driver, in cells and mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - part
+     - release 1.6
+     - release 1.7
+   * - gates in the free column
+     - 19, 0.044
+     - 13, 0.029
+   * - other clock gates
+     - 124, 0.259
+     - 153, 0.341
+   * - gate copies
+     - 21, 0.048
+     - 19, 0.042
+   * - side buffers of the clock ports
+     - 16, 0.147
+     - 14, 0.130
+   * - cells on the clock ports' own nets
+     - 3, 0.006
+     - 6, 0.013
+   * - tree buffers and inverters
+     - 2,137, 1.453
+     - 2,192, 1.590
+   * - leaf nets, switching
+     - 1,448, 0.605
+     - 1,462, 0.457
+   * - other clock nets, switching
+     - 872, 1.537
+     - 935, 1.552
+   * - clock network
+     - 4.099
+     - 4.153
+   * - free-running tree, by the gate that a cell stands under
+     - 264 cells, 3.241 (79%)
+     - 268 cells, 3.068 (74%)
+
+The registers' own power fell by 0.95 mW: the 214 core_clk registers still on
+the free clock take 1.10 mW (5.1 uW each), and the 245 newly gated ones sit
+behind gates open on 0.4% to 52% of the edges. The slot gates of the scheduler
+are open on about half the edges, while a slot of their channel holds a grant,
+and the check gates on a quarter, as planned. The clock network did not fall:
+the free tree lost the leaves of the gated registers but gained the 23 gates,
+and on core_clk its 212 cells above the gates take 2.58 mW for 28.9 mm of wire
+(2.87 mW and 33.9 mm in release 1.6). The timing table's macro fell from 0.171
+to 0.005 mW, but part of that fall is the power tool's reading rather than the
+macro. The sign-off weighs each of the macro's conditional energies by the pins'
+duty cycles taken as independent. On release 1.6 that counted an idle state with
+both A_WEN and A_REN high (1.94 pJ an edge), which the wrapper never drives, and
+on both layouts it counts the access energy (about 50 pJ on 1.1% of the edges)
+at a small fraction. By the Liberty tables and the states that the pins really
+take, the idle pins cost about 0.06 mW, so the fall of 0.166 mW overstates the
+saving by about 0.1 mW. The coefficient macros' accesses are under-counted in
+the same way on both layouts.
