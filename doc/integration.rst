@@ -467,31 +467,34 @@ utr_b's views.
      - mean and skew (ns)
    * - core_clk
      - slow
-     - 1.426 to 1.554
-     - 1.498, 0.128
+     - 1.445 to 1.588
+     - 1.528, 0.143
    * - core_clk
      - fast
-     - 0.591 to 0.673
-     - 0.635, 0.082
+     - 0.624 to 0.696
+     - 0.662, 0.072
    * - sample_clk
      - slow
-     - 0.972 to 1.026
-     - 1.002, 0.054
+     - 0.946 to 1.066
+     - 0.976, 0.120
    * - sample_clk
      - fast
-     - 0.402 to 0.440
-     - 0.425, 0.038
+     - 0.399 to 0.461
+     - 0.420, 0.061
    * - reg_clk
      - slow
-     - 0.484 to 0.494
-     - 0.489, 0.010
+     - 0.511 to 0.544
+     - 0.529, 0.032
    * - reg_clk
      - fast
-     - 0.201 to 0.212
-     - 0.206, 0.011
+     - 0.210 to 0.231
+     - 0.222, 0.020
 
-The figures come from ``make clock-report`` on the layout of release 1.6. Its
-core_clk tree is 136 ps earlier at the slow corner than release 1.5's, so a top
-level that timed release 1.5's views must take the new ones. The core_clk skew
-meets the project's target of 0.15 ns with 22 ps to spare.
+The figures come from ``make clock-report`` on the layout of release 1.7, whose
+RTL gates 245 more registers and whose tree was built anew. Its core_clk tree is
+30 ps later on average at the slow corner than release 1.6's, and every Liberty
+arc may differ, so a top level that timed release 1.6's views must take the new
+ones. The core_clk skew meets the project's target of 0.15 ns with 7 ps to
+spare. utr_b draws 9.41 mW at the workload, typical corner, against release
+1.6's 10.55 mW, with the same function at every port.
 

@@ -1283,13 +1283,15 @@ is routed over twice its pin span, on the global and on the detailed routes.
    * - grouping step
      - cells
    * - gates kept with their largest group and moved into the column
-     - 19
+     - 13 (19 in release 1.6)
    * - gate copies for the other groups, in the column
-     - 21
+     - 19 (21)
    * - buffers for the groups of the clock ports, in the column
-     - 16
+     - 14 (16)
    * - tree cells moved into the column after the tree is built
-     - none (one on two earlier layouts)
+     - none, with four nets left across a macro within 1.5 times their span
+       (four cells moved on the first layout of release 1.7, under the
+       earlier rule)
 
 Parasitics and the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1530,6 +1532,13 @@ prescaler). ack_level and armed also stay free, because their conditions are
 true on most idle edges, and ack_level has no reset and must fall after a core
 reset. u_estimator.dividing and u_nco.active are single flops, where a gate
 would cost more than it saves.
+
+The 128 stages of the channel count synchronizer stand in an exclusive fence of
+130 by 100 um below the coefficient pair, from (1,000, 400) to (1,130, 500) um
+(flow/floorplan_b.tcl, ``UTR_SYNC_FENCE``). Left to the placer they spread over
+850 by 435 um between the four intake units and the decoded counts, and the
+free-running tree reached them through 34 leaf cells. Their Gray inputs arrive
+within their 7.5 ns bound with 5.8 ns to spare.
 
 Where the new gates stand follows section Clock grouping: a gate whose registers
 lie on both sides of a macro is held in the free column with copies for its

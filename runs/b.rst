@@ -1060,3 +1060,117 @@ at a small fraction. By the Liberty tables and the states that the pins really
 take, the idle pins cost about 0.06 mW, so the fall of 0.166 mW overstates the
 saving by about 0.1 mW. The coefficient macros' accesses are under-counted in
 the same way on both layouts.
+
+Power on the busiest run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The workload carries 5,984 output beats in 61,534 core cycles, 0.097 a cycle.
+The bench's busiest run by output beats a cycle is timebase, with 46,081 beats
+over 2,044.004 us, 0.169 a cycle. Both releases' layouts were measured on it the
+same way, by ``signoff run signoff/utr_b.toml -D workload=test=timebase --only
+bench,power``. This figure has no goal, and neither run is the full load of four
+channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - group, mW
+     - workload, 1.6
+     - workload, 1.7
+     - timebase, 1.6
+     - timebase, 1.7
+   * - power
+     - 10.553
+     - 9.406
+     - 12.165
+     - 11.344
+   * - clock network
+     - 4.099
+     - 4.153
+     - 4.328
+     - 4.483
+   * - sequential
+     - 4.409
+     - 3.463
+     - 5.085
+     - 4.326
+   * - combinational
+     - 1.544
+     - 1.457
+     - 2.038
+     - 1.952
+   * - SRAMs
+     - 0.502
+     - 0.333
+     - 0.714
+     - 0.583
+
+The saving falls from 1.15 mW (10.9%) at the workload to 0.82 mW (6.7%) on
+timebase. The new gates open more often as the traffic rises, so the registers'
+saving falls from 0.95 to 0.76 mW, while the clock network gains 0.16 mW
+instead of 0.05 mW.
+
+Clock skew of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree was built anew on the gated netlist, so release 1.6's proof was made
+again on the released layout and three perturbed ones, each a whole run from
+the stage that changed, at the released layout's 8 threads: the spare lattice
+moved 60 um (``UTR_SPARES_SHIFT=60``, from the tree stage, which places the
+spares after the tree), a late hold fix (``UTR_ROUTED_HOLD_MARGIN=0.1``, from
+detailed routing), and the placement density raised from 0.55 to 0.56
+(``PLACE_DENSITY=0.56``, from the floorplan), which makes the builder build
+another tree. core_clk at the slow corner, in ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 14 24
+
+   * - layout
+     - skew, clock report
+     - skew, sign-off
+     - skew, DEF read back
+     - mean insertion (report, sign-off)
+   * - released
+     - 0.143
+     - see below
+     - see below
+     - 1.528
+   * - spare clusters moved
+     - 0.146
+     - 0.145
+     - 0.145
+     - 1.546, 1.546
+   * - late hold fix (1,056 hold buffers more)
+     - 0.146
+     - 0.146
+     - 0.145
+     - 1.529, 1.528
+   * - density 0.56, another tree
+     - **0.172**
+     - **0.172**
+     - 0.177
+     - 1.534, 1.534
+
+The first two perturbed layouts share the released layout's tree and hold the
+bound with 4 to 5 ps to spare, and ``make b-clock-spans``, ``make spares-b`` and
+``make physical-b`` passed on both. On the released layout the earliest
+registers sit behind u_fetch's index gate and the address gate of buffer 2
+(1.445 ns) and the latest behind u_fetch's entry and pin gates of buffer 3 (up
+to 1.588 ns). With the clusters moved, the whole tree moved by about 18 ps and
+the latest branch became u_csr's time gate (1.607 ns).
+
+The layout with another tree misses the bound, which is a finding of this
+release. Its builder left 110 ps of skew (120 ps on the released layout), and
+routing then moved the registers by -8 to +82 ps, +26 ps on average, against
+the tree step's estimate on the kit's extraction rules. The branches that moved
+most are u_fetch's queue gate (+63 ps), the FIR's gate of tap 4 (+61 ps) and
+that of tap 2 (+47 ps). The FIR gates stand in the free column at x = 887 um,
+while tap 4's 108 registers spread from x = 1,155 to 1,907 um, so their branch
+is the longest to route, and they set the late end at 1.625 ns. The routed
+repair tried one round, read 203.5 ps, and undid it. The same layout also fails
+``make b-clock-spans`` on one leaf net of a port's side buffer round C0 (590 um
+over a span of 287 um, 2.06 times, on the global route), which the grouping
+left across the macro. Both misses stand in tb/pending. The released layout's
+tree holds the bound, but a change before the tree can build one that does not.

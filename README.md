@@ -31,19 +31,21 @@ integration notes in [doc/integration.rst](doc/integration.rst), and the runs in
 
 ## Revisions and results
 
-Release 1.6 is commit 6a0256e and closes utr_b. In a clean clone, `make
-signoff` rebuilt the five revisions with their views and gave `SIGNOFF PASS`
-under `--release` for all five: utr (31 checks), utr_eco (32), utr_meco (32),
-utr_node (31) and, for the first time, utr_b (31). The final DEFs of the four
-released revisions equal their releases' checksums. utr_b's workload test now
-runs the released revisions' traffic and length, its clock tree holds its skew
-on two perturbed layouts, and every spare cluster stands among logic.
-[runs/release.rst](runs/release.rst), section Release 1.6, gives the run, and
-[runs/b.rst](runs/b.rst) the causes, fixes and failed runs. Commits a568907 and
-fd1c7e2 move utr_b's one router command of its layer parasitics into a hook
-under tools/. A clean rebuild at fd1c7e2 wrote utr_b's final DEF equal to
-release 1.6's byte for byte, and `make released` passed on the four released
-layouts. Later commits change documents only.
+Release 1.7 is commit 3318746 and takes utr_b's power at the workload from
+10.553 to {{POWER}} mW, under its new goal of 9.5 mW. utr_b's RTL gates 245 more
+core_clk registers behind 23 clock gates and stops the timing table macro's
+mode pins on idle edges, and its layout fences the channel count synchronizers
+and moves a clock tree cell across a macro only where its net needs it
+([runs/b.rst](runs/b.rst), section Power recovery, release 1.7). In a clean
+clone, `make signoff` rebuilt the five revisions with their views and gave
+{{VERDICTS}}. The final DEFs of the four released revisions equal their releases'
+checksums. utr_b gives back cells: 38,450 placed cells and 686,886 um2 of cell
+area against release 1.6's 37,858 and 683,192 um2, which stands open below.
+[runs/release.rst](runs/release.rst), section Release 1.7, gives the run. Later
+commits change documents only.
+
+Release 1.6 is commit 6a0256e and closed utr_b at 10.553 mW. To build it, see
+section Building an older release.
 
 The project's own checks passed on all five layouts apart from the listed
 misses: the clock checks of utr, utr_eco and utr_meco on the 0.15 ns skew bound.
@@ -52,40 +54,40 @@ The figures of utr, utr_eco and utr_meco come from release 1.2 (commit
 4ff8bd0), whose layouts releases 1.4 to 1.6 rebuild unchanged, apart from the
 clock figures on the corrected extraction, which come from release 1.4's clean
 run. Those of utr_node come from release 1.4's clean run of commit d8f8f9b, and
-those of utr_b from release 1.6's clean run of commit 6a0256e.
+those of utr_b from release 1.7's clean run of commit 3318746.
 
 | item | target | utr | utr_eco | utr_meco | utr_node | utr_b |
 |---|---|---|---|---|---|---|
 | use | | headend | outdoor Remote PHY node | outdoor node | outdoor node, four fifths of the die | headend and outdoor node, drop-in for utr |
-| function | | release RTL, ID 0x01 | release RTL, ID 0x01 | register lock, ID 0x02 | that of utr_meco | register lock and truthful answers, ID 0x03 |
+| function | | release RTL, ID 0x01 | release RTL, ID 0x01 | register lock, ID 0x02 | that of utr_meco | register lock and truthful answers, ID 0x03, 245 more registers gated |
 | layout | | base | hold and transition ECO on utr | spares and Metal1 to Metal3 on utr_eco | own | own, all layers, on the base's outline and pins |
 | locked limits | | `signoff/utr.limits.toml` | `signoff/utr_eco.limits.toml` | those of utr_eco | `signoff/utr_node.limits.toml` | `signoff/utr_b.limits.toml` |
-| run of the figures |  | release 1.2, commit 4ff8bd0 | release 1.2, commit 4ff8bd0 | release 1.2, commit 4ff8bd0 | release 1.4, commit d8f8f9b | release 1.6, commit 6a0256e |
-| sign-off, release 1.6 run | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks | `SIGNOFF PASS`, 32 checks | `SIGNOFF PASS`, 32 checks | `SIGNOFF PASS`, 31 checks | `SIGNOFF PASS`, 31 checks |
-| views changed since release 1.3 | | Liberty, SPEF, clock reports | Liberty, SPEF, clock reports | Liberty, SPEF, clock reports | all: new clock tree | all: new, and again in release 1.6 |
+| run of the figures |  | release 1.2, commit 4ff8bd0 | release 1.2, commit 4ff8bd0 | release 1.2, commit 4ff8bd0 | release 1.4, commit d8f8f9b | release 1.7, commit 3318746 |
+| sign-off, release 1.7 run | `SIGNOFF PASS` | {{V_UTR}} | {{V_ECO}} | {{V_MECO}} | {{V_NODE}} | {{V_B}} |
+| views changed since release 1.3 | | Liberty, SPEF, clock reports | Liberty, SPEF, clock reports | Liberty, SPEF, clock reports | all: new clock tree | all: new, and again in releases 1.6 and 1.7 |
 | die area | at most 2,865,290 um2, utr_node 2,292,232 um2 | 2,865,290 um2 | 2,865,290 um2 | 2,865,290 um2 | 2,282,508 um2, 1,910.88 x 1,194.48 um | 2,865,290 um2, the base's |
-| placed cells, logic in parentheses | about 32,000 estimated | 37,605 (36,165) | 37,949 (36,509) | 37,949 (36,509) | 38,479 (37,159) | 37,858 (36,586) |
-| setup, func, slow, 5% OCV | at least 0 | +0.443 ns | +0.461 ns | +0.461 ns | +0.595 ns | +0.606 ns |
-| setup and recovery, shift, slow | at least 0 | +2.252 ns | +2.237 ns | +2.237 ns | +1.800 ns | +1.748 ns |
-| hold, fast and slow | at least 0, 40 ps on utr, 60 ps on the others | +0.066 and +0.221 ns | +0.044 and +0.264 ns | +0.044 and +0.264 ns | +0.074 and +0.210 ns | +0.079 and +0.252 ns |
-| maximum transition, least slack | 1.2 ns on utr, 0.8 ns on the others | +0.177 ns | +0.107 ns | +0.107 ns | +0.111 ns | +0.046 ns |
-| static IR drop, VDD and VSS | at most 3% | 0.028% and 0.041% | 0.028% and 0.041% | 0.028% and 0.041% | 0.036% and 0.029% | 0.041% and 0.091% |
-| power at the workload, typical | at most 19.6 mW, 10.9 mW on utr, utr_node and utr_b | 10.41 mW | 10.46 mW | 10.46 mW | 10.59 mW | 10.55 mW |
+| placed cells, logic in parentheses | about 32,000 estimated, utr_b at most 37,858 | 37,605 (36,165) | 37,949 (36,509) | 37,949 (36,509) | 38,479 (37,159) | **38,450 (37,034), over** |
+| setup, func, slow, 5% OCV | at least 0 | +0.443 ns | +0.461 ns | +0.461 ns | +0.595 ns | {{SETUP}} |
+| setup and recovery, shift, slow | at least 0 | +2.252 ns | +2.237 ns | +2.237 ns | +1.800 ns | {{SHIFT}} |
+| hold, fast and slow | at least 0, 40 ps on utr, 60 ps on the others | +0.066 and +0.221 ns | +0.044 and +0.264 ns | +0.044 and +0.264 ns | +0.074 and +0.210 ns | {{HOLD}} |
+| maximum transition, least slack | 1.2 ns on utr, 0.8 ns on the others | +0.177 ns | +0.107 ns | +0.107 ns | +0.111 ns | {{SLEW}} |
+| static IR drop, VDD and VSS | at most 3% | 0.028% and 0.041% | 0.028% and 0.041% | 0.028% and 0.041% | 0.036% and 0.029% | {{IR}} |
+| power at the workload, typical | at most 19.6 mW, 10.9 mW on utr and utr_node, 9.5 mW on utr_b | 10.41 mW | 10.46 mW | 10.46 mW | 10.59 mW | {{POWER}} mW (10.55 mW in release 1.6) |
 | workload run: traffic grants, traffic beats, length | the plan's, 72, 2,912 and 462,243.864 ns on every revision | 72, 2,912, 462,243.864 ns | 72, 2,912, 462,243.864 ns | 72, 2,912, 462,243.864 ns | 72, 2,912, 462,243.864 ns | 72, 2,912, 462,243.864 ns |
-| hold buffers | utr at most 1,138 and 6% of area, utr_b 6%, the others under 8% | 907 (1.58%) | 1,231 (1.94%) | 1,231 | 1,179 (2.09%) | 886 (1.77%) |
-| core_clk skew, slow, on the LEF's cut resistance (`make clock-report`) | at most 0.15 ns | **0.196 ns, missed** (0.129 ns in release 1.3 on the flow's database) | **0.206 ns, missed** (0.127 ns) | **0.206 ns, missed** (0.127 ns) | 0.137 ns (0.205 ns in release 1.3) | 0.128 ns (0.139 and 0.131 ns on two perturbed layouts) |
-| core_clk skew as the sign-off reads the DEF | | 0.196 ns | 0.207 ns | 0.207 ns | 0.138 ns | 0.128 ns (0.138 and 0.131 ns on the perturbed layouts) |
-| core_clk mean insertion, slow, on the LEF's cut resistance | at most 1.70 ns on utr, utr_node and utr_b, 2.830 ns on utr_eco | 1.617 ns (1.563 ns) | 1.618 ns (1.564 ns) | 1.618 ns (1.564 ns) | 1.428 ns (1.345 ns) | 1.498 ns |
-| clock nets over twice their span round a macro, detailed routes (`make node-clock-spans`, `make b-clock-spans`) | none on utr_node and utr_b | 8 | | | none (8 in release 1.3) | none, on the global routes too |
-| spare cells | at most 3% of area, 200 um reach, utr_b only among logic | 2.25%, 193.4 um | 1,440 unchanged | 15 used | 55 clusters, 2.03%, 192.7 um | 53 clusters, 1.97%, 193.2 um, all among logic |
+| hold buffers | utr at most 1,138 and 6% of area, utr_b 6%, the others under 8% | 907 (1.58%) | 1,231 (1.94%) | 1,231 | 1,179 (2.09%) | 870 (1.71%) |
+| core_clk skew, slow, on the LEF's cut resistance (`make clock-report`) | at most 0.15 ns | **0.196 ns, missed** (0.129 ns in release 1.3 on the flow's database) | **0.206 ns, missed** (0.127 ns) | **0.206 ns, missed** (0.127 ns) | 0.137 ns (0.205 ns in release 1.3) | 0.143 ns (0.146 and 0.146 ns on two perturbed layouts with this tree, **0.172 ns on one with another tree**) |
+| core_clk skew as the sign-off reads the DEF | | 0.196 ns | 0.207 ns | 0.207 ns | 0.138 ns | {{SKEW_SO}} (0.145, 0.146 and **0.172 ns** on the perturbed layouts) |
+| core_clk mean insertion, slow, on the LEF's cut resistance | at most 1.70 ns on utr, utr_node and utr_b, 2.830 ns on utr_eco | 1.617 ns (1.563 ns) | 1.618 ns (1.564 ns) | 1.618 ns (1.564 ns) | 1.428 ns (1.345 ns) | 1.528 ns |
+| clock nets over twice their span round a macro, detailed routes (`make node-clock-spans`, `make b-clock-spans`) | none on utr_node and utr_b | 8 | | | none (8 in release 1.3) | none, on the global routes too (**one** on the global routes of the layout with another tree) |
+| spare cells | at most 3% of area, 200 um reach, utr_b only among logic | 2.25%, 193.4 um | 1,440 unchanged | 15 used | 55 clusters, 2.03%, 192.7 um | {{SPARES}} |
 | instances moved | at most 3% of the base's cells |  | 11 (at most 1,128) | 0 |  |  |
 | nets rerouted | only those whose pins changed |  |  | 34 (at most 34) |  |  |
 | cycles per 1000 outputs, grant switch | at most 1000 and 16 | 1000 and 10 | 1000 and 10 | 1000 and 10 | 1000 and 10 | 1000 and 10 |
-| coverage, lines and branches | at least 90% | 99.75% and 99.24% | 99.75% and 99.24% | 99.75% and 99.24% | 99.75% and 99.24% | 99.75% and 99.24% |
-| mutants caught, all and control | at least 85% and 70% | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% |
-| L-shaped core, utilization at the floorplan and routed | | | | | 1,805,375 um2, 64.9% and 70.2% | 2,790,210 um2, 55.5% routed |
-| cell area, with spares | | | | | 687,290 um2 | 683,192 um2 |
-| wire length | | | | | 2,292,200 um | 2,449,782 um |
+| coverage, lines and branches | at least 90% | 99.75% and 99.24% | 99.75% and 99.24% | 99.75% and 99.24% | 99.75% and 99.24% | 99.78% and 99.27% |
+| mutants caught, all and control | at least 85% and 70% | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | 96.7% and 95% |
+| L-shaped core, utilization at the floorplan and routed | | | | | 1,805,375 um2, 64.9% and 70.2% | 2,790,210 um2, 55.6% routed |
+| cell area, with spares | utr_b at most 683,192 um2 | | | | 687,290 um2 | **686,886 um2, over** |
+| wire length | | | | | 2,292,200 um | {{WIRE}} |
 | DRC and LVS | no marker | none | none | none | none | none |
 
 The cells exceed the estimate because the library's fanout limit of 8 binds
@@ -97,21 +99,43 @@ do not depend on it.
 
 ## What is open
 
-[runs/release.rst](runs/release.rst), sections Release 1.6 to Release 1.2,
+[runs/release.rst](runs/release.rst), sections Release 1.7 to Release 1.2,
 gives each item in full. [tb/pending](tb/pending), the one list of open items,
-holds three rows, all of the project's own: the clock checks of utr, utr_eco
-and utr_meco.
+holds five rows, all of the project's own: the clock checks of utr, utr_eco
+and utr_meco, and two of utr_b.
 
-- utr_b's core_clk skew holds with 11 ps to spare at worst: 0.128 ns on the
-  released layout, 0.138 ns with the spare clusters moved and 0.131 ns after a
-  late hold fix, by the sign-off. Its tree is now built before the spares and
-  on the kit's extraction rules, so changes after the tree leave it in place,
-  but a change before the tree (the netlist or the placement) builds another
-  tree, whose routed skew was shown only on the layouts of
-  [runs/b.rst](runs/b.rst), section Clock skew under the flow's control.
-- utr_b's power, 10.553 mW, meets its 10.9 mW goal because the new tree takes
-  0.49 mW less. The free-running part of the clock tree takes 3.24 mW of the
-  clock network's 4.10 mW (runs/b.rst, section Where the clock power goes).
+- utr_b gives back cells for its power: 38,450 placed cells and 686,886 um2 of
+  cell area against release 1.6's 37,858 and 683,192 um2. The 23 new gates
+  with their enables add 212 cells at synthesis, the repairs, the scan enable
+  tree and the clock tree add 249 more, and the spare placement drew 59
+  clusters where it drew 53. Cutting that many cells would take back gates
+  and so power, whose goal holds with 0.09 mW to spare.
+- utr_b's core_clk skew holds on the released layout (0.143 ns) and on the two
+  perturbed layouts that share its tree (0.145 and 0.146 ns, 4 to 5 ps to
+  spare), but a layout whose placement density was raised by 0.01, so that the
+  builder built another tree, read 0.172 ns, and one of its clock leaf nets runs
+  round C0 at 2.06 times its span on the global route. Routing moves branches
+  by up to 82 ps against the tree step's estimate, most on the FIR gates in the
+  free column whose registers lie up to 1,000 um east ([runs/b.rst](runs/b.rst),
+  section Clock skew of release 1.7). A change before the tree can therefore
+  break the bound.
+- utr_b's power, {{POWER}} mW, is the sign-off's reading, which weighs each of an
+  SRAM's conditional energies by its pins' duty cycles taken as independent. It
+  counts the macros' access energy at a small fraction on both releases, and
+  release 1.7's fall at the timing table (0.166 mW) is about 0.1 mW more than
+  the table's idle pins cost by its Liberty tables.
+- The rule that each new gate of utr_b opens on every edge on which its
+  registers would change is held by assertions in utr_b's RTL, which the
+  lockstep comparison and the four-state check run. The sign-off's testbench,
+  coverage and mutant runs are built without assertions, and no formal proof
+  of the rule was made. One new mutant survives on utr_b's RTL,
+  `u_csr.origin_valid` never reset, which a STATUS read after a core reset
+  alone would show and no run makes.
+- utr_b's clock network did not fall (4.15 mW): the free-running tree lost the
+  gated registers' leaves and gained the 23 gates. Three attempts at the tree
+  above the gates and a power recovery stage after routing gave more power or
+  too little for their cost, and were not kept (runs/b.rst, section Changes of
+  release 1.7).
 - The workload run is held to its plan only as the first test of a run at
   seed 1 and the signed-off period. At another seed or period it runs without
   the plan's anchors and drift check, and says so.
@@ -163,7 +187,8 @@ and utr_meco.
 - On the base's layout, which utr, utr_eco and utr_meco share, held tie wires
   can shut in a spare's output, and some clusters stand where no logic is.
 - Nets of utr_meco that lost a pin keep dead-end wires on Metal4 and above.
-- Power leaves out glitch power, and no power recovery after routing exists.
+- Power leaves out glitch power. A power recovery stage after routing was tried
+  on utr_b and not kept, so none exists.
 - In a two-state simulator, assert the resets after time 0, or the registers
   on gated clocks are not reset.
 - The testbench covers neither scan_en nor TAPS other than 6 (9 and 10 only in
@@ -173,9 +198,11 @@ and utr_meco.
   after routing now reads the slow corner's capacitance, and its slowest pin
   reads 0.689 ns by the sign-off against the 0.8 ns limit.
 - Not run: the stricter antenna deck, the density rules and a crossing search of
-  the shift mode. The reset crossing from core_rst_n is not verified. In the
+  the shift mode. The release deck of a design over 10,000 cells leaves out the
+  kit's extra DRC rules, so `make signoff` does not run them on any revision.
+  {{XDRC}} The reset crossing from core_rst_n is not verified. In the
   comparison with the RTL, 213 of 19,542 points rest on random cycles for utr
-  and utr_eco, 276 for utr_meco and 266 for utr_node.
+  and utr_eco, 276 for utr_meco, 266 for utr_node and {{RAND_B}} for utr_b.
 
 ## How to run it
 
@@ -220,9 +247,9 @@ minutes, so allow two hours. A revision is signed off only when `signoff` prints
 | utr_b flow | `b-src`, `b-synth`, `b-place`, `b-place-report`, `b-gds`, `b-route-report`, `handoff-b`, `views-b`, `b-clock-readback`, `b-floorplan-picture` |
 | ECO and metal-only flow | `eco-gds`, `handoff-eco`, `meco-src`, `meco-synth`, `meco-gds`, `handoff-meco`, `views` |
 | sign-off | `signoff`, `released` (compares a rebuild with releases 1.2 and 1.4) |
-| own checks | `check-layout`, `checks`, `checks-eco`, `checks-meco`, `checks-node`, `node-check-layout`, `node-pin-order`, `node-clock-spans`, `extract-utr`, `equiv`, `equiv-eco`, `lockstep`, `lockstep-releases`, `checks-b`, `b-check-layout`, `pins-b`, `spares-b`, `b-clock-spans`, `equiv-b`, `xprop-b-rtl`, `sweep`, `workload` |
-| reports | `clock-report`, `clock-tree`, `power-report`, `clock-power`, `workload-plan`, `views-compare`, `node-slews`, `eco-trace`, `meco-paths`, `floorplan-picture` |
-| fault targets, which show each check failing on a bad input | `physical-fault`, `spares-eco-fault`, `grid-eco-fault`, `reroute-fault`, `reroute-drop-fault`, `reroute-route-fault`, `masks-fault`, `extract-fault`, `extract-utr-fault`, `lockstep-fault`, `released-fault`, `abstract-fault`, `node-pin-order-fault`, `physical-node-fault`, `node-clock-spans-fault`, `sweep-fault`, `pins-b-fault`, `spares-b-fault`, `physical-b-fault`, `b-clock-spans-fault`, `workload-fault` |
+| own checks | `check-layout`, `checks`, `checks-eco`, `checks-meco`, `checks-node`, `node-check-layout`, `node-pin-order`, `node-clock-spans`, `extract-utr`, `equiv`, `equiv-eco`, `lockstep`, `lockstep-releases`, `lockstep-b`, `checks-b`, `b-check-layout`, `pins-b`, `spares-b`, `b-clock-spans`, `equiv-b`, `xprop-b-rtl`, `sweep`, `workload` |
+| reports | `clock-report`, `clock-tree`, `power-report`, `power-report-b`, `clock-power`, `workload-plan`, `views-compare`, `node-slews`, `eco-trace`, `meco-paths`, `floorplan-picture` |
+| fault targets, which show each check failing on a bad input | `physical-fault`, `spares-eco-fault`, `grid-eco-fault`, `reroute-fault`, `reroute-drop-fault`, `reroute-route-fault`, `masks-fault`, `extract-fault`, `extract-utr-fault`, `lockstep-fault`, `lockstep-b-fault`, `released-fault`, `abstract-fault`, `node-pin-order-fault`, `physical-node-fault`, `node-clock-spans-fault`, `sweep-fault`, `pins-b-fault`, `spares-b-fault`, `physical-b-fault`, `b-clock-spans-fault`, `workload-fault` |
 
 `make extract-utr` reads the sign-off's parasitics from the run of
 `make signoff`, so run it after that.
@@ -253,6 +280,7 @@ says.
 
 | release | commit | revisions |
 |---|---|---|
+| 1.7 | 3318746 | utr, utr_eco, utr_meco (layouts of 1.2), utr_node (layout of 1.4), utr_b (new RTL and layout) |
 | 1.6 | 6a0256e | utr, utr_eco, utr_meco (layouts of 1.2), utr_node (layout of 1.4), utr_b (new layout) |
 | 1.5 | 66f11b7 | utr, utr_eco, utr_meco (layouts of 1.2), utr_node (layout of 1.4), utr_b |
 | 1.4 | d8f8f9b | utr, utr_eco, utr_meco (layouts of 1.2, views re-extracted), utr_node (new clock tree) |
@@ -260,6 +288,13 @@ says.
 | 1.2 | 4ff8bd0 | utr, utr_eco, utr_meco |
 | 1.1 | 4c95a90 | utr, utr_eco |
 | 1.0 | 215e81a | utr, utr_eco |
+
+For release 1.6, which needs no file copied in:
+
+    git worktree add ../utr-1.6 6a0256e
+    cd ../utr-1.6
+    mkdir -p /var/cache/utr-1.6 && ln -s /var/cache/utr-1.6 build
+    make signoff
 
 For release 1.4:
 
