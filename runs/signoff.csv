@@ -26,19 +26,19 @@ utr_b,bench_full_burst_tail_cycles_per_1000_outputs,1000
 utr_b,bench_grant_switch_cycles,10
 utr_b,bench_traffic_beats,2912
 utr_b,bench_traffic_grants,72
-utr_b,cell_area_um2,683192
+utr_b,cell_area_um2,686886
 utr_b,core_area_um2,2.79021e+06
 utr_b,die_area_um2,2.86529e+06
-utr_b,excepted_endpoints,12118
+utr_b,excepted_endpoints,12168
 utr_b,exceptions,18
-utr_b,hold_slack_ns,0.078616
+utr_b,hold_slack_ns,0.049294
 utr_b,max_delays_ns,7.5
 utr_b,period_ns,7.512
-utr_b,power_mw,10.5531
-utr_b,setup_slack_ns,0.606177
-utr_b,synth_cells,28805
-utr_b,timed_endpoints,35975
-utr_b,wire_length_um,2.44978e+06
+utr_b,power_mw,9.40605
+utr_b,setup_slack_ns,0.687209
+utr_b,synth_cells,28995
+utr_b,timed_endpoints,36017
+utr_b,wire_length_um,2.484e+06
 utr_eco,bench_burst_cycles_per_1000_outputs,1000
 utr_eco,bench_full_burst_cycles_per_1000_outputs,12974
 utr_eco,bench_full_burst_switch_cycles,10
