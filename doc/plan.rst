@@ -1549,8 +1549,10 @@ data do already, so the tree balances them in the same way.
 
 Placed cells and cell area may not exceed release 1.6's (37,858 and
 683,192 um2). The 23 new gates take 709 um2 with their enables, and the
-registers with exact enables lose their hold multiplexers, which pays for them.
-The counts are read after synthesis and after the tree, before routing.
+registers with exact enables were to lose their hold multiplexers to pay for
+them. Most groups have union enables, whose members keep their conditions, so
+synthesis gave 212 cells more, and release 1.7's layout exceeds both bounds
+(runs/b.rst, section Final figures of release 1.7).
 
 The timing table's macro has A_WEN and A_REN tied to the write flag and its
 inverse, so on the 98.9% of edges where A_MEN is low one of them is high, and

@@ -68,7 +68,7 @@ utr_b 13: tree of inverters      routed  --        --        --     --        --
 utr_b 14: tree without buf_4     routed  --        --        --     --        --   --          `utr_b <b.rst>`_
 utr_b 15: power recovery stage   routed  0.356     0         0.078  --        --   --          `utr_b <b.rst>`_
 utr_b 16: new gating, first      routed  --        --        --     --        --   690,684     `utr_b <b.rst>`_
-utr_b 17: released layout 1.7    signed  {{SETUPN}}     0         {{HOLDN}}  --        0    686,886     `utr_b <b.rst>`_
+utr_b 17: released layout 1.7    signed  0.687     0         0.049  --        0    686,886     `utr_b <b.rst>`_
 utr_b 18: spare clusters moved   routed  --        --        --     --        --   687,692     `utr_b <b.rst>`_
 utr_b 19: late hold fix          routed  --        --        --     --        --   694,460     `utr_b <b.rst>`_
 utr_b 20: density 0.56           routed  --        --        --     --        --   695,766     `utr_b <b.rst>`_

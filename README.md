@@ -32,7 +32,7 @@ integration notes in [doc/integration.rst](doc/integration.rst), and the runs in
 ## Revisions and results
 
 Release 1.7 is commit 3318746 and takes utr_b's power at the workload from
-10.553 to {{POWER}} mW, under its new goal of 9.5 mW. utr_b's RTL gates 245 more
+10.553 to 9.406 mW, under its new goal of 9.5 mW. utr_b's RTL gates 245 more
 core_clk registers behind 23 clock gates and stops the timing table macro's
 mode pins on idle edges, and its layout fences the channel count synchronizers
 and moves a clock tree cell across a macro only where its net needs it
@@ -67,19 +67,19 @@ those of utr_b from release 1.7's clean run of commit 3318746.
 | views changed since release 1.3 | | Liberty, SPEF, clock reports | Liberty, SPEF, clock reports | Liberty, SPEF, clock reports | all: new clock tree | all: new, and again in releases 1.6 and 1.7 |
 | die area | at most 2,865,290 um2, utr_node 2,292,232 um2 | 2,865,290 um2 | 2,865,290 um2 | 2,865,290 um2 | 2,282,508 um2, 1,910.88 x 1,194.48 um | 2,865,290 um2, the base's |
 | placed cells, logic in parentheses | about 32,000 estimated, utr_b at most 37,858 | 37,605 (36,165) | 37,949 (36,509) | 37,949 (36,509) | 38,479 (37,159) | **38,450 (37,034), over** |
-| setup, func, slow, 5% OCV | at least 0 | +0.443 ns | +0.461 ns | +0.461 ns | +0.595 ns | {{SETUP}} |
-| setup and recovery, shift, slow | at least 0 | +2.252 ns | +2.237 ns | +2.237 ns | +1.800 ns | {{SHIFT}} |
-| hold, fast and slow | at least 0, 40 ps on utr, 60 ps on the others | +0.066 and +0.221 ns | +0.044 and +0.264 ns | +0.044 and +0.264 ns | +0.074 and +0.210 ns | {{HOLD}} |
-| maximum transition, least slack | 1.2 ns on utr, 0.8 ns on the others | +0.177 ns | +0.107 ns | +0.107 ns | +0.111 ns | {{SLEW}} |
-| static IR drop, VDD and VSS | at most 3% | 0.028% and 0.041% | 0.028% and 0.041% | 0.028% and 0.041% | 0.036% and 0.029% | {{IR}} |
-| power at the workload, typical | at most 19.6 mW, 10.9 mW on utr and utr_node, 9.5 mW on utr_b | 10.41 mW | 10.46 mW | 10.46 mW | 10.59 mW | {{POWER}} mW (10.55 mW in release 1.6) |
+| setup, func, slow, 5% OCV | at least 0 | +0.443 ns | +0.461 ns | +0.461 ns | +0.595 ns | +0.687 ns |
+| setup and recovery, shift, slow | at least 0 | +2.252 ns | +2.237 ns | +2.237 ns | +1.800 ns | +2.290 ns |
+| hold, fast and slow | at least 0, 40 ps on utr, 60 ps on the others | +0.066 and +0.221 ns | +0.044 and +0.264 ns | +0.044 and +0.264 ns | +0.074 and +0.210 ns | +0.049 and +0.220 ns |
+| maximum transition, least slack | 1.2 ns on utr, 0.8 ns on the others | +0.177 ns | +0.107 ns | +0.107 ns | +0.111 ns | +0.082 ns (0.718 ns on the hand-off SPEF) |
+| static IR drop, VDD and VSS | at most 3% | 0.028% and 0.041% | 0.028% and 0.041% | 0.028% and 0.041% | 0.036% and 0.029% | 0.055% and 0.047% |
+| power at the workload, typical | at most 19.6 mW, 10.9 mW on utr and utr_node, 9.5 mW on utr_b | 10.41 mW | 10.46 mW | 10.46 mW | 10.59 mW | 9.406 mW (10.55 mW in release 1.6) |
 | workload run: traffic grants, traffic beats, length | the plan's, 72, 2,912 and 462,243.864 ns on every revision | 72, 2,912, 462,243.864 ns | 72, 2,912, 462,243.864 ns | 72, 2,912, 462,243.864 ns | 72, 2,912, 462,243.864 ns | 72, 2,912, 462,243.864 ns |
 | hold buffers | utr at most 1,138 and 6% of area, utr_b 6%, the others under 8% | 907 (1.58%) | 1,231 (1.94%) | 1,231 | 1,179 (2.09%) | 870 (1.71%) |
 | core_clk skew, slow, on the LEF's cut resistance (`make clock-report`) | at most 0.15 ns | **0.196 ns, missed** (0.129 ns in release 1.3 on the flow's database) | **0.206 ns, missed** (0.127 ns) | **0.206 ns, missed** (0.127 ns) | 0.137 ns (0.205 ns in release 1.3) | 0.143 ns (0.146 and 0.146 ns on two perturbed layouts with this tree, **0.172 ns on one with another tree**) |
-| core_clk skew as the sign-off reads the DEF | | 0.196 ns | 0.207 ns | 0.207 ns | 0.138 ns | {{SKEW_SO}} (0.145, 0.146 and **0.172 ns** on the perturbed layouts) |
+| core_clk skew as the sign-off reads the DEF | | 0.196 ns | 0.207 ns | 0.207 ns | 0.138 ns | 0.143 ns (0.145, 0.146 and **0.172 ns** on the perturbed layouts) |
 | core_clk mean insertion, slow, on the LEF's cut resistance | at most 1.70 ns on utr, utr_node and utr_b, 2.830 ns on utr_eco | 1.617 ns (1.563 ns) | 1.618 ns (1.564 ns) | 1.618 ns (1.564 ns) | 1.428 ns (1.345 ns) | 1.528 ns |
 | clock nets over twice their span round a macro, detailed routes (`make node-clock-spans`, `make b-clock-spans`) | none on utr_node and utr_b | 8 | | | none (8 in release 1.3) | none, on the global routes too (**one** on the global routes of the layout with another tree) |
-| spare cells | at most 3% of area, 200 um reach, utr_b only among logic | 2.25%, 193.4 um | 1,440 unchanged | 15 used | 55 clusters, 2.03%, 192.7 um | {{SPARES}} |
+| spare cells | at most 3% of area, 200 um reach, utr_b only among logic | 2.25%, 193.4 um | 1,440 unchanged | 15 used | 55 clusters, 2.03%, 192.7 um | 59 clusters, 2.18%, 194.5 um, all among logic |
 | instances moved | at most 3% of the base's cells |  | 11 (at most 1,128) | 0 |  |  |
 | nets rerouted | only those whose pins changed |  |  | 34 (at most 34) |  |  |
 | cycles per 1000 outputs, grant switch | at most 1000 and 16 | 1000 and 10 | 1000 and 10 | 1000 and 10 | 1000 and 10 | 1000 and 10 |
@@ -87,7 +87,7 @@ those of utr_b from release 1.7's clean run of commit 3318746.
 | mutants caught, all and control | at least 85% and 70% | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | 96.7% and 95% |
 | L-shaped core, utilization at the floorplan and routed | | | | | 1,805,375 um2, 64.9% and 70.2% | 2,790,210 um2, 55.6% routed |
 | cell area, with spares | utr_b at most 683,192 um2 | | | | 687,290 um2 | **686,886 um2, over** |
-| wire length | | | | | 2,292,200 um | {{WIRE}} |
+| wire length | | | | | 2,292,200 um | 2,484,003 um |
 | DRC and LVS | no marker | none | none | none | none | none |
 
 The cells exceed the estimate because the library's fanout limit of 8 binds
@@ -119,7 +119,7 @@ and utr_meco, and two of utr_b.
   free column whose registers lie up to 1,000 um east ([runs/b.rst](runs/b.rst),
   section Clock skew of release 1.7). A change before the tree can therefore
   break the bound.
-- utr_b's power, {{POWER}} mW, is the sign-off's reading, which weighs each of an
+- utr_b's power, 9.406 mW, is the sign-off's reading, which weighs each of an
   SRAM's conditional energies by its pins' duty cycles taken as independent. It
   counts the macros' access energy at a small fraction on both releases, and
   release 1.7's fall at the timing table (0.166 mW) is about 0.1 mW more than
@@ -202,7 +202,7 @@ and utr_meco, and two of utr_b.
   kit's extra DRC rules, so `make signoff` does not run them on any revision.
   {{XDRC}} The reset crossing from core_rst_n is not verified. In the
   comparison with the RTL, 213 of 19,542 points rest on random cycles for utr
-  and utr_eco, 276 for utr_meco, 266 for utr_node and {{RAND_B}} for utr_b.
+  and utr_eco, 276 for utr_meco, 266 for utr_node and 262 for utr_b.
 
 ## How to run it
 
