@@ -785,7 +785,7 @@ in release 1.7.
      - medium
      - The README's section on earlier releases says which testbench and
        limits each was judged with.
-     - README, section Earlier releases
+     - README, section Building an older release
 
 The change of utr_b's clock gating (doc/plan.rst, section Clock gating of utr_b
 from release 1.7) was reviewed before its RTL was written, against the plan

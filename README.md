@@ -31,14 +31,15 @@ integration notes in [doc/integration.rst](doc/integration.rst), and the runs in
 
 ## Revisions and results
 
-Release 1.7 is commit 3318746 and takes utr_b's power at the workload from
+Release 1.7 is commit 775b44b and takes utr_b's power at the workload from
 10.553 to 9.406 mW, under its new goal of 9.5 mW. utr_b's RTL gates 245 more
 core_clk registers behind 23 clock gates and stops the timing table macro's
 mode pins on idle edges, and its layout fences the channel count synchronizers
 and moves a clock tree cell across a macro only where its net needs it
 ([runs/b.rst](runs/b.rst), section Power recovery, release 1.7). In a clean
 clone, `make signoff` rebuilt the five revisions with their views and gave
-{{VERDICTS}}. The final DEFs of the four released revisions equal their releases'
+`SIGNOFF PASS` under `--release` for all five: utr (31 checks), utr_eco (32),
+utr_meco (32), utr_node (31) and utr_b (31), which meets 9.5 mW. The final DEFs of the four released revisions equal their releases'
 checksums. utr_b gives back cells: 38,450 placed cells and 686,886 um2 of cell
 area against release 1.6's 37,858 and 683,192 um2, which stands open below.
 [runs/release.rst](runs/release.rst), section Release 1.7, gives the run. Later
@@ -54,7 +55,7 @@ The figures of utr, utr_eco and utr_meco come from release 1.2 (commit
 4ff8bd0), whose layouts releases 1.4 to 1.6 rebuild unchanged, apart from the
 clock figures on the corrected extraction, which come from release 1.4's clean
 run. Those of utr_node come from release 1.4's clean run of commit d8f8f9b, and
-those of utr_b from release 1.7's clean run of commit 3318746.
+those of utr_b from release 1.7's clean run of commit 775b44b.
 
 | item | target | utr | utr_eco | utr_meco | utr_node | utr_b |
 |---|---|---|---|---|---|---|
@@ -62,8 +63,8 @@ those of utr_b from release 1.7's clean run of commit 3318746.
 | function | | release RTL, ID 0x01 | release RTL, ID 0x01 | register lock, ID 0x02 | that of utr_meco | register lock and truthful answers, ID 0x03, 245 more registers gated |
 | layout | | base | hold and transition ECO on utr | spares and Metal1 to Metal3 on utr_eco | own | own, all layers, on the base's outline and pins |
 | locked limits | | `signoff/utr.limits.toml` | `signoff/utr_eco.limits.toml` | those of utr_eco | `signoff/utr_node.limits.toml` | `signoff/utr_b.limits.toml` |
-| run of the figures |  | release 1.2, commit 4ff8bd0 | release 1.2, commit 4ff8bd0 | release 1.2, commit 4ff8bd0 | release 1.4, commit d8f8f9b | release 1.7, commit 3318746 |
-| sign-off, release 1.7 run | `SIGNOFF PASS` | {{V_UTR}} | {{V_ECO}} | {{V_MECO}} | {{V_NODE}} | {{V_B}} |
+| run of the figures |  | release 1.2, commit 4ff8bd0 | release 1.2, commit 4ff8bd0 | release 1.2, commit 4ff8bd0 | release 1.4, commit d8f8f9b | release 1.7, commit 775b44b |
+| sign-off, release 1.7 run | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks | `SIGNOFF PASS`, 32 checks | `SIGNOFF PASS`, 32 checks | `SIGNOFF PASS`, 31 checks | `SIGNOFF PASS`, 31 checks |
 | views changed since release 1.3 | | Liberty, SPEF, clock reports | Liberty, SPEF, clock reports | Liberty, SPEF, clock reports | all: new clock tree | all: new, and again in releases 1.6 and 1.7 |
 | die area | at most 2,865,290 um2, utr_node 2,292,232 um2 | 2,865,290 um2 | 2,865,290 um2 | 2,865,290 um2 | 2,282,508 um2, 1,910.88 x 1,194.48 um | 2,865,290 um2, the base's |
 | placed cells, logic in parentheses | about 32,000 estimated, utr_b at most 37,858 | 37,605 (36,165) | 37,949 (36,509) | 37,949 (36,509) | 38,479 (37,159) | **38,450 (37,034), over** |
@@ -200,7 +201,11 @@ and utr_meco, and two of utr_b.
 - Not run: the stricter antenna deck, the density rules and a crossing search of
   the shift mode. The release deck of a design over 10,000 cells leaves out the
   kit's extra DRC rules, so `make signoff` does not run them on any revision.
-  {{XDRC}} The reset crossing from core_rst_n is not verified. In the
+  A whole sign-off of utr_b's release 1.7 layout with them (`extra_rules =
+  true`, outside the release run) passed 27 of its checks, but it was
+  stopped after 1 hour 54 minutes in the extra rules deck, which had not ended,
+  to leave memory to the release run, so those rules have no verdict on utr_b's
+  new layout. They last ran on release 1.5's layout. The reset crossing from core_rst_n is not verified. In the
   comparison with the RTL, 213 of 19,542 points rest on random cycles for utr
   and utr_eco, 276 for utr_meco, 266 for utr_node and 262 for utr_b.
 
@@ -280,7 +285,7 @@ says.
 
 | release | commit | revisions |
 |---|---|---|
-| 1.7 | 3318746 | utr, utr_eco, utr_meco (layouts of 1.2), utr_node (layout of 1.4), utr_b (new RTL and layout) |
+| 1.7 | 775b44b | utr, utr_eco, utr_meco (layouts of 1.2), utr_node (layout of 1.4), utr_b (new RTL and layout) |
 | 1.6 | 6a0256e | utr, utr_eco, utr_meco (layouts of 1.2), utr_node (layout of 1.4), utr_b (new layout) |
 | 1.5 | 66f11b7 | utr, utr_eco, utr_meco (layouts of 1.2), utr_node (layout of 1.4), utr_b |
 | 1.4 | d8f8f9b | utr, utr_eco, utr_meco (layouts of 1.2, views re-extracted), utr_node (new clock tree) |
