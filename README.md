@@ -228,7 +228,9 @@ the workload drift check's fault target,
 the four-state reset check of both RTLs, and utr_b's synthesis and flow through
 global placement with the equivalence proof of its placed netlist, its early
 sign-off and its floorplan, scan, four-state and physical checks. It ends with a
-line such as `18 passed, 0 failed`. On a clean clone of commit 6a0256e with an empty HOME it passed 18 of 18 steps in 14 minutes (846 s), beside the release run, and on one of commit 0b667ed in 15 minutes (911 s). The
+line such as `18 passed, 0 failed`. On a clean clone of commit 1c2adbe, whose
+sources equal release 1.7's apart from runs/signoff.csv, which CI does not read,
+it passed 18 of 18 steps in 20 minutes (1,173 s) with an empty HOME. The
 placement flows of utr and utr_node and the node's clock span step moved from
 CI to `make signoff` in release 1.5, since `make released` holds those layouts.
 
@@ -240,9 +242,11 @@ utr_meco and utr_node run at the release bars (`--release`). utr_b runs at them
 unless a sign-off item of its own stands in tb/pending, and none does now. The target exits non-zero (make reports 2) while the project's own
 checks fail on the listed misses: the clock checks of utr, utr_eco and
 utr_meco. `make signoff NODE_RELEASE=` runs utr_node without
-`--release`. Release 1.6's run took 26 minutes for the flows and views and 62
-minutes for the sign-offs and checks, but the DRC deck alone has taken up to 80
-minutes, so allow two hours. A revision is signed off only when `signoff` prints
+`--release`. Release 1.7's run took 26 minutes for the flows and views and 58 for the
+sign-offs, with the own checks after them, and the DRC deck alone has taken up
+to 80 minutes, so allow two hours. Five sign-offs side by side use most of
+the machine's 47 GB of memory, so run nothing large beside them: in a first
+release run of 1.7 the kernel stopped one of them for want of memory. A revision is signed off only when `signoff` prints
 `SIGNOFF PASS` for it.
 
 | purpose | targets |
