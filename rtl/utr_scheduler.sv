@@ -75,6 +75,7 @@ module utr_scheduler #(
 
   localparam logic [15:0]        HALF          = 16'(TAPS / 2);
   localparam logic signed [15:0] OVERRUN_AHEAD = 16'sd249 - 16'(TAPS);
+  localparam logic [15:0]        REACH         = 16'd3 + 16'(TAPS) - HALF;
 
   localparam logic [2:0] E_WAIT = 3'd0;
   localparam logic [2:0] E_RUN  = 3'd1;
@@ -125,6 +126,7 @@ module utr_scheduler #(
   logic [3:0]  candidate;
 
   // Shared state
+  logic [3:0]  chan_fresh;
   logic        sample_reset_seen;
   logic        reset_rise;
   logic        active_valid;
@@ -143,6 +145,8 @@ module utr_scheduler #(
   logic [15:0] check_start;
   logic [15:0] check_ahead;
   logic [22:0] check_lag;
+  logic [15:0] check_reach;
+  logic        check_stale;
   logic [22:0] check_mask;
   logic [15:0] check_next_ahead;
   logic [15:0] check_last_ahead;
@@ -212,6 +216,27 @@ module utr_scheduler #(
   assign check_written_all       = signed'(check_last_ahead) >= 16'sd1;
   assign check_resample_eligible = (signed'(check_next_ahead) >= 16'sd17) | check_written_all;
   assign check_overrun           = signed'(check_next_ahead) > OVERRUN_AHEAD;
+
+  // A burst whose lowest sample, the estimate window's or the first output's, lies before the
+  // channel's count restart would read words written before the sample reset, so it ends late.
+  assign check_reach = check_count - (check_start - REACH);
+  assign check_stale = chan_fresh[check_channel]
+                     & (estimate_converted[check_channel] | origin_valid[check_channel])
+                     & !check_reach[15] & (check_reach > check_count);
+
+  // Mark each channel whose buffer may still hold words from before its count restarted
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chan_fresh <= 4'hF;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        if (sample_reset)
+          chan_fresh[c] <= 1'b1;
+        else if (chan_count[16*c+8 +: 8] != 8'd0)
+          chan_fresh[c] <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -483,7 +508,7 @@ module utr_scheduler #(
         e_checked <= 1'b0;
       end else if (checked_here) begin
         e_checked      <= 1'b1;
-        e_time_late    <= check_time_late;
+        e_time_late    <= check_time_late | check_stale;
         e_window_ready <= check_window_ready;
         e_window_late  <= check_window_late;
         e_eligible     <= check_estimate_eligible;
