@@ -491,7 +491,9 @@ module utr_csr #(
     // Rebase on a TIME write, capture at the first count change
     assign origin_write = write_ok && sel_origin && (command_addr[1:0] == 2'(c));
     assign capture      = !origin_valid[c] && count_change[c];
-    assign minuend      = time_write ? command_wdata[15:0] : sample_time[15:0];
+    // A TIME write names the sample time that starts now, whose count change is still to come, so
+    // its origin is taken one count ahead, as a capture or the tracker in that period takes it.
+    assign minuend      = time_write ? command_wdata[15:0] - 16'd1 : sample_time[15:0];
     assign captured     = minuend - chan_count[16*c +: 16];
     assign origin_load[c] = origin_write || time_write || capture;
     assign drift_here     = (drift_up || drift_down) && (drift_channel == 2'(c));
