@@ -81,16 +81,12 @@ module utr_csr_port (
     .gclk    (start_clk)
   );
 
-  always_ff @(posedge start_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      we_hold    <= 1'b0;
-      addr_hold  <= 12'd0;
-      wdata_hold <= 32'd0;
-    end else begin
-      we_hold    <= csr_we;
-      addr_hold  <= csr_addr;
-      wdata_hold <= csr_wdata;
-    end
+  // Hold the command. These flops have no reset, because the core can still take a request that its
+  // synchronizer saw before a port reset, and it must then copy the command that the host raised.
+  always_ff @(posedge start_clk) begin
+    we_hold    <= csr_we;
+    addr_hold  <= csr_addr;
+    wdata_hold <= csr_wdata;
   end
 
   // Raise the request, answer it for one cycle
