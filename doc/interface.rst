@@ -494,10 +494,13 @@ Time base and origins
 ---------------------
 
 The core keeps a 23-bit sample time. It advances by 1 once every 13 core_clk
-cycles, counted from the last TIME write. Grant times are sample times. A
+cycles, counted from the last TIME write. After a core reset it starts at 0 and
+advances from the release. Grant times are sample times. A
 minislot is 2^shift samples, where shift is CTRL.minislot_shift, and a grant
 starts at start_time = gnt_start x 2^shift. Every comparison between a grant time
-and the sample time is made modulo 2^(16+shift).
+and the sample time is made modulo 2^(16+shift). Change minislot_shift only while
+STATUS.busy reads 0 and no grant is queued. A grant taken under another shift
+can be served at that shift's start or end late.
 
 Each channel has a 16-bit count, which the core receives from the sample domain
 through a synchronizer (COUNTc). Its origin is the sample time at which its count
@@ -511,8 +514,11 @@ rules keep the origins:
 * After a core reset the first counts that the core receives only refill its
   synchronizer and are not changes, so a channel that delivers no samples
   captures no origin.
-* A TIME write sets origin[c] = csr_wdata[15:0] - count[c] for every channel. It
-  does not change origin_valid.
+* A TIME write sets origin[c] = csr_wdata[15:0] - 1 - count[c] for every
+  channel, with count[c] taken at the write. The write starts the sample time
+  csr_wdata, within which a delivering channel's count changes once more, so
+  this is the origin that a capture in that sample time gives, and with no
+  drift the tracker never steps it. The write does not change origin_valid.
 * An ORIGIN write sets origin[c]. It also sets origin_valid[c], unless the core
   sees the sample domain in reset.
 * A channel is silent when its count has not changed for 64 consecutive
@@ -534,8 +540,10 @@ Grants still queue while CTRL.enable is 0.
 
 The scheduler must post grants in order of their start times, because the block
 serves them in the order taken. A start must be less than 2^(15+shift) samples
-ahead of the sample time when the grant reaches the head. A start further ahead
-reads as past there, and the burst ends late.
+ahead of the sample time when the grant reaches the head. T, the start plus the
+modem's offset, must also be less than 2^15 samples ahead of the sample time when
+the grant reaches the head. A start further ahead reads as past there, and the
+burst ends late.
 
 The head is dispatched when CTRL.enable is 1, the estimate slot of its channel
 is free, and its advance is below 2^15 samples. The advance is
@@ -577,7 +585,13 @@ A burst ends late, with status 2, if one of these holds before its estimate
 starts:
 
 * (sample_time - T) mod 2^(16+shift), read as signed, exceeds 248,
-* W exceeds 232 at the moment the estimator would start it.
+* W exceeds 232 at the moment the estimator would start it,
+* its channel's count has restarted at a sample or core reset and has not
+  reached 256 since, and the lowest sample that the burst can read,
+  s - 3 - (TAPS - H) with H = floor(TAPS/2), lies before count 0 (s - 6 at
+  TAPS 6). This is the case when count[c] - (s - 3 - TAPS + H), taken modulo
+  2^16 and read as signed, exceeds count[c]. No estimate or output therefore
+  reads a word written before the channel's last count restart.
 
 The estimator returns peak_ok and an error e in 1/64 sample relative to 64s (see
 Arithmetic). The resampler starts the burst at M, in 1/64 sample of the channel's
@@ -619,8 +633,11 @@ flight.
 Within a slot whose samples are written, the resampler gives one beat per core
 cycle while dmd_ready is high. Between the last beat of one slot and the first
 beat of the next, when both are ready, there are at most 16 idle output cycles.
-The workload run of the testbench (+test=workload) prints both figures for bursts
-that are in their buffers before they start:
+A burst is ready when its estimate is done and the samples for its next 16
+outputs, or for all of its remaining outputs, are written, both at least 100 core
+cycles before the last beat of the burst before it.
+
+The workload run of the testbench (+test=workload) prints both figures:
 
 .. list-table::
    :header-rows: 1
@@ -631,11 +648,14 @@ that are in their buffers before they start:
      - limit
    * - burst_cycles_per_1000_outputs
      - worst 1000 x (cycles from first to last beat) / (outputs - 1), rounded
-       up
+       up, over bursts that are in their buffers before they start, run without
+       another slot's beats between their first and last beat, and see
+       dmd_ready high
      - 1000
    * - grant_switch_cycles
      - worst count of idle output cycles between the dmd_eob beat of one burst
-       and the dmd_sob beat of the next
+       and the dmd_sob beat of the next, when the next burst is ready as defined
+       above
      - 16
 
 A burst is aborted with status 3 in each of these cases:
@@ -653,7 +673,7 @@ does. A slot loaded while the sample reset lasts is not aborted. It waits for it
 channel's new origin, and it ends late if its start passes meanwhile.
 
 While CTRL.enable is 0, dispatch takes nothing from the queue, the estimator
-starts no new estimate and the resampler starts no output. After the write that
+starts no new estimate and the resampler starts no output and no end beat. After the write that
 clears enable the resampler stops within two core cycles, even in mid-slice, and
 the outputs it has started still reach the port. Estimates in progress complete.
 The late rule on the sample time still applies to slots that wait. The output
@@ -704,7 +724,9 @@ and zero data.
      - preamble over 64 symbols or zero length
 
 The status is also written to the modem's table entry, bits [50:48], when the
-burst ends.
+burst ends. The write-back is queued when the resampler issues the burst's last
+beat, so a TABLE read can show the status before the demodulator has taken the
+dmd_eob beat.
 
 Arithmetic
 ----------
@@ -936,9 +958,10 @@ reset is used alone, during traffic and in the first cycles after it ends.
        during or after the reset waits in its estimate slot for that origin.
        Reception goes on without register access.
    * - reg_rst_n
-     - csr_ack is low and requests are ignored. An access that the core has
-       already taken completes there, writes included, and its answer is
-       dropped.
+     - csr_ack is low and requests are ignored. An access whose request the
+       core's synchronizer has seen before the reset completes there as the host
+       raised it, writes included, and its answer is dropped. An access whose
+       request it has not seen is not carried out.
      - The port starts no access in the first two reg_clk cycles after the
        release, while its synchronizers fill. It then starts one only when the
        core is out of reset and the core's busy and acknowledge levels are both

@@ -170,7 +170,12 @@ Every signal that changes clock domain uses one of the schemes below. Each
 crossing is constrained with set_max_delay 7.5 ns without clock latency and a
 hold false path. The bound is just under one core_clk period, so a held bus has
 settled before the synchronized qualifier that admits it, and the bits of a Gray
-count arrive well within the time between two count changes.
+count arrive well within the time between two count changes. The acknowledge
+and the core reset state are bounded at 3 ns with the clock latencies of both
+ends instead. The core raises its reset state one core_clk cycle after any
+acknowledge that it raised before the reset, so the acknowledge always reaches
+the port's first stage at least 4.5 ns, less the reg_clk insertion delay, ahead
+of the reset state, and the port takes it first.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +200,8 @@ count arrive well within the time between two count changes.
    * - reg
      - core
      - write flag, address, write data
-     - held by the port, copied by the core when it takes the request
+     - held by the port, also through its reset, copied by the core when it
+       takes the request
    * - core
      - reg
      - acknowledge level, busy level, core reset state
@@ -243,7 +249,7 @@ the tester controls the reset pins.
    * - reg_rst_n
      - asserted at once, released after two reg_clk stages
      - port handshake state
-     - every core state
+     - the held command, every core state
 
 The core reset is asserted through the synchronizer as well as released, so every
 core register, including those at the SRAM inputs, clears right after one
@@ -270,7 +276,9 @@ after a reset.
 
 The sample reset can act asynchronously. A write that it cuts short can damage
 only words that are never read again, because the count restarts at 0 and the
-core reads only samples written after that.
+core reads only samples written after that. Until a channel's count reaches 256,
+the buffer's depth, a burst whose window or first outputs would reach below
+count 0 ends late, however its slot was loaded.
 
 Used alone, each reset leaves the other domains running:
 
@@ -282,8 +290,9 @@ Used alone, each reset leaves the other domains running:
   the reset began with status 3, and kept the queued grants. It captures each
   channel's new origin from its first sample, and reception goes on without
   software.
-* After a reg reset, an access that the core had already taken has completed and
-  its answer has been dropped. The first new access waits for the core's busy
+* After a reg reset, an access whose request the core had already seen has
+  completed as the host raised it, and its answer has been dropped. The port
+  keeps the held command through its reset for that reason. The first new access waits for the core's busy
   level to fall, so it gets its own answer.
 
 The cycle-by-cycle outcomes at the ports are in *utr interface*, section Resets.
@@ -307,7 +316,9 @@ A channel's origin is the sample time at which its count was 0, and it converts
 a sample time to the count at which the channel will write that sample. The core
 captures the origin at the first count change after a core or sample reset. A
 TIME write recaptures all four origins from the current counts, so loading the
-time base never leaves an origin that refers to the old time. You can also write
+time base never leaves an origin that refers to the old time. It takes each count
+one ahead, since the count changes once more within the sample time that the
+write starts, and so agrees with a capture and with the tracker below. You can also write
 an origin directly.
 
 A count change is detected by comparing the synchronized Gray code with the Gray

@@ -93,7 +93,7 @@ reason = "request level of the four-phase handshake from the register port"
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr_port.we_hold", "u_csr_port.addr_hold", "u_csr_port.wdata_hold"]
-reason = "held by the register port while the request is up, and copied by the core once the synchronized request is seen"
+reason = "held by the register port from the request until its next one, port resets included, and copied by the core once the synchronized request is seen"
 
 [[crossing]]
 scheme = "synchroniser"

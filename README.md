@@ -86,7 +86,7 @@ those of utr_b from release 1.7's clean run of commit 775b44b.
 | cycles per 1000 outputs, grant switch | at most 1000 and 16 | 1000 and 10 | 1000 and 10 | 1000 and 10 | 1000 and 10 | 1000 and 10 |
 | coverage, lines and branches | at least 90% | 99.75% and 99.24% | 99.75% and 99.24% | 99.75% and 99.24% | 99.75% and 99.24% | 99.78% and 99.27% |
 | mutants caught, all and control | at least 85% and 70% | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | 96.7% and 95% |
-| L-shaped core, utilization at the floorplan and routed | | | | | 1,805,375 um2, 64.9% and 70.2% | 2,790,210 um2, 55.6% routed |
+| L-shaped core, utilization at the floorplan and routed | | | | | 1,805,375 um2, 64.9% and 70.2% | 2,275,541 um2, 55.6% routed |
 | cell area, with spares | utr_b at most 683,192 um2 | | | | 687,290 um2 | **686,886 um2, over** |
 | wire length | | | | | 2,292,200 um | 2,484,003 um |
 | DRC and LVS | no marker | none | none | none | none | none |
