@@ -75,22 +75,37 @@ proc is_free { inst } {
   return 1
 }
 
-# Take a free spare of a master from a cluster
-proc take_spare { master cluster } {
+# Take a free spare of a master from a cluster, or else the free one nearest to the anchor
+proc take_spare { master cluster anchor } {
+  set best "NULL"
+  set best_distance 0
+  lassign [centre [find_inst $anchor]] ax ay
   foreach inst [[ord::get_db_block] getInsts] {
-    if { [string match "spare_${cluster}_${master}_*" [$inst getName]] && [is_free $inst]
-         && [$inst getName] ni $::env(MECO_AVOID) } {
+    if { ![string match "spare_c*_${master}_*" [$inst getName]] || ![is_free $inst]
+         || [$inst getName] in $::env(MECO_AVOID) } {
+      continue
+    }
+    if { [string match "spare_${cluster}_${master}_*" [$inst getName]] } {
       return $inst
     }
+    lassign [centre $inst] x y
+    set distance [expr { abs($x - $ax) + abs($y - $ay) }]
+    if { $best eq "NULL" || $distance < $best_distance } {
+      set best $inst
+      set best_distance $distance
+    }
   }
-  utl::error FLW 954 "No free spare $master left in $cluster."
+  if { $best eq "NULL" } {
+    utl::error FLW 954 "No free spare $master left."
+  }
+  return $best
 }
 
 # Wire a spare as a gate: each input off its tie net onto a net of the design, and its output
 # onto a new net. The anchor is the cell it serves, for the log.
 proc spare_gate { name master cluster anchor inputs output } {
   global dbu
-  set inst [take_spare $master $cluster]
+  set inst [take_spare $master $cluster $anchor]
   lassign [centre $inst] x y
   lassign [centre [find_inst $anchor]] ax ay
   $inst setDoNotTouch 0
@@ -161,6 +176,28 @@ proc move_pin { name pin net } {
   puts "MECO: $name/$pin from [$old getName] to [$net getName]"
 }
 
+# Pick the spare cluster whose nearest cell is closest to a cell of the design
+proc nearest_cluster { anchor } {
+  lassign [centre [find_inst $anchor]] ax ay
+  set best ""
+  set best_distance 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![regexp {^spare_(c[0-9]+)_} [$inst getName] -> cluster] } {
+      continue
+    }
+    lassign [centre $inst] x y
+    set distance [expr { abs($x - $ax) + abs($y - $ay) }]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $cluster
+      set best_distance $distance
+    }
+  }
+  if { $best eq "" } {
+    utl::error FLW 960 "The start layout has no spare clusters."
+  }
+  return $best
+}
+
 # Nets of the release logic that the change taps
 set busy [pin_net {u_scheduler.resampler_busy$_DFF_PP0_} Q]
 set busy_next [pin_net {u_scheduler.resampler_busy$_DFF_PP0_} D]
@@ -185,13 +222,19 @@ set threshold_select [named_net $::env(MECO_THRESHOLD_SELECT_NET)]
 set threshold_select_n [named_net $::env(MECO_THRESHOLD_SELECT_N_NET)]
 set pattern_loads [$pattern_write_n getITerms]
 
+# Take the lock's spares from the cluster nearest the busy register, and the rest from the one
+# nearest the error flag
+set lock_cluster [nearest_cluster {u_scheduler.resampler_busy$_DFF_PP0_}]
+set register_cluster [nearest_cluster $error_flop]
+puts "MECO: lock spares from $lock_cluster, register spares from $register_cluster"
+
 # The lock, beside the busy register: busy now, or a slot held since the last edge, which
-# busy shows one cycle later. The buffer drives the 330 um to the register block's cluster.
-set unlocked_raw [spare_gate meco_unlocked_raw nor2_1 c19 {u_scheduler.resampler_busy$_DFF_PP0_} \
+# busy shows one cycle later. The buffer drives the wire to the register block's cluster.
+set unlocked_raw [spare_gate meco_unlocked_raw nor2_1 $lock_cluster {u_scheduler.resampler_busy$_DFF_PP0_} \
   [list A $busy B $busy_next] Y]
-set unlocked [spare_gate meco_unlocked buf_2 c19 {u_scheduler.resampler_busy$_DFF_PP0_} \
+set unlocked [spare_gate meco_unlocked buf_2 $lock_cluster {u_scheduler.resampler_busy$_DFF_PP0_} \
   [list A $unlocked_raw] X]
-set locked [spare_gate meco_locked inv_1 c24 $error_flop [list A $unlocked] Y]
+set locked [spare_gate meco_locked inv_1 $register_cluster $error_flop [list A $unlocked] Y]
 
 # THRESHOLD's enable: its NOR takes the select qualified by the lock in place of the select,
 # so that the enable keeps its driver and its wires to the clock gate. B1 stays tied low.
@@ -199,14 +242,14 @@ set threshold_driver [driver_of $threshold_write]
 set select_pin [pin_on $threshold_driver $threshold_select_n]
 set other_pin [expr { $select_pin eq "A" ? "B" : "A" }]
 set threshold_other_n [pin_net $threshold_driver $other_pin]
-set threshold_select_n_locked [spare_gate meco_threshold_select_n a21oi_1 c24 $threshold_driver \
+set threshold_select_n_locked [spare_gate meco_threshold_select_n a21oi_1 $register_cluster $threshold_driver \
   [list A1 $threshold_select A2 $unlocked] Y]
 move_pin $threshold_driver $select_pin $threshold_select_n_locked
 
 # PREAMBLE's shared enable, low while a word is written, held high while locked
-set pattern_write [spare_gate meco_pattern_write nand2_1 c24 $pattern_gate \
+set pattern_write [spare_gate meco_pattern_write nand2_1 $register_cluster $pattern_gate \
   [list A $pattern_write_n B $pattern_write_n] Y]
-set pattern_enable_n [spare_gate meco_pattern_enable_n nand2_1 c24 $pattern_gate \
+set pattern_enable_n [spare_gate meco_pattern_enable_n nand2_1 $register_cluster $pattern_gate \
   [list A $pattern_write B $unlocked] Y]
 foreach term $pattern_loads {
   if { ![$term isOutputSignal] } {
@@ -216,31 +259,26 @@ foreach term $pattern_loads {
 
 # Answer a THRESHOLD or PREAMBLE write that the release logic takes with the lock: such a
 # write has no other access error, so err_hold's release input is 0 for it
-set threshold_enable [spare_gate meco_threshold_write nor2_1 c24 $threshold_driver \
+set threshold_enable [spare_gate meco_threshold_write nor2_1 $register_cluster $threshold_driver \
   [list A $threshold_select_n B $threshold_other_n] Y]
-set unrefusable [spare_gate meco_no_config_write nor2_1 c24 $error_flop \
+set unrefusable [spare_gate meco_no_config_write nor2_1 $register_cluster $error_flop \
   [list A $threshold_enable B $pattern_write] Y]
-set error [spare_gate meco_error mux2_1 c24 $error_flop [list A0 $locked A1 $error_next S $unrefusable] X]
+set error [spare_gate meco_error mux2_1 $register_cluster $error_flop [list A0 $locked A1 $error_next S $unrefusable] X]
 move_pin $error_flop D $error
 
-# ID version 0x02. An ID read holds input A of bit 8's NAND at 0 and every other input of both
-# NANDs at 1, so bit 8 is cleared by lifting that input and bit 9 is set by lowering its own
-# input A. Both bits keep their drivers and wires to the register.
-set one [spare_constant_one c24]
-set not_id_read [spare_gate meco_not_id_read or2_1 c24 $version0_flop [list A $not_id B $memory_state] X]
-set id_read_n [spare_gate meco_id_read_n or2_1 c24 $version0_flop [list A $not_id_read B $command_write] X]
-set id_read [spare_gate meco_id_read o21ai_1 c24 $version0_flop \
+# ID version 0x02. An ID read finishes with bit 8 at 1 and bit 9 at 0, and both registers load
+# only when an access finishes, so each takes its old input XORed with the ID read. This holds
+# whatever cells form the read data.
+set one [spare_constant_one $register_cluster]
+set not_id_read [spare_gate meco_not_id_read or2_1 $register_cluster $version0_flop [list A $not_id B $memory_state] X]
+set id_read [spare_gate meco_id_read o21ai_1 $register_cluster $version0_flop \
   [list A1 $not_id_read A2 $command_write B1 $one] Y]
-set version0_driver [driver_of $version0_next]
-set version0_input [pin_net $version0_driver A]
-set version0_term [spare_gate meco_version0_term xor2_1 c24 $version0_driver \
-  [list A $version0_input B $id_read] X]
-move_pin $version0_driver A $version0_term
-set version1_driver [driver_of $version1_next]
-set version1_input [pin_net $version1_driver A]
-set version1_term [spare_gate meco_version1_term and2_1 c24 $version1_driver \
-  [list A $version1_input B $id_read_n] X]
-move_pin $version1_driver A $version1_term
+set version0_term [spare_gate meco_version0_term xor2_1 $register_cluster $version0_flop \
+  [list A $version0_next B $id_read] X]
+move_pin $version0_flop D $version0_term
+set version1_term [spare_gate meco_version1_term xor2_1 $register_cluster $version1_flop \
+  [list A $version1_next B $id_read] X]
+move_pin $version1_flop D $version1_term
 
 # Remove a tie net left without loads, so that its tie cell's output is open again. Its
 # wires go with it, and the list keeps it with every pin lost.
