@@ -226,13 +226,13 @@ MECO_INPUTS := $(ECO_RESULTS)/6_final.def eco/meco.tcl eco/meco_db.tcl eco/find_
 MECO_TYPICAL_LIB := $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 space := $(subst ,, )
 MECO_ADDRESS_ZERO := ~($(subst $(space), | ,$(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11,l['u_csr.command_addr[$(bit)]'])))
-MECO_NOT_ID_NET := _00651_
-MECO_MEMORY_STATE_NET := _03082_
-MECO_WRITE_NET := net5573
-MECO_PATTERN_WRITE_NET := _05307_
-MECO_THRESHOLD_SELECT_NET := _03102_
-MECO_THRESHOLD_SELECT_N_NET := _05305_
-MECO_THRESHOLD_WRITE_NET := _05306_
+MECO_NOT_ID_NET := _00767_
+MECO_MEMORY_STATE_NET := _01193_
+MECO_WRITE_NET := net968
+MECO_PATTERN_WRITE_NET := _04887_
+MECO_THRESHOLD_SELECT_NET := _01237_
+MECO_THRESHOLD_SELECT_N_NET := _01198_
+MECO_THRESHOLD_WRITE_NET := _04886_
 MECO_EXECUTE_WRITE := l['u_csr.state[0]'] & ~l['u_csr.state[1]'] & l['u_csr.command_we']
 MECO_THRESHOLD_ADDRESS := l['u_csr.command_addr[2]'] & ~($(subst $(space), | ,$(foreach bit,0 1 3 4 5 6 7 8 9 10 11,l['u_csr.command_addr[$(bit)]'])))
 MECO_PATTERN_ADDRESS := $(subst $(space), | ,$(foreach bit,2 3 5 6 7 8 9 10 11,l['u_csr.command_addr[$(bit)]']))
@@ -261,7 +261,7 @@ $(MECO_RESULTS)/6_final.def: $(STAMPS)/meco.sum
 	python3 eco/find_nets.py $(ECO_RESULTS)/6_final.v $(MECO_TYPICAL_LIB) --start $(MECO_PATTERN_WRITE_NET) \
 	  --sparse command_addr --depth 14 --check $(MECO_PATTERN_WRITE_NET) --target "~(l['u_csr.state[0]'] \
 	  & ~l['u_csr.state[1]'] & l['u_csr.command_we'] & l['u_csr.command_addr[4]'] & ~($(MECO_PATTERN_ADDRESS)))"
-	python3 eco/find_nets.py $(ECO_RESULTS)/6_final.v $(MECO_TYPICAL_LIB) --start $(MECO_THRESHOLD_WRITE_NET) \
+	python3 eco/find_nets.py $(ECO_RESULTS)/6_final.v $(MECO_TYPICAL_LIB) --start $(MECO_THRESHOLD_SELECT_NET) \
 	  --sparse command_addr --depth 14 --check $(MECO_THRESHOLD_SELECT_NET) --target "$(MECO_THRESHOLD_ADDRESS)"
 	python3 eco/find_nets.py $(ECO_RESULTS)/6_final.v $(MECO_TYPICAL_LIB) --start $(MECO_THRESHOLD_WRITE_NET) \
 	  --sparse command_addr --depth 14 --check $(MECO_THRESHOLD_SELECT_N_NET) --complement \
@@ -321,7 +321,7 @@ COMMITTED_VIEWS := $(HANDOFF)/utr.lef $(PIN_ORDERS) $(HANDOFF)/utr_node.lef $(HA
 
 views: $(COMMITTED_VIEWS)
 	@mkdir -p handoff
-	cp $^ handoff/
+	cp $(filter $(HANDOFF)/%,$^) handoff/
 
 # Functional change of the metal-only revision, applied to a copy of the RTL, model and testbench
 
