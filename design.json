@@ -42,9 +42,10 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload", "+test=sample_reset", "+test=bonded", "+test=reject", "+test=stress",
-      "+test=registers", "+test=timebase", "+test=drift", "+test=reg_reset,core_reset,reset_sweep",
-      "+test=stress,core_reset +seed=2", "+test=count_wrap,full_burst", "+test=lag"
+      "+test=workload", "+test=sample_reset,stale_samples", "+test=bonded", "+test=reject", "+test=stress",
+      "+test=registers", "+test=timebase,time_origin", "+test=drift",
+      "+test=reg_reset,core_reset,reset_sweep,port_reset", "+test=stress,core_reset +seed=2",
+      "+test=count_wrap,full_burst", "+test=lag"
     ]
   },
   "spec": "doc/plan.rst",

@@ -72,14 +72,14 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=sample_reset",
+      "+test=sample_reset,stale_samples",
       "+test=bonded",
       "+test=reject",
       "+test=stress",
       "+test=registers,config_lock",
-      "+test=timebase",
+      "+test=timebase,time_origin",
       "+test=drift",
-      "+test=reg_reset,core_reset,reset_sweep",
+      "+test=reg_reset,core_reset,reset_sweep,port_reset",
       "+test=stress,core_reset +seed=2",
       "+test=count_wrap,full_burst",
       "+test=lag"
