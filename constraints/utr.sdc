@@ -164,10 +164,15 @@ set_false_path -hold -from $launch -to $capture
 # The core raises its reset state one core_clk cycle after any acknowledge that it raised before
 # the reset, and the port must see the acknowledge first. Both levels are bounded at 3 ns with
 # the clock latencies of both ends, so that the acknowledge reaches its first stage at least
-# 4.5 ns less the reg_clk insertion ahead of the reset state on any layout.
+# 4.5 ns less the reg_clk insertion ahead of the reset state on any layout. Scan shift runs no
+# register access, so there they keep the bound of the other crossings.
 set launch [get_pins {u_csr.ack_level*/CLK u_csr.core_in_reset*/CLK}]
 set capture [get_pins {u_csr_port.u_ack_sync.meta*/D u_csr_port.u_core_reset_sync.meta*/D}]
-set_max_delay 3.0 -from $launch -to $capture
+if {$utr_mode eq "shift"} {
+  set_max_delay 7.5 -ignore_clock_latency -from $launch -to $capture
+} else {
+  set_max_delay 3.0 -from $launch -to $capture
+}
 set_false_path -hold -from $launch -to $capture
 set launch [get_pins {u_csr.rdata_hold*/CLK u_csr.err_hold*/CLK}]
 set capture [get_pins {u_csr_port.csr_rdata*/D u_csr_port.csr_err*/D}]
