@@ -77,6 +77,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
+# The sign-off takes the slow corner's capacitance as 1.12 times the kit's nominal rules, so the
+# repair on extracted wires takes it so too. On the nominal rules it left an SRAM read data pin at
+# 63 fF, which the sign-off read as 69 fF against the macro's 64 fF.
+export UTR_ROUTED_SLOW_CAPACITANCE = 1.12
+export UTR_SCALE_RULES = $(UTR_FLOW)scale_rules.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(UTR_FLOW)grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(UTR_FLOW)grt_post.tcl
 

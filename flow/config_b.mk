@@ -46,8 +46,3 @@ export UTR_CLOCK_REPAIR_SKEW = 0.08
 export PRE_GLOBAL_ROUTE_TCL = $(UTR_FLOW)grt_pre_b.tcl
 export PRE_FILLCELL_TCL = $(UTR_FLOW)spare_access.tcl
 export UTR_SPARE_ACCESS = 1
-
-# The sign-off takes the slow corner's capacitance as 1.12 times the kit's nominal rules, so the
-# repair on extracted wires takes it so too
-export UTR_ROUTED_SLOW_CAPACITANCE = 1.12
-export UTR_SCALE_RULES = $(UTR_FLOW)scale_rules.tcl

@@ -22,12 +22,6 @@ export UTR_CORNER_GAP = 137.76
 # Placement
 export PLACE_DENSITY = 0.65
 
-# Routing
-# The sign-off takes the slow corner's capacitance as 1.12 times the kit's nominal rules, so the
-# repair on extracted wires takes it so too
-export UTR_ROUTED_SLOW_CAPACITANCE = 1.12
-export UTR_SCALE_RULES = $(UTR_FLOW)scale_rules.tcl
-
 # Scan
 # No chain ends on a flop that loads SRAM read data, which is unknown after reset; the timing
 # table's read register ended one
