@@ -223,9 +223,10 @@ set threshold_select_n [named_net $::env(MECO_THRESHOLD_SELECT_N_NET)]
 set pattern_loads [$pattern_write_n getITerms]
 
 # Take the lock's spares from the cluster nearest the busy register, and the rest from the one
-# nearest the error flag
+# nearest the THRESHOLD enable's driver, among the address decode whose weak nets they tap
+set threshold_driver [driver_of $threshold_write]
 set lock_cluster [nearest_cluster {u_scheduler.resampler_busy$_DFF_PP0_}]
-set register_cluster [nearest_cluster $error_flop]
+set register_cluster [nearest_cluster $threshold_driver]
 puts "MECO: lock spares from $lock_cluster, register spares from $register_cluster"
 
 # The lock, beside the busy register: busy now, or a slot held since the last edge, which
@@ -238,7 +239,6 @@ set locked [spare_gate meco_locked inv_1 $register_cluster $error_flop [list A $
 
 # THRESHOLD's enable: its NOR takes the select qualified by the lock in place of the select,
 # so that the enable keeps its driver and its wires to the clock gate. B1 stays tied low.
-set threshold_driver [driver_of $threshold_write]
 set select_pin [pin_on $threshold_driver $threshold_select_n]
 set other_pin [expr { $select_pin eq "A" ? "B" : "A" }]
 set threshold_other_n [pin_net $threshold_driver $other_pin]
@@ -267,8 +267,8 @@ set error [spare_gate meco_error mux2_1 $register_cluster $error_flop [list A0 $
 move_pin $error_flop D $error
 
 # ID version 0x02. An ID read finishes with bit 8 at 1 and bit 9 at 0, and both registers load
-# only when an access finishes, so each takes its old input XORed with the ID read. This holds
-# whatever cells form the read data.
+# only when an access finishes, so bit 8 takes its old input XORed with the ID read and bit 9
+# its old input ORed with it. This holds whatever cells form the read data.
 set one [spare_constant_one $register_cluster]
 set not_id_read [spare_gate meco_not_id_read or2_1 $register_cluster $version0_flop [list A $not_id B $memory_state] X]
 set id_read [spare_gate meco_id_read o21ai_1 $register_cluster $version0_flop \
@@ -276,7 +276,7 @@ set id_read [spare_gate meco_id_read o21ai_1 $register_cluster $version0_flop \
 set version0_term [spare_gate meco_version0_term xor2_1 $register_cluster $version0_flop \
   [list A $version0_next B $id_read] X]
 move_pin $version0_flop D $version0_term
-set version1_term [spare_gate meco_version1_term xor2_1 $register_cluster $version1_flop \
+set version1_term [spare_gate meco_version1_term or2_1 $register_cluster $version1_flop \
   [list A $version1_next B $id_read] X]
 move_pin $version1_flop D $version1_term
 
