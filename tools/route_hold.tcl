@@ -17,7 +17,37 @@ if { [info exists ::env(UTR_CLOCK_REPAIR_SLOW)] && $::env(UTR_CLOCK_REPAIR_SLOW)
   set clock_skew $::env(UTR_CLOCK_REPAIR_SKEW)
   puts "ROUTE: clock tree repaired on capacitance times $::env(UTR_ROUTED_SLOW_CAPACITANCE), skew bound $clock_skew ns"
 }
+# Hold the top three levels of the core_clk tree while the routed tree is evened out. Left free,
+# the repair took utr_b's second level from inv_8 to inv_4, which slowed every register by 0.14 ns
+# and took the mean insertion over its bound, while the skew that it evened out lies further down.
+set top {}
+set nets [list [[[ord::get_db_block] findBTerm core_clk] getNet]]
+for { set level 0 } { $level < 3 } { incr level } {
+  set following {}
+  foreach net $nets {
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if { ![$term isInputSignal] || ![regexp {buf|inv} [[$inst getMaster] getName]] } {
+        continue
+      }
+      lappend top $inst
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend following [$output getNet]
+        }
+      }
+    }
+  }
+  set nets $following
+}
+foreach inst $top {
+  $inst setDoNotTouch 1
+}
+puts "ROUTE: [llength $top] cells of the top three core_clk levels held"
 repair_clock_tree -max_skew $clock_skew -no_timing -rounds 6 -more_rounds -extract_args [list -ext_model_file $clock_rules]
+foreach inst $top {
+  $inst setDoNotTouch 0
+}
 
 # A derivative may repair slew and setup first on the slow corner's capacitance, which the
 # sign-off takes as a multiple of the kit's nominal rules (UTR_ROUTED_SLOW_CAPACITANCE); hold
