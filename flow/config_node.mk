@@ -36,3 +36,8 @@ export UTR_CLOCK_SIDE_PORTS = core_clk sample_clk reg_clk
 export CTS_MAX_SKEW = 0.06
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter 80 -max_skew $(CTS_MAX_SKEW) -buf_list "$(CTS_BUF_LIST)"
+
+# Routing
+# The routed tree is evened out on the slow corner's capacitance, at which its skew is signed off
+export UTR_CLOCK_REPAIR_SLOW = 1
+export UTR_CLOCK_REPAIR_SKEW = 0.08
