@@ -6,7 +6,7 @@ import hashlib
 import pathlib
 import sys
 
-REVISIONS = {"utr": "base", "utr_eco": "eco", "utr_meco": "meco", "utr_node": "node"}
+REVISIONS = {"utr": "base", "utr_eco": "eco", "utr_meco": "meco", "utr_node": "node", "utr_b": "b"}
 
 
 def digest(path):
