@@ -587,11 +587,11 @@ views: views-b
 
 # The five revisions are judged side by side on three threads each, because the DRC deck's extra
 # rules run on one core each for up to an hour. The own checks all run (-k). The clock checks of
-# utr, utr_eco and utr_meco fail on the project's skew bound, which their released layouts miss on
+# utr, utr_eco and utr_meco fail on the project's skew bound, which their layouts miss on
 # the LEF's cut resistance (tb/pending), so the target exits non-zero while those rows stand.
-# utr_b runs at the release bars unless a sign-off item of its own (a key "utr_b:...") is pending.
-# NODE_RELEASE= runs utr_node without --release.
-NODE_RELEASE ?= --release
+# utr_node and utr_b run at the release bars unless a sign-off item of their own (a key
+# "utr_node:..." or "utr_b:...") is pending.
+NODE_RELEASE ?= $(if $(shell grep -s "^utr_node:" tb/pending),,--release)
 B_RELEASE ?= $(if $(shell grep -s "^utr_b:" tb/pending),,--release)
 
 signoff: $(ORFS_RESULTS)/6_final.gds handoff $(ECO_RESULTS)/6_final.gds handoff-eco $(MECO_SYNTH_NETLIST) \

@@ -17,7 +17,8 @@ start = "build/flow/orfs/results/ihp-sg13g2/utr/base/6_final.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["TopMetal1"]
 
-# At most 3% of the base layout's 37,605 placed cells may move
+# At most 3% of the base layout's placed cells may move, counted on release 1.2's 37,605 (the base of
+# release 1.8 places 37,820)
 [[goal]]
 figure = "cells_moved"
 max = 1128
