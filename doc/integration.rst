@@ -130,52 +130,49 @@ the earliest and the latest register. Balance your trees to these figures.
      - utr_eco: insertion, mean, skew
      - utr_meco: insertion, mean, skew
    * - core_clk
-     - 5,442
+     - 5,446
      - slow
-     - 1.511 to 1.707, 1.617, 0.196
-     - 1.512 to 1.718, 1.618, 0.206
-     - 1.512 to 1.718, 1.618, 0.206
+     - 1.317 to 1.606, 1.412, 0.290
+     - 1.317 to 1.609, 1.414, 0.292
+     - 1.317 to 1.609, 1.414, 0.292
    * - core_clk
-     - 5,442
+     - 5,446
      - fast
-     - 0.612 to 0.769, 0.679, 0.157
-     - 0.613 to 0.776, 0.680, 0.164
-     - 0.613 to 0.777, 0.680, 0.164
+     - 0.587 to 0.783, 0.639, 0.197
+     - 0.587 to 0.785, 0.640, 0.199
+     - 0.587 to 0.785, 0.640, 0.199
    * - sample_clk
      - 262
      - slow
-     - 1.003 to 1.119, 1.041, 0.116
-     - 1.006 to 1.120, 1.042, 0.114
-     - 1.006 to 1.120, 1.042, 0.114
+     - 1.102 to 1.161, 1.137, 0.059
+     - 1.109 to 1.162, 1.138, 0.054
+     - 1.109 to 1.162, 1.138, 0.054
    * - sample_clk
      - 262
      - fast
-     - 0.420 to 0.493, 0.448, 0.073
-     - 0.420 to 0.493, 0.449, 0.073
-     - 0.420 to 0.493, 0.449, 0.073
+     - 0.451 to 0.513, 0.480, 0.062
+     - 0.453 to 0.514, 0.480, 0.060
+     - 0.453 to 0.514, 0.480, 0.060
    * - reg_clk
      - 91
      - slow
-     - 0.464 to 0.479, 0.472, 0.015
-     - 0.464 to 0.479, 0.472, 0.015
-     - 0.464 to 0.479, 0.472, 0.015
+     - 0.482 to 0.495, 0.488, 0.014
+     - 0.482 to 0.495, 0.488, 0.014
+     - 0.482 to 0.495, 0.488, 0.014
    * - reg_clk
      - 91
      - fast
-     - 0.192 to 0.208, 0.200, 0.015
-     - 0.192 to 0.208, 0.200, 0.015
-     - 0.192 to 0.208, 0.200, 0.015
+     - 0.200 to 0.219, 0.208, 0.019
+     - 0.200 to 0.219, 0.208, 0.019
+     - 0.200 to 0.219, 0.208, 0.019
 
-utr_meco keeps utr_eco's clock trees, and its figures differ from utr_eco's by
-at most 1 ps. Up to release 1.3 this table was read on the flow's database,
-whose via cuts carry a tenth of the LEF's resistance, and gave a core_clk skew
-of 0.129 ns on utr and 0.127 ns on utr_eco and utr_meco at the slow corner. On
-the extraction above the core_clk skew of all three misses the project's bound
-of 0.15 ns (README). The layouts are released and were not changed for it.
+utr_meco keeps utr_eco's clock trees, and its figures equal utr_eco's. The
+figures come from ``make clock-report`` on the layouts of release 1.8. The
+core_clk skew of all three misses the project's bound of 0.15 ns (README).
 
-The SRAM clock pins lie within 0.075 ns of their clock's mean at the slow
-corner. The timing table's is the earliest, at -0.069 ns on utr and -0.070 ns
-on utr_eco, and B2's sample_clk pin the latest, at up to +0.074 ns. The Liberty views were written
+The SRAM clock pins lie within 0.085 ns of their clock's mean at the slow
+corner. C1's core_clk pin is the earliest, at -0.044 ns on utr and -0.045 ns on
+utr_eco, and B2's and B3's core_clk pins the latest, at +0.083 ns. The Liberty views were written
 with the built trees, so their arcs include these latencies.
 
 Port timing
@@ -242,7 +239,7 @@ shift check on the routed netlist, the same for all three revisions.
      - flops
    * - 0 to 5
      - core_clk
-     - 907 each
+     - 907 or 908
    * - 6
      - sample_clk
      - 262
@@ -250,7 +247,7 @@ shift check on the routed netlist, the same for all three revisions.
      - reg_clk
      - 91
 
-Shift takes 907 cycles to load the longest chain at 25 MHz.
+Shift takes 908 cycles to load the longest chain at 25 MHz.
 
 Fill and density
 ----------------
@@ -409,31 +406,31 @@ changed.
      - mean and skew (ns)
    * - core_clk
      - slow
-     - 1.363 to 1.500
-     - 1.428, 0.137
+     - 1.390 to 1.539
+     - 1.464, 0.149
    * - core_clk
      - fast
-     - 0.561 to 0.637
-     - 0.603, 0.076
+     - 0.574 to 0.653
+     - 0.606, 0.079
    * - sample_clk
      - slow
-     - 1.005 to 1.084
-     - 1.038, 0.079
+     - 1.101 to 1.206
+     - 1.146, 0.105
    * - sample_clk
      - fast
-     - 0.423 to 0.475
-     - 0.456, 0.052
+     - 0.455 to 0.531
+     - 0.482, 0.076
    * - reg_clk
      - slow
-     - 0.493 to 0.505
-     - 0.499, 0.013
+     - 0.495 to 0.501
+     - 0.497, 0.007
    * - reg_clk
      - fast
-     - 0.206 to 0.217
+     - 0.205 to 0.216
      - 0.211, 0.011
 
-The figures come from ``make clock-report`` on the layout of release 1.4. The
-core_clk skew meets the node's target of 0.15 ns.
+The figures come from ``make clock-report`` on the layout of release 1.8. The
+core_clk skew meets the node's target of 0.15 ns by 1 ps.
 
 All-layer stepping utr_b
 ------------------------
@@ -467,34 +464,34 @@ utr_b's views.
      - mean and skew (ns)
    * - core_clk
      - slow
-     - 1.445 to 1.588
-     - 1.528, 0.143
+     - 1.563 to 1.743
+     - 1.665, 0.180
    * - core_clk
      - fast
-     - 0.624 to 0.696
-     - 0.662, 0.072
+     - 0.691 to 0.772
+     - 0.733, 0.081
    * - sample_clk
      - slow
-     - 0.946 to 1.066
-     - 0.976, 0.120
+     - 1.099 to 1.151
+     - 1.131, 0.052
    * - sample_clk
      - fast
-     - 0.399 to 0.461
-     - 0.420, 0.061
+     - 0.443 to 0.490
+     - 0.472, 0.047
    * - reg_clk
      - slow
-     - 0.511 to 0.544
-     - 0.529, 0.032
+     - 0.495 to 0.500
+     - 0.497, 0.005
    * - reg_clk
      - fast
-     - 0.210 to 0.231
-     - 0.222, 0.020
+     - 0.206 to 0.212
+     - 0.209, 0.006
 
-The figures come from ``make clock-report`` on the layout of release 1.7, whose
-RTL gates 245 more registers and whose tree was built anew. Its core_clk tree is
-30 ps later on average at the slow corner than release 1.6's, and every Liberty
-arc may differ, so a top level that timed release 1.6's views must take the new
-ones. The core_clk skew meets the project's target of 0.15 ns with 7 ps to
-spare. utr_b draws 9.41 mW at the workload, typical corner, against release
-1.6's 10.55 mW, with the same function at every port.
+The figures come from ``make clock-report`` on the layout of release 1.8, whose
+tree was built anew on the mended RTL. Its core_clk tree is 0.14 ns later on
+average at the slow corner than release 1.7's, and every Liberty arc may
+differ, so a top level that timed release 1.7's views must take the new ones.
+The core_clk skew misses the project's target of 0.15 ns by 30 ps, and utr_b
+draws 9.70 mW at the workload, typical corner, over its goal of 9.5 mW (README,
+section What is open).
 

@@ -72,4 +72,13 @@ utr_b 17: released layout 1.7    signed  0.687     0         0.049  --        0 
 utr_b 18: spare clusters moved   routed  --        --        --     --        --   687,692     `utr_b <b.rst>`_
 utr_b 19: late hold fix          routed  --        --        --     --        --   694,460     `utr_b <b.rst>`_
 utr_b 20: density 0.56           routed  --        --        --     --        --   695,766     `utr_b <b.rst>`_
+1.8: first layouts               failed  --        --        --     --        --   --          `release <release.rst>`_
+1.8: utr                         signed  0.518     0         0.026  --        0    679,466     `release <release.rst>`_
+1.8: utr_eco                     signed  0.499     0         0.004  --        0    681,596     `release <release.rst>`_
+1.8: utr_meco                    signed  0.499     0         0.004  --        0    681,596     `release <release.rst>`_
+1.8: utr_node                    open    0.582     0         0.091  --        0    696,737     `release <release.rst>`_
+1.8: utr_b, tree as built        routed  --        --        --     --        --   --          `utr_b <b.rst>`_
+1.8: utr_b, top held             open    0.345     0         0.049  --        0    691,871     `utr_b <b.rst>`_
+1.8: utr_b, tree evened          routed  --        --        --     --        --   --          `utr_b <b.rst>`_
+1.8: comparison held at 0        routed  --        --        --     --        --   --          `release <release.rst>`_
 ===============================  ======  ========  ========  =====  ========  ===  ==========  =================================
