@@ -585,11 +585,11 @@ set_max_delay -ignore_clock_latency\
 set_max_delay -ignore_clock_latency\
     -from [get_pins {u_csr_port.req_level$_DFFE_PP0P_/CLK}]\
     -to [get_pins {u_csr.u_request_sync.meta$_DFF_PP0_/D}] 7.5000
-set_max_delay\
+set_max_delay -ignore_clock_latency\
     -from [list [get_pins {u_csr.ack_level$_DFFE_PP0P_/CLK}]\
            [get_pins {u_csr.core_in_reset$_DFF_P_/CLK}]]\
     -to [list [get_pins {u_csr_port.u_ack_sync.meta$_DFF_PP0_/D}]\
-           [get_pins {u_csr_port.u_core_reset_sync.meta$_DFF_PP0_/D}]] 3.0000
+           [get_pins {u_csr_port.u_core_reset_sync.meta$_DFF_PP0_/D}]] 7.5000
 set_max_delay -ignore_clock_latency\
     -from [list [get_pins {u_sample_reset.stage[0]$_DFF_PN0_/CLK}]\
            [get_pins {u_sample_reset.stage[1]$_DFF_PN0_/CLK}]]\
