@@ -149,6 +149,11 @@ figure = "bench_traffic_beats"
 min = 2912
 max = 2912
 
+# The deck of a release, without the kit's extra rules, also in a run without --release. The
+# extra rules take over two hours here, so they run in a sign-off of their own outside the release run.
+[decks]
+extra_rules = false
+
 # Power
 [power]
 workload = "test=workload"
