@@ -268,9 +268,9 @@ the workload drift check's fault target,
 the four-state reset check of both RTLs, and utr_b's synthesis and flow through
 global placement with the equivalence proof of its placed netlist, its early
 sign-off and its floorplan, scan, four-state and physical checks. It ends with a
-line such as `18 passed, 0 failed`. On a clean clone of commit 0d03ae5, whose
-RTL, testbench and flow equal release 1.8's, it passed 18 of 18 steps in 13
-minutes (787 s) with an empty HOME. The
+line such as `18 passed, 0 failed`. On a clean clone of commit ad8c878, whose
+sources equal release 1.8's, it passed 18 of 18 steps in 15 minutes (925 s) with
+an empty HOME, beside utr_node's sign-off. The
 placement flows of utr and utr_node and the node's clock span step moved from
 CI to `make signoff` in release 1.5, since `make released` holds those layouts.
 
