@@ -133,6 +133,13 @@ set capture [get_pins u_csr.u_count_sync.meta*/D]
 set_max_delay 7.5 -ignore_clock_latency -from $launch -to $capture
 set_false_path -hold -from $launch -to $capture
 
+# Each channel's settled mark rises one count after its count passed 256, so the same bound keeps
+# it behind the Gray bit of that count.
+set launch [get_pins u_intake*.count_settled*/CLK]
+set capture [get_pins u_csr.u_settled_sync.meta*/D]
+set_max_delay 7.5 -ignore_clock_latency -from $launch -to $capture
+set_false_path -hold -from $launch -to $capture
+
 # The sample reset state is a level from the sample reset synchronizer, so only its delay is bounded.
 set launch [get_pins u_sample_reset.stage*/CLK]
 set capture [get_pins u_csr.u_sample_reset_sync.meta*/D]

@@ -513,7 +513,9 @@ rules keep the origins:
   origin[c] = sample_time[15:0] - count[c] and sets origin_valid[c].
 * After a core reset the first counts that the core receives only refill its
   synchronizer and are not changes, so a channel that delivers no samples
-  captures no origin.
+  captures no origin. A core reset does not restart a count: the sample domain
+  keeps, with each count, whether it has reached 256 since its last sample
+  reset, and the core receives that with the count.
 * A TIME write sets origin[c] = csr_wdata[15:0] - 1 - count[c] for every
   channel, with count[c] taken at the write. The write starts the sample time
   csr_wdata, within which a delivering channel's count changes once more, so
@@ -586,8 +588,8 @@ starts:
 
 * (sample_time - T) mod 2^(16+shift), read as signed, exceeds 248,
 * W exceeds 232 at the moment the estimator would start it,
-* its channel's count has restarted at a sample or core reset and has not
-  reached 256 since, and the lowest sample that the burst can read,
+* its channel's count has restarted at a sample reset and has not reached 256
+  since, and the lowest sample that the burst can read,
   s - 3 - (TAPS - H) with H = floor(TAPS/2), lies before count 0 (s - 6 at
   TAPS 6). This is the case when count[c] - (s - 3 - TAPS + H), taken modulo
   2^16 and read as signed, exceeds count[c]. No estimate or output therefore

@@ -54,7 +54,7 @@ memories and the timing table.
    * - utr_intake
      - u_intake0 to u_intake3
      - sample
-     - bus register, channel count, buffer write, Gray count
+     - bus register, channel count, buffer write, Gray count, settled mark
    * - utr_sram_2p256x32
      - u_buffer0 to u_buffer3
      - sample, core
@@ -191,6 +191,11 @@ of the reset state, and the port takes it first.
      - Gray code, two-stage synchronizer
    * - sample
      - core
+     - count settled marks, 4 x 1 bit
+     - two-stage synchronizer, each mark rising one count after its count
+       passed 256
+   * - sample
+     - core
      - sample domain reset state
      - two-stage synchronizer
    * - reg
@@ -278,7 +283,10 @@ The sample reset can act asynchronously. A write that it cuts short can damage
 only words that are never read again, because the count restarts at 0 and the
 core reads only samples written after that. Until a channel's count reaches 256,
 the buffer's depth, a burst whose window or first outputs would reach below
-count 0 ends late, however its slot was loaded.
+count 0 ends late, however its slot was loaded. Each intake keeps a settled mark
+that its own reset clears and that rises once its count has passed 256, and the
+core receives it with the count, so a count that has wrapped past 0 is never
+taken for a restarted one, also after a core reset.
 
 Used alone, each reset leaves the other domains running:
 

@@ -72,7 +72,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=sample_reset,stale_samples",
+      "+test=sample_reset,stale_samples,core_reset_restart",
       "+test=bonded",
       "+test=reject",
       "+test=stress",
@@ -81,7 +81,7 @@
       "+test=drift",
       "+test=reg_reset,core_reset,reset_sweep,port_reset",
       "+test=stress,core_reset +seed=2",
-      "+test=count_wrap,full_burst",
+      "+test=count_wrap,full_burst,wrap_core_reset",
       "+test=lag"
     ]
   },

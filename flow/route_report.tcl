@@ -52,6 +52,7 @@ foreach { name from to } {
   "sample reset"    {sample_rst_n}                             {}
   "register reset"  {reg_rst_n}                                {}
   "Gray counts"     {u_intake*.count_gray*/CLK}                {u_csr.u_count_sync.meta*/D}
+  "settled marks"   {u_intake*.count_settled*/CLK}             {u_csr.u_settled_sync.meta*/D}
   "request"         {u_csr_port.req_level*/CLK}                {u_csr.u_request_sync.meta*/D}
   "command"         {u_csr_port.wdata_hold*/CLK}               {u_csr.command_wdata*/D}
   "acknowledge"     {u_csr.ack_level*/CLK}                     {u_csr_port.u_ack_sync.meta*/D}

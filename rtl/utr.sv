@@ -70,6 +70,7 @@ module utr #(
   logic [7:0]   wr_addr [4];
   logic [31:0]  wr_data [4];
   logic [63:0]  count_gray_raw;
+  logic [3:0]   count_settled;
   logic [3:0]   buf_read;
   logic [31:0]  buf_addr;
   logic [127:0] buf_data;
@@ -97,6 +98,7 @@ module utr #(
   logic [63:0]  origin;
   logic [3:0]   origin_valid;
   logic [3:0]   chan_silent;
+  logic [3:0]   chan_restarted;
   logic         sample_reset;
   logic         resampler_busy;
 
@@ -253,55 +255,59 @@ module utr #(
 
   // Intake and buffer per channel
   utr_intake u_intake0 (
-    .clk        (sample_clk),
-    .rst_n      (sample_reset_n),
-    .scan_en    (scan_en),
-    .in_valid   (smp_valid[0]),
-    .in_i       (smp_i[0]),
-    .in_q       (smp_q[0]),
-    .wr_en      (wr_en[0]),
-    .wr_addr    (wr_addr[0]),
-    .wr_data    (wr_data[0]),
-    .count_gray (count_gray_raw[15:0])
+    .clk           (sample_clk),
+    .rst_n         (sample_reset_n),
+    .scan_en       (scan_en),
+    .in_valid      (smp_valid[0]),
+    .in_i          (smp_i[0]),
+    .in_q          (smp_q[0]),
+    .wr_en         (wr_en[0]),
+    .wr_addr       (wr_addr[0]),
+    .wr_data       (wr_data[0]),
+    .count_gray    (count_gray_raw[15:0]),
+    .count_settled (count_settled[0])
   );
 
   utr_intake u_intake1 (
-    .clk        (sample_clk),
-    .rst_n      (sample_reset_n),
-    .scan_en    (scan_en),
-    .in_valid   (smp_valid[1]),
-    .in_i       (smp_i[1]),
-    .in_q       (smp_q[1]),
-    .wr_en      (wr_en[1]),
-    .wr_addr    (wr_addr[1]),
-    .wr_data    (wr_data[1]),
-    .count_gray (count_gray_raw[31:16])
+    .clk           (sample_clk),
+    .rst_n         (sample_reset_n),
+    .scan_en       (scan_en),
+    .in_valid      (smp_valid[1]),
+    .in_i          (smp_i[1]),
+    .in_q          (smp_q[1]),
+    .wr_en         (wr_en[1]),
+    .wr_addr       (wr_addr[1]),
+    .wr_data       (wr_data[1]),
+    .count_gray    (count_gray_raw[31:16]),
+    .count_settled (count_settled[1])
   );
 
   utr_intake u_intake2 (
-    .clk        (sample_clk),
-    .rst_n      (sample_reset_n),
-    .scan_en    (scan_en),
-    .in_valid   (smp_valid[2]),
-    .in_i       (smp_i[2]),
-    .in_q       (smp_q[2]),
-    .wr_en      (wr_en[2]),
-    .wr_addr    (wr_addr[2]),
-    .wr_data    (wr_data[2]),
-    .count_gray (count_gray_raw[47:32])
+    .clk           (sample_clk),
+    .rst_n         (sample_reset_n),
+    .scan_en       (scan_en),
+    .in_valid      (smp_valid[2]),
+    .in_i          (smp_i[2]),
+    .in_q          (smp_q[2]),
+    .wr_en         (wr_en[2]),
+    .wr_addr       (wr_addr[2]),
+    .wr_data       (wr_data[2]),
+    .count_gray    (count_gray_raw[47:32]),
+    .count_settled (count_settled[2])
   );
 
   utr_intake u_intake3 (
-    .clk        (sample_clk),
-    .rst_n      (sample_reset_n),
-    .scan_en    (scan_en),
-    .in_valid   (smp_valid[3]),
-    .in_i       (smp_i[3]),
-    .in_q       (smp_q[3]),
-    .wr_en      (wr_en[3]),
-    .wr_addr    (wr_addr[3]),
-    .wr_data    (wr_data[3]),
-    .count_gray (count_gray_raw[63:48])
+    .clk           (sample_clk),
+    .rst_n         (sample_reset_n),
+    .scan_en       (scan_en),
+    .in_valid      (smp_valid[3]),
+    .in_i          (smp_i[3]),
+    .in_q          (smp_q[3]),
+    .wr_en         (wr_en[3]),
+    .wr_addr       (wr_addr[3]),
+    .wr_data       (wr_data[3]),
+    .count_gray    (count_gray_raw[63:48]),
+    .count_settled (count_settled[3])
   );
 
   utr_sram_2p256x32 u_buffer0 (
@@ -376,6 +382,7 @@ module utr #(
     .rst_n            (core_reset_n),
     .scan_en          (scan_en),
     .count_gray_raw   (count_gray_raw),
+    .settled_raw      (count_settled),
     .sample_reset_raw (!sample_reset_n),
     .req_raw          (req_level),
     .we_hold          (we_hold),
@@ -400,6 +407,7 @@ module utr #(
     .origin           (origin),
     .origin_valid     (origin_valid),
     .chan_silent      (chan_silent),
+    .chan_restarted   (chan_restarted),
     .sample_reset     (sample_reset),
     .resampler_busy   (resampler_busy),
     .coef_req         (coef_req),
@@ -559,6 +567,7 @@ module utr #(
     .origin         (origin),
     .origin_valid   (origin_valid),
     .chan_silent    (chan_silent),
+    .chan_restarted (chan_restarted),
     .sample_reset   (sample_reset),
     .eslot_free     (eslot_free),
     .eload_valid    (eload_valid),

@@ -9,6 +9,7 @@ module utr_csr #(
 
   // Sample domain state
   input  logic [63:0]  count_gray_raw,
+  input  logic [3:0]   settled_raw,
   input  logic         sample_reset_raw,
 
   // Register port handshake
@@ -37,6 +38,7 @@ module utr_csr #(
   output logic [63:0]  origin,
   output logic [3:0]   origin_valid,
   output logic [3:0]   chan_silent,
+  output logic [3:0]   chan_restarted,
   output logic         sample_reset,
   input  logic         resampler_busy,
 
@@ -106,6 +108,7 @@ module utr_csr #(
   logic [2:0]  shift_code;
 
   logic [63:0] count_gray;
+  logic [3:0]  count_settled;
   logic [63:0] count_binary;
   logic [3:0]  count_moved;
   logic        count_clk;
@@ -133,6 +136,13 @@ module utr_csr #(
     .rst_n (rst_n),
     .d     (count_gray_raw),
     .q     (count_gray)
+  );
+
+  utr_sync #(.WIDTH(4)) u_settled_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (settled_raw),
+    .q     (count_settled)
   );
 
   utr_sync u_sample_reset_sync (
@@ -467,6 +477,10 @@ module utr_csr #(
 
     assign count_moved[c]          = gray != last_gray;
     assign count_binary[16*c +: 16] = binary;
+
+    // Take a count below 256 as restarted only while the sample domain has not seen it pass 256
+    // since its reset, so that a wrapped count after a core reset is not mistaken for one.
+    assign chan_restarted[c] = !count_settled[c] && (chan_count[16*c+8 +: 8] == 8'd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

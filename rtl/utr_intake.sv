@@ -10,7 +10,8 @@ module utr_intake (
   output logic        wr_en,
   output logic [7:0]  wr_addr,
   output logic [31:0] wr_data,
-  output logic [15:0] count_gray
+  output logic [15:0] count_gray,
+  output logic        count_settled
 );
 
   logic [15:0] count;
@@ -64,6 +65,16 @@ module utr_intake (
     end else begin
       wr_addr    <= count[7:0];
       count_gray <= count ^ (count >> 1);
+    end
+  end
+
+  // Mark the buffer as holding only words since the reset once the count has passed 256. The mark
+  // rises one count after 256 is published, so that the core never sees it beside a count below 256.
+  always_ff @(posedge publish_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_settled <= 1'b0;
+    end else if (count > 16'd256) begin
+      count_settled <= 1'b1;
     end
   end
 

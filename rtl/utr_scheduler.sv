@@ -15,6 +15,7 @@ module utr_scheduler #(
   input  logic [63:0] origin,
   input  logic [3:0]  origin_valid,
   input  logic [3:0]  chan_silent,
+  input  logic [3:0]  chan_restarted,
   input  logic        sample_reset,
 
   output logic [3:0]  eslot_free,
@@ -126,7 +127,6 @@ module utr_scheduler #(
   logic [3:0]  candidate;
 
   // Shared state
-  logic [3:0]  chan_fresh;
   logic        sample_reset_seen;
   logic        reset_rise;
   logic        active_valid;
@@ -145,6 +145,9 @@ module utr_scheduler #(
   logic [15:0] check_start;
   logic [15:0] check_ahead;
   logic [22:0] check_lag;
+  logic        check_restarted;
+  logic [15:0] reach_count;
+  logic [15:0] reach_start;
   logic [15:0] check_reach;
   logic        check_stale;
   logic [22:0] check_mask;
@@ -219,24 +222,14 @@ module utr_scheduler #(
 
   // A burst whose lowest sample, the estimate window's or the first output's, lies before the
   // channel's count restart would read words written before the sample reset, so it ends late.
-  assign check_reach = check_count - (check_start - REACH);
-  assign check_stale = chan_fresh[check_channel]
-                     & (estimate_converted[check_channel] | origin_valid[check_channel])
-                     & !check_reach[15] & (check_reach > check_count);
-
-  // Mark each channel whose buffer may still hold words from before its count restarted
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      chan_fresh <= 4'hF;
-    end else begin
-      for (int c = 0; c < 4; c++) begin
-        if (sample_reset)
-          chan_fresh[c] <= 1'b1;
-        else if (chan_count[16*c+8 +: 8] != 8'd0)
-          chan_fresh[c] <= 1'b0;
-      end
-    end
-  end
+  // Hold the operands at 0 while the channel's count has not restarted, so the comparison stays still.
+  assign check_restarted = chan_restarted[check_channel];
+  assign reach_count     = check_count & {16{check_restarted}};
+  assign reach_start     = check_start & {16{check_restarted}};
+  assign check_reach     = reach_count - (reach_start - REACH);
+  assign check_stale     = check_restarted
+                         & (estimate_converted[check_channel] | origin_valid[check_channel])
+                         & !check_reach[15] & (check_reach > reach_count);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)

@@ -93,6 +93,11 @@ reason = "Gray-coded channel counts from the sample domain, one bit changing per
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_intake*.count_settled"]
+reason = "level per channel that rises once after a sample reset, when its count passes 256"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_sample_reset.stage"]
 reason = "level that is high while the sample domain is in reset"
 
