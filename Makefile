@@ -226,13 +226,13 @@ MECO_INPUTS := $(ECO_RESULTS)/6_final.def eco/meco.tcl eco/meco_db.tcl eco/find_
 MECO_TYPICAL_LIB := $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 space := $(subst ,, )
 MECO_ADDRESS_ZERO := ~($(subst $(space), | ,$(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11,l['u_csr.command_addr[$(bit)]'])))
-MECO_NOT_ID_NET := _00767_
-MECO_MEMORY_STATE_NET := net1631
-MECO_WRITE_NET := net969
-MECO_PATTERN_WRITE_NET := _04887_
-MECO_THRESHOLD_SELECT_NET := _01237_
-MECO_THRESHOLD_SELECT_N_NET := _01198_
-MECO_THRESHOLD_WRITE_NET := _04886_
+MECO_NOT_ID_NET := _02472_
+MECO_MEMORY_STATE_NET := _02101_
+MECO_WRITE_NET := net787
+MECO_PATTERN_WRITE_NET := _04619_
+MECO_THRESHOLD_SELECT_NET := _02106_
+MECO_THRESHOLD_SELECT_N_NET := _02105_
+MECO_THRESHOLD_WRITE_NET := _04617_
 MECO_EXECUTE_WRITE := l['u_csr.state[0]'] & ~l['u_csr.state[1]'] & l['u_csr.command_we']
 MECO_THRESHOLD_ADDRESS := l['u_csr.command_addr[2]'] & ~($(subst $(space), | ,$(foreach bit,0 1 3 4 5 6 7 8 9 10 11,l['u_csr.command_addr[$(bit)]'])))
 MECO_PATTERN_ADDRESS := $(subst $(space), | ,$(foreach bit,2 3 5 6 7 8 9 10 11,l['u_csr.command_addr[$(bit)]']))
@@ -372,7 +372,7 @@ NODE_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/utr/node
 NODE_SDC := constraints/utr_eco.sdc
 NODE_OUTLINE := flow/outline_node.mk
 NODE_SETTINGS := flow/config.mk flow/config_node.mk flow/kit.mk $(NODE_OUTLINE) constraints/utr.sdc $(NODE_SDC) \
-  flow/rc_node.tcl
+  flow/rc.tcl tools/estimate_rules.tcl
 NODE_REPORTS := $(FLOW_WORK)/reports_node
 ORFS_NODE = $(subst DESIGN_CONFIG=$(CURDIR)/flow/config.mk,DESIGN_CONFIG=$(CURDIR)/flow/config_node.mk,$(subst \
   OUTLINE_FILE=$(abspath $(OUTLINE_FILE)),OUTLINE_FILE=$(abspath $(NODE_OUTLINE)),$(subst \
@@ -420,7 +420,7 @@ $(eval $(call variant_stage,4_1_cts,$(NODE_RESULTS)/3_5_place_dp.odb $(NODE_SETT
   do-4_cts,$(NODE_RESULTS),$(ORFS_NODE),node_))
 $(eval $(call variant_stage,5_1_grt,$(NODE_RESULTS)/4_1_cts.odb $(NODE_SETTINGS) flow/grt_pre.tcl flow/grt_post.tcl,,\
   $(NODE_RESULTS),$(ORFS_NODE),node_))
-$(eval $(call variant_stage,5_2_route,$(NODE_RESULTS)/5_1_grt.odb $(NODE_SETTINGS) tools/route_hold.tcl \
+$(eval $(call variant_stage,5_2_route,$(NODE_RESULTS)/5_1_grt.odb $(NODE_SETTINGS) tools/route_hold.tcl tools/clock_skew_eco.tcl \
   flow/scale_rules.tcl,,\
   $(NODE_RESULTS),$(ORFS_NODE),node_))
 $(eval $(call variant_stage,5_3_fillcell,$(NODE_RESULTS)/5_2_route.odb $(NODE_SETTINGS),do-5_route do-5_route.sdc,\
@@ -449,7 +449,8 @@ node-place-report: $(NODE_RESULTS)/3_5_place_dp.odb
 	@mkdir -p $(NODE_REPORTS)
 	@for stage in 3_3_place_gp 3_5_place_dp $(if $(wildcard $(NODE_RESULTS)/4_1_cts.odb),4_1_cts); do \
 	  UTR_MODE=func FLOW_REPORTS=$(NODE_REPORTS) FLOW_LIBS="$(SLOW_LIBS)" FLOW_DB=$(NODE_RESULTS)/$$stage.odb \
-	    FLOW_SDC=$(NODE_SDC) FLOW_RC=$(KIT_DIR)/setRC.tcl $(PNR) flow/timing.tcl > $(NODE_REPORTS)/timing_$$stage.rpt 2>&1 \
+	    FLOW_SDC=$(NODE_SDC) FLOW_RC=$(CURDIR)/flow/rc.tcl UTR_ESTIMATE_RULES=1 UTR_ESTIMATE_HOOK=$(ESTIMATE_HOOK) \
+	    PLATFORM_DIR=$(KIT_DIR) $(PNR) flow/timing.tcl > $(NODE_REPORTS)/timing_$$stage.rpt 2>&1 \
 	    || { tail $(NODE_REPORTS)/timing_$$stage.rpt; exit 1; }; \
 	  grep "^TIMING" $(NODE_REPORTS)/timing_$$stage.rpt; \
 	done

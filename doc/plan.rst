@@ -146,8 +146,25 @@ Clocking
      - the register host, asynchronous to both
 
 In shift mode all three clocks run at 40 ns. Each clock has its own tree with
-leaf clusters of at most 8, and the SRAM clock pins are balanced with the
-registers around them.
+leaf clusters of at most 8 and at most 80 um across, and the SRAM clock pins are
+balanced with the registers around them. Every layout builds and repairs its
+trees on the technology LEF's cut resistance and estimates wires from the kit's
+extraction rules (flow/rc.tcl), so that the tree is balanced on what the
+sign-off extracts. The platform's own RC settings put a tenth of the LEF's cut
+resistance (2 ohm against 20 ohm on Via1 to Via4) into the database.
+
+core_clk skew must be at most 0.15 ns and its mean insertion at most 1.70 ns at
+the slow corner on every revision, counted over registers. The tree builder's
+-max_skew bounds the tree's own skew together with its reserve for routing,
+about 0.1 ns, so it is set to the 0.15 ns target. After detailed routing the
+router evens out the routed tree on extracted wires with 1.12 times the kit's
+nominal capacitance, at which the sign-off reads the slow corner. Its rounds
+count the SRAM clock pins and the gates among the sinks, so a scripted step then
+reads the registers' arrivals on the same extraction and puts a buffer in front
+of the cell that drives each branch whose registers arrive more than 0.12 ns
+before the latest register (tools/clock_skew_eco.tcl). The buffers stay only
+where they moved their branch into that window, and the repair of setup and hold
+follows.
 
 A register that loads only under an enable sits behind a clock gate
 (utr_clock_gate) whose enable is that load condition, and its always_ff loads on
@@ -1045,7 +1062,10 @@ Every flop is a scan flop (sg13g2_sdfrbpq_1). Eight chains are stitched by
 location after the first global placement, six on core_clk, one on sample_clk
 and one on reg_clk, so no chain crosses clocks. scan_en opens every clock gate
 through its scan enable pin and gets its own buffer tree. test_mode makes every
-reset synchronizer pass its port straight through. In shift mode every port has
+reset synchronizer pass its port straight through. No chain ends on a flop whose
+value is unknown after reset: one without reset, or one that loads SRAM read
+data or a flop without reset within six gates. A scan output is then known from
+reset on, which the four-state check of each final netlist holds. In shift mode every port has
 16 ns of external delay each way, which leaves 22.8 ns of the 40 ns period after
 the shift uncertainty of 1.2 ns.
 
@@ -1228,10 +1248,8 @@ Parasitics, clock tree and scan
 The platform's RC settings put a tenth of the technology LEF's cut resistance
 (2 ohm against 20 ohm on Via1 to Via4) into the database, and the sign-off
 reads the DEF with the LEFs. The node's flow therefore gives every cut the
-LEF's resistance (flow/rc_node.tcl), so that its trees are built and repaired
-on the resistance that the sign-off extracts, and its clock report agrees with
-the sign-off's reading of its DEF. The tree is bounded at 0.06 ns with leaf
-clusters of at most 80 um.
+LEF's resistance (flow/rc.tcl), as every layout does (section Clocking), so
+that its clock report agrees with the sign-off's reading of its DEF.
 
 Over a macro only Metal5 is free, and it runs east to west, so a clock net
 with loads above and below a coefficient macro is routed round the macro's end,
@@ -1244,8 +1262,7 @@ cells are held in place while the tree is built. Every branch then reaches its
 group from that column without crossing a macro. A gate copy was chosen over a
 placement region, because a region would move the registers and the timing of
 the FIR and coefficient logic that straddles C0, while a copy changes no
-register and is proved as an enable by the equivalence check. No scan chain ends on a flop that loads SRAM read
-data, which is unknown after reset until the flop loads again.
+register and is proved as an enable by the equivalence check.
 
 All-layer stepping utr_b
 ------------------------
@@ -1315,22 +1332,20 @@ is routed over twice its pin span, on the global and on the detailed routes.
 Parasitics and the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every stage reads the technology LEF's cut resistance (flow/rc_node.tcl) and
-estimates wires from the kit's extraction rules (flow/rc_b.tcl), so the tree is
-built on what extraction will read. On the kit's layer figures alone the builder
-balanced core_clk to 0.107 ns, and routing and extraction then moved its branches
-by -0.01 to +0.16 ns, so every new tree landed at a skew of its own.
+Every stage reads the technology LEF's cut resistance and estimates wires from
+the kit's extraction rules (section Clocking). On the kit's layer figures alone
+the builder balanced core_clk to 0.107 ns, and routing and extraction then moved
+its branches by -0.01 to +0.16 ns, so every new tree landed at a skew of its own.
 
 The spare clusters are placed once the tree and its repair stand, with every
 tree cell and gate held where the builder put it, so that only logic makes room
 for them. A move of the clusters then changes neither the registers that the
 tree is built on nor the tree.
 
-After detailed routing the router evens out the routed tree on extracted wires
-with 1.12 times the kit's nominal capacitance, the capacitance at which the
-sign-off reads the slow corner, so that its rounds are judged on the skew that
-the sign-off reads. The repair after that mends slew, capacitance and setup on
-the same capacitance, and hold on the nominal rules.
+After detailed routing the routed tree is evened out and its early branches
+are delayed as on every layout (section Clocking). The repair after that mends
+slew, capacitance and setup on 1.12 times the nominal capacitance, and hold on
+the nominal rules.
 
 The skew must hold against a change that does not touch the clock. Two layouts
 prove it, each a whole run from the stage that the change reaches, besides the
@@ -1381,7 +1396,7 @@ Hold is repaired with the base's margins: 0.1 ns after the tree and 0.05 ns on t
 routed layout, on top of the 60 ps hold uncertainty of the constraints. The scan
 is the base's: eight chains stitched by location, six on core_clk, one on
 sample_clk and one on reg_clk, full scan with the clock gates opened by scan_en,
-shifted at 25 MHz. No chain ends on a flop that loads SRAM read data.
+shifted at 25 MHz.
 
 Clock gating of utr_b from release 1.7
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

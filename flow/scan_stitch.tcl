@@ -74,9 +74,22 @@ proc q_net { inst } {
   return $net
 }
 
-# Tell a flop that loads SRAM read data within a few gates, because an unwritten word reads
-# as unknown until the flop is loaded again
-proc loads_memory { inst } {
+# Tell a flop whose reset pin is held by a tie cell, so that it has no value after reset
+proc lacks_reset { inst } {
+  set net [[$inst findITerm RESET_B] getNet]
+  if { $net eq "NULL" } {
+    return 1
+  }
+  set driver [net_driver $net]
+  if { $driver eq "NULL" || [string match *dbBTerm* $driver] } {
+    return 0
+  }
+  return [expr { [llength [input_pins [$driver getInst]]] == 0 }]
+}
+
+# Tell a flop that loads SRAM read data or a flop without reset within a few gates, because
+# either is unknown after reset until the flop is loaded again
+proc loads_unknown { inst } {
   set nets [list [[$inst findITerm D] getNet]]
   set seen [dict create]
   for { set depth 0 } { $depth < 6 && [llength $nets] > 0 } { incr depth } {
@@ -95,6 +108,9 @@ proc loads_memory { inst } {
         return 1
       }
       if { [[$source getMaster] findMTerm CLK] ne "NULL" } {
+        if { [is_scan_flop $source] && [lacks_reset $source] } {
+          return 1
+        }
         continue
       }
       foreach pin [input_pins $source] {
@@ -106,12 +122,11 @@ proc loads_memory { inst } {
   return 0
 }
 
-# End no chain on a synchronizer's first stage, nor on a flop that drives a port. A derivative
-# may also keep chain ends off flops that load SRAM read data (UTR_SCAN_END_KNOWN), so that
-# every scan output is known after reset.
+# End no chain on a synchronizer's first stage, nor on a flop that drives a port. Keep chain
+# ends on flops with a known value after reset, so that every scan output is known then.
 proc can_end { inst } {
   set net [[$inst findITerm Q] getNet]
-  if { [info exists ::env(UTR_SCAN_END_KNOWN)] && $::env(UTR_SCAN_END_KNOWN) && [loads_memory $inst] } {
+  if { [lacks_reset $inst] || [loads_unknown $inst] } {
     return 0
   }
   return [expr { ![is_first_stage $inst] && ($net eq "NULL" || [llength [$net getBTerms]] == 0) }]

@@ -3,7 +3,7 @@
 B_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/utr/b
 B_SDC := constraints/utr_eco.sdc
 B_OUTLINE := flow/outline.mk
-B_SETTINGS := flow/config.mk flow/config_b.mk flow/kit.mk $(B_OUTLINE) constraints/utr.sdc $(B_SDC) flow/rc_node.tcl flow/rc_b.tcl \
+B_SETTINGS := flow/config.mk flow/config_b.mk flow/kit.mk $(B_OUTLINE) constraints/utr.sdc $(B_SDC) flow/rc.tcl \
   tools/estimate_rules.tcl
 B_REPORTS := $(FLOW_WORK)/reports_b
 B_LOGS := $(ORFS_WORK)/logs/ihp-sg13g2/utr/b
@@ -48,7 +48,7 @@ $(eval $(call variant_stage,4_1_cts,$(B_RESULTS)/3_5_place_dp.odb $(B_SETTINGS) 
   do-4_cts,$(B_RESULTS),$(ORFS_B),b_))
 $(eval $(call variant_stage,5_1_grt,$(B_RESULTS)/4_1_cts.odb $(B_SETTINGS) flow/grt_pre_b.tcl flow/grt_pre.tcl \
   flow/spare_access.tcl flow/grt_post.tcl,,$(B_RESULTS),$(ORFS_B),b_))
-$(eval $(call variant_stage,5_2_route,$(B_RESULTS)/5_1_grt.odb $(B_SETTINGS) tools/route_hold.tcl \
+$(eval $(call variant_stage,5_2_route,$(B_RESULTS)/5_1_grt.odb $(B_SETTINGS) tools/route_hold.tcl tools/clock_skew_eco.tcl \
   flow/scale_rules.tcl,,$(B_RESULTS),$(ORFS_B),b_))
 $(eval $(call variant_stage,5_3_fillcell,$(B_RESULTS)/5_2_route.odb $(B_SETTINGS) flow/spare_access.tcl,\
   do-5_route do-5_route.sdc,$(B_RESULTS),$(ORFS_B),b_))
@@ -76,7 +76,7 @@ b-place-report: $(B_RESULTS)/3_5_place_dp.odb
 	@mkdir -p $(B_REPORTS)
 	@for stage in 3_3_place_gp 3_5_place_dp $(if $(wildcard $(B_RESULTS)/4_1_cts.odb),4_1_cts); do \
 	  UTR_MODE=func FLOW_REPORTS=$(B_REPORTS) FLOW_LIBS="$(SLOW_LIBS)" FLOW_DB=$(B_RESULTS)/$$stage.odb \
-	    FLOW_SDC=$(B_SDC) FLOW_RC=$(CURDIR)/flow/rc_b.tcl UTR_ESTIMATE_RULES=1 UTR_ESTIMATE_HOOK=$(ESTIMATE_HOOK) PLATFORM_DIR=$(KIT_DIR) \
+	    FLOW_SDC=$(B_SDC) FLOW_RC=$(CURDIR)/flow/rc.tcl UTR_ESTIMATE_RULES=1 UTR_ESTIMATE_HOOK=$(ESTIMATE_HOOK) PLATFORM_DIR=$(KIT_DIR) \
 	    $(PNR) flow/timing.tcl > $(B_REPORTS)/timing_$$stage.rpt 2>&1 \
 	    || { tail $(B_REPORTS)/timing_$$stage.rpt; exit 1; }; \
 	  grep "^TIMING" $(B_REPORTS)/timing_$$stage.rpt; \
