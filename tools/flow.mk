@@ -15,7 +15,7 @@ ORFS_WORK := $(FLOW_WORK)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/utr/base
 STAMPS := $(FLOW_WORK)/stamps
 COUNT_LEFS = $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(MACRO_LEFS)
-FLOW_SETTINGS := flow/config.mk flow/kit.mk $(OUTLINE_FILE) $(FLOW_SDC)
+FLOW_SETTINGS := flow/config.mk flow/kit.mk $(OUTLINE_FILE) $(FLOW_SDC) flow/rc.tcl tools/estimate_rules.tcl
 
 # The hold repair after detailed routing uses laypnr's repair_routed_timing, and a layout whose
 # settings ask for estimates from the extraction rules sources ESTIMATE_HOOK
@@ -144,7 +144,7 @@ $(eval $(call stage,3_5_place_dp,$(ORFS_RESULTS)/3_4_place_resized.odb $(FLOW_SE
 $(eval $(call stage,4_1_cts,$(ORFS_RESULTS)/3_5_place_dp.odb $(FLOW_SETTINGS) \
   flow/cts_post.tcl flow/clock_skew.tcl,do-4_cts))
 $(eval $(call stage,5_1_grt,$(ORFS_RESULTS)/4_1_cts.odb $(FLOW_SETTINGS) flow/grt_pre.tcl flow/grt_post.tcl))
-$(eval $(call stage,5_2_route,$(ORFS_RESULTS)/5_1_grt.odb $(FLOW_SETTINGS) tools/route_hold.tcl))
+$(eval $(call stage,5_2_route,$(ORFS_RESULTS)/5_1_grt.odb $(FLOW_SETTINGS) tools/route_hold.tcl tools/clock_skew_eco.tcl))
 $(eval $(call stage,5_3_fillcell,$(ORFS_RESULTS)/5_2_route.odb $(FLOW_SETTINGS),do-5_route do-5_route.sdc))
 $(eval $(call stage,6_1_fill,$(ORFS_RESULTS)/5_3_fillcell.odb $(FLOW_SETTINGS),do-6_1_fill.sdc do-6_final.sdc))
 
@@ -177,7 +177,8 @@ place-report: $(ORFS_RESULTS)/3_5_place_dp.odb
 	@mkdir -p $(FLOW_REPORTS)
 	@for stage in 3_3_place_gp 3_5_place_dp; do \
 	  UTR_MODE=func FLOW_REPORTS=$(FLOW_REPORTS) FLOW_LIBS="$(SLOW_LIBS)" FLOW_DB=$(ORFS_RESULTS)/$$stage.odb \
-	    FLOW_SDC=$(FLOW_SDC) FLOW_RC=$(KIT_DIR)/setRC.tcl $(PNR) flow/timing.tcl > $(FLOW_REPORTS)/timing_$$stage.rpt 2>&1 \
+	    FLOW_SDC=$(FLOW_SDC) FLOW_RC=$(CURDIR)/flow/rc.tcl UTR_ESTIMATE_RULES=1 UTR_ESTIMATE_HOOK=$(ESTIMATE_HOOK) \
+	    PLATFORM_DIR=$(KIT_DIR) $(PNR) flow/timing.tcl > $(FLOW_REPORTS)/timing_$$stage.rpt 2>&1 \
 	    || { tail $(FLOW_REPORTS)/timing_$$stage.rpt; exit 1; }; \
 	  grep "^TIMING" $(FLOW_REPORTS)/timing_$$stage.rpt; \
 	done

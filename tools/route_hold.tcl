@@ -49,6 +49,11 @@ foreach inst $top {
   $inst setDoNotTouch 0
 }
 
+# Bring the branches outside the skew window back by their leaf drivers (UTR_CLOCK_ECO_SKEW)
+if { [info exists ::env(UTR_CLOCK_ECO_SKEW)] } {
+  source [file join [file dirname [info script]] clock_skew_eco.tcl]
+}
+
 # A derivative may repair slew and setup first on the slow corner's capacitance, which the
 # sign-off takes as a multiple of the kit's nominal rules (UTR_ROUTED_SLOW_CAPACITANCE); hold
 # is then repaired on the nominal rules as before
