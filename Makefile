@@ -416,7 +416,7 @@ $(eval $(call variant_stage,3_4_place_resized,$(NODE_RESULTS)/3_3_place_gp.odb $
 $(eval $(call variant_stage,3_5_place_dp,$(NODE_RESULTS)/3_4_place_resized.odb $(NODE_SETTINGS),do-3_place do-3_place.sdc,\
   $(NODE_RESULTS),$(ORFS_NODE),node_))
 $(eval $(call variant_stage,4_1_cts,$(NODE_RESULTS)/3_5_place_dp.odb $(NODE_SETTINGS) flow/cts_pre.tcl \
-  flow/clock_sides.tcl flow/cts_post.tcl flow/clock_skew.tcl,\
+  flow/clock_sides.tcl flow/cts_post_macros.tcl flow/cts_post.tcl flow/clock_skew.tcl,\
   do-4_cts,$(NODE_RESULTS),$(ORFS_NODE),node_))
 $(eval $(call variant_stage,5_1_grt,$(NODE_RESULTS)/4_1_cts.odb $(NODE_SETTINGS) flow/grt_pre.tcl flow/grt_post.tcl,,\
   $(NODE_RESULTS),$(ORFS_NODE),node_))

@@ -928,7 +928,7 @@ Clock grouping was reviewed before its script was written. The findings:
      - Move a cell only when the estimated way round the macro's nearer end
        exceeds 1.5 times the net's pin span, with margin under the check's
        factor of 2.
-     - flow/cts_post_b.tcl, ``make b-clock-spans`` on both routes
+     - flow/cts_post_macros.tcl, ``make b-clock-spans`` on both routes
    * - F2
      - The proposal named the moved cell's branch as the cause of the whole
        skew, but without it the skew was still 0.186 ns: another moved cell's
@@ -943,14 +943,14 @@ Clock grouping was reviewed before its script was written. The findings:
      - high
      - Judge a move by the estimated lengths of the nets, not by the cell's
        place. Made moot by F1, since no cell is moved east.
-     - flow/cts_post_b.tcl
+     - flow/cts_post_macros.tcl
    * - F4
      - An east landing at the cell's height can fall in a halo or on B3 or B2,
        and the legalizer then moves it without the side test.
      - high
      - Take landings from the rows and halos. Made moot by F1, since the
        column stays the only landing.
-     - flow/cts_post_b.tcl
+     - flow/cts_post_macros.tcl
    * - F5
      - "Nearer end" suits only the coefficient pair. T, B1 and B0 have no room
        at their west ends, and B2 and B3 none at their east ends.

@@ -1251,18 +1251,20 @@ reads the DEF with the LEFs. The node's flow therefore gives every cut the
 LEF's resistance (flow/rc.tcl), as every layout does (section Clocking), so
 that its clock report agrees with the sign-off's reading of its DEF.
 
-Over a macro only Metal5 is free, and it runs east to west, so a clock net
-with loads above and below a coefficient macro is routed round the macro's end,
-which the tree builder's estimate does not see. Before the tree is built, the
-loads of every clock net that a macro parts are therefore grouped by their side
-of each such macro (flow/clock_sides.tcl). Each group gets a buffer, or under a
-clock gate a copy of the gate on the same enable, in the free column between
-the south-west macros and the coefficient pair (x about 843 um), and these
-cells are held in place while the tree is built. Every branch then reaches its
-group from that column without crossing a macro. A gate copy was chosen over a
-placement region, because a region would move the registers and the timing of
-the FIR and coefficient logic that straddles C0, while a copy changes no
-register and is proved as an enable by the equivalence check.
+Over a macro only Metal5 is free, and it runs east to west, so a clock net with
+loads above and below a coefficient macro is routed round the macro's end, which
+the tree builder's estimate does not see. Before the tree is built, the loads of
+every clock net that a macro parts are therefore grouped by their side of each
+such macro (flow/clock_sides.tcl). Each group gets a buffer, or under a clock
+gate a copy of the gate on the same enable, in the free column between the
+south-west macros and the coefficient pair (x about 843 um), and these cells are
+held in place while the tree is built. Every branch then reaches its group from
+that column without crossing a macro. A tree cell that the builder still leaves
+alone on the far side of a macro is moved into the column after the tree is
+built, by the rule of utr_b (section Clock grouping of utr_b). A gate copy was
+chosen over a placement region, because a region would move the registers and
+the timing of the FIR and coefficient logic that straddles C0, while a copy
+changes no register and is proved as an enable by the equivalence check.
 
 All-layer stepping utr_b
 ------------------------
@@ -1305,7 +1307,7 @@ node), with each gate, gate copy and port buffer held in the free column. The tr
 builder can still put a buffer of a branch alone on the far side of a macro, in
 the multiplier band say, and the router then takes that net round the macro's
 end. Once the tree is built, such a tree cell is moved into the free column at
-its height (flow/cts_post_b.tcl), before timing repair, when the way round the
+its height (flow/cts_post_macros.tcl), before timing repair, when the way round the
 macro's nearer end, estimated from the net's pins, would be over 1.5 times the
 net's pin span. A cell whose net stays within that is left where the builder put
 it, since a move lengthens a branch that the builder has balanced. The rule for the

@@ -22,7 +22,7 @@ export UTR_SPARES_CELL_WINDOW = 20
 # Clock loads on both sides of a macro are grouped by side in the free column before the tree is
 # built
 export UTR_CLOCK_SIDE_PORTS = core_clk sample_clk reg_clk
-export POST_CTS_TCL = $(UTR_FLOW)cts_post_b.tcl
+export POST_CTS_TCL = $(UTR_FLOW)cts_post_macros.tcl
 
 # Routing
 # The spare outputs are kept clear on Metal2 and Metal3 while the router and its repairs run,

@@ -23,3 +23,5 @@ export PLACE_DENSITY = 0.65
 # Clock loads on both sides of a macro are grouped by side before the tree is built (plan,
 # section Outdoor node derivative)
 export UTR_CLOCK_SIDE_PORTS = core_clk sample_clk reg_clk
+# A tree cell left alone on one side of a macro moves into the free column, as on utr_b
+export POST_CTS_TCL = $(UTR_FLOW)cts_post_macros.tcl

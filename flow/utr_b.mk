@@ -44,7 +44,7 @@ $(eval $(call variant_stage,3_4_place_resized,$(B_RESULTS)/3_3_place_gp.odb $(B_
 $(eval $(call variant_stage,3_5_place_dp,$(B_RESULTS)/3_4_place_resized.odb $(B_SETTINGS),do-3_place do-3_place.sdc,\
   $(B_RESULTS),$(ORFS_B),b_))
 $(eval $(call variant_stage,4_1_cts,$(B_RESULTS)/3_5_place_dp.odb $(B_SETTINGS) flow/cts_pre.tcl \
-  flow/clock_sides.tcl flow/cts_post_b.tcl flow/cts_post.tcl flow/clock_skew.tcl flow/spares.tcl,\
+  flow/clock_sides.tcl flow/cts_post_macros.tcl flow/cts_post.tcl flow/clock_skew.tcl flow/spares.tcl,\
   do-4_cts,$(B_RESULTS),$(ORFS_B),b_))
 $(eval $(call variant_stage,5_1_grt,$(B_RESULTS)/4_1_cts.odb $(B_SETTINGS) flow/grt_pre_b.tcl flow/grt_pre.tcl \
   flow/spare_access.tcl flow/grt_post.tcl,,$(B_RESULTS),$(ORFS_B),b_))

@@ -1,4 +1,4 @@
-# Clock tree of utr_b across the macros
+# Clock tree across the macros
 
 # The tree builder can put a buffer of a branch on the far side of a macro from the rest of its
 # nets, in the multiplier band say, and the router then takes the net round the macro's end. A tree
