@@ -587,11 +587,9 @@ views: views-b
 # Sign-off and the project's own checks
 
 # The five revisions are judged side by side on three threads each, because the DRC deck's extra
-# rules run on one core each for up to an hour. The own checks all run (-k). The clock checks of
-# utr, utr_eco and utr_meco fail on the project's skew bound, which their layouts miss on
-# the LEF's cut resistance (tb/pending), so the target exits non-zero while those rows stand.
-# utr_node and utr_b run at the release bars unless a sign-off item of their own (a key
-# "utr_node:..." or "utr_b:...") is pending.
+# rules run on one core each for up to an hour. The own checks all run (-k), and the target exits
+# non-zero when any of them fails. utr_node and utr_b run at the release bars unless a sign-off
+# item of their own (a key "utr_node:..." or "utr_b:...") is pending.
 NODE_RELEASE ?= $(if $(shell grep -s "^utr_node:" tb/pending),,--release)
 B_RELEASE ?= $(if $(shell grep -s "^utr_b:" tb/pending),,--release)
 
