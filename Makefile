@@ -588,8 +588,9 @@ views: views-b
 
 # The five revisions are judged side by side on three threads each, because the DRC deck's extra
 # rules run on one core each for up to an hour. The own checks all run (-k), and the target exits
-# non-zero when any of them fails. utr_node and utr_b run at the release bars unless a sign-off
-# item of their own (a key "utr_node:..." or "utr_b:...") is pending.
+# non-zero when any of them fails. utr_meco, utr_node and utr_b run at the release bars unless a
+# sign-off item of their own (a key "utr_meco:...", "utr_node:..." or "utr_b:...") is pending.
+MECO_RELEASE ?= $(if $(shell grep -s "^utr_meco:" tb/pending),,--release)
 NODE_RELEASE ?= $(if $(shell grep -s "^utr_node:" tb/pending),,--release)
 B_RELEASE ?= $(if $(shell grep -s "^utr_b:" tb/pending),,--release)
 
@@ -600,7 +601,7 @@ signoff: $(ORFS_RESULTS)/6_final.gds handoff $(ECO_RESULTS)/6_final.gds handoff-
 	signoff run signoff/utr.toml --release -j 3 --out build/signoff/utr > build/signoff/utr.log 2>&1 & base=$$!; \
 	signoff run signoff/utr_eco.toml --release -j 3 --out build/signoff/utr_eco > build/signoff/utr_eco.log 2>&1 & \
 	  eco=$$!; \
-	signoff run signoff/utr_meco.toml --release -j 3 --out build/signoff/utr_meco > build/signoff/utr_meco.log 2>&1 & \
+	signoff run signoff/utr_meco.toml $(MECO_RELEASE) -j 3 --out build/signoff/utr_meco > build/signoff/utr_meco.log 2>&1 & \
 	  meco=$$!; \
 	signoff run signoff/utr_node.toml $(NODE_RELEASE) -j 3 --out build/signoff/utr_node > build/signoff/utr_node.log 2>&1 & \
 	  node=$$!; \
