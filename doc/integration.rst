@@ -66,17 +66,17 @@ joined to VDD inside the partition.
      - current
      - of which
    * - VDD
-     - 10.41 mW
-     - 8.7 mA
-     - 4.09 mW clock network, 0.50 mW SRAMs, 0.01 mW leakage
+     - 10.57 mW
+     - 8.8 mA
+     - 4.07 mW clock network, 0.50 mW SRAMs, 0.01 mW leakage
    * - VSS
      - return
-     - 8.7 mA
+     - 8.8 mA
      -
 
-The static drop for that current is 0.028% on VDD and 0.041% on VSS, read from
-the TopMetal1 pins. utr_eco and utr_meco draw 10.46 mW, within 0.1 mW of the
-same. Release 1.0 drew 21.80 mW (18.2 mA) and release 1.1 10.67 mW at the same
+The static drop for that current is 0.034% on VDD and 0.040% on VSS, read from
+the TopMetal1 pins, on release 1.9's layout. utr_eco and utr_meco draw 10.60 mW,
+within 0.1 mW of the same. Release 1.0 drew 21.80 mW (18.2 mA) and release 1.1 10.67 mW at the same
 workload. The partition holds its static IR drop to 3% of the supply on each rail,
 measured from its own TopMetal1 pins. The drops of the levels add, so your chip
 budget must leave this partition its 3% and hold the top's own drop, from the
@@ -130,50 +130,52 @@ the earliest and the latest register. Balance your trees to these figures.
      - utr_eco: insertion, mean, skew
      - utr_meco: insertion, mean, skew
    * - core_clk
-     - 5,446
+     - 5,450
      - slow
-     - 1.317 to 1.606, 1.412, 0.290
-     - 1.317 to 1.609, 1.414, 0.292
-     - 1.317 to 1.609, 1.414, 0.292
+     - 1.413 to 1.556, 1.483, 0.144
+     - 1.412 to 1.556, 1.482, 0.144
+     - 1.412 to 1.557, 1.482, 0.144
    * - core_clk
-     - 5,446
+     - 5,450
      - fast
-     - 0.587 to 0.783, 0.639, 0.197
-     - 0.587 to 0.785, 0.640, 0.199
-     - 0.587 to 0.785, 0.640, 0.199
+     - 0.583 to 0.695, 0.618, 0.112
+     - 0.584 to 0.696, 0.618, 0.112
+     - 0.584 to 0.696, 0.618, 0.112
    * - sample_clk
-     - 262
+     - 266
      - slow
-     - 1.102 to 1.161, 1.137, 0.059
-     - 1.109 to 1.162, 1.138, 0.054
-     - 1.109 to 1.162, 1.138, 0.054
+     - 1.011 to 1.049, 1.031, 0.038
+     - 1.012 to 1.051, 1.032, 0.039
+     - 1.012 to 1.051, 1.032, 0.039
    * - sample_clk
-     - 262
+     - 266
      - fast
-     - 0.451 to 0.513, 0.480, 0.062
-     - 0.453 to 0.514, 0.480, 0.060
-     - 0.453 to 0.514, 0.480, 0.060
+     - 0.452 to 0.490, 0.470, 0.038
+     - 0.452 to 0.490, 0.470, 0.038
+     - 0.452 to 0.490, 0.470, 0.038
    * - reg_clk
      - 91
      - slow
-     - 0.482 to 0.495, 0.488, 0.014
-     - 0.482 to 0.495, 0.488, 0.014
-     - 0.482 to 0.495, 0.488, 0.014
+     - 0.509 to 0.532, 0.522, 0.023
+     - 0.509 to 0.532, 0.522, 0.023
+     - 0.509 to 0.532, 0.522, 0.023
    * - reg_clk
      - 91
      - fast
-     - 0.200 to 0.219, 0.208, 0.019
-     - 0.200 to 0.219, 0.208, 0.019
-     - 0.200 to 0.219, 0.208, 0.019
+     - 0.208 to 0.226, 0.218, 0.018
+     - 0.208 to 0.226, 0.218, 0.018
+     - 0.208 to 0.226, 0.218, 0.018
 
 utr_meco keeps utr_eco's clock trees, and its figures equal utr_eco's. The
-figures come from ``make clock-report`` on the layouts of release 1.8. The
-core_clk skew of all three misses the project's bound of 0.15 ns (README).
+figures come from ``make clock-report`` on the layouts of release 1.9, and the
+core_clk skew of all three meets the project's bound of 0.15 ns.
 
-The SRAM clock pins lie within 0.085 ns of their clock's mean at the slow
-corner. C1's core_clk pin is the earliest, at -0.044 ns on utr and -0.045 ns on
-utr_eco, and B2's and B3's core_clk pins the latest, at +0.083 ns. The Liberty views were written
-with the built trees, so their arcs include these latencies.
+The core_clk pins of the SRAMs lie within 0.095 ns of their clock's mean at the
+slow corner, and the sample_clk pins of the four buffers 0.118 to 0.137 ns before
+the sample_clk registers' mean on utr. B0's and B1's core_clk pins are the earliest, at -0.092 ns on utr and
+-0.094 ns on utr_eco, and C1's core_clk pin the latest, at +0.085 ns on utr and
++0.090 ns on utr_eco. The Liberty views were written with the built trees, so
+their arcs include these latencies.
 
 Port timing
 -----------
@@ -268,6 +270,10 @@ cells and Metal1 to Metal3, and its ID register reads version 0x02. All three
 have the same outline, pins, macros and power grid, so you can exchange them
 without changing the top's floorplan. utr_meco has utr_eco's base layers, so
 the two differ only in the masks of Metal1, Via1, Metal2, Via2 and Metal3.
+Release 1.9's utr_meco is not signed off: 11 of its pins exceed the stepping's
+0.8 ns transition limit at the slow corner, up to 1.172 ns, all on the nets of
+its metal-only change. Its timing meets, but take utr_b or utr_node for a new
+outdoor design.
 
 .. list-table::
    :header-rows: 1
@@ -406,31 +412,31 @@ changed.
      - mean and skew (ns)
    * - core_clk
      - slow
-     - 1.390 to 1.539
-     - 1.464, 0.149
+     - 1.497 to 1.638
+     - 1.560, 0.141
    * - core_clk
      - fast
-     - 0.574 to 0.653
-     - 0.606, 0.079
+     - 0.616 to 0.701
+     - 0.653, 0.085
    * - sample_clk
      - slow
-     - 1.101 to 1.206
-     - 1.146, 0.105
+     - 0.858 to 0.924
+     - 0.903, 0.066
    * - sample_clk
      - fast
-     - 0.455 to 0.531
-     - 0.482, 0.076
+     - 0.374 to 0.416
+     - 0.398, 0.042
    * - reg_clk
      - slow
-     - 0.495 to 0.501
-     - 0.497, 0.007
+     - 0.488 to 0.501
+     - 0.495, 0.013
    * - reg_clk
      - fast
-     - 0.205 to 0.216
-     - 0.211, 0.011
+     - 0.202 to 0.216
+     - 0.209, 0.015
 
-The figures come from ``make clock-report`` on the layout of release 1.8. The
-core_clk skew meets the node's target of 0.15 ns by 1 ps.
+The figures come from ``make clock-report`` on the layout of release 1.9. The
+core_clk skew meets the node's target of 0.15 ns by 9 ps.
 
 All-layer stepping utr_b
 ------------------------
@@ -464,34 +470,31 @@ utr_b's views.
      - mean and skew (ns)
    * - core_clk
      - slow
-     - 1.563 to 1.743
-     - 1.665, 0.180
+     - 1.598 to 1.721
+     - 1.657, 0.123
    * - core_clk
      - fast
-     - 0.691 to 0.772
-     - 0.733, 0.081
+     - 0.679 to 0.760
+     - 0.723, 0.081
    * - sample_clk
      - slow
-     - 1.099 to 1.151
-     - 1.131, 0.052
+     - 1.083 to 1.158
+     - 1.129, 0.075
    * - sample_clk
      - fast
-     - 0.443 to 0.490
-     - 0.472, 0.047
+     - 0.487 to 0.536
+     - 0.514, 0.049
    * - reg_clk
      - slow
-     - 0.495 to 0.500
-     - 0.497, 0.005
+     - 0.503 to 0.508
+     - 0.506, 0.006
    * - reg_clk
      - fast
-     - 0.206 to 0.212
-     - 0.209, 0.006
+     - 0.206 to 0.216
+     - 0.211, 0.010
 
-The figures come from ``make clock-report`` on the layout of release 1.8, whose
-tree was built anew on the mended RTL. Its core_clk tree is 0.14 ns later on
-average at the slow corner than release 1.7's, and every Liberty arc may
-differ, so a top level that timed release 1.7's views must take the new ones.
-The core_clk skew misses the project's target of 0.15 ns by 30 ps, and utr_b
-draws 9.70 mW at the workload, typical corner, over its goal of 9.5 mW (README,
-section What is open).
+The figures come from ``make clock-report`` on the layout of release 1.9, whose
+tree was built anew on the mended RTL, so every Liberty arc may differ from
+release 1.8's and a top level that timed earlier views must take the new ones.
+utr_b draws 9.39 mW at the workload, typical corner, within its goal of 9.5 mW.
 

@@ -81,4 +81,13 @@ utr_b 20: density 0.56           routed  --        --        --     --        --
 1.8: utr_b, top held             open    0.345     0         0.049  --        0    691,871     `utr_b <b.rst>`_
 1.8: utr_b, tree evened          routed  --        --        --     --        --   --          `utr_b <b.rst>`_
 1.8: comparison held at 0        routed  --        --        --     --        --   --          `release <release.rst>`_
+1.9: node's tree settings, 0.06  routed  --        --        --     --        --   --          `release <release.rst>`_
+1.9: estimates, -max_skew 0.15   routed  --        --        --     --        --   --          `release <release.rst>`_
+1.9: branch step, node spans     routed  --        --        --     --        --   --          `release <release.rst>`_
+1.9: utr                         signed  0.479     0         0.079  --        0    682,361     `release <release.rst>`_
+1.9: utr_eco                     signed  0.483     0         0.071  --        0    685,313     `release <release.rst>`_
+1.9: utr_meco, released mapping  failed  0.479     0         0.071  --        0    685,313     `release <release.rst>`_
+1.9: utr_meco, answer by error   routed  --        --        --     --        --   --          `release <release.rst>`_
+1.9: utr_node                    signed  0.450     0         0.081  --        0    684,181     `release <release.rst>`_
+1.9: utr_b                       signed  0.395     0         0.051  --        0    690,548     `release <release.rst>`_
 ===============================  ======  ========  ========  =====  ========  ===  ==========  =================================
