@@ -237,7 +237,9 @@ the workload drift check's fault target,
 the four-state reset check of both RTLs, and utr_b's synthesis and flow through
 global placement with the equivalence proof of its placed netlist, its early
 sign-off and its floorplan, scan, four-state and physical checks. It ends with a
-line such as `18 passed, 0 failed`. @@CI@@ The
+line such as `18 passed, 0 failed`. On a clean clone of commit ace4b97, whose layout
+sources equal release 1.9's, it passed 18 of 18 steps in 14 minutes (820 s)
+with an empty HOME. The
 placement flows of utr and utr_node and the node's clock span step moved from
 CI to `make signoff` in release 1.5, since `make released` holds those layouts.
 
