@@ -226,9 +226,12 @@ MECO_INPUTS := $(ECO_RESULTS)/6_final.def eco/meco.tcl eco/meco_db.tcl eco/find_
 MECO_TYPICAL_LIB := $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 space := $(subst ,, )
 MECO_ADDRESS_ZERO := ~($(subst $(space), | ,$(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11,l['u_csr.command_addr[$(bit)]'])))
-MECO_NOT_ID_NET := _02472_
-MECO_MEMORY_STATE_NET := _02101_
-MECO_WRITE_NET := net787
+MECO_ID_NET := _19414_
+# Two pins of the read multiplexer: the input of ID bit 8's cone that takes the ID decode, which
+# eco/meco.tcl checks is on MECO_ID_NET, and the input of bit 9's cone that gets the decode, at
+# the gate where bit 8's cone qualifies it; the sign-off's equivalence check proves the result
+MECO_VERSION0_PIN := _42676_/B1
+MECO_VERSION1_PIN := _42706_/A2
 MECO_PATTERN_WRITE_NET := _04619_
 MECO_THRESHOLD_SELECT_NET := _02106_
 MECO_THRESHOLD_SELECT_N_NET := _02105_
@@ -236,9 +239,9 @@ MECO_THRESHOLD_WRITE_NET := _04617_
 MECO_EXECUTE_WRITE := l['u_csr.state[0]'] & ~l['u_csr.state[1]'] & l['u_csr.command_we']
 MECO_THRESHOLD_ADDRESS := l['u_csr.command_addr[2]'] & ~($(subst $(space), | ,$(foreach bit,0 1 3 4 5 6 7 8 9 10 11,l['u_csr.command_addr[$(bit)]'])))
 MECO_PATTERN_ADDRESS := $(subst $(space), | ,$(foreach bit,2 3 5 6 7 8 9 10 11,l['u_csr.command_addr[$(bit)]']))
-MECO_NETS_ENV = MECO_NOT_ID_NET=$(MECO_NOT_ID_NET) MECO_MEMORY_STATE_NET=$(MECO_MEMORY_STATE_NET) \
-  MECO_WRITE_NET=$(MECO_WRITE_NET) MECO_PATTERN_WRITE_NET=$(MECO_PATTERN_WRITE_NET) \
-  MECO_THRESHOLD_SELECT_NET=$(MECO_THRESHOLD_SELECT_NET) MECO_THRESHOLD_SELECT_N_NET=$(MECO_THRESHOLD_SELECT_N_NET)
+MECO_NETS_ENV = MECO_ID_NET=$(MECO_ID_NET) MECO_VERSION0_PIN=$(MECO_VERSION0_PIN) MECO_VERSION1_PIN=$(MECO_VERSION1_PIN) \
+  MECO_PATTERN_WRITE_NET=$(MECO_PATTERN_WRITE_NET) MECO_THRESHOLD_SELECT_NET=$(MECO_THRESHOLD_SELECT_NET) \
+  MECO_THRESHOLD_SELECT_N_NET=$(MECO_THRESHOLD_SELECT_N_NET) MECO_THRESHOLD_WRITE_NET=$(MECO_THRESHOLD_WRITE_NET)
 
 # Spares set aside before the first attempt
 MECO_AVOID :=
@@ -252,12 +255,8 @@ $(STAMPS)/meco.sum: $(MECO_INPUTS) FORCE
 
 $(MECO_RESULTS)/6_final.def: $(STAMPS)/meco.sum
 	@mkdir -p $(MECO_RESULTS) $(ORFS_WORK)/logs/ihp-sg13g2/utr/meco
-	python3 eco/find_nets.py $(ECO_RESULTS)/6_final.v $(MECO_TYPICAL_LIB) --start $(MECO_NOT_ID_NET) \
-	  --sparse command_addr --target "$(MECO_ADDRESS_ZERO)" --check $(MECO_NOT_ID_NET) --complement
-	python3 eco/find_nets.py $(ECO_RESULTS)/6_final.v $(MECO_TYPICAL_LIB) --start $(MECO_MEMORY_STATE_NET) \
-	  --target "l['u_csr.state[1]'] & ~l['u_csr.state[0]']" --check $(MECO_MEMORY_STATE_NET)
-	python3 eco/find_nets.py $(ECO_RESULTS)/6_final.v $(MECO_TYPICAL_LIB) --start $(MECO_WRITE_NET) \
-	  --target "l['u_csr.command_we']" --check $(MECO_WRITE_NET)
+	python3 eco/find_nets.py $(ECO_RESULTS)/6_final.v $(MECO_TYPICAL_LIB) --start $(MECO_ID_NET) \
+	  --sparse command_addr --target "$(MECO_ADDRESS_ZERO)" --check $(MECO_ID_NET)
 	python3 eco/find_nets.py $(ECO_RESULTS)/6_final.v $(MECO_TYPICAL_LIB) --start $(MECO_PATTERN_WRITE_NET) \
 	  --sparse command_addr --depth 14 --check $(MECO_PATTERN_WRITE_NET) --target "~(l['u_csr.state[0]'] \
 	  & ~l['u_csr.state[1]'] & l['u_csr.command_we'] & l['u_csr.command_addr[4]'] & ~($(MECO_PATTERN_ADDRESS)))"

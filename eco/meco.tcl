@@ -75,37 +75,10 @@ proc is_free { inst } {
   return 1
 }
 
-# Take a free spare of a master from a cluster, or else the free one nearest to the anchor
-proc take_spare { master cluster anchor } {
-  set best "NULL"
-  set best_distance 0
-  lassign [centre [find_inst $anchor]] ax ay
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { ![string match "spare_c*_${master}_*" [$inst getName]] || ![is_free $inst]
-         || [$inst getName] in $::env(MECO_AVOID) } {
-      continue
-    }
-    if { [string match "spare_${cluster}_${master}_*" [$inst getName]] } {
-      return $inst
-    }
-    lassign [centre $inst] x y
-    set distance [expr { abs($x - $ax) + abs($y - $ay) }]
-    if { $best eq "NULL" || $distance < $best_distance } {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  if { $best eq "NULL" } {
-    utl::error FLW 954 "No free spare $master left."
-  }
-  return $best
-}
-
 # Wire a spare as a gate: each input off its tie net onto a net of the design, and its output
 # onto a new net. The anchor is the cell it serves, for the log.
-proc spare_gate { name master cluster anchor inputs output } {
+proc spare_gate { name inst anchor inputs output } {
   global dbu
-  set inst [take_spare $master $cluster $anchor]
   lassign [centre $inst] x y
   lassign [centre [find_inst $anchor]] ax ay
   $inst setDoNotTouch 0
@@ -126,24 +99,36 @@ proc spare_gate { name master cluster anchor inputs output } {
   $term connect $net
   gain $net $term
   $inst setDoNotTouch 1
-  puts [format "MECO: %-24s %-8s %-24s %5.0f um from %s" $name $master [$inst getName] \
+  puts [format "MECO: %-24s %-8s %-24s %5.0f um from %s" $name [[$inst getMaster] getName] [$inst getName] \
     [expr { double(abs($x - $ax) + abs($y - $ay)) / $dbu }] $anchor]
   return $net
 }
 
-# Open a cluster's spare tie-high cell onto a new net, for an input that must be held at 1
-proc spare_constant_one { cluster } {
-  set inst [[ord::get_db_block] findInst "spare_${cluster}_tiehi_0"]
-  if { $inst eq "NULL" || ![is_free $inst] } {
-    utl::error FLW 959 "No free tie-high cell in $cluster."
+# A tie-low net of the spare clusters for an input that must be held at 0: the one nearest
+# the cell, among those with fewer than eight loads
+proc spare_constant_zero { anchor } {
+  lassign [centre [find_inst $anchor]] ax ay
+  set best "NULL"
+  set best_distance 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match "spare_c*_tielo_*" [$inst getName]] || [is_free $inst] } {
+      continue
+    }
+    set net [[$inst findITerm L_LO] getNet]
+    if { [llength [$net getITerms]] > 8 } {
+      continue
+    }
+    lassign [centre $inst] x y
+    set distance [expr { abs($x - $ax) + abs($y - $ay) }]
+    if { $best eq "NULL" || $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
   }
-  set net [odb::dbNet_create [ord::get_db_block] "meco_one_$cluster"]
-  $inst setDoNotTouch 0
-  set term [$inst findITerm L_HI]
-  $term connect $net
-  $inst setDoNotTouch 1
-  gain $net $term
-  return $net
+  if { $best eq "NULL" } {
+    utl::error FLW 959 "No spare tie-low net with room for another load."
+  }
+  return $best
 }
 
 # The cell that drives a net, and the pin of a cell that a net reaches
@@ -176,109 +161,137 @@ proc move_pin { name pin net } {
   puts "MECO: $name/$pin from [$old getName] to [$net getName]"
 }
 
-# Pick the spare cluster whose nearest cell is closest to a cell of the design
-proc nearest_cluster { anchor } {
-  lassign [centre [find_inst $anchor]] ax ay
-  set best ""
+# Take the free spare of a master whose wires to the given cells are shortest in sum: the
+# cells that drive its inputs and those that its output drives, spares already taken included
+proc spare_near { master anchors } {
+  set best "NULL"
   set best_distance 0
+  set points {}
+  foreach anchor $anchors {
+    lappend points [centre [find_inst $anchor]]
+  }
   foreach inst [[ord::get_db_block] getInsts] {
-    if { ![regexp {^spare_(c[0-9]+)_} [$inst getName] -> cluster] } {
+    if { ![string match "spare_c*_${master}_*" [$inst getName]] || ![is_free $inst]
+         || [$inst getName] in $::env(MECO_AVOID) } {
       continue
     }
     lassign [centre $inst] x y
-    set distance [expr { abs($x - $ax) + abs($y - $ay) }]
-    if { $best eq "" || $distance < $best_distance } {
-      set best $cluster
+    set distance 0
+    foreach point $points {
+      lassign $point ax ay
+      set distance [expr { $distance + abs($x - $ax) + abs($y - $ay) }]
+    }
+    if { $best eq "NULL" || $distance < $best_distance
+         || ($distance == $best_distance && [$inst getName] < [$best getName]) } {
+      set best $inst
       set best_distance $distance
     }
   }
-  if { $best eq "" } {
-    utl::error FLW 960 "The start layout has no spare clusters."
+  if { $best eq "NULL" } {
+    utl::error FLW 954 "No free spare $master left."
   }
   return $best
 }
 
+# The pin of a cell of the design, checked to sit on an expected net
+proc checked_pin { spec net } {
+  lassign [split $spec /] name pin
+  set term [[find_inst $name] findITerm $pin]
+  if { $term eq "NULL" || [$term getNet] ne $net } {
+    utl::error FLW 961 "Pin $spec is not on net [$net getName]."
+  }
+  return $term
+}
+
 # Nets of the release logic that the change taps
-set busy [pin_net {u_scheduler.resampler_busy$_DFF_PP0_} Q]
-set busy_next [pin_net {u_scheduler.resampler_busy$_DFF_PP0_} D]
-set threshold_gate u_csr.u_threshold_gate.u_cell
-set threshold_write [pin_net $threshold_gate GATE]
+set busy_flop {u_scheduler.resampler_busy$_DFF_PP0_}
+set busy [pin_net $busy_flop Q]
+set busy_next [pin_net $busy_flop D]
 set error_flop {u_csr.err_hold$_DFF_PP0_}
 set error_next [pin_net $error_flop D]
-set version0_flop {u_csr.rdata_hold[8]$_DFF_PP0_}
-set version1_flop {u_csr.rdata_hold[9]$_DFF_PP0_}
-set version0_next [pin_net $version0_flop D]
-set version1_next [pin_net $version1_flop D]
-set pattern_gate {u_csr.g_pattern\[0\].u_pattern_gate.u_cell}
 
-# Nets that eco/find_nets.py checks before the change: the ID decode (address 0) inverted,
-# the MEM state, the write bit, the shared low-active enable of the four PREAMBLE words, the
-# THRESHOLD select and its complement
-set not_id [named_net $::env(MECO_NOT_ID_NET)]
-set memory_state [named_net $::env(MECO_MEMORY_STATE_NET)]
-set command_write [named_net $::env(MECO_WRITE_NET)]
+# Nets that eco/find_nets.py checks before the change: the ID decode (address 0), the shared
+# low-active enable of the four PREAMBLE words, the THRESHOLD select and its complement
+set id [named_net $::env(MECO_ID_NET)]
 set pattern_write_n [named_net $::env(MECO_PATTERN_WRITE_NET)]
 set threshold_select [named_net $::env(MECO_THRESHOLD_SELECT_NET)]
 set threshold_select_n [named_net $::env(MECO_THRESHOLD_SELECT_N_NET)]
 set pattern_loads [$pattern_write_n getITerms]
 
-# Take the lock's spares from the cluster nearest the busy register, and the rest from the one
-# nearest the THRESHOLD enable's driver, among the address decode whose weak nets they tap
-set threshold_driver [driver_of $threshold_write]
-set lock_cluster [nearest_cluster {u_scheduler.resampler_busy$_DFF_PP0_}]
-set register_cluster [nearest_cluster $threshold_driver]
-puts "MECO: lock spares from $lock_cluster, register spares from $register_cluster"
-
-# The lock, beside the busy register: busy now, or a slot held since the last edge, which
-# busy shows one cycle later. The buffer drives the wire to the register block's cluster.
-set unlocked_raw [spare_gate meco_unlocked_raw nor2_1 $lock_cluster {u_scheduler.resampler_busy$_DFF_PP0_} \
-  [list A $busy B $busy_next] Y]
-set unlocked [spare_gate meco_unlocked buf_2 $lock_cluster {u_scheduler.resampler_busy$_DFF_PP0_} \
-  [list A $unlocked_raw] X]
-set locked [spare_gate meco_locked inv_1 $register_cluster $error_flop [list A $unlocked] Y]
-
-# THRESHOLD's enable: its NOR takes the select qualified by the lock in place of the select,
-# so that the enable keeps its driver and its wires to the clock gate. B1 stays tied low.
+# THRESHOLD's enable NOR takes the select's complement on one input and the write term on the
+# other; its output and wires to the clock gate stay
+set threshold_driver [driver_of [named_net $::env(MECO_THRESHOLD_WRITE_NET)]]
 set select_pin [pin_on $threshold_driver $threshold_select_n]
 set other_pin [expr { $select_pin eq "A" ? "B" : "A" }]
 set threshold_other_n [pin_net $threshold_driver $other_pin]
-set threshold_select_n_locked [spare_gate meco_threshold_select_n a21oi_1 $register_cluster $threshold_driver \
-  [list A1 $threshold_select A2 $unlocked] Y]
+
+# The lock: busy now, or a slot held since the last edge, which busy shows one cycle later. Its
+# spares are taken between the busy register, busy's next-state driver and the error register,
+# whose mux takes the lock; the buffer drives the long wire to THRESHOLD's select.
+set lock_anchors [list $busy_flop [driver_of $busy_next] $error_flop]
+set unlocked_raw [spare_gate meco_unlocked_raw [spare_near nor2_1 $lock_anchors] $busy_flop \
+  [list A $busy B $busy_next] Y]
+set unlocked [spare_gate meco_unlocked [spare_near buf_2 [list [driver_of $unlocked_raw]]] $busy_flop \
+  [list A $unlocked_raw] X]
+set locked [spare_gate meco_locked [spare_near inv_1 [list [driver_of $unlocked] $error_flop]] $error_flop \
+  [list A $unlocked] Y]
+
+# THRESHOLD's enable: its NOR takes the select qualified by the lock in place of the select's
+# complement, so that the enable keeps its driver and its wires to the clock gate
+set threshold_select_n_locked [spare_gate meco_threshold_select_n \
+  [spare_near a21oi_1 [list $threshold_driver [driver_of $threshold_select] [driver_of $unlocked]]] \
+  $threshold_driver [list A1 $threshold_select A2 $unlocked] Y]
 move_pin $threshold_driver $select_pin $threshold_select_n_locked
 
 # PREAMBLE's shared enable, low while a word is written, held high while locked
-set pattern_write [spare_gate meco_pattern_write nand2_1 $register_cluster $pattern_gate \
+set pattern_enables {}
+foreach term $pattern_loads {
+  if { ![$term isOutputSignal] } {
+    lappend pattern_enables [[$term getInst] getName]
+  }
+}
+set pattern_write [spare_gate meco_pattern_write \
+  [spare_near nand2_1 [list [driver_of $pattern_write_n] [driver_of $unlocked]]] [driver_of $pattern_write_n] \
   [list A $pattern_write_n B $pattern_write_n] Y]
-set pattern_enable_n [spare_gate meco_pattern_enable_n nand2_1 $register_cluster $pattern_gate \
-  [list A $pattern_write B $unlocked] Y]
+set pattern_enable_n [spare_gate meco_pattern_enable_n \
+  [spare_near nand2_1 [concat [list [driver_of $pattern_write] [driver_of $unlocked]] $pattern_enables]] \
+  [lindex $pattern_enables 0] [list A $pattern_write B $unlocked] Y]
 foreach term $pattern_loads {
   if { ![$term isOutputSignal] } {
     move_pin [[$term getInst] getName] [[$term getMTerm] getName] $pattern_enable_n
   }
 }
 
-# Answer a THRESHOLD or PREAMBLE write that the release logic takes with the lock: such a
-# write has no other access error, so err_hold's release input is 0 for it
-set threshold_enable [spare_gate meco_threshold_write nor2_1 $register_cluster $threshold_driver \
-  [list A $threshold_select_n B $threshold_other_n] Y]
-set unrefusable [spare_gate meco_no_config_write nor2_1 $register_cluster $error_flop \
-  [list A $threshold_enable B $pattern_write] Y]
-set error [spare_gate meco_error mux2_1 $register_cluster $error_flop [list A0 $locked A1 $error_next S $unrefusable] X]
+# err_hold's input: the release input, or the lock for a THRESHOLD or PREAMBLE write that the
+# release logic takes. Such a write has no other access error, so the release input is 0 for
+# it. The OAI21 gives the mux's select, high for such a write, straight from the release
+# logic's THRESHOLD select complement and write term and its low-active PREAMBLE enable.
+set config_write [spare_gate meco_config_write \
+  [spare_near o21ai_1 [list [driver_of $threshold_select_n] [driver_of $threshold_other_n] \
+  [driver_of $pattern_write_n] $error_flop]] $error_flop \
+  [list A1 $threshold_select_n A2 $threshold_other_n B1 $pattern_write_n] Y]
+set error [spare_gate meco_error \
+  [spare_near mux2_1 [list [driver_of $error_next] [driver_of $locked] [driver_of $config_write] $error_flop]] \
+  $error_flop [list A0 $error_next A1 $locked S $config_write] X]
 move_pin $error_flop D $error
 
-# ID version 0x02. An ID read finishes with bit 8 at 1 and bit 9 at 0, and both registers load
-# only when an access finishes, so bit 8 takes its old input XORed with the ID read and bit 9
-# its old input ORed with it. This holds whatever cells form the read data.
-set one [spare_constant_one $register_cluster]
-set not_id_read [spare_gate meco_not_id_read or2_1 $register_cluster $version0_flop [list A $not_id B $memory_state] X]
-set id_read [spare_gate meco_id_read o21ai_1 $register_cluster $version0_flop \
-  [list A1 $not_id_read A2 $command_write B1 $one] Y]
-set version0_term [spare_gate meco_version0_term xor2_1 $register_cluster $version0_flop \
-  [list A $version0_next B $id_read] X]
-move_pin $version0_flop D $version0_term
-set version1_term [spare_gate meco_version1_term or2_1 $register_cluster $version1_flop \
-  [list A $version1_next B $id_read] X]
-move_pin $version1_flop D $version1_term
+# ID version 0x02: the ID decode leaves bit 8's read term and joins bit 9's. In bit 8's cone
+# the decode enters one gate input as a term ORed with the others, which a tie-low net now
+# holds at 0; in bit 9's cone an OR2 adds the decode to an input of the gate where bit 8's cone
+# qualifies it, so that bit 9 reads 1 exactly when bit 8 did.
+set version0_term [checked_pin $::env(MECO_VERSION0_PIN) $id]
+set version1_name [lindex [split $::env(MECO_VERSION1_PIN) /] 0]
+set version1_pin [lindex [split $::env(MECO_VERSION1_PIN) /] 1]
+set version1_term [[find_inst $version1_name] findITerm $version1_pin]
+set version1_next [$version1_term getNet]
+set version1 [spare_gate meco_version1_term \
+  [spare_near or2_1 [list [driver_of $version1_next] [driver_of $id] $version1_name]] $version1_name \
+  [list A $version1_next B $id] X]
+move_pin $version1_name $version1_pin $version1
+set zero [spare_constant_zero [[$version0_term getInst] getName]]
+$zero setDoNotTouch 0
+move_pin [[$version0_term getInst] getName] [[$version0_term getMTerm] getName] $zero
+$zero setDoNotTouch 1
 
 # Remove a tie net left without loads, so that its tie cell's output is open again. Its
 # wires go with it, and the list keeps it with every pin lost.

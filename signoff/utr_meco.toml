@@ -20,7 +20,7 @@ layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
 # Only the nets whose pins the change moves are routed again
 [[goal]]
 figure = "nets_rerouted"
-max = 34
+max = 25
 
 # Hand-off views kept in the repository, written by make handoff-meco (abstract and pin orders by make handoff)
 [[rebuilt]]
