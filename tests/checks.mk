@@ -183,9 +183,9 @@ reroute-route-fault:
 	    echo "reroute: PASS fault caught, a wrong change list fails the route"; \
 	  else echo "reroute: FAIL fault missed (see build/checks/reroute/route_fault.log)"; exit 1; fi
 
-# Final DEFs of the released revisions against release 1.9's checksums, written once by
-# tests/released/write_list.py from a build of commit c2f0c99
-RELEASED_CHECKSUMS := tests/released/release_1_9.sha256
+# Final DEFs of the released revisions against release 1.10's checksums, written once by
+# tests/released/write_list.py from a build of commit 88b6137
+RELEASED_CHECKSUMS := tests/released/release_1_10.sha256
 
 .PHONY: released released-fault
 
