@@ -286,7 +286,7 @@ record of that work.
        other net, clock nets included, keeps its wires, held as special nets
        in a scratch session read from the DEF. A goal bounds
        ``nets_rerouted`` at that count, and the clock report covers utr_meco.
-     - the ``nets_rerouted`` goal of signoff/utr_meco.toml (at most 34),
+     - the ``nets_rerouted`` goal of signoff/utr_meco.toml (at most 25),
        ``make reroute-meco``, which finds only the listed nets changed against
        utr_eco, ``make reroute-fault`` and ``make reroute-drop-fault``, the
        ``clock_tree`` item of its ``[frozen]`` section, and

@@ -90,4 +90,5 @@ utr_b 20: density 0.56           routed  --        --        --     --        --
 1.9: utr_meco, answer by error   routed  --        --        --     --        --   --          `release <release.rst>`_
 1.9: utr_node                    signed  0.450     0         0.081  --        0    684,181     `release <release.rst>`_
 1.9: utr_b                       signed  0.395     0         0.051  --        0    690,548     `release <release.rst>`_
+1.10: utr_meco, ID in read mux   signed  0.479     0         0.071  --        0    685,313     `release <release.rst>`_
 ===============================  ======  ========  ========  =====  ========  ===  ==========  =================================

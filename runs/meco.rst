@@ -45,11 +45,15 @@ bits 8 and 9.
 Mapping onto spares
 -------------------
 
-``eco/meco.tcl`` builds the new logic by hand from 14 spares of clusters c19 and
-c24 and the tie-high cell of c24. It taps existing nets of the routed utr_eco
-layout and moves eleven existing pins. Where it could, it changes an input of a
-release gate rather than its output, so that the gate keeps its drive and its
-wires to the register or clock gate.
+``eco/meco.tcl`` builds the new logic by hand from 9 spares of clusters c16,
+c20 and c24, and holds one input of the release logic on a tie-low net of
+cluster c12. It taps existing nets of the routed utr_eco layout and moves eight
+existing pins. Where it could, it changes an input of a release gate rather
+than its output, so that the gate keeps its drive and its wires to the register
+or clock gate. Each spare is the free one of its kind whose wires to the cells
+it joins (the drivers of its inputs and the cells its output reaches, spares
+already taken included) are shortest in sum, and the router's retry
+(``tools/meco_route.sh``) set none aside.
 
 .. list-table::
    :header-rows: 1
@@ -61,16 +65,16 @@ wires to the register or clock gate.
      - function
    * - meco_unlocked_raw, meco_unlocked
      - NOR2, BUF
-     - c19
-     - not (busy or slot_busy), formed beside the busy register and buffered
-       for the 330 um to c24
+     - c24
+     - not (busy or slot_busy), formed between the busy register, busy's
+       next-state driver and err_hold, and buffered for the wire to c20
    * - meco_locked
      - INV
      - c24
-     - the lock
+     - the lock, 27 um from err_hold
    * - meco_threshold_select_n
      - AOI21
-     - c24
+     - c20
      - not (THRESHOLD selected and unlocked), in place of the select's
        complement on input A of THRESHOLD's enable NOR, whose output and wires
        to the clock gate stay
@@ -79,45 +83,46 @@ wires to the register or clock gate.
      - c24
      - the shared low-active enable of the four PREAMBLE words, inverted and
        qualified, moved onto the four enable gates
-   * - meco_threshold_write, meco_no_config_write
-     - NOR2, NOR2
+   * - meco_config_write
+     - OAI21
      - c24
-     - no THRESHOLD or PREAMBLE write that the release logic takes
+     - a THRESHOLD or PREAMBLE write that the release logic takes, straight
+       from the release logic's THRESHOLD select complement and write term and
+       its low-active PREAMBLE enable
    * - meco_error
      - MUX2
      - c24
      - err_hold's input: the release input, or the lock for such a write, which
        has no other access error
-   * - meco_not_id_read, meco_id_read_n, meco_id_read
-     - OR2, OR2, OAI21
-     - c24
-     - an ID read (address 0, not the MEM state, a read); the OAI21 takes its
-       third input from the tie-high cell
-   * - meco_version0_term
-     - XOR2
-     - c24
-     - input A of bit 8's NAND, lifted by an ID read
    * - meco_version1_term
-     - AND2
-     - c24
-     - input A of bit 9's NAND, lowered by an ID read
+     - OR2
+     - c16
+     - input A2 of the OAI21 in ID bit 9's read cone (``_42706_``), ORed with
+       the ID decode
+   * - spare_c12_tielo_4_net
+     - (tie-low)
+     - c12
+     - input B1 of the AOI21 in ID bit 8's read cone (``_42676_``), which took
+       the ID decode
 
-An ID read holds exactly one input of bit 8's NAND at 0 and every other input of
-both NANDs at 1, which a random simulation of the two NANDs' cones showed, so
-bit 8 is cleared by lifting that input and bit 9 is set by lowering its own input
-A. The equivalence checks of the sign-off prove the whole mapping. The tapped
-nets are those of the synthesized netlist, and ``eco/find_nets.py`` checks each
-by random simulation of its cone before the script runs:
+The ID version moves from 0x01 to 0x02 inside the read multiplexer, not at the
+registers' data inputs. In bit 8's cone the ID decode enters one AOI21 as a
+term ORed with the others, and that input now sits at 0. In bit 9's cone the
+OR2 adds the decode to an input of the OAI21 whose other input is the read
+qualifier that qualifies the decode in bit 8's cone, so bit 9 reads 1 exactly
+when bit 8 did. The two pins are named in the Makefile; the script checks that
+bit 8's pin is on the ID decode, and the sign-off's equivalence checks prove
+the whole mapping. The tapped nets are those of the synthesized netlist, and
+``eco/find_nets.py`` checks each by random simulation of its cone before the
+script runs:
 
 .. code-block:: text
 
-    find_nets: PASS _00651_ equals the target's complement
-    find_nets: PASS _03082_ equals the target
-    find_nets: PASS net5573 equals the target
-    find_nets: PASS _05307_ equals the target
-    find_nets: PASS _03102_ equals the target
-    find_nets: PASS _05305_ equals the target's complement
-    find_nets: PASS _05306_ equals the target
+    find_nets: PASS _19414_ equals the target
+    find_nets: PASS _04619_ equals the target
+    find_nets: PASS _02106_ equals the target
+    find_nets: PASS _02105_ equals the target's complement
+    find_nets: PASS _04617_ equals the target
 
 No spare flop is used. A flop would take its clock from the leaf net of a
 neighbouring register and stay out of the scan chains (*utr plan*, section
@@ -137,37 +142,32 @@ old text in the DEF, and trims a new wire that runs along an old one, which
 OpenROAD's extraction would leave open. The rule then extracts the changed nets
 from the spliced DEF and requires each to be one RC network.
 
-The first try routed every changed net anew. Ten of them are existing nets whose
-old wires reach Metal4 and one Metal5, so Via3 to Metal5 changed:
+The first mapping of release 1.2 routed every changed net anew. Ten of them
+were existing nets whose old wires reach Metal4 and one Metal5, so Via3 to
+Metal5 changed and the frozen layers check failed; since then only the new
+connections are routed. When the detailed router finds no access point for a
+spare's pin (a spare output shut in by the held wires of a tie net, as
+``spare_c24_inv_1_0`` was then), ``tools/meco_route.sh`` sets that spare aside
+and takes the next one. On the current mapping it set none aside:
 
 .. code-block:: text
 
-    fail layer/Via3: 9 changes: _00651_ (Via3_XY gone from 1332.96 423.78), ...
-    fail layer/Via4: 1 changes: _05306_ (Via4_YX gone from 968.64 582.96)
-
-The detailed router found no access point for the output of spare
-``spare_c24_inv_1_0``, which the held wires of a tie net shut in.
-``tools/meco_route.sh`` sets such a spare aside and takes the next one, and the
-second attempt routed:
-
-.. code-block:: text
-
-    ECO: 30 changed nets to route on Metal2 to Metal3, 11 of them kept and extended, 3 only cut, 1 removed
-    ECO: router violations 0 new (176 left in all, 177 before routing)
-    ECO: Metal2   wire   1053.0 um
-    ECO: Metal3   wire    901.9 um
-    trees: PASS 33 nets, each with its pins in one RC network
-    compare: PASS 34 nets differ, all of them listed as changed, no shape on Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1
+    ECO: 20 changed nets to route on Metal2 to Metal3, 8 of them kept and extended, 5 only cut, 0 removed
+    ECO: router violations 0 new (168 left in all, 169 before routing)
+    ECO: Metal2   wire   1088.7 um
+    ECO: Metal3   wire   1400.3 um
+    trees: PASS 25 nets, each with its pins in one RC network
+    compare: PASS 25 nets differ, all of them listed as changed, no shape on Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1
     masks: PASS 5 layers changed, none of the 53 fixed layers
 
-34 nets have pins that the change moves: 15 new nets, 12 existing nets of the
-design and 7 tie nets of the two clusters, one of which lost every load and was
-removed. The sign-off's ``nets_rerouted`` goal is bounded at 34. The router's
-own checker counts 176 markers in the whole layout, the same as on utr_eco,
-between the ports and the notch's blockages; the sign-off's routing check
-passes. The GDS comparison (``make masks-meco``) finds changed shapes on Metal1,
-Via1, Metal2, Via2 and Metal3, so a metal spin of this revision remakes those
-five masks. Metal1 and Via1 change only in the via pads at the new and lost pins.
+25 nets have pins that the change moves: 11 new nets, 8 existing nets of the
+design and 6 tie nets of the clusters, none of which lost every load. The
+sign-off's ``nets_rerouted`` goal is bounded at 25. The router's own checker
+counts 168 markers in the whole layout, none on a changed net, between the
+ports and the notch's blockages; the sign-off's routing check passes. The GDS
+comparison (``make masks-meco``) finds changed shapes on Metal1, Via1, Metal2,
+Via2 and Metal3, so a metal spin of this revision remakes those five masks.
+Metal1 and Via1 change only in the via pads at the new and lost pins.
 
 The views database is utr_eco's database with the same change made and the
 changed nets' wires rebuilt from the spliced DEF (``eco/meco_db.tcl``). A
@@ -179,6 +179,10 @@ and the Liberty views are taken from the database that utr_eco's came from.
 Figures
 -------
 
+From ``signoff run signoff/utr_meco.toml --release`` and ``make meco-paths`` on
+the layouts of commit 88b6137, which release 1.10's clean run rebuilt
+unchanged (runs/release.rst, section Release 1.10):
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
@@ -188,64 +192,73 @@ Figures
      - utr_meco
      - bound
    * - power at the workload, typical
-     - 10.46 mW
-     - 10.46 mW
+     - 10.596 mW
+     - 10.597 mW
      - 19.6 mW
    * - setup, func, slow
-     - +0.461 ns
-     - +0.461 ns
+     - +0.483 ns
+     - +0.479 ns
      - 0
    * - hold, fast, 60 ps
-     - +0.044 ns
-     - +0.044 ns
+     - +0.071 ns
+     - +0.071 ns
      - 0
    * - worst transition, slow
-     - 0.693 ns
-     - 0.693 ns
+     - 0.707 ns
+     - 0.759 ns, at spare_c20_a21oi_1_0/A1
      - 0.8 ns
    * - core_clk skew and mean insertion, slow
-     - 0.127, 1.564 ns
-     - 0.127, 1.564 ns
+     - 0.144, 1.482 ns
+     - 0.144, 1.482 ns
      - 0.15 ns
    * - least setup slack through a spare, slow
      - --
-     - +1.589 ns
+     - +1.728 ns
      - 0
    * - least hold slack through a spare, fast
      - --
-     - +0.434 ns
+     - +0.394 ns
      - 0
    * - nets rerouted
      - --
-     - 34
-     - 34
-   * - cells moved or resized
+     - 25
+     - 25
+   * - cells added, removed, moved or resized
      - --
      - 0
      - 0
 
-The sign-off's frozen figures count one cell added and one removed, while its
-base layers check finds no change in any cell's master or place. The two counts
-match the tie-high cell of c24, which now drives a net, and the tie-low cell
-whose loads were all taken, which now drives none. That was not traced in the
-sign-off's own files. The first mapping, with 19 spares taken by distance alone, hung them on
-long taps of weak drivers: 31 pins broke the 0.8 ns transition limit, one net
-extracted open, and the ID bit 8 path missed setup by 0.88 ns. The mapping above
-forms each signal beside the cells it serves and keeps the THRESHOLD enable and
-the ID bits on their own drivers and wires, and the worst path through a spare
-now has 1.589 ns in hand (``make meco-paths``):
+The worst transition is on the THRESHOLD select, which an inv_1 with eight
+loads drives from x = 952 um to the AOI21 in c20; it was the same net in
+release 1.9's mapping. The worst paths through a spare:
 
 .. code-block:: text
 
-    PATHS: spare_c24_xor2_1_0/X       sg13g2_xor2_1  setup slack   1.589 ns to u_csr.rdata_hold[8]$_DFF_PP0_/D
-    PATHS: spare_c24_mux2_1_0/X       sg13g2_mux2_1  hold slack   0.434 ns to u_csr.err_hold$_DFF_PP0_/D
+    PATHS: spare_c16_or2_1_1/X        sg13g2_or2_1   setup slack   1.728 ns to u_csr.rdata_hold[9]$_DFF_PP0_/D
+    PATHS: spare_c24_mux2_1_0/X       sg13g2_mux2_1  hold slack   0.394 ns to u_csr.err_hold$_DFF_PP0_/D
 
-Spares used, of the 1,080 spares and 60 tie-high cells: one each of a21oi_1,
-and2_1, buf_2, inv_1, mux2_1, o21ai_1, xor2_1 and tiehi, two each of nand2_1 and
-or2_1, and three of nor2_1, all in c19 and c24. Clusters c19 and c24 are no
-longer complete, and the farthest logic cell from a complete cluster is now
-336.8 um away, so a second change near the register block would take its spares
-from c12, c20, c23, c27 and c28.
+Spares used, of the 1,080 spares and 360 tie cells: one each of a21oi_1,
+buf_2, inv_1, mux2_1, nor2_1, o21ai_1 and or2_1, two of nand2_1, and one more
+load on a tie-low cell of c12. Clusters c16, c20 and c24 are no longer
+complete, and the farthest logic cell from a complete cluster is now 348.2 um
+away (``make physical-meco``), so a second change near the register block
+would take its spares from c12, c19, c23, c25 and c28.
+
+History of the mapping
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first mapping of release 1.2, with 19 spares taken by distance alone, hung
+them on long taps of weak drivers: 31 pins broke the 0.8 ns transition limit,
+one net extracted open, and the ID bit 8 path missed setup by 0.88 ns. Releases
+1.2 to 1.9 then formed each signal beside the cells it served, with the ID read
+(address 0, not the MEM state, a read) built from an OR2 and an OAI21 and the
+ID bits changed at or next to the registers' data inputs. On release
+1.9's new base the nearest clusters stood 110 to 300 um from those inputs, so
+that mapping broke the limit at 11 pins (1.172 ns) and a second one at 16 pins
+(0.971 ns). The current mapping, the third on that base, reaches the ID bits
+inside the read multiplexer and puts the answer's spares beside err_hold.
+Release 1.9's script is at commit 5dc712f (runs/release.rst, sections Release
+1.9 and Release 1.10).
 
 Not run or left open
 --------------------

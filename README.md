@@ -15,8 +15,9 @@ outdoor bars, so that one part serves both the headend and the outdoor node.
 A new design takes utr_b, or utr_node where the die must be the smaller one.
 utr_b has utr_meco's register lock and answers every register access by what
 the core did, also around a core reset (*utr interface*, section Answers around
-a core reset). Release 1.9 mends the RTL that all five revisions share and lays
-each of them out again, so every revision's views are new.
+a core reset). Release 1.10 remaps utr_meco's metal-only change, so that all
+five revisions are signed off; only utr_meco's layout and Liberty views are new
+against release 1.9.
 
 ![utr floorplan](runs/utr_floorplan.png)
 
@@ -32,47 +33,40 @@ integration notes in [doc/integration.rst](doc/integration.rst), and the runs in
 
 ## Revisions and results
 
-Release 1.9 is commit 5dc712f; later commits change the metal-only change's
-pending row and documents only. It mends one defect of the RTL that every
-revision carries (*utr interface*, sections Resampling and output and Time base
-and origins): after a core reset that followed a count wrap, a burst whose
-lowest sample lay just before count 0 ended late, because the core took the
-wrapped count for a restarted one. Each channel's count now carries a settled
-mark from the sample domain, so only a sample reset restarts a count. Every
-layout's scan stitch now keeps flops without a known value after reset off the
-chain ends, and every layout builds its clock tree on the extraction that the
-sign-off reads and delays the routed tree's early branches in a scripted step
-(*utr plan*, sections Clocking and Test). All five revisions are laid out again:
-utr, utr_node and utr_b by their flows, utr_eco by the ECO on the new base and
-utr_meco by the metal-only change on the new utr_eco. The ECO and the metal-only
-change run in the build as before, so no script was set aside. In a clean clone
-of commit 5dc712f, `make signoff` rebuilt the five revisions, whose final DEFs
-equal release 1.9's checksums, and gave:
+Release 1.10 is commit 363dc74; later commits change documents only. It
+changes one revision: utr_meco's metal-only change is mapped again onto the
+spares of release 1.9's base, so that it meets the outdoor stepping's 0.8 ns
+transition limit. The ID bits now change inside the read multiplexer, bit 8
+through a tie-low net and bit 9 through one OR2, and the answer's spares stand
+beside err_hold (runs/meco.rst, section Mapping onto spares). The RTL, the
+base and utr_eco, utr_node and utr_b are those of release 1.9. The mapping of
+release 1.9, which missed the limit, runs at commit 5dc712f; nothing was set
+aside. In a clean clone of commit 363dc74, `make signoff` rebuilt the five
+revisions, whose final DEFs equal release 1.10's checksums (utr_meco's is new,
+the other four equal release 1.9's), and gave:
 
 | revision | sign-off | project's own checks | signed off |
 |---|---|---|---|
 | utr | `SIGNOFF PASS`, 31 checks | pass | yes |
 | utr_eco | `SIGNOFF PASS`, 32 checks | pass | yes |
-| utr_meco | **`SIGNOFF FAIL`, 31 passed, electrical failed** | pass | **no**: 11 pins over the 0.8 ns transition limit, worst 1.172 ns |
+| utr_meco | `SIGNOFF PASS`, 32 checks | pass | yes |
 | utr_node | `SIGNOFF PASS`, 31 checks | pass | yes |
 | utr_b | `SIGNOFF PASS`, 31 checks | pass; one bound of its own listed | yes |
 
 A revision counts as signed off when its sign-off prints `SIGNOFF PASS` and the
 project's own checks of it pass, the four-state check of its final netlist
-among them. utr_meco's metal-only change drives long wires from single spare
-gates and from the release logic's weak drivers, because the spare clusters
-stand 110 to 250 um from the register block; its row stands in
-[tb/pending](tb/pending), so `make signoff` now judges utr_meco without
-`--release`. utr_b's cell count stays above release 1.6's bound, a bound of the
-project's own. [runs/release.rst](runs/release.rst), section Release 1.9, gives
-the run, the test of the mend, the clock tree attempts and the metal-only
-change's two mappings.
+among them. All five sign-offs run with `--release`. utr_b's cell count stays
+above release 1.6's bound, a bound of the project's own.
+[runs/release.rst](runs/release.rst), section Release 1.10, gives the run and
+the three mappings of utr_meco on this base; section Release 1.9 gives the
+mend of the RTL that all five revisions carry and their new layouts.
 
-Release 1.8 is commit d9a6bea and signed off utr, utr_eco and utr_meco; its
-utr_node and utr_b missed their power and utr_b its skew. To build it or an
-older release, see section Building an older release.
+Release 1.9 is commit 5dc712f and signed off utr, utr_eco, utr_node and utr_b;
+its utr_meco missed the transition limit at 11 pins. Release 1.8 is commit
+d9a6bea. To build it or an older release, see section Building an older
+release.
 
-Every figure below comes from release 1.9's clean run (commit 5dc712f) and
+Every figure below comes from release 1.10's clean run (commit 363dc74) and
 `make clock-report` on the same layouts.
 
 | item | target | utr | utr_eco | utr_meco | utr_node | utr_b |
@@ -81,14 +75,14 @@ Every figure below comes from release 1.9's clean run (commit 5dc712f) and
 | function | | release RTL, ID 0x01 | release RTL, ID 0x01 | register lock, ID 0x02 | that of utr_meco | register lock and truthful answers, ID 0x03, 245 more registers gated |
 | layout | | base | hold and transition ECO on utr | spares and Metal1 to Metal3 on utr_eco | own | own, all layers, on the base's outline and pins |
 | locked limits | | `signoff/utr.limits.toml` | `signoff/utr_eco.limits.toml` | those of utr_eco | `signoff/utr_node.limits.toml` | `signoff/utr_b.limits.toml` |
-| sign-off, release 1.9 run | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks | `SIGNOFF PASS`, 32 checks | **`SIGNOFF FAIL`, electrical** | `SIGNOFF PASS`, 31 checks | `SIGNOFF PASS`, 31 checks |
-| views changed in release 1.9 | | all: new layout | all: new layout | all: new layout | all: new layout | all: new layout |
+| sign-off, release 1.10 run | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks | `SIGNOFF PASS`, 32 checks | `SIGNOFF PASS`, 32 checks | `SIGNOFF PASS`, 31 checks | `SIGNOFF PASS`, 31 checks |
+| views changed in release 1.10 | | none | none | Liberty: new metal-only mapping | none | none |
 | die area | at most 2,865,290 um2, utr_node 2,292,232 um2 | 2,865,290 um2 | 2,865,290 um2 | 2,865,290 um2 | 2,282,508 um2, 1,910.88 x 1,194.48 um | 2,865,290 um2, the base's |
 | placed cells, logic in parentheses | about 32,000 estimated, utr_b at most 37,858 | 37,895 (36,455) | 38,229 (36,789) | 38,229 (36,789) | 38,087 (36,767) | **38,476 (37,084), over** |
 | setup, func, slow, 5% OCV | at least 0 | +0.479 ns | +0.483 ns | +0.479 ns | +0.450 ns | +0.395 ns |
 | setup and recovery, shift, slow | at least 0 | +2.355 ns | +2.360 ns | +2.360 ns | +1.889 ns | +2.432 ns |
 | hold, fast and slow | at least 0, 40 ps on utr, 60 ps on the others | +0.079 and +0.236 ns | +0.071 and +0.255 ns | +0.071 and +0.255 ns | +0.081 and +0.264 ns | +0.051 and +0.234 ns |
-| maximum transition, least slack, slow | 1.2 ns on utr, 0.8 ns on the others | +0.149 ns | +0.093 ns | **-0.372 ns (1.172 ns), 11 pins over** | +0.131 ns | +0.084 ns |
+| maximum transition, least slack, slow | 1.2 ns on utr, 0.8 ns on the others | +0.149 ns | +0.093 ns | +0.041 ns | +0.131 ns | +0.084 ns |
 | static IR drop, VDD and VSS | at most 3% | 0.034% and 0.040% | 0.034% and 0.039% | 0.034% and 0.039% | 0.026% and 0.043% | 0.042% and 0.064% |
 | power at the workload, typical | at most 19.6 mW, 10.9 mW on utr and utr_node, 9.5 mW on utr_b | 10.57 mW | 10.60 mW | 10.60 mW | 10.61 mW | 9.39 mW |
 | workload run: traffic grants, traffic beats | the plan's, 72 and 2,912 on every revision | 72, 2,912 | 72, 2,912 | 72, 2,912 | 72, 2,912 | 72, 2,912 |
@@ -97,16 +91,16 @@ Every figure below comes from release 1.9's clean run (commit 5dc712f) and
 | core_clk skew as the sign-off reads the DEF | | 0.144 ns | 0.144 ns | 0.144 ns | 0.140 ns | 0.124 ns |
 | core_clk mean insertion, slow | at most 1.70 ns on utr, utr_node and utr_b, 2.830 ns on utr_eco | 1.483 ns | 1.482 ns | 1.482 ns | 1.560 ns | 1.657 ns |
 | clock nets over twice their span round a macro, detailed routes (`make node-clock-spans`, `make b-clock-spans`) | none on utr_node and utr_b | | | | none | none, on the global routes too |
-| spare cells | at most 3% of area, 200 um reach, utr_b only among logic | 2.23%, 193.4 um | 1,440 unchanged | 14 used | 55 clusters, 2.04%, 193.0 um | 58 clusters, 2.13%, 193.1 um, all among logic |
+| spare cells | at most 3% of area, 200 um reach, utr_b only among logic | 2.23%, 193.4 um | 1,440 unchanged | 9 used, and one more load on a spare tie-low cell | 55 clusters, 2.04%, 193.0 um | 58 clusters, 2.13%, 193.1 um, all among logic |
 | instances moved | at most 3% of the base's cells |  | 40 |  |  |  |
-| nets rerouted | only those whose pins changed |  |  | 33 |  |  |
+| nets rerouted | only those whose pins changed |  |  | 25 |  |  |
 | cycles per 1000 outputs, grant switch | at most 1000 and 16 | 1000 and 10 | 1000 and 10 | 1000 and 10 | 1000 and 10 | 1000 and 10 |
 | coverage, lines and branches | at least 90% | 99.76% and 99.24% | 99.76% and 99.24% | 99.76% and 99.24% | 99.76% and 99.24% | 99.78% and 99.27% |
 | mutants caught, all and control | at least 85% and 70% | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | 96.7% and 95% |
 | four-state check of the final netlist, power-up | no unknown control output | pass, 1,105 checks | pass | pass | pass | pass, 1,084 checks |
 | L-shaped core, utilization routed | | 2,275,541 um2, 55.4% | 55.6% | 55.6% | 1,805,375 um2, 70.0% | 2,275,541 um2, 55.8% |
 | cell area, with spares | utr_b at most 683,192 um2 | 682,361 um2 | 685,313 um2 | 685,313 um2 | 684,181 um2 | **690,548 um2, over** |
-| wire length | | 2,519,002 um | 2,513,724 um | 2,517,766 um | 2,327,185 um | 2,509,472 um |
+| wire length | | 2,519,002 um | 2,513,724 um | 2,516,075 um | 2,327,185 um | 2,509,472 um |
 | DRC and LVS | no marker | none | none | none | none | none |
 
 The cells exceed the estimate because the library's fanout limit of 8 binds
@@ -117,21 +111,15 @@ project's own (release 1.1), not a sign-off limit.
 
 ## What is open
 
-[runs/release.rst](runs/release.rst), sections Release 1.9 to Release 1.2,
+[runs/release.rst](runs/release.rst), sections Release 1.10 to Release 1.2,
 gives each item in full. [tb/pending](tb/pending), the one list of open items,
-holds two rows: utr_meco's transition limit, a sign-off item, and utr_b's
-cells, a bound of the project's own.
+holds one row: utr_b's cells, a bound of the project's own.
 
-- utr_meco fails the sign-off's transition limit of the outdoor stepping: 11
-  pins over 0.8 ns at the slow corner, worst 1.172 ns at the ID bit 9 term's
-  spare. The metal-only change can use only the base's spare clusters, which
-  stand 110 to 250 um from the register block, so single spare gates carry its
-  signals between the address decode and the answer registers, and the release
-  logic's nand4_1 drivers of the ID bits reach spares over 110 um or more. A
-  second mapping, with the answer's spares by the error flag and the write
-  enables' OR crossing the gap, gave 0.971 ns over 16 pins and was not kept.
-  utr_meco is therefore not signed off in release 1.9, and its layout and views
-  are those of that run.
+- utr_meco meets the stepping's 0.8 ns transition limit with 41 ps in hand:
+  its worst pin, 0.759 ns at the slow corner, is the THRESHOLD select's input
+  on the AOI21 in c20, which an inv_1 with eight loads drives over about
+  300 um. A further change near the register block has complete clusters only
+  150 um or more away.
 - utr_b gives back cells for its power: 38,476 placed cells and
   690,548 um2 of cell area against release 1.6's 37,858 and 683,192 um2,
   which the power order keeps as bounds. The 23 gates of release 1.7 with their
@@ -209,13 +197,13 @@ cells, a bound of the project's own.
 - Not run: the stricter antenna deck, the density rules and a crossing search of
   the shift mode. The release deck of a design over 10,000 cells leaves out the
   kit's extra DRC rules, so `make signoff` does not run them on any revision,
-  and they have not run on any layout of releases 1.8 and 1.9. They last ran on
+  and they have not run on any layout of releases 1.8 to 1.10. They last ran on
   release 1.5's utr_b layout. The lockstep comparisons of utr_b against release
   1.6 and of the released revisions (`make lockstep-b`, `make lockstep-releases`)
-  were not run on the RTL of releases 1.8 and 1.9, whose mends change the
+  were not run on the RTL of releases 1.8 to 1.10, whose mends change the
   function that they compare. The reset crossing from core_rst_n is not
   verified. In the sign-off's comparison with the RTL, 266 of 19,578 compare
-  points rest on 20,000 random cycles for utr and utr_eco, 261 for utr_meco, 270
+  points rest on 20,000 random cycles for utr and utr_eco, 268 for utr_meco, 270
   for utr_node and 265 for utr_b.
 
 ## How to run it
@@ -246,12 +234,12 @@ CI to `make signoff` in release 1.5, since `make released` holds those layouts.
 `make signoff` rebuilds the five revisions with their hand-off views and runs
 the whole sign-off of each side by side, three threads each, the project's own
 checks, the ECO's equivalence proof and the comparison of the five layouts
-with release 1.9's checksums (`make released`). utr, utr_eco and utr_meco run at
-the release bars (`--release`). utr_node and utr_b run at them unless a
-sign-off item of their own stands in tb/pending, and neither has one now. The
+with release 1.10's checksums (`make released`). utr and utr_eco run at the
+release bars (`--release`). utr_meco, utr_node and utr_b run at them unless a
+sign-off item of their own stands in tb/pending, and none has one now. The
 target exits non-zero (make reports 2) when any of the project's own checks
-fails. Release 1.9's run took 79 minutes: 19 for the flows
-and views, 40 to 48 for the sign-offs and 12 for the own checks. The DRC deck
+fails. Release 1.10's run took 84 minutes: 19 for the flows
+and views, 44 to 52 for the sign-offs and 13 for the own checks. The DRC deck
 alone has taken up to 80 minutes, so allow two hours. Five sign-offs side by side use most of the machine's 47 GB
 of memory, so run nothing large beside them: in a first release run of 1.7 the
 kernel stopped one of them for want of memory. A revision is signed off only
@@ -263,7 +251,7 @@ when `signoff` prints `SIGNOFF PASS` for it.
 | node flow | `node-place`, `node-place-report`, `node-gds`, `node-route-report`, `handoff-node`, `node-clock-readback`, `node-floorplan-picture` |
 | utr_b flow | `b-src`, `b-synth`, `b-place`, `b-place-report`, `b-gds`, `b-route-report`, `handoff-b`, `views-b`, `b-clock-readback`, `b-floorplan-picture` |
 | ECO and metal-only flow | `eco-gds`, `handoff-eco`, `meco-src`, `meco-synth`, `meco-gds`, `handoff-meco`, `views` |
-| sign-off | `signoff`, `released` (compares a rebuild with release 1.9) |
+| sign-off | `signoff`, `released` (compares a rebuild with release 1.10) |
 | own checks | `check-layout`, `checks`, `checks-eco`, `checks-meco`, `checks-node`, `node-check-layout`, `node-pin-order`, `node-clock-spans`, `extract-utr`, `equiv`, `equiv-eco`, `lockstep`, `lockstep-releases`, `lockstep-b`, `checks-b`, `b-check-layout`, `pins-b`, `spares-b`, `b-clock-spans`, `equiv-b`, `xprop-b-rtl`, `sweep`, `workload` |
 | reports | `clock-report`, `clock-tree`, `power-report`, `power-report-b`, `clock-power`, `workload-plan`, `views-compare`, `node-slews`, `eco-trace`, `meco-paths`, `floorplan-picture` |
 | fault targets, which show each check failing on a bad input | `physical-fault`, `spares-eco-fault`, `grid-eco-fault`, `reroute-fault`, `reroute-drop-fault`, `reroute-route-fault`, `masks-fault`, `extract-fault`, `extract-utr-fault`, `lockstep-fault`, `lockstep-b-fault`, `released-fault`, `abstract-fault`, `node-pin-order-fault`, `physical-node-fault`, `node-clock-spans-fault`, `sweep-fault`, `pins-b-fault`, `spares-b-fault`, `physical-b-fault`, `b-clock-spans-fault`, `workload-fault` |
@@ -281,8 +269,8 @@ utr_b and the workload plan (`tests/cases/workload_plan.txt`).
 
 Each release was signed off with the testbench of its own commit and the limits
 files that were locked then: releases 1.0 to 1.2 with those of utr and utr_eco,
-1.3 and 1.4 with utr_node's too, and 1.5 to 1.9 with utr_b's too. Releases 1.6
-to 1.9 hold the locked files, so they rebuild to the verdicts that their
+1.3 and 1.4 with utr_node's too, and 1.5 to 1.10 with utr_b's too. Releases 1.6
+to 1.10 hold the locked files, so they rebuild to the verdicts that their
 records give. Releases 1.0 to 1.5 hold no workload plan, so their lock check
 now fails, and such a run gives no `SIGNOFF PASS`. Their other checks still
 run, and their records give the verdicts with which they were released. For
@@ -294,6 +282,7 @@ exits non-zero on utr_node's clock check, as its release record says.
 
 | release | commit | revisions |
 |---|---|---|
+| 1.10 | 363dc74 | utr, utr_eco, utr_node, utr_b (layouts of 1.9), utr_meco (new metal-only mapping) |
 | 1.9 | 5dc712f | all five on the mended RTL, each laid out again with the new clock step and stitch |
 | 1.8 | d9a6bea | all five on the mended RTL, each laid out again |
 | 1.7 | 775b44b | utr, utr_eco, utr_meco (layouts of 1.2), utr_node (layout of 1.4), utr_b (new RTL and layout) |
