@@ -118,8 +118,8 @@ holds one row: utr_b's cells, a bound of the project's own.
 - utr_meco meets the stepping's 0.8 ns transition limit with 41 ps in hand:
   its worst pin, 0.759 ns at the slow corner, is the THRESHOLD select's input
   on the AOI21 in c20, which an inv_1 with eight loads drives over about
-  300 um. A further change near the register block has complete clusters only
-  150 um or more away.
+  300 um. Clusters c16, c20 and c24 are no longer complete, and the nearest
+  complete clusters stand about 270 um or more from the register block.
 - utr_b gives back cells for its power: 38,476 placed cells and
   690,548 um2 of cell area against release 1.6's 37,858 and 683,192 um2,
   which the power order keeps as bounds. The 23 gates of release 1.7 with their
@@ -225,8 +225,8 @@ the workload drift check's fault target,
 the four-state reset check of both RTLs, and utr_b's synthesis and flow through
 global placement with the equivalence proof of its placed netlist, its early
 sign-off and its floorplan, scan, four-state and physical checks. It ends with a
-line such as `18 passed, 0 failed`. On a clean clone of commit ace4b97, whose layout
-sources equal release 1.9's, it passed 18 of 18 steps in 14 minutes (820 s)
+line such as `18 passed, 0 failed`. On a clean clone of commit d96d8ce, whose
+sources equal release 1.10's, it passed 18 of 18 steps in 16 minutes (957 s)
 with an empty HOME. The
 placement flows of utr and utr_node and the node's clock span step moved from
 CI to `make signoff` in release 1.5, since `make released` holds those layouts.
