@@ -44,7 +44,7 @@
     "plusargs": [
       "+test=workload", "+test=sample_reset,stale_samples,core_reset_restart", "+test=bonded", "+test=reject",
       "+test=stress", "+test=registers", "+test=timebase,time_origin", "+test=drift",
-      "+test=reg_reset,core_reset,reset_sweep,port_reset", "+test=stress,core_reset +seed=2",
+      "+test=reg_reset,core_reset,reset_sweep,port_reset,release_sweep", "+test=stress,core_reset +seed=2",
       "+test=count_wrap,full_burst,wrap_core_reset", "+test=lag"
     ]
   },

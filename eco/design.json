@@ -79,7 +79,7 @@
       "+test=registers,config_lock",
       "+test=timebase,time_origin",
       "+test=drift",
-      "+test=reg_reset,core_reset,reset_sweep,port_reset",
+      "+test=reg_reset,core_reset,reset_sweep,port_reset,release_sweep",
       "+test=stress,core_reset +seed=2",
       "+test=count_wrap,full_burst,wrap_core_reset",
       "+test=lag"

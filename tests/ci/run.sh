@@ -15,7 +15,7 @@ mkdir -p "$logs" || exit 1
 passed=0
 failed=0
 number=0
-total=18
+total=19
 layout=pass
 summary=()
 
@@ -116,6 +116,9 @@ step taps tests/taps/run.sh
 
 # The register answer sweep fails on utr_meco's RTL held to utr_b's rule
 step sweep-fault make --no-print-directory sweep-fault
+
+# The release sweep catches the request arm set by the core reset on a copy of the release RTL
+step release-sweep-fault make --no-print-directory release-sweep-fault
 
 # The workload's drift check fails on utr_b's bring-up not held to the plan
 step workload-fault make --no-print-directory workload-fault

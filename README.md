@@ -156,9 +156,12 @@ holds one row: utr_b's cells, a bound of the project's own.
   refused access comes without `csr_err`, and a read returns 0 without it
   (*utr interface*, section Answers around a core reset). utr_b mends both,
   and the register answer sweep holds each revision to its own rule.
-- The sweep moves accesses across the assertion of core_rst_n only. Accesses
-  moved across its release are covered only by the core reset test's access in
-  the first cycle after it.
+- The register answer sweep moves COEF and TABLE accesses across the assertion
+  of core_rst_n, and the release sweep moves THRESHOLD writes across the
+  release of resets 4, 5 and 8 core_clk cycles wide (tb/README.rst, section
+  Register writes across the release of a core reset). No COEF or TABLE access
+  and no read is moved across the release; those are covered only by the core
+  reset test's access in the first cycle after it.
 - utr and utr_eco read PREAMBLE and THRESHOLD live, so a write while grants are
   in flight changes the estimate under way. utr_meco, utr_node and utr_b have
   the register lock.
@@ -252,9 +255,9 @@ when `signoff` prints `SIGNOFF PASS` for it.
 | utr_b flow | `b-src`, `b-synth`, `b-place`, `b-place-report`, `b-gds`, `b-route-report`, `handoff-b`, `views-b`, `b-clock-readback`, `b-floorplan-picture` |
 | ECO and metal-only flow | `eco-gds`, `handoff-eco`, `meco-src`, `meco-synth`, `meco-gds`, `handoff-meco`, `views` |
 | sign-off | `signoff`, `released` (compares a rebuild with release 1.10) |
-| own checks | `check-layout`, `checks`, `checks-eco`, `checks-meco`, `checks-node`, `node-check-layout`, `node-pin-order`, `node-clock-spans`, `extract-utr`, `equiv`, `equiv-eco`, `lockstep`, `lockstep-releases`, `lockstep-b`, `checks-b`, `b-check-layout`, `pins-b`, `spares-b`, `b-clock-spans`, `equiv-b`, `xprop-b-rtl`, `sweep`, `workload` |
+| own checks | `check-layout`, `checks`, `checks-eco`, `checks-meco`, `checks-node`, `node-check-layout`, `node-pin-order`, `node-clock-spans`, `extract-utr`, `equiv`, `equiv-eco`, `lockstep`, `lockstep-releases`, `lockstep-b`, `checks-b`, `b-check-layout`, `pins-b`, `spares-b`, `b-clock-spans`, `equiv-b`, `xprop-b-rtl`, `sweep`, `release-sweep`, `workload` |
 | reports | `clock-report`, `clock-tree`, `power-report`, `power-report-b`, `clock-power`, `workload-plan`, `views-compare`, `node-slews`, `eco-trace`, `meco-paths`, `floorplan-picture` |
-| fault targets, which show each check failing on a bad input | `physical-fault`, `spares-eco-fault`, `grid-eco-fault`, `reroute-fault`, `reroute-drop-fault`, `reroute-route-fault`, `masks-fault`, `extract-fault`, `extract-utr-fault`, `lockstep-fault`, `lockstep-b-fault`, `released-fault`, `abstract-fault`, `node-pin-order-fault`, `physical-node-fault`, `node-clock-spans-fault`, `sweep-fault`, `pins-b-fault`, `spares-b-fault`, `physical-b-fault`, `b-clock-spans-fault`, `workload-fault` |
+| fault targets, which show each check failing on a bad input | `physical-fault`, `spares-eco-fault`, `grid-eco-fault`, `reroute-fault`, `reroute-drop-fault`, `reroute-route-fault`, `masks-fault`, `extract-fault`, `extract-utr-fault`, `lockstep-fault`, `lockstep-b-fault`, `released-fault`, `abstract-fault`, `node-pin-order-fault`, `physical-node-fault`, `node-clock-spans-fault`, `sweep-fault`, `release-sweep-fault`, `pins-b-fault`, `spares-b-fault`, `physical-b-fault`, `b-clock-spans-fault`, `workload-fault` |
 
 `make extract-utr` reads the sign-off's parasitics from the run of
 `make signoff`, so run it after that.
