@@ -33,7 +33,8 @@ integration notes in [doc/integration.rst](doc/integration.rst), and the runs in
 
 ## Revisions and results
 
-Release 1.10 is commit 363dc74; later commits change documents only. It
+Release 1.10 is commit 363dc74; later commits change documents and the
+testbench only (commit c39fe06 adds the release sweep, see What is open). It
 changes one revision: utr_meco's metal-only change is mapped again onto the
 spares of release 1.9's base, so that it meets the outdoor stepping's 0.8 ns
 transition limit. The ID bits now change inside the read multiplexer, bit 8
@@ -43,7 +44,10 @@ base and utr_eco, utr_node and utr_b are those of release 1.9. The mapping of
 release 1.9, which missed the limit, runs at commit 5dc712f; nothing was set
 aside. In a clean clone of commit 363dc74, `make signoff` rebuilt the five
 revisions, whose final DEFs equal release 1.10's checksums (utr_meco's is new,
-the other four equal release 1.9's), and gave:
+the other four equal release 1.9's), and gave the verdicts below. In a clean
+clone of commit c39fe06, with the release sweep in every revision's reset run,
+`make signoff` gave the same verdicts and figures, and the same final DEFs
+(runs/release.rst, section Testbench after the release):
 
 | revision | sign-off | project's own checks | signed off |
 |---|---|---|---|
@@ -224,13 +228,12 @@ The test command, which CI runs, is:
 It runs the function sign-off with coverage and mutants on the release RTL, the
 patched copy that utr_meco and utr_node share and utr_b's RTL side by side, the
 model's self-checks, the TAPS test, the register answer sweep's fault target,
-the workload drift check's fault target,
+the release sweep's fault target, the workload drift check's fault target,
 the four-state reset check of both RTLs, and utr_b's synthesis and flow through
 global placement with the equivalence proof of its placed netlist, its early
 sign-off and its floorplan, scan, four-state and physical checks. It ends with a
-line such as `18 passed, 0 failed`. On a clean clone of commit d96d8ce, whose
-sources equal release 1.10's, it passed 18 of 18 steps in 16 minutes (957 s)
-with an empty HOME. The
+line such as `19 passed, 0 failed`. On a clean clone of commit c39fe06, it
+passed 19 of 19 steps in 8 minutes (493 s) with an empty HOME. The
 placement flows of utr and utr_node and the node's clock span step moved from
 CI to `make signoff` in release 1.5, since `make released` holds those layouts.
 
@@ -242,7 +245,8 @@ release bars (`--release`). utr_meco, utr_node and utr_b run at them unless a
 sign-off item of their own stands in tb/pending, and none has one now. The
 target exits non-zero (make reports 2) when any of the project's own checks
 fails. Release 1.10's run took 84 minutes: 19 for the flows
-and views, 44 to 52 for the sign-offs and 13 for the own checks. The DRC deck
+and views, 44 to 52 for the sign-offs and 13 for the own checks. The run of
+commit c39fe06 took 44 minutes (10, 22 to 28 and 7). The DRC deck
 alone has taken up to 80 minutes, so allow two hours. Five sign-offs side by side use most of the machine's 47 GB
 of memory, so run nothing large beside them: in a first release run of 1.7 the
 kernel stopped one of them for want of memory. A revision is signed off only
